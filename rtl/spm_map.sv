@@ -1,0 +1,127 @@
+// Map and coherence unit: descriptors, TLB, page install and retire, L2 requests and phase end.
+module spm_map
+  import spm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic test_mode,
+  input  logic [MAP_CHAINS-1:0] scan_in,
+  output logic [MAP_CHAINS-1:0] scan_out,
+
+  // BANK 0
+  input  logic b0_req_valid,
+  input  logic [1:0] b0_req_kind,
+  input  logic [4:0] b0_req_tag,
+  input  logic [PA_LINE_BITS-1:0] b0_req_addr,
+  input  logic [WORDS-1:0] b0_req_mask,
+  input  logic [MAP_BITS-1:0] b0_req_map,
+  input  logic b0_req_beat,
+  input  logic [BEAT_BITS-1:0] b0_req_data,
+  output logic b0_req_credit,
+  output logic b0_cmd_valid,
+  output logic [2:0] b0_cmd_op,
+  output logic [BANK_PAGE_BITS-1:0] b0_cmd_page,
+  output logic [MAP_BITS-1:0] b0_cmd_map,
+  output logic [PA_PAGE_BITS-1:0] b0_cmd_pa_page,
+  input  logic b0_cmd_done,
+  input  logic [1:0] b0_cmd_status,
+  input  logic b0_ready,
+
+  // BANK 1
+  input  logic b1_req_valid,
+  input  logic [1:0] b1_req_kind,
+  input  logic [4:0] b1_req_tag,
+  input  logic [PA_LINE_BITS-1:0] b1_req_addr,
+  input  logic [WORDS-1:0] b1_req_mask,
+  input  logic [MAP_BITS-1:0] b1_req_map,
+  input  logic b1_req_beat,
+  input  logic [BEAT_BITS-1:0] b1_req_data,
+  output logic b1_req_credit,
+  output logic b1_cmd_valid,
+  output logic [2:0] b1_cmd_op,
+  output logic [BANK_PAGE_BITS-1:0] b1_cmd_page,
+  output logic [MAP_BITS-1:0] b1_cmd_map,
+  output logic [PA_PAGE_BITS-1:0] b1_cmd_pa_page,
+  input  logic b1_cmd_done,
+  input  logic [1:0] b1_cmd_status,
+  input  logic b1_ready,
+
+  // BANK 2
+  input  logic b2_req_valid,
+  input  logic [1:0] b2_req_kind,
+  input  logic [4:0] b2_req_tag,
+  input  logic [PA_LINE_BITS-1:0] b2_req_addr,
+  input  logic [WORDS-1:0] b2_req_mask,
+  input  logic [MAP_BITS-1:0] b2_req_map,
+  input  logic b2_req_beat,
+  input  logic [BEAT_BITS-1:0] b2_req_data,
+  output logic b2_req_credit,
+  output logic b2_cmd_valid,
+  output logic [2:0] b2_cmd_op,
+  output logic [BANK_PAGE_BITS-1:0] b2_cmd_page,
+  output logic [MAP_BITS-1:0] b2_cmd_map,
+  output logic [PA_PAGE_BITS-1:0] b2_cmd_pa_page,
+  input  logic b2_cmd_done,
+  input  logic [1:0] b2_cmd_status,
+  input  logic b2_ready,
+
+  // BANK 3
+  input  logic b3_req_valid,
+  input  logic [1:0] b3_req_kind,
+  input  logic [4:0] b3_req_tag,
+  input  logic [PA_LINE_BITS-1:0] b3_req_addr,
+  input  logic [WORDS-1:0] b3_req_mask,
+  input  logic [MAP_BITS-1:0] b3_req_map,
+  input  logic b3_req_beat,
+  input  logic [BEAT_BITS-1:0] b3_req_data,
+  output logic b3_req_credit,
+  output logic b3_cmd_valid,
+  output logic [2:0] b3_cmd_op,
+  output logic [BANK_PAGE_BITS-1:0] b3_cmd_page,
+  output logic [MAP_BITS-1:0] b3_cmd_map,
+  output logic [PA_PAGE_BITS-1:0] b3_cmd_pa_page,
+  input  logic b3_cmd_done,
+  input  logic [1:0] b3_cmd_status,
+  input  logic b3_ready,
+
+  // ALL BANKS
+  output logic [MAPS-1:0] bank_coherent,
+  output logic [MAPS-1:0] bank_map_busy,
+
+  // CROSSBAR HOLD FOR PHASE END
+  output logic xb_hold,
+  input  logic xb_drained,
+
+  // CONTROL REGISTERS
+  input  logic cfg_desc_valid,
+  input  logic cfg_desc_enable,
+  input  logic [MAP_BITS-1:0] cfg_desc_index,
+  input  logic [255:0] cfg_desc_data,
+  input  logic cfg_tlb_valid,
+  input  logic [5:0] cfg_tlb_set,
+  input  logic [1:0] cfg_tlb_way,
+  input  logic [63:0] cfg_tlb_data,
+  input  logic cfg_phase_end,
+  input  logic [MAP_BITS-1:0] cfg_dirty_index,
+  output logic cfg_busy,
+  output logic cfg_ready,
+  output logic cfg_install_busy,
+  output logic cfg_phase_busy,
+  output logic cfg_refused,
+  output logic [31:0] cfg_refuse_info,
+  output logic cfg_tlb_miss,
+  output logic [35:0] cfg_tlb_miss_vpn,
+  output logic [15:0] cfg_dirty_count,
+
+  // L2 REQUEST CHANNEL
+  output logic fab_req_valid,
+  output logic [HDR_BITS-1:0] fab_req_hdr,
+  output logic [BEAT_BITS-1:0] fab_req_data,
+  input  logic fab_req_credit,
+  input  logic fab_ack_valid,
+  input  logic [2:0] fab_ack_kind,
+  input  logic [TID_BITS-1:0] fab_ack_tid
+);
+
+endmodule
