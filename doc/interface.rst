@@ -447,7 +447,7 @@ Requests that meet
 Reset
 -----
 
-``rst_n`` is the cluster reset. It is registered on entry, and the whole core domain restarts: every bank clears its word state and both tags, and the map unit its descriptors and TLB (the clearing sweep, at most 256 cycles after ``rst_n`` rises). Until the sweep ends no core, L2, DMA or core-domain control transfer is accepted: ``coreN_req_ready``, ``dma_awready``, ``dma_wready`` and ``dma_arready`` stay low and no credit is granted. Registered data, accepted requests and requests in flight are lost. The far ends of the core, L2 and DMA ports are reset with ``rst_n``, and the SoC releases this cluster's registrations at the L2 directory.
+``rst_n`` is the cluster reset. It is registered on entry, and the whole core domain restarts: every bank clears its word state and both tags, and the map unit its descriptors and TLB (the clearing sweep, which ends at most 300 cycles after ``rst_n`` rises). Until the sweep ends no core, L2, DMA or core-domain control transfer is accepted: ``coreN_req_ready``, ``dma_awready``, ``dma_wready`` and ``dma_arready`` stay low and no credit is granted. Registered data, accepted requests and requests in flight are lost. The far ends of the core, L2 and DMA ports are reset with ``rst_n``, and the SoC releases this cluster's registrations at the L2 directory.
 
 ``ctrl_rst_n`` resets the control registers alone; staged words and the interrupt clear, and the core domain goes on. While it is low the control port accepts nothing.
 

@@ -1,0 +1,242 @@
+Bank micro-architecture
+=======================
+
+A bank holds 512 lines of 64 bytes. One access a cycle goes through a short pipeline that owns all of the bank's macros for that cycle: an issue stage picks the access and drives the macro inputs, the access stage reads the macros and decides the outcome, and its results are registered for the next cycle. Every other unit around the pipeline (input slots, lookups, line buffers, the response buffer and the requests towards the map unit) feeds it or drains it. The ports and their protocols are those of the Partition interfaces document. This note gives what the bank does inside them and what we decided where that document leaves a choice.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Contents
+   * - data macros
+     - 8 x 256 x 128
+     - two groups of four macros side by side; line index bit 0 selects the group, bits 8 to 1 the row
+   * - word-state macros
+     - 2 x 256 x 32
+     - one per group, one row a line, 2 bits a word (0 Invalid, 1 Valid, 2 Registered)
+   * - forward tag
+     - 128 x 64
+     - one row a bank page: bit 38 valid, bits 37 to 32 map index, bits 31 to 0 PA[39:8]
+   * - reverse tag
+     - 64 x 256
+     - 4 ways of 64 bits: bit 63 valid, bits 38 to 7 PA[39:8], bits 6 to 0 bank page; set = PA[15:10] xor PA[21:16]
+   * - page flags
+     - flops
+     - valid, map index and retiring bit of the 128 pages
+   * - fully Registered lines
+     - 512 flops
+     - set when every word of the line is Registered
+   * - line buffers
+     - LB_ENTRIES - 1 entries
+     - line, PA, READ mask, owner request, byte enables and a 512-bit line each
+   * - writeback buffer
+     - 1 entry
+     - the entry reserved for WRITEBACK (tag LB_ENTRIES - 1)
+
+The page flags let the issue stage check a request against its page in the cycle it issues. The forward tag macro is read with every core and DMA access for the PA that a READ, REGISTER or WRITEBACK names. An assertion checks that its valid bit and map index agree with the flags.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``spm_bank_input_queue``
+     - four crossbar slots, written straight from the ports, served in order; ``xb_req_credit``
+   * - ``spm_bank_lookup``
+     - four lookup entries, reverse-tag search, ``fb_lk_hit``, the snoop queue and the DMA queue; ``fb_lk_credit``
+   * - ``spm_bank_issue``
+     - arbitration, hazard checks and the macro inputs (cycle 3)
+   * - ``spm_bank_storage``
+     - data, word-state and forward-tag macros
+   * - ``spm_bank_access``
+     - hit check, merge and every result of an access (cycle 4); write half register and the ``fb_rsp`` register
+   * - ``spm_bank_line_buffers``
+     - miss entries, fill beats, READ requests and the line match
+   * - ``spm_bank_pages``
+     - page flags and the fully Registered vector
+   * - ``spm_bank_response``
+     - four-entry core response buffer and the ``xb_rsp`` credits
+   * - ``spm_bank_requests``
+     - REGISTER queue (four entries), writeback buffer and the ``mu_req`` output register
+   * - ``spm_bank_command``
+     - PROBE, INSTALL, RETIRE and PHASE, the clearing sweep and the phase-end sweep
+
+The wide registers (input slots, lookup entries, line buffers, response slots) are clocked through ``spm_clock_gate`` cells, one for each entry, enabled only when the entry is written.
+
+Pipeline
+--------
+
+Cycle numbers follow the load hit of the architecture, counted from the core port.
+
+.. list-table:: Load hit
+   :header-rows: 1
+
+   * - Cycle
+     - Bank work
+     - Registered in
+   * - 2
+     - request arrives on ``xb_req``
+     - its input slot (the slots are the input register)
+   * - 3
+     - arbitration, hazard checks, page flags, line match; macro inputs driven
+     - data, state and forward-tag macros
+   * - 4
+     - macro read, group select, hit check, word masking
+     - a response buffer slot
+   * - 5
+     - ``xb_rsp`` driven from the buffer head when a credit is held
+     - crossbar response register
+
+The response buffer slot plays the part of the bank read register, so an empty buffer adds no cycle. A load that arrives on ``xb_req`` in cycle 2 therefore answers in cycle 5.
+
+.. list-table:: Snoop or DMA read hit
+   :header-rows: 1
+
+   * - Cycle from ``fb_lk_valid``
+     - Bank work
+   * - t
+     - lookup written into a free entry, set index registered
+   * - t + 1
+     - reverse-tag read (a lookup always wins this macro)
+   * - t + 2
+     - compare of the four ways; on a hit the entry joins the snoop or the DMA queue, else its credit returns
+   * - t + 3
+     - ``fb_lk_hit``; the queue head issues (cycle 3 of the pipeline)
+   * - t + 4
+     - access stage, answer registered
+   * - t + 5, t + 6
+     - ``fb_rsp`` beats 0 and 1
+
+Arbitration
+-----------
+
+Each cycle the issue stage grants one of the following, in this order:
+
+1. the write half of a read-modify-write issued two cycles before (forced);
+2. the phase-end sweep, in one cycle of four;
+3. the snoop queue head;
+4. the DMA queue head;
+5. a command step (install rows, retire line, forward-tag clear, clearing sweep);
+6. a filled line buffer and the core queue head, taking turns when both are ready;
+7. the phase-end sweep.
+
+Snoops and DMA rank above core requests, as the latency figures of the architecture need. Fills and core requests take turns because a fill costs two slots: ranked first, a burst of fills held back the misses that would reuse the freed line buffers, and the miss stream then ran in bursts. The sweep turn guarantees that the phase-end sweep progresses under any snoop and DMA load, while snoops and DMA still get at least two cycles in four.
+
+A core request issues only when all of these hold: its map index is not in ``mu_map_busy`` (registered), its page is not retiring, no busy line buffer holds its line, the hazard check passes, the response buffer has room for it, a miss entry is free when it may miss (loads and partial stores), the REGISTER queue has room when it is a store, and no phase-end sweep runs. A core request that waits blocks the queue head. A DMA access has the same conditions without the map index and the response buffer. A snoop waits only for the hazard check.
+
+A lookup answer takes the ``fb_rsp`` register for two cycles, so the issue stage leaves one cycle between two accesses that answer on ``fb_rsp``.
+
+Hazards
+-------
+
+Every access that reads a line's state and acts on it later is protected by one rule, checked at issue: an access may not issue to a line while the access stage holds a load, a partial store, a REVOKE, a DMA read or write, a fill or a retire line to the same line (or a phase-end sweep row to the same row). The cycle after that is owned by the access's write half, so a following access to the line reads the written row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two requests of one core to one line
+     - served in queue order; the second waits one cycle behind a read-modify-write or a possible miss
+   * - request to a line with a busy line buffer
+     - waits at the head of its queue until the fill is written
+   * - snoop to a line with a busy line buffer
+     - served at once from the word state; the fill then keeps the words that are not in its READ
+   * - full-line store behind a full-line store to the same line
+     - issues in the next cycle; the fully Registered bit was set in the issue cycle, so only the first sends REGISTER
+   * - fill against a REVOKE of the same line
+     - the later one waits one cycle and reads the state that the earlier one wrote
+   * - phase-end sweep against any access to a line of its row
+     - same rule, by row
+
+Two assertions guard the rule: a blind write never issues against a blocking access in the access stage, and a fill always finds the words of its READ still Invalid.
+
+Line buffers and fills
+----------------------
+
+A load, a partial store, a DMA read or a partial DMA write whose needed words are Invalid allocates a miss entry in the access stage. The issue stage has already made sure that one is free, so an access that has issued never has to be replayed. The needed words are the words with a byte enable (load), the words in the mask (DMA read), or the words that are written in part (store, DMA write). The entry takes the line, its PA from the forward tag, the READ mask, the owner (core and id, or lookup slot), the map index and, for a write, its byte enables and data.
+
+The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are written into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when the entry's phase bit is set), the owner's written words become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
+
+Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, used only by RETIRE, so a retire always finds it.
+
+Writes and REGISTER
+-------------------
+
+* A store with all 64 byte enables, or a DMA write with all of them, writes the data row and an all-Registered state row in its one slot. It sends REGISTER with the full mask when the line's fully Registered bit was clear, and sets that bit in the issue cycle.
+* Any other store or DMA write is a read-modify-write. Its REGISTER names the touched words that were not Registered.
+* The REGISTER queue holds four messages. An access that may add one issues only with room for it, so stores stall while the queue is full.
+* A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered.
+
+Towards the map unit the bank sends one beat a cycle from a register. The second WRITEBACK beat always follows the first, and the first waits for two credits. READ and REGISTER take turns when both wait.
+
+Snoops and DMA
+--------------
+
+* FWD_READ answers DATA with the mask of the asked words that are Registered and their data (other words zero), or NACK when there is none.
+* REVOKE makes the asked Registered words Invalid in a read-modify-write of the state row, clears the line's fully Registered bit and answers ACK with their mask, or NACK when there is none.
+* DMA read answers DATA with the asked mask (unasked words zero) after fetching Invalid words.
+* DMA write answers ACK with the mask of the touched words once the line is written.
+* Snoop and DMA queues are separate FIFOs of lookup entries, so a DMA access that waits for a line buffer never holds a snoop back. Snoops to one line are answered in arrival order.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Sequence in the bank
+   * - PROBE
+     - read the reverse-tag set; PRESENT if a valid way holds the PA, else SET_FULL if all four ways are valid, else OK
+   * - INSTALL
+     - read the set; SET_FULL and no change if it is full (a PROBE normally prevents this); else write the forward tag and both state rows of the page's first two lines, set the page flags and clear the fully Registered bits; write the state rows of the other two lines; then read the set again and write the first free way in the next cycle; OK
+   * - RETIRE
+     - mark the page retiring; for each of its four lines, once no line buffer holds it and the writeback buffer is free, read the line, load the writeback buffer with its Registered words and clear its state row; when the last WRITEBACK beat has been handed over, clear the reverse-tag way, then the forward tag and the page flags; wait until no lookup entry refers to the page; OK
+   * - PHASE
+     - set the phase bit of every busy line buffer; wait until the input queue is empty, no core access is in the pipeline and no line buffer with a core owner or a phase bit is busy; wait until the REGISTERs queued at that moment have been handed over; sweep the 256 rows of both state macros, a read-modify-write for each row (Valid words become Invalid where the page is valid and its map has ``mu_coherent`` set); OK
+
+A reverse-tag read and write of a command are done in consecutive cycles with no lookup between them. When a lookup takes the macro in the write cycle the command reads the set again. While a command waits for the reverse tag the bank holds back its ``fb_lk_credit`` returns, so the lookups in flight run out and the macro becomes free within a few cycles. No lookup is delayed by this, and the credits follow as soon as the command has the macro. The phase-end sweep takes about 512 cycles without other traffic.
+
+Reset
+-----
+
+``rst_n`` resets the control state: queue pointers and counts, valid and busy bits, the page flags, the fully Registered vector, credit counters and the command state. After it the clearing sweep writes Invalid into all 256 rows of both state macros, and zero into every forward-tag and reverse-tag row, in 256 cycles. The bank then raises ``mu_ready`` and grants 4 credits on ``xb_req_credit`` and 4 on ``fb_lk_credit``, one a cycle. No credit is granted and no request is accepted before that.
+
+Decisions
+---------
+
+These points are not fixed by the Partition interfaces document. We decided them as follows; the map unit and the top must follow the ones marked as shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Decision
+   * - line buffer tags
+     - READ uses tags 0 to LB_ENTRIES - 2; WRITEBACK always uses tag LB_ENTRIES - 1 (shared)
+   * - credit counters
+     - ``xb_rsp`` and ``mu_req`` credit counters are 5 bits: at most 31 credits may be granted (shared)
+   * - DMA access to a page retired while it waited
+     - answered NACK; the top is expected to return DECERR for it (shared)
+   * - DMA write answer mask
+     - the words with at least one byte enable
+   * - retire against queued lookups
+     - DMA accesses to a retiring page wait; RETIRE ends only when no lookup entry refers to the page, so no snoop or DMA access acts on a later install of that bank page
+   * - phase end against DMA
+     - DMA misses allocated after the PHASE command are not waited for and fill Valid words; their READs left after the command
+   * - phase-end sweep share
+     - one cycle in four for the sweep when it is ready, snoop and DMA first otherwise
+   * - fill against core priority
+     - fills and core requests take turns
+   * - response buffer depth
+     - four entries; a core access issues only when the buffer can take its response
+   * - group of a line
+     - line index bit 0, so the two lines of a state row pair belong to one page

@@ -1,0 +1,298 @@
+Top level
+=========
+
+The top holds what sits between the ports and the partitions: the core port registers and the 4x4
+crossbar on the south strip, the L2 and DMA logic on the north strip beside u_map, and the control
+registers, reset registers and scan pins on the west strip. It instantiates u_bank0 to u_bank3
+(spm_bank, with its default LB_ENTRIES) and u_map (spm_map). Every path from a port or a partition
+pin goes to a register of the top, or through a short decode or multiplexer to one, so that each
+wire of up to about 1 mm has a register at both ends.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - module
+     - instances
+     - contents
+   * - spm_core_port
+     - u_core0 to u_core3
+     - request head and skid registers, registered ``req_ready``, response output register
+   * - spm_xbar_req
+     - u_xbar_req
+     - round robin a bank among the cores, 4:1 request multiplexer, crossbar register, request
+       credits, phase-end hold and ``xb_drained``
+   * - spm_xbar_rsp
+     - u_xbar_rsp
+     - response slots a bank, round robin a core among the banks, crossbar response register,
+       response credits
+   * - spm_l2_port
+     - u_l2
+     - l2_req output register, l2_rsp input register, fill bus, acknowledges to the map unit,
+       l2_rsp credits
+   * - spm_snoop_port
+     - u_snoop
+     - snoop queue, l2_snp credits, snoop answer slots, l2_snprsp output register and its credits
+   * - spm_dma
+     - u_dma
+     - AXI4 slave, burst to line split, write assembly, DMA answer slots, R and B registers
+   * - spm_lookup
+     - u_lookup
+     - lookup register driving the ``fb_lk`` broadcast, lookup credits of the four banks, hit
+       pipeline
+   * - spm_answer
+     - in u_snoop and u_dma
+     - four answer slots, reserved before a lookup and drained in the order reserved
+   * - spm_csr
+     - u_csr
+     - AXI4-Lite slave and control registers on ctrl_clk, phase toggle
+   * - spm_csr_bridge
+     - u_csr_bridge
+     - ctrl_clk phase, command strobes and their data in clk, status hold for ctrl_clk
+   * - spm_queue, spm_rr_arbiter, spm_credit_count, spm_credit_grant
+     - several
+     - register queue, round-robin arbiter, credits held towards a receiver, credits granted to a
+       sender
+
+spm_top_pkg holds the request, response and answer structures and the sizes below.
+
+Latency
+-------
+
+Edge 0 is the edge on which a port takes the request. A register loaded on edge N drives the port
+in cycle N + 1, and the receiver samples it on edge N + 1. The figures are by construction, with
+the bank stages of the Plan. The top-level testbench measures them.
+
+.. list-table:: Load hit, uncontended
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - head register of the core port
+     - top
+   * - 1
+     - crossbar register
+     - top
+   * - 2
+     - bank input register
+     - bank
+   * - 3
+     - SRAM inputs
+     - bank
+   * - 4
+     - bank read register (``xb_rsp``)
+     - bank
+   * - 5
+     - crossbar response register
+     - top
+   * - 6
+     - response output register, ``rsp_valid`` sampled by the core on edge 7
+     - top
+
+.. list-table:: Snoop hit (FWD_READ) and DMA read hit of one line, uncontended
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - lookup register (``fb_lk``), loaded from the l2_snp or dma_ar pins
+     - top
+   * - 1
+     - bank ``fb_`` input register
+     - bank
+   * - 2
+     - reverse-tag inputs
+     - bank
+   * - 3
+     - lookup register of the bank, ``fb_lk_hit`` (3 cycles after ``fb_lk_valid``)
+     - bank
+   * - 4, 5
+     - bank arbitration and data read
+     - bank
+   * - 6, 7
+     - ``fb_rsp`` beat 0, beat 1
+     - bank
+   * - 7, 8
+     - l2_snprsp (or R) output register, beat 0, beat 1
+     - top
+
+The second beat is sampled on edge 9, one cycle inside the limit of 10, and that cycle is left
+to contention at bank arbitration. The top adds no cycle beyond the Plan's: a snoop or an AR that
+finds the lookup bus free goes straight from the pins into the lookup register, and the first
+beat of an answer goes straight from the bank's ``fb_rsp`` into the output register while its slot
+is the oldest.
+
+Crossbar
+--------
+
+Each core port has a head register and a skid register beside the pins. ``req_ready`` comes from a
+register and is high whenever the skid register will be empty after the edge, so a request is
+taken on every edge in which the head leaves, and none is lost when the head waits. The port
+decodes the bank from ``offset[9:8]`` on entry, so arbitration starts from registers alone.
+
+For each bank a round-robin arbiter picks one of the cores whose head names that bank, provided the
+bank has returned a request credit (4 after its sweep). The chosen head goes through a 4:1 AND-OR
+multiplexer into the bank's crossbar register and leaves its core port. One core's requests to one
+bank leave in order, so a core's accesses to one line are served in order.
+
+Responses arrive from the four banks in cycle 5. Each bank has four response slots at the crossbar.
+A core's arbiter chooses among the banks whose oldest response (the oldest slot, or the arriving
+response when the slots are empty) is for that core. The winner goes into the crossbar response
+register, and an arriving response that loses is written into its bank's slots. A response credit
+returns to the bank for each response taken, and the crossbar grants the bank its four credits
+once the bank's ``mu_ready`` is high. Four credits cover the loop of three cycles from the bank's
+output register through the crossbar and back.
+
+``xb_hold`` is registered at the crossbar. While it is high the core ports take no request, and
+the accepted ones drain. ``xb_drained`` is a register, high when the hold has been seen, no core
+port holds or is taking a request and no crossbar register is full, so the last request is then
+in its bank's input register. It is valid from the third cycle of the hold on.
+
+L2 channels
+-----------
+
+- l2_req is ``fab_req`` one cycle later from an output register, and ``l2_req_credit`` reaches
+  ``fab_req_credit`` through a register.
+- l2_rsp enters an input register. A DATA beat goes to the fill register with ``fb_fill_valid``
+  for the bank in ``tid[6:5]`` and ``fb_fill_tag`` from ``tid[4:0]``. The second beat has no
+  header, so it takes the first beat's tid. REG_ACK and WB_ACK go to ``fab_ack`` from a register.
+- Every l2_rsp beat leaves the input register in the next cycle, so its credit returns at once.
+  The 8 credits are granted one a cycle once the core domain is ready (STATUS.READY).
+
+Snoops
+------
+
+Snoops enter a queue of four entries beside the pins, and the 4 l2_snp credits are granted once the
+core domain is ready. A credit returns when a snoop leaves the queue for the lookup bus.
+
+A lookup needs a credit from every bank and a free answer slot. Snoops go before DMA lines. The
+lookup register drives ``fb_lk`` to all four banks, and a pipeline of three registers follows it,
+so that the four ``fb_lk_hit`` of a lookup are read with its tag. When no bank hits, the slot holds
+a SNP_NACK (mask zero). Otherwise the slot records the bank and takes its ``fb_rsp`` beats.
+
+Answers leave in the order the snoops were taken. This keeps the per-line order of the
+Interface specification without comparing lines, and it adds no dependency on the L2, because a
+snoop's answer never waits for an L2 message. A SNP_DATA starts only when two l2_snprsp credits are
+held and its second beat will be there in the next cycle, so its beats leave back to back. The
+l2_snprsp header returns the snoop's tid and address, the mask the bank reports, kind SNP_DATA,
+SNP_ACK or SNP_NACK, and map zero.
+
+DMA slave
+---------
+
+The slave serves one burst at a time. ``awready`` or ``arready`` rises, from a register, in the
+cycle after a valid is seen while the slave is idle and the core domain is ready, one of them at a
+time, and the two take turns when both wait. The burst ends with its B handshake, or with the R
+handshake of its last beat.
+
+- Bursts with ``burst`` other than INCR or ``size`` other than 5 are refused: a read returns its
+  beats with SLVERR and zero data, a write takes its beats and answers SLVERR, and no line is
+  looked up.
+- A read burst is split into lines. A line asks for the words of its beats in the burst (words 0
+  to 7, 8 to 15, or both) with DMA_READ. The first line's lookup leaves from the AR pins on the AR
+  handshake, and later lines leave from the burst registers, one a cycle while slots and credits
+  allow. Both beats of every line come back, and a beat outside the burst is dropped.
+- A write burst assembles each line from its beats in two half-line registers and sends it with
+  DMA_WRITE, the line's 512 data bits and its 64 byte enables. A half that the burst does not
+  write has its byte enables clear. ``wready`` falls while a full line waits for the lookup bus, so
+  a long burst runs at two beats in three cycles.
+- Answers drain in order. A line that no bank holds gives DECERR (read data zero). ``bresp`` is
+  DECERR if any line missed, else OKAY, and ``bvalid`` rises after the answer of the last line.
+
+Control registers and the clock-domain bridge
+---------------------------------------------
+
+The control registers, the AXI4-Lite slave and a toggle flop run on ctrl_clk. Every AXI4-Lite
+output comes from a register, and each ready rises in the cycle after its valid is seen, so no
+path runs from an input to an output in one cycle. A write is performed when both its address and
+its data are held and no response is waiting.
+
+The crossing rules between the two clocks are these. ctrl_clk rises with every other rising edge
+of clk, and every crossing is a single-cycle synchronous path of 814 ps.
+
+- Phase. The toggle flips on every ctrl_clk edge. In clk it is sampled and then delayed once more,
+  and the two differ exactly in the clk cycles that end on a ctrl_clk edge (``ctrl_edge_next``).
+- Commands. A command register in ctrl_clk is high for one ctrl_clk cycle. The bridge makes its
+  strobe only in the first clk cycle of that ctrl_clk cycle, so each command gives exactly one
+  one-cycle ``cfg_`` strobe, and it copies the command's data into clk registers with it. Every
+  ``cfg_`` input of the map unit therefore comes from a clk register.
+- Status. Each status level of the map unit is held in a clk register that sets whenever the level
+  is high and clears only after a ctrl_clk edge has taken it. A level that is high for one clk
+  cycle (a TLB miss, a short busy) is therefore seen by the control registers. Multi-bit values
+  are registered in clk and read in ctrl_clk.
+
+After a commit or a phase end is issued, the control registers treat the core domain as busy for
+three ctrl_clk cycles, and STATUS shows INSTALL_BUSY or PHASE_BUSY, until the map unit's own busy
+level has had time to arrive. A second command right after the first therefore gets SLVERR, and a
+STATUS read right after the B response never shows the command as finished before it started. The
+window covers a map unit that raises ``cfg_busy`` up to four clk cycles after it takes the strobe.
+A DIRTY read waits in the same way for three ctrl_clk cycles after a DIRTY_SELECT write, which
+covers a ``cfg_dirty_count`` that follows ``cfg_dirty_index`` within five clk cycles.
+
+Command writes (CTRL, DESC_COMMIT, TLB_WRITE) are not taken while STATUS.READY is low: ``awready``
+stays low for their addresses. A commit or a phase end gets SLVERR while the core domain is busy.
+``csr_irq`` is STATUS.TLB_MISS from a ctrl_clk register.
+
+.. list-table:: Command data for the map unit
+   :header-rows: 1
+
+   * - signal
+     - source
+   * - ``cfg_desc_data``
+     - DESC_STAGE7 to DESC_STAGE0, word k in bits [32k+31:32k]
+   * - ``cfg_desc_index``, ``cfg_desc_enable``
+     - DESC_COMMIT bits [5:0] and bit 8
+   * - ``cfg_tlb_data``
+     - [63] VALID, [62:58] zero, [57:28] VA[47:18], [27:0] PA[39:12]
+   * - ``cfg_tlb_set``, ``cfg_tlb_way``
+     - TLB_STAGE_LO bits [5:0] (VA[17:12]), TLB_WRITE bits [1:0]
+   * - ``cfg_dirty_index``
+     - DIRTY_SELECT bits [5:0], copied into clk every cycle
+
+Resets
+------
+
+rst_n is registered on entry in clk and the registered reset goes to the banks, the map unit and
+the top's clk logic. ctrl_rst_n is registered in ctrl_clk and resets the control registers alone,
+including the staged words, as the Interface specification asks. Both are synchronous, and only
+control state is reset: valids, pointers, counters, credits, readies and the strobes. Data
+registers are loaded only with their valid.
+
+STATUS.READY (``cfg_ready``, registered) gates every port: the core ports, the DMA ready signals
+and the l2_rsp and l2_snp credits wait for it, and command writes wait for it on the control port.
+After ctrl_rst_n alone the toggle restarts, ``csr_irq`` starts low and follows TLB_MISS again.
+
+Scan
+----
+
+Chains 0 to 15 go to the banks, ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]`` for bank b, and 16
+and 17 to the map unit. Chains 18 to 20 will run through the top's clk registers and 21 through its
+ctrl_clk registers. They are stitched after placement, so their ``scan_out`` bits are tied low in
+the RTL and their ``scan_in`` bits are not yet read. ``scan_en`` and ``test_mode`` go straight to
+the partitions.
+
+Decisions
+---------
+
+Where the Interface specification and the Partition interfaces leave a choice, we decided:
+
+- The response output register loads on edge 6, so ``rsp_valid`` is sampled on edge 7 as in the
+  Plan's load table.
+- A bank sends the two ``fb_rsp`` beats of a DATA answer in consecutive cycles. The snoop path
+  relies on it to send SNP_DATA back to back without losing a cycle, and an assertion in
+  spm_snoop_port checks it.
+- The crossbar grants a bank its response credits once the bank's ``mu_ready`` is high, so a bank
+  that ignores credits during its sweep loses none.
+- Up to 255 l2_snprsp credits may be held. SNP_NACK for a lookup that no bank hits carries mask
+  zero. A snoop of another kind than REVOKE is looked up as FWD_READ.
+- A command write found with STATUS.READY low when it is performed (the core domain went into
+  reset after its address was taken) gets SLVERR and gives no strobe.
+- Snoop answers keep the order of the snoops, which the Interface specification asks only for one
+  line.
+- W beats wait for their AW. ``wlast`` is checked by an assertion and the burst length decides.
+
+Counting the registers in the RTL gives about 28,000 flip-flops for the top, nearly all of them
+512-bit and 256-bit data: the core port registers (2 x 600 bits a core), the crossbar registers, 16 response slots of
+519 bits, the crossbar response and output registers, and eight answer slots of 512 bits.

@@ -1,0 +1,431 @@
+// Issue stage: picks one bank access a cycle, checks its hazards and drives the macro inputs.
+module spm_bank_issue
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [MAPS-1:0] mu_map_busy,
+
+  // WRITE HALF OF A READ-MODIFY-WRITE
+  input  logic b_valid,
+  input  logic [BANK_LINE_BITS-1:0] b_line,
+  input  logic b_both,
+  input  logic b_data_write,
+  input  logic [LINE_BITS-1:0] b_data,
+  input  logic [31:0] b_state0,
+  input  logic [31:0] b_state1,
+
+  // CORE HEAD
+  input  logic core_valid,
+  input  logic core_write,
+  input  logic [BANK_LINE_BITS-1:0] core_line,
+  input  logic [MAP_BITS-1:0] core_map,
+  input  logic [1:0] core_core,
+  input  logic [ID_BITS-1:0] core_id,
+  input  logic [BE_BITS-1:0] core_be,
+  input  logic [LINE_BITS-1:0] core_wdata,
+  input  logic [1:0] core_slot,
+  input  logic core_page_valid,
+  input  logic [MAP_BITS-1:0] core_page_map,
+  input  logic core_page_retiring,
+  input  logic core_line_full,
+  input  logic core_match,
+  output logic core_pop,
+
+  // SNOOP HEAD
+  input  logic snoop_valid,
+  input  logic snoop_revoke,
+  input  logic [BANK_LINE_BITS-1:0] snoop_line,
+  input  logic [WORDS-1:0] snoop_mask,
+  input  logic [LK_TAG_BITS-1:0] snoop_tag,
+  input  logic [1:0] snoop_entry,
+  output logic snoop_pop,
+
+  // DMA HEAD
+  input  logic dma_valid,
+  input  logic dma_write,
+  input  logic [BANK_LINE_BITS-1:0] dma_line,
+  input  logic [WORDS-1:0] dma_mask,
+  input  logic [LK_TAG_BITS-1:0] dma_tag,
+  input  logic [1:0] dma_entry,
+  input  logic [BE_BITS-1:0] dma_be,
+  input  logic [LINE_BITS-1:0] dma_wdata,
+  input  logic dma_page_valid,
+  input  logic [MAP_BITS-1:0] dma_page_map,
+  input  logic dma_page_retiring,
+  input  logic dma_line_full,
+  input  logic dma_match,
+  output logic dma_pop,
+
+  // FILLED LINE
+  input  logic fill_valid,
+  input  logic [LB_INDEX_BITS-1:0] fill_index,
+  input  logic [BANK_LINE_BITS-1:0] fill_line,
+  input  owner_t fill_owner,
+  output logic fill_issue,
+
+  // COMMAND SLOT
+  input  logic command_valid,
+  input  bank_op_t command_op,
+  input  logic [BANK_LINE_BITS-1:0] command_line,
+  input  logic command_tag_write,
+  input  logic [63:0] command_tag_data,
+  input  logic command_match,
+  output logic command_grant,
+
+  // PHASE SWEEP
+  input  logic sweep_valid,
+  input  logic [ROW_BITS-1:0] sweep_row,
+  input  logic sweep_coherent,
+  input  logic sweeping,
+  output logic sweep_grant,
+
+  // ROOM
+  input  logic [LB_INDEX_BITS-1:0] lb_free_count,
+  input  logic [2:0] response_count,
+  input  logic [2:0] register_count,
+
+  // BLIND WRITE
+  output logic full_set,
+  output logic [BANK_LINE_BITS-1:0] full_set_line,
+
+  // MACRO INPUTS
+  output logic [1:0] data_select,
+  output logic data_write,
+  output logic [ROW_BITS-1:0] data_address,
+  output logic [LINE_BITS-1:0] data_write_data,
+  output logic [1:0] state_select,
+  output logic state_write,
+  output logic [ROW_BITS-1:0] state_address,
+  output logic [31:0] state_write_data0,
+  output logic [31:0] state_write_data1,
+  output logic tag_select,
+  output logic tag_write,
+  output logic [BANK_PAGE_BITS-1:0] tag_address,
+  output logic [63:0] tag_write_data,
+
+  // ACCESS STAGE
+  output logic s4_valid,
+  output bank_op_t s4_op,
+  output logic [BANK_LINE_BITS-1:0] s4_line,
+  output logic s4_page_ok,
+  output logic [MAP_BITS-1:0] s4_map,
+  output logic [1:0] s4_core,
+  output logic [ID_BITS-1:0] s4_id,
+  output logic [WORDS-1:0] s4_mask,
+  output logic [LK_TAG_BITS-1:0] s4_tag,
+  output logic [LB_INDEX_BITS-1:0] s4_source,
+  output logic s4_register_line,
+  output logic s4_coherent,
+  output logic s4_respond,
+  output logic s4_alloc,
+  output logic s4_answer,
+  output logic core_busy
+);
+
+  logic [MAPS-1:0] map_busy;
+  logic [1:0] sweep_turn;
+  logic fill_turn;
+  logic s4_block;
+  logic s4_block_row;
+  logic s4_push;
+  logic s4_register_core;
+  logic s4_register_dma;
+
+  logic response_room;
+  logic register_room;
+  logic buffer_room;
+  logic answer_room;
+
+  bank_op_t core_op;
+  logic core_page_ok;
+  logic core_may_alloc;
+  logic core_ready;
+  bank_op_t snoop_op;
+  logic snoop_ready;
+  bank_op_t dma_op;
+  logic dma_may_alloc;
+  logic dma_ready;
+  logic fill_core;
+  logic fill_writer;
+  logic fill_ready;
+  logic command_ready;
+  logic sweep_ready;
+
+  logic grant_sweep_first;
+  logic grant_snoop;
+  logic grant_dma;
+  logic grant_fill;
+  logic grant_command;
+  logic grant_core;
+  logic grant_sweep_last;
+  logic granted;
+
+  bank_op_t op;
+  logic [BANK_LINE_BITS-1:0] line;
+  logic uses_data;
+  logic uses_state;
+  logic uses_tag;
+  logic both_groups;
+  logic blind_write;
+  logic clear_rows;
+  logic [ROW_BITS-1:0] access_row;
+
+  // REGISTERED INPUTS
+  always_ff @(posedge clk) begin
+    map_busy <= mu_map_busy;
+  end
+
+  // SWEEP TURN
+  // One cycle in four the phase sweep ranks above snoops and DMA, so it always ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sweep_turn <= '0;
+    else
+      sweep_turn <= sweep_turn + 2'd1;
+  end
+
+  // FILL TURN
+  // Fills and core requests take turns when both wait. A fill takes two slots, so with fills ranked
+  // first a burst of them would hold back the misses that reuse the freed line buffers.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_turn <= 1'b0;
+    else if (grant_fill || grant_core)
+      fill_turn <= grant_core;
+  end
+
+  // HAZARD
+  // An access in the access stage that may allocate a line buffer or rewrite its state row blocks its
+  // line for one cycle. Its write half then takes the next slot.
+  function automatic logic hazard(input logic [BANK_LINE_BITS-1:0] candidate,
+                                  input logic [BANK_LINE_BITS-1:0] held,
+                                  input logic block,
+                                  input logic block_row);
+    if (block_row)
+      hazard = held[BANK_LINE_BITS-1:1] == candidate[BANK_LINE_BITS-1:1];
+    else
+      hazard = block && held == candidate;
+  endfunction
+
+  // ROOM
+  assign response_room = response_count + 3'(s4_respond) < 3'(RESPONSES);
+  assign register_room = register_count + 3'(s4_push) < 3'(REGISTERS);
+  assign buffer_room = lb_free_count > LB_INDEX_BITS'(s4_alloc);
+  assign answer_room = !s4_answer;
+
+  // CORE HEAD
+  always_comb begin
+    if (!core_write)
+      core_op = OP_LOAD;
+    else if (&core_be)
+      core_op = OP_STORE_LINE;
+    else
+      core_op = OP_STORE;
+  end
+
+  assign core_page_ok = core_page_valid && core_page_map == core_map;
+  assign core_may_alloc = core_op != OP_STORE_LINE;
+  assign core_ready = core_valid
+                   && !map_busy[core_map]
+                   && !core_page_retiring
+                   && !core_match
+                   && !hazard(core_line, s4_line, s4_block, s4_block_row)
+                   && response_room
+                   && (buffer_room || !core_may_alloc)
+                   && (register_room || !core_write)
+                   && !sweeping;
+
+  // SNOOP HEAD
+  assign snoop_op = snoop_revoke ? OP_REVOKE : OP_FWD_READ;
+  assign snoop_ready = snoop_valid && !hazard(snoop_line, s4_line, s4_block, s4_block_row) && answer_room;
+
+  // DMA HEAD
+  always_comb begin
+    if (!dma_write)
+      dma_op = OP_DMA_READ;
+    else if (&dma_be)
+      dma_op = OP_DMA_LINE;
+    else
+      dma_op = OP_DMA_WRITE;
+  end
+
+  assign dma_may_alloc = !dma_write || |words_partial(dma_be);
+  assign dma_ready = dma_valid
+                  && !dma_page_retiring
+                  && !dma_match
+                  && !hazard(dma_line, s4_line, s4_block, s4_block_row)
+                  && answer_room
+                  && (buffer_room || !dma_may_alloc)
+                  && (register_room || !dma_write);
+
+  // FILLED LINE
+  assign fill_core = fill_owner == OWNER_LOAD || fill_owner == OWNER_STORE;
+  assign fill_writer = fill_owner == OWNER_STORE || fill_owner == OWNER_DMA_WRITE;
+  assign fill_ready = fill_valid
+                   && !hazard(fill_line, s4_line, s4_block, s4_block_row)
+                   && (fill_core ? response_room : answer_room)
+                   && (register_room || !fill_writer);
+
+  // COMMAND SLOT
+  assign command_ready = command_valid && (command_op != OP_RETIRE_LINE || (!command_match && !hazard(command_line, s4_line, s4_block, s4_block_row)));
+  assign sweep_ready = sweep_valid && !((s4_block || s4_block_row) && s4_line[BANK_LINE_BITS-1:1] == sweep_row);
+
+  // ARBITRATION
+  // The write half of a read-modify-write owns the slot two cycles after its read.
+  always_comb begin
+    grant_sweep_first = 1'b0;
+    grant_snoop = 1'b0;
+    grant_dma = 1'b0;
+    grant_fill = 1'b0;
+    grant_command = 1'b0;
+    grant_core = 1'b0;
+    grant_sweep_last = 1'b0;
+    if (!b_valid) begin
+      if (sweep_ready && sweep_turn == 2'd0)
+        grant_sweep_first = 1'b1;
+      else if (snoop_ready)
+        grant_snoop = 1'b1;
+      else if (dma_ready)
+        grant_dma = 1'b1;
+      else if (command_ready)
+        grant_command = 1'b1;
+      else if (fill_ready && (fill_turn || !core_ready))
+        grant_fill = 1'b1;
+      else if (core_ready)
+        grant_core = 1'b1;
+      else if (sweep_ready)
+        grant_sweep_last = 1'b1;
+    end
+  end
+
+  assign granted = grant_sweep_first || grant_snoop || grant_dma || grant_fill || grant_command || grant_core || grant_sweep_last;
+  assign core_pop = grant_core;
+  assign snoop_pop = grant_snoop;
+  assign dma_pop = grant_dma;
+  assign fill_issue = grant_fill;
+  assign command_grant = grant_command;
+  assign sweep_grant = grant_sweep_first || grant_sweep_last;
+
+  // SELECTED ACCESS
+  always_comb begin
+    op = OP_NONE;
+    line = '0;
+    if (grant_snoop) begin
+      op = snoop_op;
+      line = snoop_line;
+    end
+    if (grant_dma) begin
+      op = dma_op;
+      line = dma_line;
+    end
+    if (grant_fill) begin
+      op = OP_FILL;
+      line = fill_line;
+    end
+    if (grant_command) begin
+      op = command_op;
+      line = command_line;
+    end
+    if (grant_core) begin
+      op = core_op;
+      line = core_line;
+    end
+    if (sweep_grant) begin
+      op = OP_SWEEP;
+      line = {sweep_row, 1'b0};
+    end
+  end
+
+  assign uses_data = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FWD_READ, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL, OP_RETIRE_LINE};
+  assign uses_state = op != OP_NONE && op != OP_TAG_CLEAR;
+  assign uses_tag = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_RETIRE_LINE, OP_TAG_CLEAR, OP_CLEAR}
+                 || (op == OP_INSTALL_ROW && command_tag_write);
+  assign both_groups = op inside {OP_SWEEP, OP_INSTALL_ROW, OP_CLEAR};
+  assign blind_write = (grant_core && core_op == OP_STORE_LINE && core_page_ok) || (grant_dma && dma_op == OP_DMA_LINE && dma_page_valid);
+  assign clear_rows = grant_command && (command_op == OP_INSTALL_ROW || command_op == OP_CLEAR);
+  assign access_row = b_valid ? b_line[BANK_LINE_BITS-1:1] : line[BANK_LINE_BITS-1:1];
+
+  // DATA MACROS
+  assign data_select[0] = b_valid ? b_data_write && !b_line[0] : uses_data && !line[0];
+  assign data_select[1] = b_valid ? b_data_write && b_line[0] : uses_data && line[0];
+  assign data_write = b_valid || blind_write;
+  assign data_address = access_row;
+  assign data_write_data = b_valid ? b_data : (grant_dma ? dma_wdata : core_wdata);
+
+  // STATE MACROS
+  assign state_select[0] = b_valid ? b_both || !b_line[0] : uses_state && (both_groups || !line[0]);
+  assign state_select[1] = b_valid ? b_both || b_line[0] : uses_state && (both_groups || line[0]);
+  assign state_write = b_valid || blind_write || clear_rows;
+  assign state_address = access_row;
+  assign state_write_data0 = b_valid ? b_state0 : (blind_write ? ROW_REGISTERED : ROW_INVALID);
+  assign state_write_data1 = b_valid ? b_state1 : (blind_write ? ROW_REGISTERED : ROW_INVALID);
+
+  // FORWARD TAG
+  assign tag_select = !b_valid && uses_tag;
+  assign tag_write = grant_command && (command_op == OP_TAG_CLEAR || command_op == OP_CLEAR || command_tag_write);
+  assign tag_address = line[BANK_LINE_BITS-1:2];
+  assign tag_write_data = command_tag_data;
+
+  // BLIND WRITE
+  assign full_set = blind_write;
+  assign full_set_line = line;
+
+  // ACCESS STAGE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_respond <= 1'b0;
+      s4_push <= 1'b0;
+      s4_alloc <= 1'b0;
+      s4_answer <= 1'b0;
+      s4_block <= 1'b0;
+      s4_block_row <= 1'b0;
+    end else begin
+      s4_valid <= granted && op != OP_INSTALL_ROW && op != OP_TAG_CLEAR && op != OP_CLEAR;
+      s4_respond <= grant_core || (grant_fill && fill_core);
+      s4_push <= (grant_core && core_write) || (grant_dma && dma_write) || (grant_fill && fill_writer);
+      s4_alloc <= (grant_core && core_may_alloc) || (grant_dma && dma_may_alloc);
+      s4_answer <= grant_snoop || grant_dma || (grant_fill && !fill_core);
+      s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
+      s4_block_row <= sweep_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_op <= op;
+    s4_line <= line;
+    s4_page_ok <= grant_core ? core_page_ok : (grant_dma ? dma_page_valid : 1'b1);
+    s4_map <= grant_dma ? dma_page_map : core_map;
+    s4_core <= core_core;
+    s4_id <= core_id;
+    s4_mask <= grant_dma ? dma_mask : snoop_mask;
+    s4_tag <= grant_dma ? dma_tag : snoop_tag;
+    s4_register_core <= !core_line_full;
+    s4_register_dma <= !dma_line_full;
+    s4_coherent <= sweep_coherent;
+    if (grant_fill)
+      s4_source <= fill_index;
+    else if (grant_dma)
+      s4_source <= LB_INDEX_BITS'(dma_entry);
+    else if (grant_snoop)
+      s4_source <= LB_INDEX_BITS'(snoop_entry);
+    else
+      s4_source <= LB_INDEX_BITS'(core_slot);
+  end
+
+  // Both heads' bits are registered, so the choice between them follows the access.
+  assign s4_register_line = s4_op == OP_DMA_LINE ? s4_register_dma : s4_register_core;
+
+  assign core_busy = s4_valid && s4_op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FILL};
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && b_valid)
+      assert (!granted);
+    if (rst_n && blind_write)
+      assert (!hazard(line, s4_line, s4_block, s4_block_row));
+  end
+
+endmodule

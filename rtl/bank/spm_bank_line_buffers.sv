@@ -1,0 +1,290 @@
+// Line buffers that hold misses until their fill has been written.
+module spm_bank_line_buffers
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+#(
+  parameter int ENTRIES = 19
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // FILL BEATS
+  input  logic fb_fill_valid,
+  input  logic [LB_INDEX_BITS-1:0] fb_fill_tag,
+  input  logic fb_fill_beat,
+  input  logic [BEAT_BITS-1:0] fb_fill_data,
+
+  // ALLOCATION
+  input  logic alloc_prepare,
+  input  logic alloc_valid,
+  input  logic [BANK_LINE_BITS-1:0] alloc_line,
+  input  logic [PA_LINE_BITS-1:0] alloc_pa,
+  input  logic [WORDS-1:0] alloc_fill_mask,
+  input  logic [WORDS-1:0] alloc_response_mask,
+  input  owner_t alloc_owner,
+  input  logic [1:0] alloc_core,
+  input  logic [ID_BITS-1:0] alloc_id,
+  input  logic [LK_TAG_BITS-1:0] alloc_tag,
+  input  logic [MAP_BITS-1:0] alloc_map,
+  input  logic [BE_BITS-1:0] alloc_write_be,
+  input  logic [LINE_BITS-1:0] alloc_data,
+  output logic [LB_INDEX_BITS-1:0] free_count,
+
+  // RELEASE
+  input  logic release_valid,
+  input  logic [LB_INDEX_BITS-1:0] release_index,
+
+  // FILLED LINE
+  output logic fill_valid,
+  output logic [LB_INDEX_BITS-1:0] fill_index,
+  output logic [BANK_LINE_BITS-1:0] fill_line,
+  output owner_t fill_owner,
+  input  logic fill_issue,
+
+  // READ REQUEST
+  output logic read_valid,
+  output logic [LB_INDEX_BITS-1:0] read_index,
+  output logic [PA_LINE_BITS-1:0] read_pa,
+  output logic [WORDS-1:0] read_mask,
+  input  logic read_sent,
+
+  // LINE MATCH
+  input  logic [BANK_LINE_BITS-1:0] core_line,
+  input  logic [BANK_LINE_BITS-1:0] dma_line,
+  input  logic [BANK_LINE_BITS-1:0] command_line,
+  output logic core_match,
+  output logic dma_match,
+  output logic command_match,
+
+  // PHASE
+  input  logic phase_mark,
+  output logic drain_busy,
+
+  // ACCESS STAGE READ
+  input  logic [LB_INDEX_BITS-1:0] read_buffer,
+  output logic [LINE_BITS-1:0] buffer_data,
+  output logic [BE_BITS-1:0] buffer_write_be,
+  output logic [WORDS-1:0] buffer_fill_mask,
+  output logic [WORDS-1:0] buffer_response_mask,
+  output owner_t buffer_owner,
+  output logic [1:0] buffer_core,
+  output logic [ID_BITS-1:0] buffer_id,
+  output logic [LK_TAG_BITS-1:0] buffer_tag,
+  output logic [MAP_BITS-1:0] buffer_map,
+  output logic [PA_LINE_BITS-1:0] buffer_pa,
+  output logic buffer_phase
+);
+
+  logic [ENTRIES-1:0] busy;
+  logic [ENTRIES-1:0] read_pending;
+  logic [ENTRIES-1:0] beat0_in;
+  logic [ENTRIES-1:0] beat1_in;
+  logic [ENTRIES-1:0] issued;
+  logic [ENTRIES-1:0] phase;
+  logic [ENTRIES-1:0] alloc_here;
+  logic [ENTRIES-1:0] fill_here;
+  logic [ENTRIES-1:0] entry_clk;
+  logic [LB_INDEX_BITS-1:0] free_index;
+  logic beat_valid;
+  logic [LB_INDEX_BITS-1:0] beat_tag;
+  logic beat_number;
+  logic [BEAT_BITS-1:0] beat_data;
+  logic beat_clk;
+
+  logic [BANK_LINE_BITS-1:0] entry_line [ENTRIES];
+  logic [PA_LINE_BITS-1:0] entry_pa [ENTRIES];
+  logic [WORDS-1:0] entry_fill_mask [ENTRIES];
+  logic [WORDS-1:0] entry_response_mask [ENTRIES];
+  owner_t entry_owner [ENTRIES];
+  logic [1:0] entry_core [ENTRIES];
+  logic [ID_BITS-1:0] entry_id [ENTRIES];
+  logic [LK_TAG_BITS-1:0] entry_tag [ENTRIES];
+  logic [MAP_BITS-1:0] entry_map [ENTRIES];
+  logic [BE_BITS-1:0] entry_write_be [ENTRIES];
+  logic [LINE_BITS-1:0] entry_data [ENTRIES];
+
+  // FILL BEAT REGISTER
+  // Fill beats are registered on entry and written into their line buffer in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= fb_fill_valid;
+  end
+
+  spm_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (fb_fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_tag <= fb_fill_tag;
+    beat_number <= fb_fill_beat;
+    beat_data <= fb_fill_data;
+  end
+
+  // FREE ENTRY
+  always_comb begin
+    free_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (!busy[i])
+        free_index = LB_INDEX_BITS'(i);
+  end
+
+  // ENTRY STORAGE
+  // A fill beat writes the bytes that the owner's store does not write, so the entry ends up holding the merged line.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign alloc_here[i] = alloc_prepare && free_index == LB_INDEX_BITS'(i);
+    assign fill_here[i] = beat_valid && beat_tag == LB_INDEX_BITS'(i);
+
+    spm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (alloc_here[i] || fill_here[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [BANK_LINE_BITS-1:0] line_q;
+    logic [PA_LINE_BITS-1:0] pa_q;
+    logic [WORDS-1:0] fill_mask_q;
+    logic [WORDS-1:0] response_mask_q;
+    owner_t owner_q;
+    logic [1:0] core_q;
+    logic [ID_BITS-1:0] id_q;
+    logic [LK_TAG_BITS-1:0] tag_q;
+    logic [MAP_BITS-1:0] map_q;
+    logic [BE_BITS-1:0] write_be_q;
+    logic [LINE_BITS-1:0] data_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (alloc_here[i]) begin
+        line_q <= alloc_line;
+        pa_q <= alloc_pa;
+        fill_mask_q <= alloc_fill_mask;
+        response_mask_q <= alloc_response_mask;
+        owner_q <= alloc_owner;
+        core_q <= alloc_core;
+        id_q <= alloc_id;
+        tag_q <= alloc_tag;
+        map_q <= alloc_map;
+        write_be_q <= alloc_write_be;
+        data_q <= alloc_data;
+      end else begin
+        for (int b = 0; b < 32; b++) begin
+          if (!write_be_q[32*beat_number+b])
+            data_q[256*beat_number+8*b+:8] <= beat_data[8*b+:8];
+        end
+      end
+    end
+
+    assign entry_line[i] = line_q;
+    assign entry_pa[i] = pa_q;
+    assign entry_fill_mask[i] = fill_mask_q;
+    assign entry_response_mask[i] = response_mask_q;
+    assign entry_owner[i] = owner_q;
+    assign entry_core[i] = core_q;
+    assign entry_id[i] = id_q;
+    assign entry_tag[i] = tag_q;
+    assign entry_map[i] = map_q;
+    assign entry_write_be[i] = write_be_q;
+    assign entry_data[i] = data_q;
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      read_pending <= '0;
+      beat0_in <= '0;
+      beat1_in <= '0;
+      issued <= '0;
+      phase <= '0;
+      free_count <= LB_INDEX_BITS'(ENTRIES);
+    end else begin
+      free_count <= free_count - LB_INDEX_BITS'(alloc_valid) + LB_INDEX_BITS'(release_valid);
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (phase_mark && busy[i])
+          phase[i] <= 1'b1;
+        if (alloc_valid && alloc_here[i]) begin
+          busy[i] <= 1'b1;
+          read_pending[i] <= 1'b1;
+          beat0_in[i] <= 1'b0;
+          beat1_in[i] <= 1'b0;
+          issued[i] <= 1'b0;
+          phase[i] <= 1'b0;
+        end
+        if (read_sent && read_index == LB_INDEX_BITS'(i))
+          read_pending[i] <= 1'b0;
+        if (fill_here[i] && !beat_number)
+          beat0_in[i] <= 1'b1;
+        if (fill_here[i] && beat_number)
+          beat1_in[i] <= 1'b1;
+        if (fill_issue && fill_index == LB_INDEX_BITS'(i))
+          issued[i] <= 1'b1;
+        if (release_valid && release_index == LB_INDEX_BITS'(i))
+          busy[i] <= 1'b0;
+      end
+    end
+  end
+
+  // FILLED LINE
+  always_comb begin
+    fill_valid = 1'b0;
+    fill_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (busy[i] && beat0_in[i] && beat1_in[i] && !issued[i]) begin
+        fill_valid = 1'b1;
+        fill_index = LB_INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign fill_line = entry_line[fill_index];
+  assign fill_owner = entry_owner[fill_index];
+
+  // READ REQUEST
+  always_comb begin
+    read_valid = 1'b0;
+    read_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (busy[i] && read_pending[i]) begin
+        read_valid = 1'b1;
+        read_index = LB_INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign read_pa = entry_pa[read_index];
+  assign read_mask = entry_fill_mask[read_index];
+
+  // LINE MATCH
+  always_comb begin
+    core_match = 1'b0;
+    dma_match = 1'b0;
+    command_match = 1'b0;
+    drain_busy = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      core_match = core_match || (busy[i] && entry_line[i] == core_line);
+      dma_match = dma_match || (busy[i] && entry_line[i] == dma_line);
+      command_match = command_match || (busy[i] && entry_line[i] == command_line);
+      drain_busy = drain_busy || (busy[i] && (phase[i] || !entry_owner[i][1]));
+    end
+  end
+
+  // ACCESS STAGE READ
+  assign buffer_data = entry_data[read_buffer];
+  assign buffer_write_be = entry_write_be[read_buffer];
+  assign buffer_fill_mask = entry_fill_mask[read_buffer];
+  assign buffer_response_mask = entry_response_mask[read_buffer];
+  assign buffer_owner = entry_owner[read_buffer];
+  assign buffer_core = entry_core[read_buffer];
+  assign buffer_id = entry_id[read_buffer];
+  assign buffer_tag = entry_tag[read_buffer];
+  assign buffer_map = entry_map[read_buffer];
+  assign buffer_pa = entry_pa[read_buffer];
+  assign buffer_phase = phase[read_buffer];
+
+endmodule

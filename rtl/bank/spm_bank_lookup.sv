@@ -1,0 +1,292 @@
+// Snoop and DMA lookups: reverse-tag search, hit answer and the snoop and DMA queues.
+module spm_bank_lookup
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic open,
+
+  // LOOKUPS
+  input  logic fb_lk_valid,
+  input  logic [1:0] fb_lk_op,
+  input  logic [PA_LINE_BITS-1:0] fb_lk_addr,
+  input  logic [WORDS-1:0] fb_lk_mask,
+  input  logic [LK_TAG_BITS-1:0] fb_lk_tag,
+  input  logic [LINE_BITS-1:0] fb_lk_wdata,
+  input  logic [BE_BITS-1:0] fb_lk_be,
+  output logic fb_lk_credit,
+  output logic fb_lk_hit,
+
+  // REVERSE TAG FOR COMMANDS
+  input  logic command_select,
+  input  logic command_write,
+  input  logic [5:0] command_address,
+  input  logic [255:0] command_write_data,
+  input  logic command_waiting,
+  output logic port_free,
+  output logic [255:0] tag_read_data,
+
+  // SNOOP HEAD
+  output logic snoop_valid,
+  output logic snoop_revoke,
+  output logic [BANK_LINE_BITS-1:0] snoop_line,
+  output logic [WORDS-1:0] snoop_mask,
+  output logic [LK_TAG_BITS-1:0] snoop_tag,
+  output logic [1:0] snoop_entry,
+  input  logic snoop_pop,
+
+  // DMA HEAD
+  output logic dma_valid,
+  output logic dma_write,
+  output logic [BANK_LINE_BITS-1:0] dma_line,
+  output logic [WORDS-1:0] dma_mask,
+  output logic [LK_TAG_BITS-1:0] dma_tag,
+  output logic [1:0] dma_entry,
+  output logic [BE_BITS-1:0] dma_be,
+  output logic [LINE_BITS-1:0] dma_wdata,
+  input  logic dma_pop,
+
+  // ACCESS STAGE READ
+  input  logic [1:0] read_entry,
+  output logic [LINE_BITS-1:0] read_wdata,
+  output logic [BE_BITS-1:0] read_be,
+
+  // RETIRE DRAIN
+  input  logic [BANK_PAGE_BITS-1:0] drain_page,
+  output logic drain_pending
+);
+
+  logic [LOOKUPS-1:0] used;
+  logic [LOOKUPS-1:0] resolved;
+  logic [LOOKUPS-1:0] entry_clk;
+  logic [BANK_PAGE_BITS-1:0] entry_page [LOOKUPS];
+  logic [1:0] entry_op [LOOKUPS];
+  logic [PA_LINE_BITS-1:0] entry_addr [LOOKUPS];
+  logic [WORDS-1:0] entry_mask [LOOKUPS];
+  logic [LK_TAG_BITS-1:0] entry_tag [LOOKUPS];
+  logic [LINE_BITS-1:0] entry_wdata [LOOKUPS];
+  logic [BE_BITS-1:0] entry_be [LOOKUPS];
+
+  logic [1:0] free_entry;
+  logic stage1_valid;
+  logic [1:0] stage1_entry;
+  logic [5:0] stage1_set;
+  logic stage2_valid;
+  logic [1:0] stage2_entry;
+  logic [3:0] way_hit;
+  logic hit;
+  logic [BANK_PAGE_BITS-1:0] hit_page;
+  logic snoop_push;
+  logic dma_push;
+  logic miss;
+  logic [2:0] credits_owed;
+
+  logic [1:0] snoop_fifo [LOOKUPS];
+  logic [1:0] snoop_write_pointer;
+  logic [1:0] snoop_read_pointer;
+  logic [2:0] snoop_count;
+  logic [1:0] dma_fifo [LOOKUPS];
+  logic [1:0] dma_write_pointer;
+  logic [1:0] dma_read_pointer;
+  logic [2:0] dma_count;
+
+  // FREE ENTRY
+  // The top sends a lookup only with a credit, so an entry is always free when one arrives.
+  always_comb begin
+    free_entry = '0;
+    for (int e = LOOKUPS - 1; e >= 0; e--)
+      if (!used[e])
+        free_entry = 2'(e);
+  end
+
+  // ENTRY STORAGE
+  for (genvar e = 0; e < LOOKUPS; e++) begin : g_entry
+    spm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fb_lk_valid && free_entry == 2'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[e])
+    );
+
+    logic [1:0] op_q;
+    logic [PA_LINE_BITS-1:0] addr_q;
+    logic [WORDS-1:0] mask_q;
+    logic [LK_TAG_BITS-1:0] tag_q;
+    logic [LINE_BITS-1:0] wdata_q;
+    logic [BE_BITS-1:0] be_q;
+
+    always_ff @(posedge entry_clk[e]) begin
+      op_q <= fb_lk_op;
+      addr_q <= fb_lk_addr;
+      mask_q <= fb_lk_mask;
+      tag_q <= fb_lk_tag;
+      wdata_q <= fb_lk_wdata;
+      be_q <= fb_lk_be;
+    end
+
+    assign entry_op[e] = op_q;
+    assign entry_addr[e] = addr_q;
+    assign entry_mask[e] = mask_q;
+    assign entry_tag[e] = tag_q;
+    assign entry_wdata[e] = wdata_q;
+    assign entry_be[e] = be_q;
+  end
+
+  // SEARCH STAGES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= fb_lk_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_entry <= free_entry;
+    stage1_set <= fb_lk_addr[9:4] ^ fb_lk_addr[15:10];
+    stage2_entry <= stage1_entry;
+  end
+
+  // REVERSE TAG
+  // A lookup always wins the macro, so the hit answer has a fixed latency.
+  spm_sram_64x256 u_reverse_tag (
+    .clk        (clk),
+    .select     (stage1_valid || command_select),
+    .write      (!stage1_valid && command_write),
+    .address    (stage1_valid ? stage1_set : command_address),
+    .write_data (command_write_data),
+    .read_data  (tag_read_data)
+  );
+
+  assign port_free = !stage1_valid;
+
+  // COMPARE
+  always_comb begin
+    hit_page = '0;
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = tag_read_data[64*w+63] && tag_read_data[64*w+7+:PA_PAGE_BITS] == entry_addr[stage2_entry][PA_LINE_BITS-1:2];
+      hit_page = hit_page | (way_hit[w] ? tag_read_data[64*w+:BANK_PAGE_BITS] : '0);
+    end
+  end
+
+  assign hit = |way_hit;
+  assign miss = stage2_valid && !hit;
+  assign snoop_push = stage2_valid && hit && !entry_op[stage2_entry][1];
+  assign dma_push = stage2_valid && hit && entry_op[stage2_entry][1];
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      resolved <= '0;
+    end else begin
+      for (int e = 0; e < LOOKUPS; e++) begin
+        if (fb_lk_valid && free_entry == 2'(e)) begin
+          used[e] <= 1'b1;
+          resolved[e] <= 1'b0;
+        end
+        if (stage2_valid && stage2_entry == 2'(e)) begin
+          resolved[e] <= 1'b1;
+          if (!hit)
+            used[e] <= 1'b0;
+        end
+        if (snoop_pop && snoop_entry == 2'(e))
+          used[e] <= 1'b0;
+        if (dma_pop && dma_entry == 2'(e))
+          used[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid && hit)
+      entry_page[stage2_entry] <= hit_page;
+  end
+
+  // HIT ANSWER AND CREDITS
+  // Credits are held back while a command waits for the reverse tag, so the lookups in flight run
+  // out and the command finds the macro free without delaying any lookup.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_lk_hit <= 1'b0;
+      fb_lk_credit <= 1'b0;
+      credits_owed <= '0;
+    end else begin
+      fb_lk_hit <= stage2_valid && hit;
+      fb_lk_credit <= credits_owed != '0 && !command_waiting;
+      credits_owed <= credits_owed - 3'(credits_owed != '0 && !command_waiting) + 3'(miss) + 3'(snoop_pop) + 3'(dma_pop) + (open ? 3'(LOOKUPS) : 3'd0);
+    end
+  end
+
+  // SNOOP QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_write_pointer <= '0;
+      snoop_read_pointer <= '0;
+      snoop_count <= '0;
+    end else begin
+      if (snoop_push)
+        snoop_write_pointer <= snoop_write_pointer + 2'd1;
+      if (snoop_pop)
+        snoop_read_pointer <= snoop_read_pointer + 2'd1;
+      snoop_count <= snoop_count + 3'(snoop_push) - 3'(snoop_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_push)
+      snoop_fifo[snoop_write_pointer] <= stage2_entry;
+  end
+
+  assign snoop_valid = snoop_count != '0;
+  assign snoop_entry = snoop_fifo[snoop_read_pointer];
+  assign snoop_revoke = entry_op[snoop_entry] == LK_REVOKE;
+  assign snoop_line = {entry_page[snoop_entry], entry_addr[snoop_entry][1:0]};
+  assign snoop_mask = entry_mask[snoop_entry];
+  assign snoop_tag = entry_tag[snoop_entry];
+
+  // DMA QUEUE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_write_pointer <= '0;
+      dma_read_pointer <= '0;
+      dma_count <= '0;
+    end else begin
+      if (dma_push)
+        dma_write_pointer <= dma_write_pointer + 2'd1;
+      if (dma_pop)
+        dma_read_pointer <= dma_read_pointer + 2'd1;
+      dma_count <= dma_count + 3'(dma_push) - 3'(dma_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dma_push)
+      dma_fifo[dma_write_pointer] <= stage2_entry;
+  end
+
+  assign dma_valid = dma_count != '0;
+  assign dma_entry = dma_fifo[dma_read_pointer];
+  assign dma_write = entry_op[dma_entry] == LK_DMA_WRITE;
+  assign dma_line = {entry_page[dma_entry], entry_addr[dma_entry][1:0]};
+  assign dma_mask = entry_mask[dma_entry];
+  assign dma_tag = entry_tag[dma_entry];
+  assign dma_be = entry_be[dma_entry];
+  assign dma_wdata = entry_wdata[dma_entry];
+
+  // ACCESS STAGE READ
+  assign read_wdata = entry_wdata[read_entry];
+  assign read_be = entry_be[read_entry];
+
+  // RETIRE DRAIN
+  always_comb begin
+    drain_pending = 1'b0;
+    for (int e = 0; e < LOOKUPS; e++)
+      drain_pending = drain_pending || (used[e] && (!resolved[e] || entry_page[e] == drain_page));
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// Page flags and the vector of fully Registered lines, read in the issue cycle.
+module spm_bank_pages
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [MAPS-1:0] mu_coherent,
+
+  // PAGE UPDATES
+  input  logic install,
+  input  logic [BANK_PAGE_BITS-1:0] install_page,
+  input  logic [MAP_BITS-1:0] install_map,
+  input  logic retire_start,
+  input  logic retire_end,
+  input  logic [BANK_PAGE_BITS-1:0] retire_page,
+
+  // LINE UPDATES
+  input  logic full_set,
+  input  logic [BANK_LINE_BITS-1:0] full_set_line,
+  input  logic full_update,
+  input  logic [BANK_LINE_BITS-1:0] full_update_line,
+  input  logic full_update_value,
+
+  // CORE HEAD
+  input  logic [BANK_LINE_BITS-1:0] core_line,
+  output logic core_page_valid,
+  output logic [MAP_BITS-1:0] core_page_map,
+  output logic core_page_retiring,
+  output logic core_line_full,
+
+  // DMA HEAD
+  input  logic [BANK_LINE_BITS-1:0] dma_line,
+  output logic dma_page_valid,
+  output logic [MAP_BITS-1:0] dma_page_map,
+  output logic dma_page_retiring,
+  output logic dma_line_full,
+
+  // SWEEP PAGE
+  input  logic [BANK_PAGE_BITS-1:0] sweep_page,
+  output logic sweep_coherent
+);
+
+  localparam int PAGES = 1 << BANK_PAGE_BITS;
+  localparam int LINES = 1 << BANK_LINE_BITS;
+
+  logic [PAGES-1:0] page_valid;
+  logic [PAGES-1:0] page_retiring;
+  logic [MAP_BITS-1:0] page_map [PAGES];
+  logic [LINES-1:0] line_full;
+  logic [MAPS-1:0] coherent;
+  logic set_pending;
+  logic [BANK_LINE_BITS-1:0] set_line;
+  logic update_pending;
+  logic [BANK_LINE_BITS-1:0] update_line;
+  logic update_value;
+
+  // PAGE FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_valid <= '0;
+      page_retiring <= '0;
+    end else begin
+      if (install)
+        page_valid[install_page] <= 1'b1;
+      if (retire_start)
+        page_retiring[retire_page] <= 1'b1;
+      if (retire_end) begin
+        page_valid[retire_page] <= 1'b0;
+        page_retiring[retire_page] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (install)
+      page_map[install_page] <= install_map;
+    coherent <= mu_coherent;
+  end
+
+  // FULLY REGISTERED LINES
+  // A blind write sets its line from the issue cycle, and an access that rewrites a state row sets
+  // or clears it when the new row is known. Both updates are registered and reach the vector one
+  // cycle later, so a read in that cycle takes the pending value instead. An install clears the
+  // page's four lines and wins over a pending update.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_pending <= 1'b0;
+      update_pending <= 1'b0;
+    end else begin
+      set_pending <= full_set;
+      update_pending <= full_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_line <= full_set_line;
+    update_line <= full_update_line;
+    update_value <= full_update_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_full <= '0;
+    end else begin
+      if (set_pending)
+        line_full[set_line] <= 1'b1;
+      if (update_pending)
+        line_full[update_line] <= update_value;
+      if (install)
+        line_full[{install_page, 2'd0}+:4] <= 4'd0;
+    end
+  end
+
+  // QUERIES
+  assign core_page_valid = page_valid[core_line[BANK_LINE_BITS-1:2]];
+  assign core_page_map = page_map[core_line[BANK_LINE_BITS-1:2]];
+  assign core_page_retiring = page_retiring[core_line[BANK_LINE_BITS-1:2]];
+  assign core_line_full = update_pending && update_line == core_line ? update_value
+                        : set_pending && set_line == core_line ? 1'b1
+                        : line_full[core_line];
+
+  assign dma_page_valid = page_valid[dma_line[BANK_LINE_BITS-1:2]];
+  assign dma_page_map = page_map[dma_line[BANK_LINE_BITS-1:2]];
+  assign dma_page_retiring = page_retiring[dma_line[BANK_LINE_BITS-1:2]];
+  assign dma_line_full = update_pending && update_line == dma_line ? update_value
+                       : set_pending && set_line == dma_line ? 1'b1
+                       : line_full[dma_line];
+
+  assign sweep_coherent = page_valid[sweep_page] && coherent[page_map[sweep_page]];
+
+endmodule

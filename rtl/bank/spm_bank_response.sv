@@ -1,0 +1,132 @@
+// Core response buffer, drained towards the crossbar with its credits.
+module spm_bank_response
+  import spm_pkg::*;
+  import spm_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // ACCESS STAGE
+  input  logic prepare,
+  input  logic push,
+  input  logic [1:0] push_core,
+  input  logic [ID_BITS-1:0] push_id,
+  input  logic push_err,
+  input  logic [LINE_BITS-1:0] push_data,
+  output logic [2:0] count,
+
+  // CROSSBAR RESPONSES
+  output logic xb_rsp_valid,
+  output logic [1:0] xb_rsp_core,
+  output logic [ID_BITS-1:0] xb_rsp_id,
+  output logic xb_rsp_err,
+  output logic [LINE_BITS-1:0] xb_rsp_rdata,
+  input  logic xb_rsp_credit
+);
+
+  localparam int QUEUED = RESPONSES - 1;
+
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [1:0] queued;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic head_full;
+  logic head_free;
+  logic head_from_queue;
+  logic head_from_push;
+  logic head_full_next;
+  logic to_queue;
+  logic head_clk;
+  logic [QUEUED-1:0] slot_clk;
+  logic [1:0] slot_core [QUEUED];
+  logic [ID_BITS-1:0] slot_id [QUEUED];
+  logic slot_err [QUEUED];
+  logic [LINE_BITS-1:0] slot_data [QUEUED];
+
+  // HEAD REGISTER
+  // The oldest response sits in a register that drives the ports, and the others wait in three
+  // slots behind it. A response that finds the head free goes straight into it, so an empty buffer
+  // adds no cycle.
+  assign head_full = count != '0;
+  assign head_free = !head_full || xb_rsp_valid;
+  assign head_from_queue = head_free && queued != '0;
+  assign head_from_push = head_free && queued == '0 && prepare;
+  assign head_full_next = (head_full && !xb_rsp_valid) || queued != '0 || push;
+  assign to_queue = push && !(head_free && queued == '0);
+
+  spm_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_from_queue || head_from_push),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_queue) begin
+      xb_rsp_core <= slot_core[read_pointer];
+      xb_rsp_id <= slot_id[read_pointer];
+      xb_rsp_err <= slot_err[read_pointer];
+      xb_rsp_rdata <= slot_data[read_pointer];
+    end else begin
+      xb_rsp_core <= push_core;
+      xb_rsp_id <= push_id;
+      xb_rsp_err <= push_err;
+      xb_rsp_rdata <= push_data;
+    end
+  end
+
+  // SLOTS
+  // The issue stage keeps room for every access in flight, so the slot under the write pointer can
+  // be written before the hit is known.
+  for (genvar s = 0; s < QUEUED; s++) begin : g_slot
+    spm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (prepare && !(head_free && queued == '0) && write_pointer == 2'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[s])
+    );
+
+    logic [1:0] core_q;
+    logic [ID_BITS-1:0] id_q;
+    logic err_q;
+    logic [LINE_BITS-1:0] data_q;
+
+    always_ff @(posedge slot_clk[s]) begin
+      core_q <= push_core;
+      id_q <= push_id;
+      err_q <= push_err;
+      data_q <= push_data;
+    end
+
+    assign slot_core[s] = core_q;
+    assign slot_id[s] = id_q;
+    assign slot_err[s] = err_q;
+    assign slot_data[s] = data_q;
+  end
+
+  // POINTERS AND CREDITS
+  assign credits_next = credits + CREDIT_BITS'(xb_rsp_credit) - CREDIT_BITS'(xb_rsp_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queued <= '0;
+      count <= '0;
+      credits <= '0;
+      xb_rsp_valid <= 1'b0;
+    end else begin
+      if (to_queue)
+        write_pointer <= write_pointer == 2'(QUEUED - 1) ? '0 : write_pointer + 2'd1;
+      if (head_from_queue)
+        read_pointer <= read_pointer == 2'(QUEUED - 1) ? '0 : read_pointer + 2'd1;
+      queued <= queued + 2'(to_queue) - 2'(head_from_queue);
+      count <= count + 3'(push) - 3'(xb_rsp_valid);
+      credits <= credits_next;
+      xb_rsp_valid <= head_full_next && credits_next != '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Response side of the crossbar: response slots for each bank and a round-robin choice of a bank for each core.
+module spm_xbar_rsp
+  import spm_pkg::*;
+  import spm_top_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // BANKS
+  input  logic [BANKS-1:0] bank_ready,
+  input  logic [BANKS-1:0] bank_valid,
+  input  logic [BANKS-1:0][1:0] bank_core,
+  input  core_response_t [BANKS-1:0] bank_response,
+  output logic [BANKS-1:0] bank_credit,
+
+  // CORE PORTS
+  output logic [CORES-1:0] core_valid,
+  output core_response_t [CORES-1:0] core_response
+);
+
+  localparam int RESPONSE_BITS = $bits(core_response_t);
+  localparam int SLOT_BITS = 2 + RESPONSE_BITS;
+
+  logic [BANKS-1:0] ready_q;
+  logic [BANKS-1:0] offer;
+  logic [BANKS-1:0][1:0] offer_core;
+  logic [BANKS-1:0][RESPONSE_BITS-1:0] offer_response;
+  logic [BANKS-1:0] taken;
+  logic [CORES-1:0][BANKS-1:0] grant;
+
+  // BANK READY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= bank_ready;
+    end
+  end
+
+  // RESPONSE SLOTS
+  // A response that its core takes at once does not enter the slots, so that an idle crossbar adds one cycle.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
+    logic waiting;
+    logic [SLOT_BITS-1:0] waiting_slot;
+
+    spm_queue #(
+      .DEPTH(RSP_SLOTS),
+      .WIDTH(SLOT_BITS)
+    ) u_slots (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(bank_valid[bank] & (waiting | ~taken[bank])),
+      .push_data({bank_core[bank], bank_response[bank]}),
+      .pop(waiting & taken[bank]),
+      .nonempty(waiting),
+      .head(waiting_slot)
+    );
+
+    assign offer[bank] = waiting | bank_valid[bank];
+    assign offer_core[bank] = waiting ? waiting_slot[SLOT_BITS-1 -: 2] : bank_core[bank];
+    assign offer_response[bank] = waiting ? waiting_slot[RESPONSE_BITS-1:0] : bank_response[bank];
+
+    spm_credit_grant #(
+      .INITIAL(RSP_SLOTS),
+      .WIDTH(3)
+    ) u_credit (
+      .clk(clk),
+      .rst_n(rst_n),
+      .ready(ready_q[bank]),
+      .freed(taken[bank]),
+      .credit(bank_credit[bank])
+    );
+  end
+
+  // ARBITRATION AND MUX FOR EACH CORE
+  for (genvar core = 0; core < CORES; core++) begin : per_core
+    logic [BANKS-1:0] request;
+    logic [RESPONSE_BITS-1:0] selected;
+    logic valid_q;
+    core_response_t response_q;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
+      assign request[bank] = offer[bank] & (offer_core[bank] == 2'(core));
+    end
+
+    spm_rr_arbiter #(
+      .N(BANKS)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request),
+      .grant(grant[core])
+    );
+
+    always_comb begin
+      selected = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        selected = selected | (offer_response[bank] & {RESPONSE_BITS{grant[core][bank]}});
+      end
+    end
+
+    // CROSSBAR RESPONSE REGISTER
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= |grant[core];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|grant[core]) begin
+        response_q <= selected;
+      end
+    end
+
+    assign core_valid[core] = valid_q;
+    assign core_response[core] = response_q;
+  end
+
+  // BANKS SERVED
+  always_comb begin
+    taken = '0;
+    for (int core = 0; core < CORES; core++) begin
+      taken = taken | grant[core];
+    end
+  end
+
+endmodule
