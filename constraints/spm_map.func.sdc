@@ -1,0 +1,86 @@
+# CLOCKS
+create_clock -name clk -period 814 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The flow sets ::clock_tree_built and reads this file again after the tree is built, so the port budgets then count from the registers' mean clock arrival.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view alone, so they are derated by 10% each way.
+set sram_cells [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# FUNCTIONAL MODE
+# Scan shift and test mode are off in functional operation.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# DRIVERS AND LOADS
+# A mid-size buffer of the top drives each input, and each output sees about 25 um of wire and a buffer input (5 fF) before the top's repeaters.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+# Slews are held to about a fifth of the clock period, so that cell delays stay near the planning figures.
+set_max_transition 160 [current_design]
+
+# PORT BUDGETS
+# Budget version 1, set for the banks farthest from the map unit (u_bank0 and u_bank3).
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# RESET
+# rst_n comes from a reset register of the top at the centre of the bank row, about 280 um from the pin, and fans out unregistered inside.
+set_input_delay {*}$core_clock -max 380 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# BANKS
+# These paths cross the top between two partitions, so each side keeps its own share and the top's wires take the rest.
+set bank_inputs [get_ports -filter "direction == input" {b0_* b1_* b2_* b3_*}]
+set bank_outputs [get_ports -filter "direction == output" {b0_* b1_* b2_* b3_* bank_*}]
+set_input_delay {*}$core_clock -max 530 $bank_inputs
+set_input_delay {*}$core_clock -min 0 $bank_inputs
+set_output_delay {*}$core_clock -max 475 $bank_outputs
+set_output_delay {*}$core_clock -min 0 $bank_outputs
+
+# CROSSBAR HOLD
+# The crossbar is at the centre of the south strip, about 300 um away across the bank row.
+set_input_delay {*}$core_clock -max 470 [get_ports xb_drained]
+set_input_delay {*}$core_clock -min 0 [get_ports xb_drained]
+set_output_delay {*}$core_clock -max 415 [get_ports xb_hold]
+set_output_delay {*}$core_clock -min 0 [get_ports xb_hold]
+
+# CONTROL REGISTERS
+set control_inputs [get_ports -filter "direction == input" cfg_*]
+set control_outputs [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$core_clock -max 455 $control_inputs
+set_input_delay {*}$core_clock -min 0 $control_inputs
+set_output_delay {*}$core_clock -max 445 $control_outputs
+set_output_delay {*}$core_clock -min 0 $control_outputs
+
+# L2 REQUEST CHANNEL
+set fabric_inputs [get_ports -filter "direction == input" fab_*]
+set fabric_outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay {*}$core_clock -max 435 $fabric_inputs
+set_input_delay {*}$core_clock -min 0 $fabric_inputs
+set_output_delay {*}$core_clock -max 365 $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
+
+# SCAN PORTS
+# With scan_en low the chains carry no functional data, so their ports keep the shift mode's budgets and are cut here.
+set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# With scan_en held low a scan flop's next state is its D input alone, so scan_in reaches no register state and is timed in the shift mode alone.
+set_false_path -from [get_ports scan_in*]
+# scan_out is read only while the chains shift with scan_en and test_mode high, so the paths from each chain's last register are timed in the shift mode alone.
+set_false_path -to [get_ports scan_out*]

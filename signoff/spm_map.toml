@@ -1,0 +1,71 @@
+include = "signoff/spm_map.limits.toml"
+design = "designs/spm_map.json"
+
+[files]
+synth = "build/spm_map/synth.v"
+def = "build/spm_map/final.def"
+gds = "build/spm_map/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/spm_map.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spm_map.shift.sdc"]
+
+# PORT BUDGETS, VERSION 1
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["b0_*", "b1_*", "b2_*", "b3_*", "bank_*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["xb_hold", "xb_drained"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["fab_*"]
+modes = ["func"]
+input_ns = [0.0, 0.435]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["macros/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
