@@ -37,7 +37,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # RESET
-# rst_n comes from a reset register of the top at the centre of the bank row, about 280 um from the pin, and fans out unregistered inside.
+# rst_n comes from a reset register of the top at the centre of the bank row, about 280 um from the pin, and is registered again on entry inside the partition.
 set_input_delay {*}$core_clock -max 380 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 

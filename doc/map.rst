@@ -47,7 +47,7 @@ The map unit (``spm_map``) holds the 64 descriptors and the TLB, installs and re
      - phase end sequence and crossbar hold
    * - ``spm_map_queue``
      - 4
-     - request queue of one bank (6 beats) and its credits
+     - request queue of one bank (arrival register and 6 beats) and its credits
    * - ``spm_map_arbiter``
      - 1
      - L2 request arbiter, transaction ids, outstanding counts
@@ -63,7 +63,7 @@ After ``rst_n`` the sweep writes zeros into the 64 TLB rows, one a cycle. Descri
 Descriptor store
 ----------------
 
-A commit with ENABLE writes the staged 256-bit row into the descriptor macro in the cycle the command arrives, because the staging registers may change after the command is answered. The stash range of each descriptor (first and last stash page, 9 bits each) and its valid and coherent flags are kept in flops. The overlap check compares the new range with all 64 ranges in one cycle, which gives the mask of valid descriptors that the commit must retire.
+A commit with ENABLE copies the staged 256-bit row into a register in the cycle the command arrives, because the staging registers may change after the command is answered, and writes it into the descriptor macro in the next cycle. The control ports stand far from the macro, so the row and index are never taken straight from them. The stash range of each descriptor (first and last stash page, 9 bits each) and its valid and coherent flags are kept in flops. The overlap check compares the new range with all 64 ranges in one cycle, which gives the mask of valid descriptors that the commit must retire.
 
 Commit
 ------
@@ -72,7 +72,7 @@ A commit is taken when ``cfg_desc_valid`` is high, the unit is ready and neither
 
 #. Range check (one cycle): page count not zero, last stash page at most 511, row of the last page below the row count.
 #. Retire mask (one cycle): the map index if it is valid, and, for an install that passes the range check, every valid descriptor whose stash range overlaps the new one. ``bank_map_busy`` then holds these indices and the committed index until the commit ends.
-#. Retire, one descriptor at a time in index order. Its valid flag is cleared, its range is split into the four banks' spans, and the four retire walkers send RETIRE for every page of their bank in parallel, one command at a time for each bank.
+#. Retire, one descriptor at a time in index order. Its stash range is read from a registered 64-way selection one cycle after its index is chosen. Its valid flag is cleared, its range is split into the four banks' spans, and the four retire walkers send RETIRE for every page of their bank in parallel, one command at a time for each bank.
 #. Drain: we wait until every WRITEBACK that the banks handed over has been acknowledged (WB_ACK). The dirty count of the index is cleared here.
 #. Install: the row is read back from the macro, the new range and coherent flag are written into the flops, and the four generators start. The descriptor becomes valid when every generator has had all its pages installed.
 #. On refusal the generators stop, STATUS.REFUSED and REFUSE_INFO are set, the walkers retire the pages installed so far (per bank, the pages from the bank's first page up to the count that its generator installed), and the drain step is repeated. The index stays invalid.
@@ -148,19 +148,19 @@ Each bank has a command register fed by the sequencer (PROBE and INSTALL), its r
 L2 request arbiter
 ------------------
 
-Each bank's beats enter a queue of 6 beats, written straight from the bank inputs. The map unit grants 6 credits to each bank and returns one for each beat that leaves the queue. Six covers the credit loop of four cycles (queue, arbiter, credit register, the bank's use of the credit) with two cycles for the bank's own registers, so that one bank alone can send one beat a cycle.
+Each bank's beats are taken into an arrival register at the bank inputs, and from there into a queue of 6 beats. The arrival register is the tail of the queue: the arbiter reads it as the head while the queue is empty, so a beat can leave in the cycle after it arrives, as it could without the register, and it moves into the queue when it does not leave. The register is there because the bank inputs arrive late in the cycle and the bank ports lie up to the whole width of the unit away from the L2 ports. The map unit grants 6 credits to each bank and returns one for each beat that leaves. Six covers the credit loop of four cycles (queue, arbiter, credit register, the bank's use of the credit) with two cycles for the bank's own registers, so that one bank alone can send one beat a cycle. Six beats can be held while the arrival register is empty, so the queue keeps 6 entries.
 
-* A round robin over the banks picks one beat a cycle into the registered ``fab_req`` outputs, when a router credit is held.
+* A round robin over the banks picks one beat a cycle into the registered ``fab_req`` outputs, when a router credit is held. The choice reads registers only (queue counts, the head's kind, whether one and two router credits are held, and whether the next REGISTER sequence number is free, which is decided a cycle ahead), and the chosen beat is gathered by a one-hot AND-OR, so that the 256-bit beat has most of the cycle to cross the unit.
 * A WRITEBACK starts only with both beats queued and two router credits, and its second beat follows in the next cycle with the bank held.
 * Router credits are counted in 8 bits from ``fab_req_credit``, registered on entry.
 * ``tid`` is {0, bank, tag} for READ and WRITEBACK and {1, sequence} for REGISTER. The 7-bit sequence advances with every REGISTER, and a REGISTER waits while its sequence number still has no REG_ACK, so outstanding REGISTERs never share a tid.
 * The header's map field carries the map index for REGISTER and zero otherwise.
-* Dirty counts: each REGISTER sent adds one to its map index's count, saturating at 65,535. DIRTY reads the count of ``cfg_dirty_index`` two cycles after the index is set.
+* Dirty counts: each REGISTER sent adds one to its map index's count, saturating at 65,535. The counts stand near the control ports, at the far end of the unit from the arbiter, so a REGISTER is counted at the end of the cycle after the one in which it is on ``fab_req``. A clear of its index in the cycle in which it is on ``fab_req`` still drops it, as it did when the count was taken in that cycle. DIRTY reads the count of ``cfg_dirty_index`` two cycles after the index is set.
 
 Outstanding messages
 --------------------
 
-Handovers from the banks are registered before they are counted, because the bank inputs arrive late in the cycle.
+Handovers are counted from the queues' arrival registers, because the bank inputs arrive late in the cycle. A REG_ACK's epoch comes from a 128-way selection, so the REG_ACK is counted one cycle after it reaches the unit.
 
 * REGISTERs count from their handover until their REG_ACK, in two counters by epoch bit. The bit goes with the beat through the queue and is kept for each sequence number when the REGISTER is sent, so the REG_ACK finds it.
 * WRITEBACKs count from the handover of their first beat until their WB_ACK.
@@ -200,4 +200,34 @@ Status
 
 The RTL passes Verilator's lint with all warnings on (apart from unused parameters of the shared package) and is read by Yosys through read_slang. It has been simulated only against simple stand-ins of the banks, the L2 and the control port. Those runs covered commit, remap over overlapping and dirty descriptors, unmap, the three refusal causes, TLB misses answered during install, the phase end with held acknowledgements, streams from one and from four banks, REGISTER ids running out, reset during an install, and random sequences of commits against a reference. The project's testbench has not yet been run on this unit.
 
-A trial synthesis with the project's synthesis script, at the slow corner with the functional constraints, gave 34,862 cells, of which 13,412 are registers and 10.5% SLVT, and met the clock by its estimate of the layout. These figures are estimates before layout.
+The first placement missed the clock by 84 ps after synthesis had estimated 6 ps to spare. The worst paths ran from the REGISTER sequence number through the arbiter's choice into the 256-bit beat, from the bank inputs into queue entries placed far from the bank ports, from the arbiter to the dirty counts, and from the control ports to the descriptor macro. The arrival registers, the registered choice terms, the registered dirty count input, the registered commit command and the registered range selection above come from that run.
+
+.. list-table:: Placement at the slow corner, functional constraints
+   :header-rows: 1
+
+   * - RTL
+     - Synthesized cells
+     - Registers
+     - Worst slack after detailed placement
+     - Total negative slack
+     - Failing endpoints
+   * - before the timing changes
+     - 34,989
+     - 13,413
+     - -84 ps
+     - -10,311 ps
+     - 791
+   * - registered choice terms and dirty count input
+     - not kept
+     - not kept
+     - -141 ps
+     - -15,277 ps
+     - 588
+   * - this RTL
+     - 39,396
+     - 14,991
+     - -27 ps
+     - -335 ps
+     - 56
+
+The second row changed the floorplan as well (bank 0 and bank 3 moved to the west and east edges), so it is not a comparison of RTL alone. The remaining misses are the handover count of outstanding WRITEBACKs (a ripple adder behind a wire from the far arrival registers), bank 0's arrival registers (placed up to 100 um from their ports), the TLB macro address behind the lookup round robin, and the generators' product sums. These figures come from placement without a clock tree or routing. The lint and the stand-in simulations above were run again on this RTL and pass.

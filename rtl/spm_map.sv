@@ -169,6 +169,15 @@ module spm_map
   assign unused_scan = ^{scan_en, test_mode, scan_in};
   assign scan_out = '0;
 
+  // RESET REGISTER
+  // The reset arrives from the top's entry register across the north strip, so it is registered
+  // again here before it fans out.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // CLEARING SWEEP AND READY
   logic sweep_active;
   logic [5:0] sweep_row;
@@ -177,13 +186,13 @@ module spm_map
 
   spm_map_sweep u_sweep (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .active(sweep_active),
     .row(sweep_row)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bank_ready <= '0;
       cfg_ready <= 1'b0;
     end else begin
@@ -198,6 +207,7 @@ module spm_map
   logic row_write;
   logic row_read;
   logic [MAP_BITS-1:0] row_index;
+  logic [255:0] row_wdata;
   logic [255:0] row_rdata;
   logic [STASH_PAGE_BITS-1:0] check_low;
   logic [STASH_PAGE_BITS-1:0] check_high;
@@ -215,11 +225,11 @@ module spm_map
 
   spm_map_desc u_desc (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .row_write(row_write),
     .row_read(row_read),
     .row_index(row_index),
-    .row_wdata(cfg_desc_data),
+    .row_wdata(row_wdata),
     .row_rdata(row_rdata),
     .check_low(check_low),
     .check_high(check_high),
@@ -268,7 +278,7 @@ module spm_map
 
   spm_map_commit u_commit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ready(ready),
     .phase_busy(phase_busy),
     .cfg_desc_valid(cfg_desc_valid),
@@ -282,6 +292,7 @@ module spm_map
     .row_write(row_write),
     .row_read(row_read),
     .row_index(row_index),
+    .row_wdata(row_wdata),
     .row_rdata(row_rdata),
     .check_low(check_low),
     .check_high(check_high),
@@ -334,7 +345,7 @@ module spm_map
 
   spm_map_tlb u_tlb (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .sweep_active(sweep_active),
     .sweep_row(sweep_row),
     .lookup_valid(lookup_valid),
@@ -368,7 +379,7 @@ module spm_map
 
   spm_map_install u_install (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .enable(install_enable),
     .map(commit_index),
     .page_valid(page_valid),
@@ -397,7 +408,7 @@ module spm_map
 
   spm_map_phase u_phase (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .start(cfg_phase_end && ready && !commit_busy && !phase_busy),
     .busy(phase_busy),
     .xb_hold(xb_hold),
@@ -425,16 +436,17 @@ module spm_map
   logic [BANKS-1:0][BEAT_BITS-1:0] head_data;
   logic [BANKS-1:0] head_epoch;
   logic [BANKS-1:0] pop;
-  logic [BANKS-1:0] enqueue_register;
   logic [BANKS-1:0] enqueue_epoch;
-  logic [BANKS-1:0] enqueue_writeback;
+  logic [BANKS-1:0] handed_register;
+  logic [BANKS-1:0] handed_epoch;
+  logic [BANKS-1:0] handed_writeback;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
     // GENERATOR
     spm_map_generator u_generator (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .start(generator_start),
       .abort(generator_abort),
       .first_offset(span_first_offset[b]),
@@ -463,7 +475,7 @@ module spm_map
     // RETIRE WALKER
     spm_map_retire u_retire (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .start(retire_start),
       .first_page(span_first_page[b]),
       .pages(retire_pages[b]),
@@ -478,7 +490,7 @@ module spm_map
     // COMMAND PORT
     spm_map_command u_command (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .probe_valid(probe_valid),
       .install_valid(install_valid[b]),
       .install_page(install_page),
@@ -502,12 +514,10 @@ module spm_map
     // REQUEST QUEUE
     // REGISTERs that a bank hands over after its phase sweep has ended belong to the next epoch.
     assign enqueue_epoch[b] = epoch ^ phase_bank_done[b];
-    assign enqueue_register[b] = req_valid[b] && (req_kind[b] == MU_REGISTER);
-    assign enqueue_writeback[b] = req_valid[b] && (req_kind[b] == MU_WRITEBACK) && !req_beat[b];
 
     spm_map_queue u_queue (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .grant_enable(!sweep_active && bank_ready[b]),
       .in_valid(req_valid[b]),
       .in_kind(req_kind[b]),
@@ -515,9 +525,13 @@ module spm_map
       .in_addr(req_addr[b]),
       .in_mask(req_mask[b]),
       .in_map(req_map[b]),
+      .in_beat(req_beat[b]),
       .in_data(req_data[b]),
       .in_epoch(enqueue_epoch[b]),
       .credit(req_credit[b]),
+      .handed_register(handed_register[b]),
+      .handed_writeback(handed_writeback[b]),
+      .handed_epoch(handed_epoch[b]),
       .count(queue_count[b]),
       .head_kind(head_kind[b]),
       .head_tag(head_tag[b]),
@@ -537,7 +551,7 @@ module spm_map
 
   spm_map_arbiter u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .queue_count(queue_count),
     .head_kind(head_kind),
     .head_tag(head_tag),
@@ -547,9 +561,9 @@ module spm_map
     .head_data(head_data),
     .head_epoch(head_epoch),
     .pop(pop),
-    .enqueue_register(enqueue_register),
-    .enqueue_epoch(enqueue_epoch),
-    .enqueue_writeback(enqueue_writeback),
+    .handed_register(handed_register),
+    .handed_epoch(handed_epoch),
+    .handed_writeback(handed_writeback),
     .fab_req_valid(fab_req_valid),
     .fab_req_hdr(fab_req_hdr),
     .fab_req_data(fab_req_data),
@@ -568,7 +582,7 @@ module spm_map
   // DIRTY COUNTS
   spm_map_dirty u_dirty (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .count_valid(register_sent),
     .count_map(register_sent_map),
     .clear_valid(dirty_clear),

@@ -16,10 +16,10 @@ module spm_map_arbiter
   input  logic [BANKS-1:0] head_epoch,
   output logic [BANKS-1:0] pop,
 
-  // ENQUEUED MESSAGES
-  input  logic [BANKS-1:0] enqueue_register,
-  input  logic [BANKS-1:0] enqueue_epoch,
-  input  logic [BANKS-1:0] enqueue_writeback,
+  // HANDOVERS FROM THE ARRIVAL REGISTERS
+  input  logic [BANKS-1:0] handed_register,
+  input  logic [BANKS-1:0] handed_epoch,
+  input  logic [BANKS-1:0] handed_writeback,
 
   // L2 REQUEST CHANNEL
   output logic fab_req_valid,
@@ -45,6 +45,9 @@ module spm_map_arbiter
 
   logic credit_in;
   logic [7:0] credits;
+  logic [7:0] credits_sum;
+  logic credits_one;
+  logic credits_two;
   logic ack_valid;
   logic [2:0] ack_kind;
   logic [TID_BITS-1:0] ack_tid;
@@ -60,16 +63,19 @@ module spm_map_arbiter
   logic starts_writeback;
 
   logic [6:0] sequence_number;
+  logic [6:0] sequence_following;
+  logic sequence_free;
+  logic free_after_hold;
+  logic free_after_send;
   logic [SEQUENCES-1:0] tid_busy;
   logic [SEQUENCES-1:0] tid_epoch;
   logic send_register;
   logic register_ack;
   logic writeback_ack;
   logic ack_epoch;
+  logic ack_even;
+  logic ack_odd;
 
-  logic [BANKS-1:0] handed_register;
-  logic [BANKS-1:0] handed_epoch;
-  logic [BANKS-1:0] handed_writeback;
   logic [2:0] handed_even;
   logic [2:0] handed_odd;
   logic [2:0] handed_writebacks;
@@ -78,6 +84,8 @@ module spm_map_arbiter
   logic [11:0] writebacks;
 
   l2_hdr_t header;
+  logic [BEAT_BITS-1:0] fab_data_next;
+  logic [MAP_BITS-1:0] sent_map_next;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -97,12 +105,13 @@ module spm_map_arbiter
 
   // ELIGIBLE QUEUES
   // A WRITEBACK starts only with both beats queued and two credits, so its beats leave back to back.
+  // Every term is a register, because the choice still has to steer the wide beat into the output register.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       case (head_kind[b])
-        MU_READ: eligible[b] = (queue_count[b] != '0) && (credits != '0);
-        MU_REGISTER: eligible[b] = (queue_count[b] != '0) && (credits != '0) && !tid_busy[sequence_number];
-        MU_WRITEBACK: eligible[b] = (queue_count[b] >= 3'd2) && (credits >= 8'd2);
+        MU_READ: eligible[b] = (queue_count[b] != '0) && credits_one;
+        MU_REGISTER: eligible[b] = (queue_count[b] != '0) && credits_one && sequence_free;
+        MU_WRITEBACK: eligible[b] = (queue_count[b] >= 3'd2) && credits_two;
         default: eligible[b] = 1'b0;
       endcase
     end
@@ -145,21 +154,43 @@ module spm_map_arbiter
   end
 
   // CREDITS
+  // The two thresholds that the choice reads are kept in registers beside the count.
+  assign credits_sum = credits + {7'd0, credit_in};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
+      credits_one <= 1'b0;
+      credits_two <= 1'b0;
+    end else if (grant) begin
+      credits <= credits_sum - 8'd1;
+      credits_one <= (credits_sum >= 8'd2);
+      credits_two <= (credits_sum >= 8'd3);
     end else begin
-      credits <= credits + {7'd0, credit_in} - {7'd0, grant};
+      credits <= credits_sum;
+      credits_one <= (credits_sum != '0);
+      credits_two <= (credits_sum >= 8'd2);
     end
   end
 
   // HEADER
+  // The granted queue is one-hot in pop, so the beat is gathered with an AND-OR rather than a
+  // multiplexer behind the encoded bank number.
   always_comb begin
-    header.kind = {1'b0, head_kind[grant_bank]};
-    header.tid = (head_kind[grant_bank] == MU_REGISTER) ? {1'b1, sequence_number} : {1'b0, grant_bank, head_tag[grant_bank]};
-    header.addr = head_addr[grant_bank];
-    header.mask = head_mask[grant_bank];
-    header.map = (head_kind[grant_bank] == MU_REGISTER) ? head_map[grant_bank] : '0;
+    header = '0;
+    fab_data_next = '0;
+    sent_map_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (pop[b]) begin
+        header.kind = header.kind | {1'b0, head_kind[b]};
+        header.tid = header.tid | ((head_kind[b] == MU_REGISTER) ? {1'b1, sequence_number} : {1'b0, 2'(b), head_tag[b]});
+        header.addr = header.addr | head_addr[b];
+        header.mask = header.mask | head_mask[b];
+        header.map = header.map | ((head_kind[b] == MU_REGISTER) ? head_map[b] : '0);
+        fab_data_next = fab_data_next | head_data[b];
+        sent_map_next = sent_map_next | head_map[b];
+      end
+    end
   end
 
   // OUTPUT REGISTER
@@ -176,8 +207,8 @@ module spm_map_arbiter
   always_ff @(posedge clk) begin
     if (grant) begin
       fab_req_hdr <= header;
-      fab_req_data <= head_data[grant_bank];
-      register_sent_map <= head_map[grant_bank];
+      fab_req_data <= fab_data_next;
+      register_sent_map <= sent_map_next;
     end
   end
 
@@ -194,7 +225,7 @@ module spm_map_arbiter
       tid_busy <= '0;
     end else begin
       if (send_register) begin
-        sequence_number <= sequence_number + 7'd1;
+        sequence_number <= sequence_following;
       end
       for (int i = 0; i < SEQUENCES; i++) begin
         if (send_register && sequence_number == 7'(i)) begin
@@ -206,6 +237,21 @@ module spm_map_arbiter
     end
   end
 
+  // NEXT SEQUENCE NUMBER FREE
+  // Whether the sequence number of the next cycle is free is decided a cycle ahead for both outcomes of
+  // this cycle's choice, so the choice reads a register instead of a 128-way selection.
+  assign sequence_following = sequence_number + 7'd1;
+  assign free_after_hold = !tid_busy[sequence_number] || (register_ack && ack_tid[6:0] == sequence_number);
+  assign free_after_send = !tid_busy[sequence_following] || (register_ack && ack_tid[6:0] == sequence_following);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_free <= 1'b1;
+    end else begin
+      sequence_free <= send_register ? free_after_send : free_after_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send_register) begin
       tid_epoch[sequence_number] <= head_epoch[pick];
@@ -214,20 +260,18 @@ module spm_map_arbiter
 
   // OUTSTANDING REGISTERS BY EPOCH
   // A REGISTER counts from the cycle its bank hands it over until its REG_ACK. Those handed before the
-  // bank finished its phase sweep carry the current epoch, which the phase end waits to drain. Handovers
-  // are registered before they are counted, because the bank inputs arrive late in the cycle.
+  // bank finished its phase sweep carry the current epoch, which the phase end waits to drain. The
+  // handovers come from the queues' arrival registers, because the bank inputs arrive late in the cycle.
+  // An acknowledgement's epoch comes from a 128-way selection, so it is registered and counted one cycle
+  // after the acknowledgement. The entry is read before its sequence number can be sent again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      handed_register <= '0;
-      handed_writeback <= '0;
+      ack_even <= 1'b0;
+      ack_odd <= 1'b0;
     end else begin
-      handed_register <= enqueue_register;
-      handed_writeback <= enqueue_writeback;
+      ack_even <= register_ack && !ack_epoch;
+      ack_odd <= register_ack && ack_epoch;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    handed_epoch <= enqueue_epoch;
   end
 
   always_comb begin
@@ -257,8 +301,8 @@ module spm_map_arbiter
       if (epoch_flip) begin
         epoch <= !epoch;
       end
-      registers_even <= registers_even + {6'd0, handed_even} - {8'd0, register_ack && !ack_epoch};
-      registers_odd <= registers_odd + {6'd0, handed_odd} - {8'd0, register_ack && ack_epoch};
+      registers_even <= registers_even + {6'd0, handed_even} - {8'd0, ack_even};
+      registers_odd <= registers_odd + {6'd0, handed_odd} - {8'd0, ack_odd};
       writebacks <= writebacks + {9'd0, handed_writebacks} - {11'd0, writeback_ack};
     end
   end

@@ -21,6 +21,7 @@ module spm_map_commit
   output logic row_write,
   output logic row_read,
   output logic [MAP_BITS-1:0] row_index,
+  output logic [255:0] row_wdata,
   input  logic [255:0] row_rdata,
   output logic [STASH_PAGE_BITS-1:0] check_low,
   output logic [STASH_PAGE_BITS-1:0] check_high,
@@ -75,6 +76,7 @@ module spm_map_commit
     CHECK,
     OVERLAP,
     PICK,
+    SELECT,
     LOAD,
     SPAN,
     RETIRE,
@@ -95,6 +97,10 @@ module spm_map_commit
 
   state_t state;
   logic accept;
+  logic accepted;
+  logic command_enable;
+  logic [MAP_BITS-1:0] command_index;
+  logic [255:0] command_data;
 
   logic [MAP_BITS-1:0] index;
   logic enable;
@@ -122,25 +128,42 @@ module spm_map_commit
   logic [BANKS-1:0][BANK_PAGE_BITS:0] pages;
 
   // ACCEPT
+  // The control ports stand far from the descriptor macro, so the command is registered on entry and
+  // its row written in the next cycle. Busy still rises in the cycle after the command.
   assign accept = cfg_desc_valid && ready && !busy && !phase_busy;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      index <= cfg_desc_index;
-      enable <= cfg_desc_enable;
-      base <= cfg_desc_data[8:0];
-      count <= cfg_desc_data[25:16];
-      coherent <= cfg_desc_data[31];
-      check_field_log <= cfg_desc_data[99:96];
-      check_row_log <= cfg_desc_data[107:104];
-      row_count <= cfg_desc_data[207:192];
+    if (!rst_n) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= accept;
     end
   end
 
-  // The row is written as the command arrives, since the staging words may change once it is answered.
-  assign row_write = accept && cfg_desc_enable;
+  always_ff @(posedge clk) begin
+    command_enable <= cfg_desc_enable;
+    command_index <= cfg_desc_index;
+    command_data <= cfg_desc_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      index <= command_index;
+      enable <= command_enable;
+      base <= command_data[8:0];
+      count <= command_data[25:16];
+      coherent <= command_data[31];
+      check_field_log <= command_data[99:96];
+      check_row_log <= command_data[107:104];
+      row_count <= command_data[207:192];
+    end
+  end
+
+  // The row is written as the command is taken, since the staging words may change once it is answered.
+  assign row_write = accepted && command_enable;
   assign row_read = (state == READ);
-  assign row_index = accept ? cfg_desc_index : index;
+  assign row_index = accepted ? command_index : index;
+  assign row_wdata = command_data;
 
   // RANGE CHECK
   assign last_page = count - 10'd1;
@@ -185,6 +208,8 @@ module spm_map_commit
             busy <= 1'b1;
             refused <= 1'b0;
             refuse_info <= '0;
+          end
+          if (accepted) begin
             state <= CHECK;
           end
         end
@@ -202,8 +227,11 @@ module spm_map_commit
           end else begin
             victim <= lowest;
             retire_mask[lowest] <= 1'b0;
-            state <= LOAD;
+            state <= SELECT;
           end
+        end
+        SELECT: begin
+          state <= LOAD;
         end
         LOAD: begin
           range_base <= select_low;
@@ -299,9 +327,7 @@ module spm_map_commit
   // INSTALL FIELDS
   logic unused_fields;
 
-  assign unused_fields = ^{cfg_desc_data[255:208], cfg_desc_data[191:108], cfg_desc_data[103:100], cfg_desc_data[95:32],
-    cfg_desc_data[30:26], cfg_desc_data[15:9],
-    row_rdata[255:184], row_rdata[159:144], row_rdata[127:108], row_rdata[103:100], row_rdata[95:72], row_rdata[31:0]};
+  assign unused_fields = ^{row_rdata[255:184], row_rdata[159:144], row_rdata[127:108], row_rdata[103:100], row_rdata[95:72], row_rdata[31:0]};
 
   always_ff @(posedge clk) begin
     if (state == FETCH) begin

@@ -80,7 +80,11 @@ module spm_map_desc
     end
   end
 
-  assign select_low = low[select_index];
-  assign select_high = high[select_index];
+  // SELECTED RANGE
+  // The 64-way selection is registered, so the range is ready one cycle after its index.
+  always_ff @(posedge clk) begin
+    select_low <= low[select_index];
+    select_high <= high[select_index];
+  end
 
 endmodule

@@ -14,11 +14,29 @@ module spm_map_dirty
 
   logic [15:0] counts [MAPS];
   logic [MAP_BITS-1:0] selected;
+  logic pending_valid;
+  logic [MAP_BITS-1:0] pending_map;
   logic [15:0] current;
   logic [15:0] next_count;
 
+  // SENT REGISTER
+  // The arbiter stands at the far end of the unit from the counts, so a REGISTER is counted one cycle
+  // after the arbiter reports it. A clear of its index in the reporting cycle still drops it, as it
+  // would if the count were taken at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= count_valid && !(clear_valid && clear_index == count_map);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_map <= count_map;
+  end
+
   // INCREMENT
-  assign current = counts[count_map];
+  assign current = counts[pending_map];
   assign next_count = (&current) ? current : current + 16'd1;
 
   always_ff @(posedge clk) begin
@@ -27,7 +45,7 @@ module spm_map_dirty
         counts[i] <= '0;
       end else if (clear_valid && clear_index == MAP_BITS'(i)) begin
         counts[i] <= '0;
-      end else if (count_valid && count_map == MAP_BITS'(i)) begin
+      end else if (pending_valid && pending_map == MAP_BITS'(i)) begin
         counts[i] <= next_count;
       end
     end
