@@ -16,19 +16,19 @@ wire of up to about 1 mm has a register at both ends.
      - contents
    * - spm_core_port
      - u_core0 to u_core3
-     - request head and skid registers, registered ``req_ready``, response output register
+     - two request entries, registered ``req_ready``, response output register
    * - spm_xbar_req
      - u_xbar_req
      - round robin a bank among the cores, 4:1 request multiplexer, crossbar register, request
        credits, phase-end hold and ``xb_drained``
    * - spm_xbar_rsp
      - u_xbar_rsp
-     - response slots a bank, round robin a core among the banks, crossbar response register,
+     - two response slots a bank, round robin a core among the banks, crossbar response register,
        response credits
    * - spm_l2_port
      - u_l2
-     - l2_req output register, l2_rsp input register, fill bus, acknowledges to the map unit,
-       l2_rsp credits
+     - l2_req output register, l2_rsp input register, a fill register for each bank, acknowledges
+       to the map unit, l2_rsp credits
    * - spm_snoop_port
      - u_snoop
      - snoop queue, l2_snp credits, snoop answer slots, l2_snprsp output register and its credits
@@ -37,11 +37,12 @@ wire of up to about 1 mm has a register at both ends.
      - AXI4 slave, burst to line split, write assembly, DMA answer slots, R and B registers
    * - spm_lookup
      - u_lookup
-     - lookup register driving the ``fb_lk`` broadcast, lookup credits of the four banks, hit
+     - a lookup register for each bank (``fb_lk``), lookup credits of the four banks, hit
        pipeline
    * - spm_answer
      - in u_snoop and u_dma
-     - four answer slots, reserved before a lookup and drained in the order reserved
+     - four answer slots, reserved before a lookup, each taking the beats of its own bank, drained
+       in the order reserved
    * - spm_csr
      - u_csr
      - AXI4-Lite slave and control registers on ctrl_clk, phase toggle
@@ -69,7 +70,7 @@ the bank stages of the Plan. The top-level testbench measures them.
      - register
      - level
    * - 0
-     - head register of the core port
+     - request entry of the core port
      - top
    * - 1
      - crossbar register
@@ -97,7 +98,7 @@ the bank stages of the Plan. The top-level testbench measures them.
      - register
      - level
    * - 0
-     - lookup register (``fb_lk``), loaded from the l2_snp or dma_ar pins
+     - lookup register of each bank (``fb_lk``), loaded from the l2_snp or dma_ar pins
      - top
    * - 1
      - bank ``fb_`` input register
@@ -120,30 +121,42 @@ the bank stages of the Plan. The top-level testbench measures them.
 
 The second beat is sampled on edge 9, one cycle inside the limit of 10, and that cycle is left
 to contention at bank arbitration. The top adds no cycle beyond the Plan's: a snoop or an AR that
-finds the lookup bus free goes straight from the pins into the lookup register, and the first
+finds the lookup bus free goes straight from the pins into the lookup registers, and the first
 beat of an answer goes straight from the bank's ``fb_rsp`` into the output register while its slot
 is the oldest.
 
 Crossbar
 --------
 
-Each core port has a head register and a skid register beside the pins. ``req_ready`` comes from a
-register and is high whenever the skid register will be empty after the edge, so a request is
-taken on every edge in which the head leaves, and none is lost when the head waits. The port
-decodes the bank from ``offset[9:8]`` on entry, so arbitration starts from registers alone.
+Each core port has two request entries beside the pins, used in turn under a write and a read
+pointer. ``req_ready`` comes from a register and is high whenever an entry will be free after the
+edge, so a request is taken on every edge in which the oldest leaves, and none is lost when it
+waits. The entry under the write pointer takes the pins on every edge on which ``req_ready`` is
+high, whether ``req_valid`` is high or not. The late request pins (530 ps) then reach only the
+valid bits and the pointer, not the enables of 600 registers. The port decodes the bank from
+``offset[9:8]`` on entry, so arbitration starts from registers alone.
 
 For each bank a round-robin arbiter picks one of the cores whose head names that bank, provided the
-bank has returned a request credit (4 after its sweep). The chosen head goes through a 4:1 AND-OR
+bank has returned a request credit (4 after its sweep). The arbiters keep a mask of the requesters
+after the last one granted, so that a choice is two priority picks side by side. The chosen head goes through a 4:1 AND-OR
 multiplexer into the bank's crossbar register and leaves its core port. One core's requests to one
 bank leave in order, so a core's accesses to one line are served in order.
 
-Responses arrive from the four banks in cycle 5. Each bank has four response slots at the crossbar.
+Responses arrive from the four banks in cycle 5. Each bank has two response slots at the crossbar.
 A core's arbiter chooses among the banks whose oldest response (the oldest slot, or the arriving
 response when the slots are empty) is for that core. The winner goes into the crossbar response
-register, and an arriving response that loses is written into its bank's slots. A response credit
-returns to the bank for each response taken, and the crossbar grants the bank its four credits
-once the bank's ``mu_ready`` is high. Four credits cover the loop of three cycles from the bank's
-output register through the crossbar and back.
+register. An arriving response is written into the slot under its bank's write pointer whether it
+wins or not, and only the pointers follow the arbitration, so the grant drives no slot enable. A
+response credit returns to the bank for each response taken, and the crossbar grants the bank its
+two credits once the bank's ``mu_ready`` is high.
+
+- The bank counts a credit in the cycle in which it arrives (Partition interfaces), so a credit
+  spent on edge N returns on edge N + 2 when its response is taken at once. Two credits keep one
+  response a cycle going from every bank.
+- Credits bound the responses held and arriving for a bank to two, so the slot under the write
+  pointer is always free when a response arrives. An assertion checks it.
+- Each bank also holds four responses of its own, so slots beyond the credit loop would add only
+  storage. Four slots a bank were 8,300 registers.
 
 ``xb_hold`` is registered at the crossbar. While it is high the core ports take no request, and
 the accepted ones drain. ``xb_drained`` is a register, high when the hold has been seen, no core
@@ -155,9 +168,11 @@ L2 channels
 
 - l2_req is ``fab_req`` one cycle later from an output register, and ``l2_req_credit`` reaches
   ``fab_req_credit`` through a register.
-- l2_rsp enters an input register. A DATA beat goes to the fill register with ``fb_fill_valid``
-  for the bank in ``tid[6:5]`` and ``fb_fill_tag`` from ``tid[4:0]``. The second beat has no
-  header, so it takes the first beat's tid. REG_ACK and WB_ACK go to ``fab_ack`` from a register.
+- l2_rsp enters an input register. A DATA beat goes to the fill register of the bank in
+  ``tid[6:5]``, with ``fb_fill_valid`` and ``fb_fill_tag`` from ``tid[4:0]``. Each bank has its own
+  fill register, which can stand beside its pins, so no register drives the row of banks. The
+  second beat has no header, so it takes the first beat's tid. REG_ACK and WB_ACK go to
+  ``fab_ack`` from a register.
 - Every l2_rsp beat leaves the input register in the next cycle, so its credit returns at once.
   The 8 credits are granted one a cycle once the core domain is ready (STATUS.READY).
 
@@ -167,10 +182,22 @@ Snoops
 Snoops enter a queue of four entries beside the pins, and the 4 l2_snp credits are granted once the
 core domain is ready. A credit returns when a snoop leaves the queue for the lookup bus.
 
-A lookup needs a credit from every bank and a free answer slot. Snoops go before DMA lines. The
-lookup register drives ``fb_lk`` to all four banks, and a pipeline of three registers follows it,
-so that the four ``fb_lk_hit`` of a lookup are read with its tag. When no bank hits, the slot holds
-a SNP_NACK (mask zero). Otherwise the slot records the bank and takes its ``fb_rsp`` beats.
+A lookup needs a credit from every bank and a free answer slot. Each bank has its own lookup
+register, loaded with the same lookup, so that each can stand beside its bank's pins and no
+register drives the row of banks. A pipeline of three registers follows the lookup, so that the
+four ``fb_lk_hit`` of a lookup are read with its tag. Each bank's ``fb_lk_credit`` is registered
+before it is counted, which lengthens the credit loop by one cycle and changes no latency.
+
+A snoop waiting in the queue goes before a DMA line. A DMA line that the DMA registers already
+offer (``arready`` raised, or a line of a burst held) goes before a snoop that arrives at the pins
+in the same cycle, which then waits one cycle in the queue. The grants thus depend on the pins of
+one side only, since the L2 and DMA pins and their logic stand apart. An uncontended snoop still
+goes straight from the pins into the lookup registers.
+
+When no bank hits, the slot holds a SNP_NACK (mask zero). Otherwise the slot records the bank. A
+bank answers at least two cycles after its hit, so each slot takes the beats of its own bank
+through a multiplexer that registers select, and only the valid and tag of the arriving beat
+decide when. An assertion checks that an answer comes only from the bank that hit.
 
 Answers leave in the order the snoops were taken. This keeps the per-line order of the
 Interface specification without comparing lines, and it adds no dependency on the L2, because a
@@ -197,7 +224,10 @@ handshake of its last beat.
 - A write burst assembles each line from its beats in two half-line registers and sends it with
   DMA_WRITE, the line's 512 data bits and its 64 byte enables. A half that the burst does not
   write has its byte enables clear. ``wready`` falls while a full line waits for the lookup bus, so
-  a long burst runs at two beats in three cycles.
+  a long burst runs at two beats in three cycles. The data and byte-enable parts of the lookup
+  registers load whenever a full line waits, not on the grant, since the line cannot change then.
+- ``wready`` is computed from the W beats alone, because only they change the count of a write
+  burst, and not from ``rready`` or ``bready``.
 - Answers drain in order. A line that no bank holds gives DECERR (read data zero). ``bresp`` is
   DECERR if any line missed, else OKAY, and ``bvalid`` rises after the answer of the last line.
 
@@ -254,8 +284,12 @@ stays low for their addresses. A commit or a phase end gets SLVERR while the cor
 Resets
 ------
 
-rst_n is registered on entry in clk and the registered reset goes to the banks, the map unit and
-the top's clk logic. ctrl_rst_n is registered in ctrl_clk and resets the control registers alone,
+rst_n is registered on entry in clk beside its pin on the west edge. No register there reaches the
+far side of the die in one cycle, so the registered reset passes a second register for each unit of
+the top (each core port, both halves of the crossbar, the L2, snoop and DMA ports, the lookup and
+the bridge), which stands beside its unit. The banks and the map unit take a third register each, so
+they enter and leave reset one cycle after the top's units. The top's units ignore the partitions
+while in reset, and the partitions grant no credit until their sweep ends. ctrl_rst_n is registered in ctrl_clk and resets the control registers alone,
 including the staged words, as the Interface specification asks. Both are synchronous, and only
 control state is reset: valids, pointers, counters, credits, readies and the strobes. Data
 registers are loaded only with their valid.
@@ -293,6 +327,31 @@ Where the Interface specification and the Partition interfaces leave a choice, w
   line.
 - W beats wait for their AW. ``wlast`` is checked by an assertion and the burst length decides.
 
-Counting the registers in the RTL gives about 28,000 flip-flops for the top, nearly all of them
-512-bit and 256-bit data: the core port registers (2 x 600 bits a core), the crossbar registers, 16 response slots of
-519 bits, the crossbar response and output registers, and eight answer slots of 512 bits.
+Synthesis of the top with the partitions as black boxes gives 26,665 registers and 86,453 cells
+(synthesis report of the top's second placement run with this RTL, against 28,082 and 101,783 with
+four response slots a bank and one lookup and one fill register for all banks). Nearly all registers hold 512-bit and 256-bit data.
+
+.. list-table:: Data registers of the top (bits, from the RTL)
+   :header-rows: 1
+
+   * - registers
+     - bits
+   * - core port request entries, 2 x 600 a core
+     - 4,800
+   * - core port response output registers, 517 a core
+     - 2,068
+   * - crossbar registers, 598 a bank
+     - 2,392
+   * - crossbar response slots, 2 x 519 a bank
+     - 4,152
+   * - crossbar response registers, 517 a core
+     - 2,068
+   * - lookup registers, 632 a bank
+     - 2,528
+   * - fill registers, 263 a bank
+     - 1,052
+   * - answer slots, 4 for snoops and 4 for DMA, 512 data bits each
+     - about 4,400
+
+About as many inverters as registers follow them, because every flip-flop of the library has an
+inverted output only and synthesis keeps each register's polarity.

@@ -152,6 +152,17 @@ module spm_top
 
   // RESET REGISTERS
   logic rst_n_q;
+  logic partition_rst_n_q;
+  logic [CORES-1:0] core_rst_n_q;
+  logic xbar_req_rst_n_q;
+  logic xbar_rsp_rst_n_q;
+  logic [BANKS-1:0] bank_rst_n_q;
+  logic map_rst_n_q;
+  logic l2_rst_n_q;
+  logic snoop_rst_n_q;
+  logic dma_rst_n_q;
+  logic lookup_rst_n_q;
+  logic bridge_rst_n_q;
   logic ctrl_rst_n_q;
   logic sys_ready_q;
 
@@ -199,16 +210,16 @@ module spm_top
 
   // FILLS, LOOKUPS AND ANSWERS
   logic [BANKS-1:0] fill_valid;
-  logic [4:0] fill_tag;
-  logic fill_beat;
-  logic [BEAT_BITS-1:0] fill_data;
-  logic lk_valid;
-  logic [1:0] lk_op;
-  logic [PA_LINE_BITS-1:0] lk_addr;
-  logic [WORDS-1:0] lk_mask;
-  logic [LK_TAG_BITS-1:0] lk_tag;
-  logic [LINE_BITS-1:0] lk_wdata;
-  logic [BE_BITS-1:0] lk_be;
+  logic [BANKS-1:0][4:0] fill_tag;
+  logic [BANKS-1:0] fill_beat;
+  logic [BANKS-1:0][BEAT_BITS-1:0] fill_data;
+  logic [BANKS-1:0] lk_valid;
+  logic [BANKS-1:0][1:0] lk_op;
+  logic [BANKS-1:0][PA_LINE_BITS-1:0] lk_addr;
+  logic [BANKS-1:0][WORDS-1:0] lk_mask;
+  logic [BANKS-1:0][LK_TAG_BITS-1:0] lk_tag;
+  logic [BANKS-1:0][LINE_BITS-1:0] lk_wdata;
+  logic [BANKS-1:0][BE_BITS-1:0] lk_be;
   logic [BANKS-1:0] lk_credit;
   logic [BANKS-1:0] lk_hit;
   lookup_answer_t [BANKS-1:0] answer;
@@ -216,12 +227,15 @@ module spm_top
   logic [LK_TAG_BITS-1:0] resolve_tag;
   logic [BANKS-1:0] resolve_hit;
   logic snoop_lk_valid;
+  logic snoop_lk_waiting;
   logic [1:0] snoop_lk_op;
   logic [PA_LINE_BITS-1:0] snoop_lk_addr;
   logic [WORDS-1:0] snoop_lk_mask;
   logic [1:0] snoop_lk_slot;
   logic snoop_lk_grant;
   logic dma_lk_valid;
+  logic dma_lk_claim;
+  logic dma_lk_line_ready;
   logic [1:0] dma_lk_op;
   logic [PA_LINE_BITS-1:0] dma_lk_addr;
   logic [WORDS-1:0] dma_lk_mask;
@@ -281,9 +295,27 @@ module spm_top
   logic [15:0] cfg_dirty_count;
 
   // RESET REGISTERS
-  // Both resets are synchronous and registered on entry; the registered rst_n also resets the partitions.
+  // Both resets are synchronous and registered on entry. rst_n enters on the west edge, and no register
+  // there reaches the far side of the die in one cycle, so the registered rst_n passes a second register
+  // for each unit, which stands beside that unit. The partitions, to the far east, take a third register
+  // of their own and so enter and leave reset one cycle after the top's units. Their clearing sweep keeps
+  // them from granting a credit long after that, and the top's units ignore them while in reset.
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
+    partition_rst_n_q <= rst_n_q;
+  end
+
+  always_ff @(posedge clk) begin
+    core_rst_n_q <= {CORES{rst_n_q}};
+    xbar_req_rst_n_q <= rst_n_q;
+    xbar_rsp_rst_n_q <= rst_n_q;
+    l2_rst_n_q <= rst_n_q;
+    snoop_rst_n_q <= rst_n_q;
+    dma_rst_n_q <= rst_n_q;
+    lookup_rst_n_q <= rst_n_q;
+    bridge_rst_n_q <= rst_n_q;
+    bank_rst_n_q <= {BANKS{partition_rst_n_q}};
+    map_rst_n_q <= partition_rst_n_q;
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -292,7 +324,7 @@ module spm_top
 
   // CORE DOMAIN READY
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
+    if (!bridge_rst_n_q) begin
       sys_ready_q <= 1'b0;
     end else begin
       sys_ready_q <= cfg_ready;
@@ -302,7 +334,7 @@ module spm_top
   // CORE PORTS
   spm_core_port u_core0 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(core_rst_n_q[0]),
     .accept_enable(accept_enable),
     .req_valid(core0_req_valid),
     .req_ready(core0_req_ready),
@@ -328,7 +360,7 @@ module spm_top
 
   spm_core_port u_core1 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(core_rst_n_q[1]),
     .accept_enable(accept_enable),
     .req_valid(core1_req_valid),
     .req_ready(core1_req_ready),
@@ -354,7 +386,7 @@ module spm_top
 
   spm_core_port u_core2 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(core_rst_n_q[2]),
     .accept_enable(accept_enable),
     .req_valid(core2_req_valid),
     .req_ready(core2_req_ready),
@@ -380,7 +412,7 @@ module spm_top
 
   spm_core_port u_core3 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(core_rst_n_q[3]),
     .accept_enable(accept_enable),
     .req_valid(core3_req_valid),
     .req_ready(core3_req_ready),
@@ -407,7 +439,7 @@ module spm_top
   // CROSSBAR
   spm_xbar_req u_xbar_req (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(xbar_req_rst_n_q),
     .sys_ready(sys_ready_q),
     .hold(xb_hold),
     .accept_enable(accept_enable),
@@ -426,7 +458,7 @@ module spm_top
 
   spm_xbar_rsp u_xbar_rsp (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(xbar_rsp_rst_n_q),
     .bank_ready(mu_ready),
     .bank_valid(xb_rsp_valid),
     .bank_core(xb_rsp_core),
@@ -439,7 +471,7 @@ module spm_top
   // BANKS
   spm_bank u_bank0 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(bank_rst_n_q[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[0 * BANK_CHAINS +: BANK_CHAINS]),
@@ -479,16 +511,16 @@ module spm_top
     .mu_map_busy(map_busy),
     .mu_ready(mu_ready[0]),
     .fb_fill_valid(fill_valid[0]),
-    .fb_fill_tag(fill_tag),
-    .fb_fill_beat(fill_beat),
-    .fb_fill_data(fill_data),
-    .fb_lk_valid(lk_valid),
-    .fb_lk_op(lk_op),
-    .fb_lk_addr(lk_addr),
-    .fb_lk_mask(lk_mask),
-    .fb_lk_tag(lk_tag),
-    .fb_lk_wdata(lk_wdata),
-    .fb_lk_be(lk_be),
+    .fb_fill_tag(fill_tag[0]),
+    .fb_fill_beat(fill_beat[0]),
+    .fb_fill_data(fill_data[0]),
+    .fb_lk_valid(lk_valid[0]),
+    .fb_lk_op(lk_op[0]),
+    .fb_lk_addr(lk_addr[0]),
+    .fb_lk_mask(lk_mask[0]),
+    .fb_lk_tag(lk_tag[0]),
+    .fb_lk_wdata(lk_wdata[0]),
+    .fb_lk_be(lk_be[0]),
     .fb_lk_credit(lk_credit[0]),
     .fb_lk_hit(lk_hit[0]),
     .fb_rsp_valid(answer[0].valid),
@@ -501,7 +533,7 @@ module spm_top
 
   spm_bank u_bank1 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(bank_rst_n_q[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[1 * BANK_CHAINS +: BANK_CHAINS]),
@@ -541,16 +573,16 @@ module spm_top
     .mu_map_busy(map_busy),
     .mu_ready(mu_ready[1]),
     .fb_fill_valid(fill_valid[1]),
-    .fb_fill_tag(fill_tag),
-    .fb_fill_beat(fill_beat),
-    .fb_fill_data(fill_data),
-    .fb_lk_valid(lk_valid),
-    .fb_lk_op(lk_op),
-    .fb_lk_addr(lk_addr),
-    .fb_lk_mask(lk_mask),
-    .fb_lk_tag(lk_tag),
-    .fb_lk_wdata(lk_wdata),
-    .fb_lk_be(lk_be),
+    .fb_fill_tag(fill_tag[1]),
+    .fb_fill_beat(fill_beat[1]),
+    .fb_fill_data(fill_data[1]),
+    .fb_lk_valid(lk_valid[1]),
+    .fb_lk_op(lk_op[1]),
+    .fb_lk_addr(lk_addr[1]),
+    .fb_lk_mask(lk_mask[1]),
+    .fb_lk_tag(lk_tag[1]),
+    .fb_lk_wdata(lk_wdata[1]),
+    .fb_lk_be(lk_be[1]),
     .fb_lk_credit(lk_credit[1]),
     .fb_lk_hit(lk_hit[1]),
     .fb_rsp_valid(answer[1].valid),
@@ -563,7 +595,7 @@ module spm_top
 
   spm_bank u_bank2 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(bank_rst_n_q[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[2 * BANK_CHAINS +: BANK_CHAINS]),
@@ -603,16 +635,16 @@ module spm_top
     .mu_map_busy(map_busy),
     .mu_ready(mu_ready[2]),
     .fb_fill_valid(fill_valid[2]),
-    .fb_fill_tag(fill_tag),
-    .fb_fill_beat(fill_beat),
-    .fb_fill_data(fill_data),
-    .fb_lk_valid(lk_valid),
-    .fb_lk_op(lk_op),
-    .fb_lk_addr(lk_addr),
-    .fb_lk_mask(lk_mask),
-    .fb_lk_tag(lk_tag),
-    .fb_lk_wdata(lk_wdata),
-    .fb_lk_be(lk_be),
+    .fb_fill_tag(fill_tag[2]),
+    .fb_fill_beat(fill_beat[2]),
+    .fb_fill_data(fill_data[2]),
+    .fb_lk_valid(lk_valid[2]),
+    .fb_lk_op(lk_op[2]),
+    .fb_lk_addr(lk_addr[2]),
+    .fb_lk_mask(lk_mask[2]),
+    .fb_lk_tag(lk_tag[2]),
+    .fb_lk_wdata(lk_wdata[2]),
+    .fb_lk_be(lk_be[2]),
     .fb_lk_credit(lk_credit[2]),
     .fb_lk_hit(lk_hit[2]),
     .fb_rsp_valid(answer[2].valid),
@@ -625,7 +657,7 @@ module spm_top
 
   spm_bank u_bank3 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(bank_rst_n_q[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3 * BANK_CHAINS +: BANK_CHAINS]),
@@ -665,16 +697,16 @@ module spm_top
     .mu_map_busy(map_busy),
     .mu_ready(mu_ready[3]),
     .fb_fill_valid(fill_valid[3]),
-    .fb_fill_tag(fill_tag),
-    .fb_fill_beat(fill_beat),
-    .fb_fill_data(fill_data),
-    .fb_lk_valid(lk_valid),
-    .fb_lk_op(lk_op),
-    .fb_lk_addr(lk_addr),
-    .fb_lk_mask(lk_mask),
-    .fb_lk_tag(lk_tag),
-    .fb_lk_wdata(lk_wdata),
-    .fb_lk_be(lk_be),
+    .fb_fill_tag(fill_tag[3]),
+    .fb_fill_beat(fill_beat[3]),
+    .fb_fill_data(fill_data[3]),
+    .fb_lk_valid(lk_valid[3]),
+    .fb_lk_op(lk_op[3]),
+    .fb_lk_addr(lk_addr[3]),
+    .fb_lk_mask(lk_mask[3]),
+    .fb_lk_tag(lk_tag[3]),
+    .fb_lk_wdata(lk_wdata[3]),
+    .fb_lk_be(lk_be[3]),
     .fb_lk_credit(lk_credit[3]),
     .fb_lk_hit(lk_hit[3]),
     .fb_rsp_valid(answer[3].valid),
@@ -688,7 +720,7 @@ module spm_top
   // MAP UNIT
   spm_map u_map (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(map_rst_n_q),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[BANKS * BANK_CHAINS +: MAP_CHAINS]),
@@ -796,7 +828,7 @@ module spm_top
   // L2 REQUEST AND RESPONSE CHANNELS
   spm_l2_port u_l2 (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(l2_rst_n_q),
     .sys_ready(sys_ready_q),
     .l2_req_valid(l2_req_valid),
     .l2_req_hdr(l2_req_hdr),
@@ -822,7 +854,7 @@ module spm_top
   // SNOOP CHANNELS
   spm_snoop_port u_snoop (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(snoop_rst_n_q),
     .sys_ready(sys_ready_q),
     .l2_snp_valid(l2_snp_valid),
     .l2_snp_hdr(l2_snp_hdr),
@@ -832,6 +864,7 @@ module spm_top
     .l2_snprsp_data(l2_snprsp_data),
     .l2_snprsp_credit(l2_snprsp_credit),
     .lk_valid(snoop_lk_valid),
+    .lk_waiting(snoop_lk_waiting),
     .lk_op(snoop_lk_op),
     .lk_addr(snoop_lk_addr),
     .lk_mask(snoop_lk_mask),
@@ -846,7 +879,7 @@ module spm_top
   // DMA SLAVE
   spm_dma u_dma (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(dma_rst_n_q),
     .sys_ready(sys_ready_q),
     .dma_awvalid(dma_awvalid),
     .dma_awready(dma_awready),
@@ -878,9 +911,11 @@ module spm_top
     .dma_rresp(dma_rresp),
     .dma_rlast(dma_rlast),
     .lk_valid(dma_lk_valid),
+    .lk_claim(dma_lk_claim),
     .lk_op(dma_lk_op),
     .lk_addr(dma_lk_addr),
     .lk_mask(dma_lk_mask),
+    .lk_line_ready(dma_lk_line_ready),
     .lk_wdata(dma_lk_wdata),
     .lk_be(dma_lk_be),
     .lk_slot(dma_lk_slot),
@@ -894,17 +929,20 @@ module spm_top
   // LOOKUP BUS
   spm_lookup u_lookup (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(lookup_rst_n_q),
     .snoop_valid(snoop_lk_valid),
+    .snoop_waiting(snoop_lk_waiting),
     .snoop_op(snoop_lk_op),
     .snoop_addr(snoop_lk_addr),
     .snoop_mask(snoop_lk_mask),
     .snoop_slot(snoop_lk_slot),
     .snoop_grant(snoop_lk_grant),
     .dma_valid(dma_lk_valid),
+    .dma_claim(dma_lk_claim),
     .dma_op(dma_lk_op),
     .dma_addr(dma_lk_addr),
     .dma_mask(dma_lk_mask),
+    .dma_line_ready(dma_lk_line_ready),
     .dma_wdata(dma_lk_wdata),
     .dma_be(dma_lk_be),
     .dma_slot(dma_lk_slot),
@@ -969,7 +1007,7 @@ module spm_top
   // CLOCK-DOMAIN BRIDGE
   spm_csr_bridge u_csr_bridge (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(bridge_rst_n_q),
     .ctrl_toggle(ctrl_toggle),
     .command_descriptor(command_descriptor),
     .command_tlb(command_tlb),

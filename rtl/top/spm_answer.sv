@@ -41,7 +41,7 @@ module spm_answer
   logic [SLOTS-1:0] used_q;
   logic [SLOTS-1:0] resolved_q;
   logic [SLOTS-1:0] nohit_q;
-  logic [SLOTS-1:0][1:0] bank_q;
+  logic [SLOTS-1:0][BANKS-1:0] bank_q;
   logic [SLOTS-1:0][1:0] stored_q;
   logic [SLOTS-1:0][1:0] status_q;
   logic [SLOTS-1:0][WORDS-1:0] mask_q;
@@ -51,45 +51,45 @@ module spm_answer
   logic [1:0] tail_q;
   logic head_beat_q;
   logic [2:0] count_q;
+  lookup_answer_t [SLOTS-1:0] slot_answer;
   logic [SLOTS-1:0] arrive;
   logic [SLOTS-1:0] arrive_beat;
   logic [SLOTS-1:0][1:0] arrive_status;
   logic [SLOTS-1:0][WORDS-1:0] arrive_mask;
   logic [SLOTS-1:0][BEAT_BITS-1:0] arrive_data;
-  logic [1:0] hit_bank;
+  logic [BANKS-1:0] head_bank;
+  logic [BEAT_BITS-1:0] head_answer_data;
   logic head_stored;
   logic head_bypass;
   logic head_resolved_nohit;
   logic head_first_arriving;
   logic free_head;
 
-  // ARRIVING BEATS BY TAG
+  // ARRIVING BEATS
+  // A slot learns its bank when the hit result comes, and the bank answers at least two cycles later,
+  // so each slot takes the beats of its own bank through a multiplexer that registers select. Only
+  // the valid and the tag of the arriving beat then decide, and not its data.
   always_comb begin
-    arrive = '0;
-    arrive_beat = '0;
-    arrive_status = '0;
-    arrive_mask = '0;
-    arrive_data = '0;
     for (int index = 0; index < SLOTS; index++) begin
+      slot_answer[index] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (answer[bank].valid && answer[bank].tag == {TAG_HIGH, 2'(index)}) begin
-          arrive[index] = 1'b1;
-          arrive_beat[index] = arrive_beat[index] | answer[bank].beat;
-          arrive_status[index] = arrive_status[index] | answer[bank].status;
-          arrive_mask[index] = arrive_mask[index] | answer[bank].mask;
-          arrive_data[index] = arrive_data[index] | answer[bank].data;
-        end
+        slot_answer[index] = slot_answer[index] | (answer[bank] & {$bits(lookup_answer_t){bank_q[index][bank]}});
       end
+      arrive[index] = resolved_q[index] & slot_answer[index].valid & (slot_answer[index].tag == {TAG_HIGH, 2'(index)});
+      arrive_beat[index] = slot_answer[index].beat;
+      arrive_status[index] = slot_answer[index].status;
+      arrive_mask[index] = slot_answer[index].mask;
+      arrive_data[index] = slot_answer[index].data;
     end
   end
 
-  // HIT BANK
+  // HEAD BANK
+  assign head_bank = bank_q[head_q];
+
   always_comb begin
-    hit_bank = 2'd0;
-    for (int bank = BANKS - 1; bank >= 0; bank--) begin
-      if (resolve_hit[bank]) begin
-        hit_bank = 2'(bank);
-      end
+    head_answer_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      head_answer_data = head_answer_data | (answer[bank].data & {BEAT_BITS{head_bank[bank]}});
     end
   end
 
@@ -105,7 +105,7 @@ module spm_answer
   assign head_nohit = head_resolved_nohit;
   assign head_status = head_resolved_nohit ? LKR_NACK : (head_first_arriving ? arrive_status[head_q] : status_q[head_q]);
   assign head_mask = head_resolved_nohit ? '0 : (head_first_arriving ? arrive_mask[head_q] : mask_q[head_q]);
-  assign head_data = head_resolved_nohit ? '0 : (head_stored ? data_q[head_q][head_beat_q] : answer[bank_q[head_q]].data);
+  assign head_data = head_resolved_nohit ? '0 : (head_stored ? data_q[head_q][head_beat_q] : head_answer_data);
   assign head_info = info_q[head_q];
   assign head_follows = stored_q[head_q][1] | (arrive[head_q] & arrive_beat[head_q]) | head_first_arriving;
 
@@ -170,7 +170,7 @@ module spm_answer
     for (int index = 0; index < SLOTS; index++) begin
       if (resolve_valid && resolve_tag == {TAG_HIGH, 2'(index)}) begin
         nohit_q[index] <= ~|resolve_hit;
-        bank_q[index] <= hit_bank;
+        bank_q[index] <= resolve_hit;
       end
       if (reserve && tail_q == 2'(index)) begin
         info_q[index] <= reserve_info;
@@ -190,5 +190,11 @@ module spm_answer
   take_only_valid: assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
   reserve_only_free: assert property (@(posedge clk) disable iff (!rst_n) !reserve || slot_free);
   answer_only_used: assert property (@(posedge clk) disable iff (!rst_n) (arrive & ~used_q) == '0);
+  for (genvar index = 0; index < SLOTS; index++) begin : per_slot_check
+    for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank_check
+      answer_from_hit_bank: assert property (@(posedge clk) disable iff (!rst_n)
+        !(answer[bank].valid && answer[bank].tag == {TAG_HIGH, 2'(index)}) || (resolved_q[index] && bank_q[index][bank]));
+    end
+  end
 
 endmodule

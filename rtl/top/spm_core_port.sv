@@ -1,4 +1,4 @@
-// One core port: request registers with a skid entry beside the pins, and the response output register.
+// One core port: two request entries beside the pins, and the response output register.
 module spm_core_port
   import spm_pkg::*;
   import spm_top_pkg::*;
@@ -37,20 +37,15 @@ module spm_core_port
 );
 
   logic ready_q;
-  logic head_valid_q;
-  logic skid_valid_q;
-  logic [BANKS-1:0] head_bank_q;
-  logic [BANKS-1:0] skid_bank_q;
-  core_request_t head_q;
-  core_request_t skid_q;
   logic push;
   core_request_t incoming;
   logic [BANKS-1:0] incoming_bank;
-  logic head_load_incoming;
-  logic head_load_skid;
-  logic skid_load;
-  logic head_valid_next;
-  logic skid_valid_next;
+  logic [1:0] entry_valid_q;
+  core_request_t [1:0] entry_q;
+  logic [1:0][BANKS-1:0] entry_bank_q;
+  logic read_q;
+  logic write_q;
+  logic [1:0] entry_valid_next;
   logic rsp_valid_q;
   core_response_t rsp_q;
 
@@ -68,44 +63,52 @@ module spm_core_port
     incoming_bank[req_offset[9:8]] = 1'b1;
   end
 
-  // HEAD AND SKID
-  assign head_load_skid = head_pop & skid_valid_q;
-  assign head_load_incoming = push & (head_pop ? ~skid_valid_q : ~head_valid_q);
-  assign skid_load = push & ~head_load_incoming;
-  assign head_valid_next = head_pop ? (skid_valid_q | push) : (head_valid_q | push);
-  assign skid_valid_next = skid_load | (skid_valid_q & ~head_pop);
+  // REQUEST ENTRIES
+  // The pins are written into the entry under the write pointer in every cycle in which req_ready is
+  // high, whether or not req_valid is, so that the late request pins reach only the valid bits and the
+  // pointer and never a register's enable. req_ready is high only while that entry is free.
+  always_comb begin
+    entry_valid_next = entry_valid_q;
+    if (head_pop) begin
+      entry_valid_next[read_q] = 1'b0;
+    end
+    if (push) begin
+      entry_valid_next[write_q] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      head_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      entry_valid_q <= '0;
+      read_q <= 1'b0;
+      write_q <= 1'b0;
     end else begin
-      ready_q <= accept_enable & ~skid_valid_next;
-      head_valid_q <= head_valid_next;
-      skid_valid_q <= skid_valid_next;
+      ready_q <= accept_enable & ~(&entry_valid_next);
+      entry_valid_q <= entry_valid_next;
+      if (head_pop) begin
+        read_q <= ~read_q;
+      end
+      if (push) begin
+        write_q <= ~write_q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load_incoming) begin
-      head_q <= incoming;
-      head_bank_q <= incoming_bank;
-    end else if (head_load_skid) begin
-      head_q <= skid_q;
-      head_bank_q <= skid_bank_q;
-    end
-    if (skid_load) begin
-      skid_q <= incoming;
-      skid_bank_q <= incoming_bank;
+  for (genvar entry = 0; entry < 2; entry++) begin : per_entry
+    always_ff @(posedge clk) begin
+      if (ready_q && write_q == 1'(entry)) begin
+        entry_q[entry] <= incoming;
+        entry_bank_q[entry] <= incoming_bank;
+      end
     end
   end
 
   assign req_ready = ready_q;
-  assign head_valid = head_valid_q;
-  assign head_bank = head_bank_q;
-  assign head_request = head_q;
-  assign holding = head_valid_q | skid_valid_q;
+  assign head_valid = entry_valid_q[read_q];
+  assign head_bank = entry_bank_q[read_q];
+  assign head_request = entry_q[read_q];
+  assign holding = |entry_valid_q;
   assign accepting = push;
 
   // RESPONSE OUTPUT REGISTER
@@ -129,7 +132,7 @@ module spm_core_port
   assign rsp_rdata = rsp_q.rdata;
 
   // CHECKS
-  pop_only_head: assert property (@(posedge clk) disable iff (!rst_n) !head_pop || head_valid_q);
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !skid_load || !skid_valid_q || head_pop);
+  pop_only_head: assert property (@(posedge clk) disable iff (!rst_n) !head_pop || entry_valid_q[read_q]);
+  push_only_free: assert property (@(posedge clk) disable iff (!rst_n) !push || !entry_valid_q[write_q]);
 
 endmodule

@@ -48,9 +48,11 @@ module spm_dma
 
   // LOOKUPS
   output logic lk_valid,
+  output logic lk_claim,
   output logic [1:0] lk_op,
   output logic [PA_LINE_BITS-1:0] lk_addr,
   output logic [WORDS-1:0] lk_mask,
+  output logic lk_line_ready,
   output logic [LINE_BITS-1:0] lk_wdata,
   output logic [BE_BITS-1:0] lk_be,
   output logic [1:0] lk_slot,
@@ -151,6 +153,7 @@ module spm_dma
   logic write_next;
   logic beat_next;
   logic [8:0] remaining_next;
+  logic [8:0] write_remaining_next;
   logic line_full_next;
 
   // ADDRESS CHANNELS
@@ -235,6 +238,10 @@ module spm_dma
     end
   end
 
+  // In a write burst only W beats change the count, so wready is taken from them alone and not from
+  // the R and B handshakes, whose ready pins arrive late.
+  assign write_remaining_next = aw_handshake ? ({1'b0, dma_awlen} + 9'd1) : (w_handshake ? remaining_q - 9'd1 : remaining_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
@@ -245,7 +252,7 @@ module spm_dma
       busy_q <= busy_next;
       remaining_q <= remaining_next;
       line_full_q <= line_full_next;
-      w_ready_q <= busy_next & write_next & (remaining_next != '0) & ~line_full_next;
+      w_ready_q <= (aw_handshake | (busy_q & write_q)) & (write_remaining_next != '0) & ~line_full_next;
     end
   end
 
@@ -329,9 +336,14 @@ module spm_dma
   end
 
   assign lk_valid = busy_q ? ((read_pending | line_full_q) & slot_free) : (ar_handshake & ar_supported & slot_free);
+
+  // A raised arready means a handshake in this cycle, since AXI4 holds arvalid until it, so the claim on
+  // the lookup bus comes from registers alone.
+  assign lk_claim = busy_q ? ((read_pending | line_full_q) & slot_free) : (ar_ready_q & slot_free);
   assign lk_op = (busy_q & write_q) ? LK_DMA_WRITE : LK_DMA_READ;
   assign lk_addr = busy_q ? line_q : dma_araddr[PA_BITS-1:6];
   assign lk_mask = busy_q ? (write_q ? write_mask : {{8{lookup_info.send_high}}, {8{lookup_info.send_low}}}) : {{8{ar_info.send_high}}, {8{ar_info.send_low}}};
+  assign lk_line_ready = line_full_q;
   assign lk_wdata = {high_data_q, low_data_q};
   assign lk_be = write_be;
 
@@ -444,5 +456,6 @@ module spm_dma
   wlast_on_last_beat: assert property (@(posedge clk) disable iff (!rst_n) !w_handshake || (dma_wlast == (remaining_q == 9'd1)));
   read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !r_answer_load || head_nohit || (head_status == LKR_DATA));
   one_address_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(aw_ready_q && ar_ready_q));
+  write_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !(busy_next && write_next) || (write_remaining_next == remaining_next));
 
 endmodule

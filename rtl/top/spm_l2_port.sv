@@ -1,4 +1,4 @@
-// L2 request and response channels: the request output register, the response input register and the fill bus.
+// L2 request and response channels: the request output register, the response input register and the fill registers.
 module spm_l2_port
   import spm_pkg::*;
 (
@@ -27,11 +27,11 @@ module spm_l2_port
   output logic [2:0] fab_ack_kind,
   output logic [TID_BITS-1:0] fab_ack_tid,
 
-  // FILL BUS
+  // FILL REGISTERS, ONE FOR EACH BANK
   output logic [BANKS-1:0] fill_valid,
-  output logic [4:0] fill_tag,
-  output logic fill_beat,
-  output logic [BEAT_BITS-1:0] fill_data
+  output logic [BANKS-1:0][4:0] fill_tag,
+  output logic [BANKS-1:0] fill_beat,
+  output logic [BANKS-1:0][BEAT_BITS-1:0] fill_data
 );
 
   logic req_valid_q;
@@ -49,10 +49,6 @@ module spm_l2_port
   logic is_fill;
   logic is_ack;
   logic [TID_BITS-1:0] fill_tid;
-  logic [BANKS-1:0] fill_valid_q;
-  logic [4:0] fill_tag_q;
-  logic fill_beat_q;
-  logic [BEAT_BITS-1:0] fill_data_q;
   logic ack_valid_q;
   logic [2:0] ack_kind_q;
   logic [TID_BITS-1:0] ack_tid_q;
@@ -121,29 +117,39 @@ module spm_l2_port
     end
   end
 
-  // FILL REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid_q <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        fill_valid_q[bank] <= is_fill & (fill_tid[6:5] == 2'(bank));
+  // FILL REGISTERS
+  // Each bank has its own fill register, loaded only with that bank's beats, so that each can stand
+  // beside its bank's pins and no register drives the whole row of banks.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
+    logic fill_here;
+    logic valid_q;
+    logic [4:0] tag_q;
+    logic beat_q;
+    logic [BEAT_BITS-1:0] data_q;
+
+    assign fill_here = is_fill & (fill_tid[6:5] == 2'(bank));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= fill_here;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (is_fill) begin
-      fill_tag_q <= fill_tid[4:0];
-      fill_beat_q <= second_beat_q;
-      fill_data_q <= rsp_data_q;
+    always_ff @(posedge clk) begin
+      if (fill_here) begin
+        tag_q <= fill_tid[4:0];
+        beat_q <= second_beat_q;
+        data_q <= rsp_data_q;
+      end
     end
-  end
 
-  assign fill_valid = fill_valid_q;
-  assign fill_tag = fill_tag_q;
-  assign fill_beat = fill_beat_q;
-  assign fill_data = fill_data_q;
+    assign fill_valid[bank] = valid_q;
+    assign fill_tag[bank] = tag_q;
+    assign fill_beat[bank] = beat_q;
+    assign fill_data[bank] = data_q;
+  end
 
   // ACKNOWLEDGE REGISTER
   always_ff @(posedge clk) begin

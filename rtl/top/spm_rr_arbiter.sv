@@ -8,35 +8,30 @@ module spm_rr_arbiter #(
   output logic [N-1:0] grant
 );
 
-  localparam int INDEX_BITS = $clog2(N);
+  logic [N-1:0] after_last_q;
+  logic [N-1:0] masked;
+  logic [N-1:0] masked_first;
+  logic [N-1:0] plain_first;
 
-  logic [INDEX_BITS-1:0] first_q;
-  logic [INDEX_BITS-1:0] chosen;
-  logic [INDEX_BITS-1:0] candidate;
+  // FIRST REQUESTER AFTER THE LAST GRANT
+  // The mask marks the requesters after the last one granted, so that the choice is two priority
+  // picks side by side and not a scan from a pointer.
+  assign masked = request & after_last_q;
+  assign masked_first = masked & ~(masked - 1'b1);
+  assign plain_first = request & ~(request - 1'b1);
+  assign grant = (|masked) ? masked_first : plain_first;
 
-  // FIRST REQUESTER FROM THE POINTER
-  always_comb begin
-    chosen = first_q;
-    candidate = first_q;
-    for (int step = N - 1; step >= 0; step--) begin
-      candidate = first_q + INDEX_BITS'(step);
-      if (request[candidate]) begin
-        chosen = candidate;
-      end
-    end
-    grant = '0;
-    if (|request) begin
-      grant[chosen] = 1'b1;
-    end
-  end
-
-  // POINTER
+  // MASK
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_q <= '0;
+      after_last_q <= '1;
     end else if (|request) begin
-      first_q <= chosen + 1'b1;
+      after_last_q <= ~((grant << 1) - 1'b1);
     end
   end
+
+  // CHECKS
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  grant_only_requested: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
 
 endmodule

@@ -20,6 +20,7 @@ module spm_snoop_port
 
   // LOOKUPS
   output logic lk_valid,
+  output logic lk_waiting,
   output logic [1:0] lk_op,
   output logic [PA_LINE_BITS-1:0] lk_addr,
   output logic [WORDS-1:0] lk_mask,
@@ -66,7 +67,7 @@ module spm_snoop_port
   logic [BEAT_BITS-1:0] rsp_data_q;
 
   // SNOOP QUEUE
-  // A snoop that finds the queue empty and its lookup free goes straight into the lookup register, which then acts
+  // A snoop that finds the queue empty and its lookup free goes straight into the lookup registers, which then act
   // as its input register. Otherwise the queue entries beside the pins take it. With four credits a push always fits.
   assign header = l2_snp_hdr;
   assign incoming.kind = header.kind;
@@ -91,6 +92,7 @@ module spm_snoop_port
 
   // LOOKUP REQUEST
   assign lk_valid = (queued | l2_snp_valid) & slot_free;
+  assign lk_waiting = queued & slot_free;
   assign lk_op = (candidate.kind == MSG_REVOKE) ? LK_REVOKE : LK_FWD_READ;
   assign lk_addr = candidate.addr;
   assign lk_mask = candidate.mask;

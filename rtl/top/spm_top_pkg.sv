@@ -3,7 +3,9 @@ package spm_top_pkg;
   import spm_pkg::*;
 
   // SIZES
-  localparam int RSP_SLOTS = 4;
+  // A bank spends a response credit in the cycle that it arrives, so the loop through the crossbar is
+  // two cycles and two slots a bank keep one response a cycle going.
+  localparam int RSP_SLOTS = 2;
   localparam int ANSWER_SLOTS = 4;
   localparam int SNOOP_CREDITS = 4;
   localparam int FILL_CREDITS = 8;

@@ -38,23 +38,52 @@ module spm_xbar_rsp
   end
 
   // RESPONSE SLOTS
-  // A response that its core takes at once does not enter the slots, so that an idle crossbar adds one cycle.
+  // A response that its core takes at once does not stay in the slots, so that an idle crossbar adds one
+  // cycle. An arriving response is written into the slot under the write pointer whether or not it is
+  // taken, and only the pointers wait for the arbitration, which keeps the grant off the slots' enables.
+  // The credits bound the responses held and arriving to the number of slots, so that slot is free.
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
+    localparam int POINTER_BITS = $clog2(RSP_SLOTS);
+
+    logic [RSP_SLOTS-1:0][SLOT_BITS-1:0] slot_q;
+    logic [POINTER_BITS-1:0] read_q;
+    logic [POINTER_BITS-1:0] write_q;
+    logic [POINTER_BITS:0] count_q;
     logic waiting;
+    logic keep;
+    logic release_slot;
     logic [SLOT_BITS-1:0] waiting_slot;
 
-    spm_queue #(
-      .DEPTH(RSP_SLOTS),
-      .WIDTH(SLOT_BITS)
-    ) u_slots (
-      .clk(clk),
-      .rst_n(rst_n),
-      .push(bank_valid[bank] & (waiting | ~taken[bank])),
-      .push_data({bank_core[bank], bank_response[bank]}),
-      .pop(waiting & taken[bank]),
-      .nonempty(waiting),
-      .head(waiting_slot)
-    );
+    assign waiting = count_q != '0;
+    assign waiting_slot = slot_q[read_q];
+    assign keep = bank_valid[bank] & (waiting | ~taken[bank]);
+    assign release_slot = waiting & taken[bank];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_q <= '0;
+        write_q <= '0;
+        count_q <= '0;
+      end else begin
+        if (keep) begin
+          write_q <= write_q + 1'b1;
+        end
+        if (release_slot) begin
+          read_q <= read_q + 1'b1;
+        end
+        case ({keep, release_slot})
+          2'b10: count_q <= count_q + 1'b1;
+          2'b01: count_q <= count_q - 1'b1;
+          default: count_q <= count_q;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_valid[bank]) begin
+        slot_q[write_q] <= {bank_core[bank], bank_response[bank]};
+      end
+    end
 
     assign offer[bank] = waiting | bank_valid[bank];
     assign offer_core[bank] = waiting ? waiting_slot[SLOT_BITS-1 -: 2] : bank_core[bank];
@@ -70,6 +99,9 @@ module spm_xbar_rsp
       .freed(taken[bank]),
       .credit(bank_credit[bank])
     );
+
+    // CHECKS
+    slot_free_for_arrival: assert property (@(posedge clk) disable iff (!rst_n) !bank_valid[bank] || (count_q != (POINTER_BITS + 1)'(RSP_SLOTS)));
   end
 
   // ARBITRATION AND MUX FOR EACH CORE
