@@ -81,6 +81,11 @@
     "files": [
       "tb/spm_tb_pkg.sv",
       "tb/spm_ref_model.sv",
+      "tb/spm_tb_core.sv",
+      "tb/spm_tb_l2.sv",
+      "tb/spm_tb_dma.sv",
+      "tb/spm_tb_csr.sv",
+      "tb/spm_tb_tests.sv",
       "tb/spm_core_agent.sv",
       "tb/spm_l2_model.sv",
       "tb/spm_dma_master.sv",
@@ -102,7 +107,8 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=control"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/spm_ref_model.sv",

@@ -69,6 +69,11 @@
       "rtl/spm_top.sv",
       "tb/spm_tb_pkg.sv",
       "tb/spm_ref_model.sv",
+      "tb/spm_tb_core.sv",
+      "tb/spm_tb_l2.sv",
+      "tb/spm_tb_dma.sv",
+      "tb/spm_tb_csr.sv",
+      "tb/spm_tb_tests.sv",
       "tb/spm_core_agent.sv",
       "tb/spm_l2_model.sv",
       "tb/spm_dma_master.sv",
@@ -91,7 +96,8 @@
       "+test=reset_ctrl",
       "+test=control"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/partitions.rst",
   "model": "tb/spm_ref_model.sv",

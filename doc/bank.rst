@@ -62,13 +62,13 @@ Units
    * - ``spm_bank_pages``
      - page flags and the fully Registered vector
    * - ``spm_bank_response``
-     - four-entry core response buffer and the ``xb_rsp`` credits
+     - four-entry core response buffer (an output register and three slots behind it) and the ``xb_rsp`` credits
    * - ``spm_bank_requests``
      - REGISTER queue (four entries), writeback buffer and the ``mu_req`` output register
    * - ``spm_bank_command``
      - PROBE, INSTALL, RETIRE and PHASE, the clearing sweep and the phase-end sweep
 
-The wide registers (input slots, lookup entries, line buffers, response slots) are clocked through ``spm_clock_gate`` cells, one for each entry, enabled only when the entry is written.
+The wide registers (input slots, lookup entries, line buffers, the fill beat register, response slots and the response output register) are clocked through ``spm_clock_gate`` cells, one for each entry, enabled only when the entry is written.
 
 Pipeline
 --------
@@ -89,12 +89,12 @@ Cycle numbers follow the load hit of the architecture, counted from the core por
      - data, state and forward-tag macros
    * - 4
      - macro read, group select, hit check, word masking
-     - a response buffer slot
+     - the response output register
    * - 5
-     - ``xb_rsp`` driven from the buffer head when a credit is held
+     - ``xb_rsp`` driven from the output register when a credit is held
      - crossbar response register
 
-The response buffer slot plays the part of the bank read register, so an empty buffer adds no cycle. A load that arrives on ``xb_req`` in cycle 2 therefore answers in cycle 5.
+The response buffer's output register plays the part of the bank read register. A response that finds it free (the buffer empty, or its last response leaving) goes straight into it, so an empty buffer adds no cycle, and the others wait in the three slots behind it. A load that arrives on ``xb_req`` in cycle 2 therefore answers in cycle 5, with every ``xb_rsp`` signal driven by a register.
 
 .. list-table:: Snoop or DMA read hit
    :header-rows: 1
@@ -150,7 +150,7 @@ Every access that reads a line's state and acts on it later is protected by one 
    * - snoop to a line with a busy line buffer
      - served at once from the word state; the fill then keeps the words that are not in its READ
    * - full-line store behind a full-line store to the same line
-     - issues in the next cycle; the fully Registered bit was set in the issue cycle, so only the first sends REGISTER
+     - issues in the next cycle and reads the first one's pending update of the fully Registered bit, so only the first sends REGISTER
    * - fill against a REVOKE of the same line
      - the later one waits one cycle and reads the state that the earlier one wrote
    * - phase-end sweep against any access to a line of its row
@@ -163,14 +163,14 @@ Line buffers and fills
 
 A load, a partial store, a DMA read or a partial DMA write whose needed words are Invalid allocates a miss entry in the access stage. The issue stage has already made sure that one is free, so an access that has issued never has to be replayed. The needed words are the words with a byte enable (load), the words in the mask (DMA read), or the words that are written in part (store, DMA write). The entry takes the line, its PA from the forward tag, the READ mask, the owner (core and id, or lookup slot), the map index and, for a write, its byte enables and data.
 
-The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are written into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when the entry's phase bit is set), the owner's written words become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
+The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are registered on entry and written in the next cycle into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when the entry's phase bit is set), the owner's written words become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
 
 Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, used only by RETIRE, so a retire always finds it.
 
 Writes and REGISTER
 -------------------
 
-* A store with all 64 byte enables, or a DMA write with all of them, writes the data row and an all-Registered state row in its one slot. It sends REGISTER with the full mask when the line's fully Registered bit was clear, and sets that bit in the issue cycle.
+* A store with all 64 byte enables, or a DMA write with all of them, writes the data row and an all-Registered state row in its one slot. It sends REGISTER with the full mask when the line's fully Registered bit was clear, and sets that bit from the issue cycle.
 * Any other store or DMA write is a read-modify-write. Its REGISTER names the touched words that were not Registered.
 * The REGISTER queue holds four messages. An access that may add one issues only with room for it, so stores stall while the queue is full.
 * A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered.
@@ -203,7 +203,21 @@ Commands
    * - PHASE
      - set the phase bit of every busy line buffer; wait until the input queue is empty, no core access is in the pipeline and no line buffer with a core owner or a phase bit is busy; wait until the REGISTERs queued at that moment have been handed over; sweep the 256 rows of both state macros, a read-modify-write for each row (Valid words become Invalid where the page is valid and its map has ``mu_coherent`` set); OK
 
-A reverse-tag read and write of a command are done in consecutive cycles with no lookup between them. When a lookup takes the macro in the write cycle the command reads the set again. While a command waits for the reverse tag the bank holds back its ``fb_lk_credit`` returns, so the lookups in flight run out and the macro becomes free within a few cycles. No lookup is delayed by this, and the credits follow as soon as the command has the macro. The phase-end sweep takes about 512 cycles without other traffic.
+A command is registered on entry, so each one starts in the cycle after ``mu_cmd_valid``. A reverse-tag read and write of a command are done in consecutive cycles with no lookup between them. When a lookup takes the macro in the write cycle the command reads the set again. While a command waits for the reverse tag the bank holds back its ``fb_lk_credit`` returns, so the lookups in flight run out and the macro becomes free within a few cycles. No lookup is delayed by this, and the credits follow as soon as the command has the macro. The phase-end sweep takes about 512 cycles without other traffic.
+
+Timing
+------
+
+The bank is built for the 814 ps clock with port budgets that leave it little of the cycle at its pins, so every output comes from a register and no input reaches more than a short decode before one. Inside, the issue stage decides in one cycle among six sources and drives twelve macros, which sets most of the structure below.
+
+* ``xb_rsp`` comes from the response output register, ``fb_rsp_data`` from a register that holds the beat being sent (the second beat waits in a register of its own), and ``mu_req`` from its output register. Each valid that the bank also reads inside has a copy of its own, so the port register drives its pin alone.
+* ``mu_cmd`` and the fill beats are registered on entry. A command therefore starts one cycle after ``mu_cmd_valid``, and a fill beat reaches its line buffer one cycle after it arrives, which adds one cycle to every miss.
+* The fully Registered vector takes its updates (install, blind write, rewrite of a state row) one cycle late from registers, applied in that order. A read of a line with an update pending takes the pending value, so the vector reads as if it were written at once.
+* The core queue keeps copies of its head's narrow fields in registers, loaded every cycle from the slot that will be the head, or from the ports when a request becomes the head at once. The page flags are looked up from a copy of the head's page. The snoop and DMA queues keep their head entry in registers, also one-hot, and every lookup entry carries whether its byte enables are all set or write a word in part. The retiring flag of every lookup entry's page is looked up in parallel.
+* Filled line buffers are picked as a one-hot word, and each entry's line is checked against the access stage's blocked line in parallel with the pick. A retire step matches the line buffers with a line taken straight from registers.
+* The access stage gets its source as flags, copies of its line for the hazard check and of its group for the word-state select, and the line buffer fields of a fill through three registered copies of the pick (data, other fields, owner and written words). Each entry keeps the words that its owner writes.
+* The REGISTER queue and the writeback buffer are written as soon as an access that may use them is in the access stage, as the response slots are, because the issue stage has already made sure of their room. Counters add their early terms first, so a late term from the access stage only chooses between two sums.
+* The phase-end sweep looks up its page's flags in the issue cycle and the coherent flag of the page's map in the access stage, from a copy of the coherent flags one cycle older, so the access stage sees the value of the issue cycle.
 
 Reset
 -----

@@ -93,16 +93,24 @@ module spm_bank
   logic s4_valid;
   bank_op_t s4_op;
   logic [BANK_LINE_BITS-1:0] s4_line;
+  logic s4_group;
+  logic [BANK_LINE_BITS-1:0] block_line;
+  logic s4_block;
+  logic s4_block_row;
+  logic fill_blocked;
+  logic s4_from_core;
+  logic s4_from_dma;
+  logic s4_from_fill;
   logic s4_page_ok;
   logic [MAP_BITS-1:0] s4_map;
   logic [1:0] s4_core;
   logic [ID_BITS-1:0] s4_id;
   logic [WORDS-1:0] s4_mask;
   logic [LK_TAG_BITS-1:0] s4_tag;
-  logic [LB_INDEX_BITS-1:0] s4_source;
+  logic [1:0] s4_source;
   logic s4_register_line;
-  logic s4_coherent;
   logic s4_respond;
+  logic s4_push;
   logic s4_alloc;
   logic s4_answer;
   logic core_busy;
@@ -132,10 +140,11 @@ module spm_bank
   logic core_valid;
   logic core_write;
   logic [BANK_LINE_BITS-1:0] core_line;
+  logic [BANK_PAGE_BITS-1:0] core_page;
   logic [MAP_BITS-1:0] core_map;
   logic [1:0] core_core;
   logic [ID_BITS-1:0] core_id;
-  logic [BE_BITS-1:0] core_be;
+  logic core_full;
   logic [LINE_BITS-1:0] core_wdata;
   logic [1:0] core_slot;
   logic core_pop;
@@ -164,7 +173,8 @@ module spm_bank
   logic [WORDS-1:0] dma_mask;
   logic [LK_TAG_BITS-1:0] dma_tag;
   logic [1:0] dma_entry;
-  logic [BE_BITS-1:0] dma_be;
+  logic dma_full;
+  logic dma_partial;
   logic [LINE_BITS-1:0] dma_wdata;
   logic dma_pop;
   logic [LINE_BITS-1:0] entry_wdata;
@@ -178,7 +188,8 @@ module spm_bank
   logic core_line_full;
   logic dma_page_valid;
   logic [MAP_BITS-1:0] dma_page_map;
-  logic dma_page_retiring;
+  logic dma_retiring;
+  logic [(1<<BANK_PAGE_BITS)-1:0] retiring;
   logic dma_line_full;
   logic full_set;
   logic [BANK_LINE_BITS-1:0] full_set_line;
@@ -197,7 +208,6 @@ module spm_bank
   logic [LB_INDEX_BITS-1:0] lb_free_count;
   logic release_valid;
   logic fill_valid;
-  logic [LB_INDEX_BITS-1:0] fill_index;
   logic [BANK_LINE_BITS-1:0] fill_line;
   owner_t fill_owner;
   logic fill_issue;
@@ -212,6 +222,7 @@ module spm_bank
   logic buffers_busy;
   logic [LINE_BITS-1:0] buffer_data;
   logic [BE_BITS-1:0] buffer_write_be;
+  logic [WORDS-1:0] buffer_written;
   logic [WORDS-1:0] buffer_fill_mask;
   logic [WORDS-1:0] buffer_response_mask;
   owner_t buffer_owner;
@@ -230,12 +241,14 @@ module spm_bank
   logic response_err;
   logic [LINE_BITS-1:0] response_data;
   logic [2:0] response_count;
+  logic register_prepare;
   logic register_push;
   logic [PA_LINE_BITS-1:0] register_pa;
   logic [WORDS-1:0] register_mask;
   logic [MAP_BITS-1:0] register_map;
   logic [2:0] register_count;
   logic register_pop;
+  logic writeback_prepare;
   logic writeback_load;
   logic [PA_LINE_BITS-1:0] writeback_pa;
   logic [WORDS-1:0] writeback_mask;
@@ -246,6 +259,7 @@ module spm_bank
   logic command_valid;
   bank_op_t command_op;
   logic [BANK_LINE_BITS-1:0] command_line;
+  logic [BANK_LINE_BITS-1:0] retire_line;
   logic command_tag_write;
   logic [63:0] command_tag_data;
   logic command_grant;
@@ -286,15 +300,16 @@ module spm_bank
     .head_valid   (core_valid),
     .head_write   (core_write),
     .head_line    (core_line),
+    .head_page    (core_page),
     .head_map     (core_map),
     .head_core    (core_core),
     .head_id      (core_id),
-    .head_be      (core_be),
+    .head_full    (core_full),
     .head_wdata   (core_wdata),
     .head_slot    (core_slot),
     .pop          (core_pop),
     .empty        (queue_empty),
-    .read_slot    (s4_source[1:0]),
+    .read_slot    (s4_source),
     .read_wdata   (slot_wdata),
     .read_be      (slot_be)
   );
@@ -334,12 +349,15 @@ module spm_bank
     .dma_mask           (dma_mask),
     .dma_tag            (dma_tag),
     .dma_entry          (dma_entry),
-    .dma_be             (dma_be),
+    .dma_full           (dma_full),
+    .dma_partial        (dma_partial),
     .dma_wdata          (dma_wdata),
     .dma_pop            (dma_pop),
-    .read_entry         (s4_source[1:0]),
+    .read_entry         (s4_source),
     .read_wdata         (entry_wdata),
     .read_be            (entry_be),
+    .retiring           (retiring),
+    .dma_retiring       (dma_retiring),
     .drain_page         (command_page),
     .drain_pending      (drain_pending)
   );
@@ -361,6 +379,7 @@ module spm_bank
     .full_update_line   (s4_line),
     .full_update_value  (full_update_value),
     .core_line          (core_line),
+    .core_page          (core_page),
     .core_page_valid    (core_page_valid),
     .core_page_map      (core_page_map),
     .core_page_retiring (core_page_retiring),
@@ -368,8 +387,8 @@ module spm_bank
     .dma_line           (dma_line),
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
-    .dma_page_retiring  (dma_page_retiring),
     .dma_line_full      (dma_line_full),
+    .retiring           (retiring),
     .sweep_page         (sweep_row[ROW_BITS-1:1]),
     .sweep_coherent     (sweep_coherent)
   );
@@ -400,9 +419,11 @@ module spm_bank
     .alloc_data           (alloc_data),
     .free_count           (lb_free_count),
     .release_valid        (release_valid),
-    .release_index        (s4_source),
+    .block_line           (block_line),
+    .block                (s4_block),
+    .block_row            (s4_block_row),
     .fill_valid           (fill_valid),
-    .fill_index           (fill_index),
+    .fill_blocked         (fill_blocked),
     .fill_line            (fill_line),
     .fill_owner           (fill_owner),
     .fill_issue           (fill_issue),
@@ -413,15 +434,15 @@ module spm_bank
     .read_sent            (read_sent),
     .core_line            (core_line),
     .dma_line             (dma_line),
-    .command_line         (command_line),
+    .retire_line          (retire_line),
     .core_match           (core_match),
     .dma_match            (dma_match),
     .command_match        (command_match),
     .phase_mark           (phase_mark),
     .drain_busy           (buffers_busy),
-    .read_buffer          (s4_source),
     .buffer_data          (buffer_data),
     .buffer_write_be      (buffer_write_be),
+    .buffer_written       (buffer_written),
     .buffer_fill_mask     (buffer_fill_mask),
     .buffer_response_mask (buffer_response_mask),
     .buffer_owner         (buffer_owner),
@@ -451,7 +472,7 @@ module spm_bank
     .core_map           (core_map),
     .core_core          (core_core),
     .core_id            (core_id),
-    .core_be            (core_be),
+    .core_full          (core_full),
     .core_wdata         (core_wdata),
     .core_slot          (core_slot),
     .core_page_valid    (core_page_valid),
@@ -473,29 +494,30 @@ module spm_bank
     .dma_mask           (dma_mask),
     .dma_tag            (dma_tag),
     .dma_entry          (dma_entry),
-    .dma_be             (dma_be),
+    .dma_full           (dma_full),
+    .dma_partial        (dma_partial),
     .dma_wdata          (dma_wdata),
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
-    .dma_page_retiring  (dma_page_retiring),
+    .dma_retiring       (dma_retiring),
     .dma_line_full      (dma_line_full),
     .dma_match          (dma_match),
     .dma_pop            (dma_pop),
     .fill_valid         (fill_valid),
-    .fill_index         (fill_index),
+    .fill_blocked       (fill_blocked),
     .fill_line          (fill_line),
     .fill_owner         (fill_owner),
     .fill_issue         (fill_issue),
     .command_valid      (command_valid),
     .command_op         (command_op),
     .command_line       (command_line),
+    .retire_line        (retire_line),
     .command_tag_write  (command_tag_write),
     .command_tag_data   (command_tag_data),
     .command_match      (command_match),
     .command_grant      (command_grant),
     .sweep_valid        (sweep_valid),
     .sweep_row          (sweep_row),
-    .sweep_coherent     (sweep_coherent),
     .sweeping           (sweeping),
     .sweep_grant        (sweep_grant),
     .lb_free_count      (lb_free_count),
@@ -519,6 +541,13 @@ module spm_bank
     .s4_valid           (s4_valid),
     .s4_op              (s4_op),
     .s4_line            (s4_line),
+    .s4_group           (s4_group),
+    .block_line         (block_line),
+    .s4_block           (s4_block),
+    .s4_block_row       (s4_block_row),
+    .s4_from_core       (s4_from_core),
+    .s4_from_dma        (s4_from_dma),
+    .s4_from_fill       (s4_from_fill),
     .s4_page_ok         (s4_page_ok),
     .s4_map             (s4_map),
     .s4_core            (s4_core),
@@ -527,8 +556,8 @@ module spm_bank
     .s4_tag             (s4_tag),
     .s4_source          (s4_source),
     .s4_register_line   (s4_register_line),
-    .s4_coherent        (s4_coherent),
     .s4_respond         (s4_respond),
+    .s4_push            (s4_push),
     .s4_alloc           (s4_alloc),
     .s4_answer          (s4_answer),
     .core_busy          (core_busy)
@@ -564,6 +593,10 @@ module spm_bank
     .s4_valid             (s4_valid),
     .s4_op                (s4_op),
     .s4_line              (s4_line),
+    .s4_group             (s4_group),
+    .s4_from_core         (s4_from_core),
+    .s4_from_dma          (s4_from_dma),
+    .s4_from_fill         (s4_from_fill),
     .s4_page_ok           (s4_page_ok),
     .s4_map               (s4_map),
     .s4_core              (s4_core),
@@ -571,8 +604,9 @@ module spm_bank
     .s4_mask              (s4_mask),
     .s4_tag               (s4_tag),
     .s4_register_line     (s4_register_line),
-    .s4_coherent          (s4_coherent),
+    .s4_coherent          (sweep_coherent),
     .s4_respond           (s4_respond),
+    .s4_push              (s4_push),
     .s4_alloc             (s4_alloc),
     .s4_answer            (s4_answer),
     .data_read0           (data_read0),
@@ -586,6 +620,7 @@ module spm_bank
     .entry_be             (entry_be),
     .buffer_data          (buffer_data),
     .buffer_write_be      (buffer_write_be),
+    .buffer_written       (buffer_written),
     .buffer_fill_mask     (buffer_fill_mask),
     .buffer_response_mask (buffer_response_mask),
     .buffer_owner         (buffer_owner),
@@ -623,10 +658,12 @@ module spm_bank
     .alloc_write_be       (alloc_write_be),
     .alloc_data           (alloc_data),
     .release_valid        (release_valid),
+    .register_prepare     (register_prepare),
     .register_push        (register_push),
     .register_pa          (register_pa),
     .register_mask        (register_mask),
     .register_map         (register_map),
+    .writeback_prepare    (writeback_prepare),
     .writeback_load       (writeback_load),
     .writeback_pa         (writeback_pa),
     .writeback_mask       (writeback_mask),
@@ -659,33 +696,35 @@ module spm_bank
   spm_bank_requests #(
     .WRITEBACK_TAG (LB_ENTRIES - 1)
   ) u_requests (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .register_push  (register_push),
-    .register_pa    (register_pa),
-    .register_mask  (register_mask),
-    .register_map   (register_map),
-    .register_count (register_count),
-    .register_pop   (register_pop),
-    .writeback_load (writeback_load),
-    .writeback_pa   (writeback_pa),
-    .writeback_mask (writeback_mask),
-    .writeback_data (writeback_data),
-    .writeback_busy (writeback_busy),
-    .read_valid     (read_valid),
-    .read_index     (read_index),
-    .read_pa        (read_pa),
-    .read_mask      (read_mask),
-    .read_sent      (read_sent),
-    .mu_req_valid   (mu_req_valid),
-    .mu_req_kind    (mu_req_kind),
-    .mu_req_tag     (mu_req_tag),
-    .mu_req_addr    (mu_req_addr),
-    .mu_req_mask    (mu_req_mask),
-    .mu_req_map     (mu_req_map),
-    .mu_req_beat    (mu_req_beat),
-    .mu_req_data    (mu_req_data),
-    .mu_req_credit  (mu_req_credit)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .register_prepare  (register_prepare),
+    .register_push     (register_push),
+    .register_pa       (register_pa),
+    .register_mask     (register_mask),
+    .register_map      (register_map),
+    .register_count    (register_count),
+    .register_pop      (register_pop),
+    .writeback_prepare (writeback_prepare),
+    .writeback_load    (writeback_load),
+    .writeback_pa      (writeback_pa),
+    .writeback_mask    (writeback_mask),
+    .writeback_data    (writeback_data),
+    .writeback_busy    (writeback_busy),
+    .read_valid        (read_valid),
+    .read_index        (read_index),
+    .read_pa           (read_pa),
+    .read_mask         (read_mask),
+    .read_sent         (read_sent),
+    .mu_req_valid      (mu_req_valid),
+    .mu_req_kind       (mu_req_kind),
+    .mu_req_tag        (mu_req_tag),
+    .mu_req_addr       (mu_req_addr),
+    .mu_req_mask       (mu_req_mask),
+    .mu_req_map        (mu_req_map),
+    .mu_req_beat       (mu_req_beat),
+    .mu_req_data       (mu_req_data),
+    .mu_req_credit     (mu_req_credit)
   );
 
   // COMMANDS
@@ -711,6 +750,7 @@ module spm_bank
     .command_valid     (command_valid),
     .command_op        (command_op),
     .command_line      (command_line),
+    .retire_line       (retire_line),
     .command_tag_write (command_tag_write),
     .command_tag_data  (command_tag_data),
     .command_grant     (command_grant),

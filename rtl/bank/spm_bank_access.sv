@@ -10,6 +10,10 @@ module spm_bank_access
   input  logic s4_valid,
   input  bank_op_t s4_op,
   input  logic [BANK_LINE_BITS-1:0] s4_line,
+  input  logic s4_from_core,
+  input  logic s4_from_dma,
+  input  logic s4_from_fill,
+  input  logic s4_group,
   input  logic s4_page_ok,
   input  logic [MAP_BITS-1:0] s4_map,
   input  logic [1:0] s4_core,
@@ -19,6 +23,7 @@ module spm_bank_access
   input  logic s4_register_line,
   input  logic s4_coherent,
   input  logic s4_respond,
+  input  logic s4_push,
   input  logic s4_alloc,
   input  logic s4_answer,
 
@@ -36,6 +41,7 @@ module spm_bank_access
   input  logic [BE_BITS-1:0] entry_be,
   input  logic [LINE_BITS-1:0] buffer_data,
   input  logic [BE_BITS-1:0] buffer_write_be,
+  input  logic [WORDS-1:0] buffer_written,
   input  logic [WORDS-1:0] buffer_fill_mask,
   input  logic [WORDS-1:0] buffer_response_mask,
   input  owner_t buffer_owner,
@@ -83,12 +89,14 @@ module spm_bank_access
   output logic release_valid,
 
   // REGISTER
+  output logic register_prepare,
   output logic register_push,
   output logic [PA_LINE_BITS-1:0] register_pa,
   output logic [WORDS-1:0] register_mask,
   output logic [MAP_BITS-1:0] register_map,
 
   // WRITEBACK
+  output logic writeback_prepare,
   output logic writeback_load,
   output logic [PA_LINE_BITS-1:0] writeback_pa,
   output logic [WORDS-1:0] writeback_mask,
@@ -110,6 +118,7 @@ module spm_bank_access
   logic from_fill;
   logic [LINE_BITS-1:0] source_data;
   logic [BE_BITS-1:0] source_be;
+  logic [BE_BITS-1:0] request_be;
   logic [WORDS-1:0] touched;
   logic writer;
   logic [BE_BITS-1:0] write_be;
@@ -132,6 +141,7 @@ module spm_bank_access
   logic [WORDS-1:0] answer_mask;
   logic [WORDS-1:0] answer_words;
   logic answer_second;
+  logic answer_busy;
   logic answer_two_beats;
   logic [LINE_BITS-1:0] answer_line;
   logic [BEAT_BITS-1:0] answer_high;
@@ -142,25 +152,26 @@ module spm_bank_access
 
   // LINE READ
   assign line_data = s4_line[0] ? data_read1 : data_read0;
-  assign line_state = s4_line[0] ? state_read1 : state_read0;
+  assign line_state = s4_group ? state_read1 : state_read0;
   assign invalid = words_invalid(line_state);
   assign registered = words_registered(line_state);
   assign line_pa = {tag_read[PA_PAGE_BITS-1:0], s4_line[1:0]};
 
   // SOURCE
-  assign from_core = s4_op inside {OP_LOAD, OP_STORE, OP_STORE_LINE};
-  assign from_dma = s4_op inside {OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE};
-  assign from_fill = s4_op == OP_FILL;
+  assign from_core = s4_from_core;
+  assign from_dma = s4_from_dma;
+  assign from_fill = s4_from_fill;
   assign source_data = from_fill ? buffer_data : (from_dma ? entry_wdata : slot_wdata);
-  assign source_be = from_fill ? buffer_write_be : (from_dma ? entry_be : slot_be);
-  assign touched = words_touched(source_be);
+  assign source_be = from_fill ? buffer_write_be : request_be;
+  assign request_be = from_dma ? entry_be : slot_be;
+  assign touched = words_touched(request_be);
 
   // MERGE
   // A fill writes only the words of its READ. They stay Invalid while the line buffer is busy, since
   // every access to the line but a snoop waits, and the other words keep the state and data read now.
   assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_FILL};
   assign write_be = writer ? source_be : '0;
-  assign written = words_touched(write_be);
+  assign written = from_fill ? buffer_written : words_touched(write_be);
   assign fill_words = from_fill ? buffer_fill_mask : '0;
   assign override = write_be | word_bytes(fill_words);
   assign merged = (byte_bits(override) & source_data) | (~byte_bits(override) & line_data);
@@ -173,7 +184,7 @@ module spm_bank_access
     else if (s4_op == OP_DMA_READ)
       needed = s4_mask;
     else
-      needed = words_partial(source_be);
+      needed = words_partial(request_be);
   end
 
   assign miss = s4_valid && s4_alloc && s4_page_ok && |(needed & invalid);
@@ -231,16 +242,19 @@ module spm_bank_access
     endcase
   end
 
-  // A DMA access that misses answers later from its fill.
+  // A DMA access that misses answers later from its fill. The port's valid has a copy of its own
+  // for the logic inside.
   assign answer = s4_valid && s4_answer && !miss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fb_rsp_valid <= 1'b0;
+      answer_busy <= 1'b0;
       answer_second <= 1'b0;
     end else begin
-      fb_rsp_valid <= answer || (fb_rsp_valid && !answer_second && answer_two_beats);
-      answer_second <= fb_rsp_valid && !answer_second && answer_two_beats;
+      fb_rsp_valid <= answer || (answer_busy && !answer_second && answer_two_beats);
+      answer_busy <= answer || (answer_busy && !answer_second && answer_two_beats);
+      answer_second <= answer_busy && !answer_second && answer_two_beats;
     end
   end
 
@@ -255,7 +269,7 @@ module spm_bank_access
       answer_two_beats <= answer_status == LKR_DATA;
       fb_rsp_data <= answer_line[BEAT_BITS-1:0];
       answer_high <= answer_line[LINE_BITS-1:BEAT_BITS];
-    end else if (fb_rsp_valid && !answer_second && answer_two_beats) begin
+    end else if (answer_busy && !answer_second && answer_two_beats) begin
       fb_rsp_data <= answer_high;
     end
   end
@@ -282,6 +296,8 @@ module spm_bank_access
   assign release_valid = s4_valid && from_fill;
 
   // REGISTER
+  assign register_prepare = s4_valid && s4_push;
+
   always_comb begin
     register_push = 1'b0;
     register_mask = register_words;
@@ -299,7 +315,8 @@ module spm_bank_access
   assign register_map = from_fill ? buffer_map : s4_map;
 
   // WRITEBACK
-  assign writeback_load = s4_valid && s4_op == OP_RETIRE_LINE && |registered;
+  assign writeback_prepare = s4_valid && s4_op == OP_RETIRE_LINE;
+  assign writeback_load = writeback_prepare && |registered;
   assign writeback_pa = line_pa;
   assign writeback_mask = registered;
   assign writeback_data = line_data;

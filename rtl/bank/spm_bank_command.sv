@@ -30,6 +30,7 @@ module spm_bank_command
   output logic command_valid,
   output bank_op_t command_op,
   output logic [BANK_LINE_BITS-1:0] command_line,
+  output logic [BANK_LINE_BITS-1:0] retire_line,
   output logic command_tag_write,
   output logic [63:0] command_tag_data,
   input  logic command_grant,
@@ -189,6 +190,10 @@ module spm_bank_command
       default: command_valid = 1'b0;
     endcase
   end
+
+  // The line of a retire step comes straight from registers, for the line match and the hazard check,
+  // which only a retire step needs.
+  assign retire_line = {page, sub_line};
 
   // PAGE FLAGS
   assign install = state == INSTALL_ROW0 && command_grant;

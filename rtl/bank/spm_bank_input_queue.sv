@@ -23,10 +23,11 @@ module spm_bank_input_queue
   output logic head_valid,
   output logic head_write,
   output logic [BANK_LINE_BITS-1:0] head_line,
+  output logic [BANK_PAGE_BITS-1:0] head_page,
   output logic [MAP_BITS-1:0] head_map,
   output logic [1:0] head_core,
   output logic [ID_BITS-1:0] head_id,
-  output logic [BE_BITS-1:0] head_be,
+  output logic head_full,
   output logic [LINE_BITS-1:0] head_wdata,
   output logic [1:0] head_slot,
   input  logic pop,
@@ -42,6 +43,11 @@ module spm_bank_input_queue
   logic [1:0] read_pointer;
   logic [2:0] count;
   logic [2:0] credits_owed;
+  logic [2:0] count_arrived;
+  logic [2:0] credits_known;
+  logic [1:0] after_pointer;
+  logic stay_arrives;
+  logic advance_arrives;
   logic [SLOTS-1:0] slot_clk;
 
   logic slot_write [SLOTS];
@@ -50,6 +56,7 @@ module spm_bank_input_queue
   logic [1:0] slot_core [SLOTS];
   logic [ID_BITS-1:0] slot_id [SLOTS];
   logic [BE_BITS-1:0] slot_be [SLOTS];
+  logic [SLOTS-1:0] slot_full;
   logic [LINE_BITS-1:0] slot_wdata [SLOTS];
 
   // SLOT STORAGE
@@ -68,6 +75,7 @@ module spm_bank_input_queue
     logic [ID_BITS-1:0] id_q;
     logic [BE_BITS-1:0] be_q;
     logic [LINE_BITS-1:0] wdata_q;
+    logic full_q;
 
     always_ff @(posedge slot_clk[s]) begin
       write_q <= xb_req_write;
@@ -77,6 +85,7 @@ module spm_bank_input_queue
       id_q <= xb_req_id;
       be_q <= xb_req_be;
       wdata_q <= xb_req_wdata;
+      full_q <= &xb_req_be;
     end
 
     assign slot_write[s] = write_q;
@@ -86,9 +95,14 @@ module spm_bank_input_queue
     assign slot_id[s] = id_q;
     assign slot_be[s] = be_q;
     assign slot_wdata[s] = wdata_q;
+    assign slot_full[s] = full_q;
   end
 
   // POINTERS
+  // The late pop only chooses between two counts.
+  assign count_arrived = count + 3'(xb_req_valid);
+  assign credits_known = credits_owed - 3'(credits_owed != '0) + (open ? 3'(SLOTS) : 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -99,7 +113,7 @@ module spm_bank_input_queue
         write_pointer <= write_pointer + 2'd1;
       if (pop)
         read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(xb_req_valid) - 3'(pop);
+      count <= pop ? count_arrived - 3'd1 : count_arrived;
     end
   end
 
@@ -110,7 +124,7 @@ module spm_bank_input_queue
       credits_owed <= '0;
       xb_req_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed - 3'(credits_owed != '0) + 3'(pop) + (open ? 3'(SLOTS) : 3'd0);
+      credits_owed <= pop ? credits_known + 3'd1 : credits_known;
       xb_req_credit <= credits_owed != '0;
     end
   end
@@ -119,13 +133,52 @@ module spm_bank_input_queue
   assign head_valid = count != '0;
   assign empty = count == '0;
   assign head_slot = read_pointer;
-  assign head_write = slot_write[read_pointer];
-  assign head_line = slot_line[read_pointer];
-  assign head_map = slot_map[read_pointer];
-  assign head_core = slot_core[read_pointer];
-  assign head_id = slot_id[read_pointer];
-  assign head_be = slot_be[read_pointer];
   assign head_wdata = slot_wdata[read_pointer];
+
+  // The head's narrow fields are copied into registers of their own every cycle, so the issue stage
+  // reads them without a multiplexer. The next head is the slot after the head when the head leaves,
+  // else the head itself, and a request that becomes the head at once comes straight from the ports.
+  // The page has a copy of its own for the page flag lookups, which are the longest paths of the issue
+  // stage.
+  assign after_pointer = read_pointer + 2'd1;
+  assign stay_arrives = xb_req_valid && write_pointer == read_pointer;
+  assign advance_arrives = xb_req_valid && write_pointer == after_pointer;
+
+  always_ff @(posedge clk) begin
+    if (pop && advance_arrives) begin
+      head_write <= xb_req_write;
+      head_full <= &xb_req_be;
+      head_line <= xb_req_line;
+      head_page <= xb_req_line[BANK_LINE_BITS-1:2];
+      head_map <= xb_req_map;
+      head_core <= xb_req_core;
+      head_id <= xb_req_id;
+    end else if (pop) begin
+      head_write <= slot_write[after_pointer];
+      head_full <= slot_full[after_pointer];
+      head_line <= slot_line[after_pointer];
+      head_page <= slot_line[after_pointer][BANK_LINE_BITS-1:2];
+      head_map <= slot_map[after_pointer];
+      head_core <= slot_core[after_pointer];
+      head_id <= slot_id[after_pointer];
+    end else if (stay_arrives) begin
+      head_write <= xb_req_write;
+      head_full <= &xb_req_be;
+      head_line <= xb_req_line;
+      head_page <= xb_req_line[BANK_LINE_BITS-1:2];
+      head_map <= xb_req_map;
+      head_core <= xb_req_core;
+      head_id <= xb_req_id;
+    end else begin
+      head_write <= slot_write[read_pointer];
+      head_full <= slot_full[read_pointer];
+      head_line <= slot_line[read_pointer];
+      head_page <= slot_line[read_pointer][BANK_LINE_BITS-1:2];
+      head_map <= slot_map[read_pointer];
+      head_core <= slot_core[read_pointer];
+      head_id <= slot_id[read_pointer];
+    end
+  end
 
   // ACCESS STAGE READ
   assign read_wdata = slot_wdata[read_slot];

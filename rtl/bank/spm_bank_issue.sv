@@ -23,7 +23,7 @@ module spm_bank_issue
   input  logic [MAP_BITS-1:0] core_map,
   input  logic [1:0] core_core,
   input  logic [ID_BITS-1:0] core_id,
-  input  logic [BE_BITS-1:0] core_be,
+  input  logic core_full,
   input  logic [LINE_BITS-1:0] core_wdata,
   input  logic [1:0] core_slot,
   input  logic core_page_valid,
@@ -49,18 +49,19 @@ module spm_bank_issue
   input  logic [WORDS-1:0] dma_mask,
   input  logic [LK_TAG_BITS-1:0] dma_tag,
   input  logic [1:0] dma_entry,
-  input  logic [BE_BITS-1:0] dma_be,
+  input  logic dma_full,
+  input  logic dma_partial,
   input  logic [LINE_BITS-1:0] dma_wdata,
   input  logic dma_page_valid,
   input  logic [MAP_BITS-1:0] dma_page_map,
-  input  logic dma_page_retiring,
+  input  logic dma_retiring,
   input  logic dma_line_full,
   input  logic dma_match,
   output logic dma_pop,
 
   // FILLED LINE
   input  logic fill_valid,
-  input  logic [LB_INDEX_BITS-1:0] fill_index,
+  input  logic fill_blocked,
   input  logic [BANK_LINE_BITS-1:0] fill_line,
   input  owner_t fill_owner,
   output logic fill_issue,
@@ -69,6 +70,7 @@ module spm_bank_issue
   input  logic command_valid,
   input  bank_op_t command_op,
   input  logic [BANK_LINE_BITS-1:0] command_line,
+  input  logic [BANK_LINE_BITS-1:0] retire_line,
   input  logic command_tag_write,
   input  logic [63:0] command_tag_data,
   input  logic command_match,
@@ -77,7 +79,6 @@ module spm_bank_issue
   // PHASE SWEEP
   input  logic sweep_valid,
   input  logic [ROW_BITS-1:0] sweep_row,
-  input  logic sweep_coherent,
   input  logic sweeping,
   output logic sweep_grant,
 
@@ -109,16 +110,23 @@ module spm_bank_issue
   output logic s4_valid,
   output bank_op_t s4_op,
   output logic [BANK_LINE_BITS-1:0] s4_line,
+  output logic s4_group,
+  output logic [BANK_LINE_BITS-1:0] block_line,
+  output logic s4_block,
+  output logic s4_block_row,
+  output logic s4_from_core,
+  output logic s4_from_dma,
+  output logic s4_from_fill,
   output logic s4_page_ok,
   output logic [MAP_BITS-1:0] s4_map,
   output logic [1:0] s4_core,
   output logic [ID_BITS-1:0] s4_id,
   output logic [WORDS-1:0] s4_mask,
   output logic [LK_TAG_BITS-1:0] s4_tag,
-  output logic [LB_INDEX_BITS-1:0] s4_source,
+  output logic [1:0] s4_source,
   output logic s4_register_line,
-  output logic s4_coherent,
   output logic s4_respond,
+  output logic s4_push,
   output logic s4_alloc,
   output logic s4_answer,
   output logic core_busy
@@ -127,9 +135,6 @@ module spm_bank_issue
   logic [MAPS-1:0] map_busy;
   logic [1:0] sweep_turn;
   logic fill_turn;
-  logic s4_block;
-  logic s4_block_row;
-  logic s4_push;
   logic s4_register_core;
   logic s4_register_dma;
 
@@ -171,6 +176,7 @@ module spm_bank_issue
   logic blind_write;
   logic clear_rows;
   logic [ROW_BITS-1:0] access_row;
+  logic [LINE_BITS-1:0] held_data;
 
   // REGISTERED INPUTS
   always_ff @(posedge clk) begin
@@ -219,7 +225,7 @@ module spm_bank_issue
   always_comb begin
     if (!core_write)
       core_op = OP_LOAD;
-    else if (&core_be)
+    else if (core_full)
       core_op = OP_STORE_LINE;
     else
       core_op = OP_STORE;
@@ -231,7 +237,7 @@ module spm_bank_issue
                    && !map_busy[core_map]
                    && !core_page_retiring
                    && !core_match
-                   && !hazard(core_line, s4_line, s4_block, s4_block_row)
+                   && !hazard(core_line, block_line, s4_block, s4_block_row)
                    && response_room
                    && (buffer_room || !core_may_alloc)
                    && (register_room || !core_write)
@@ -239,23 +245,23 @@ module spm_bank_issue
 
   // SNOOP HEAD
   assign snoop_op = snoop_revoke ? OP_REVOKE : OP_FWD_READ;
-  assign snoop_ready = snoop_valid && !hazard(snoop_line, s4_line, s4_block, s4_block_row) && answer_room;
+  assign snoop_ready = snoop_valid && !hazard(snoop_line, block_line, s4_block, s4_block_row) && answer_room;
 
   // DMA HEAD
   always_comb begin
     if (!dma_write)
       dma_op = OP_DMA_READ;
-    else if (&dma_be)
+    else if (dma_full)
       dma_op = OP_DMA_LINE;
     else
       dma_op = OP_DMA_WRITE;
   end
 
-  assign dma_may_alloc = !dma_write || |words_partial(dma_be);
+  assign dma_may_alloc = !dma_write || dma_partial;
   assign dma_ready = dma_valid
-                  && !dma_page_retiring
+                  && !dma_retiring
                   && !dma_match
-                  && !hazard(dma_line, s4_line, s4_block, s4_block_row)
+                  && !hazard(dma_line, block_line, s4_block, s4_block_row)
                   && answer_room
                   && (buffer_room || !dma_may_alloc)
                   && (register_room || !dma_write);
@@ -264,13 +270,13 @@ module spm_bank_issue
   assign fill_core = fill_owner == OWNER_LOAD || fill_owner == OWNER_STORE;
   assign fill_writer = fill_owner == OWNER_STORE || fill_owner == OWNER_DMA_WRITE;
   assign fill_ready = fill_valid
-                   && !hazard(fill_line, s4_line, s4_block, s4_block_row)
+                   && !fill_blocked
                    && (fill_core ? response_room : answer_room)
                    && (register_room || !fill_writer);
 
   // COMMAND SLOT
-  assign command_ready = command_valid && (command_op != OP_RETIRE_LINE || (!command_match && !hazard(command_line, s4_line, s4_block, s4_block_row)));
-  assign sweep_ready = sweep_valid && !((s4_block || s4_block_row) && s4_line[BANK_LINE_BITS-1:1] == sweep_row);
+  assign command_ready = command_valid && (command_op != OP_RETIRE_LINE || (!command_match && !hazard(retire_line, block_line, s4_block, s4_block_row)));
+  assign sweep_ready = sweep_valid && !((s4_block || s4_block_row) && block_line[BANK_LINE_BITS-1:1] == sweep_row);
 
   // ARBITRATION
   // The write half of a read-modify-write owns the slot two cycles after its read.
@@ -352,7 +358,10 @@ module spm_bank_issue
   assign data_select[1] = b_valid ? b_data_write && b_line[0] : uses_data && line[0];
   assign data_write = b_valid || blind_write;
   assign data_address = access_row;
-  assign data_write_data = b_valid ? b_data : (grant_dma ? dma_wdata : core_wdata);
+  // A blind write of the core head issues only while the DMA head is not ready, so the DMA head's
+  // readiness picks the write data without waiting for the grant, and it comes last.
+  assign held_data = b_valid ? b_data : core_wdata;
+  assign data_write_data = dma_ready && !b_valid ? dma_wdata : held_data;
 
   // STATE MACROS
   assign state_select[0] = b_valid ? b_both || !b_line[0] : uses_state && (both_groups || !line[0]);
@@ -373,6 +382,8 @@ module spm_bank_issue
   assign full_set_line = line;
 
   // ACCESS STAGE REGISTER
+  // The source of the access is registered as flags, so the access stage picks its operands without
+  // decoding the operation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -382,6 +393,9 @@ module spm_bank_issue
       s4_answer <= 1'b0;
       s4_block <= 1'b0;
       s4_block_row <= 1'b0;
+      s4_from_core <= 1'b0;
+      s4_from_dma <= 1'b0;
+      s4_from_fill <= 1'b0;
     end else begin
       s4_valid <= granted && op != OP_INSTALL_ROW && op != OP_TAG_CLEAR && op != OP_CLEAR;
       s4_respond <= grant_core || (grant_fill && fill_core);
@@ -390,12 +404,19 @@ module spm_bank_issue
       s4_answer <= grant_snoop || grant_dma || (grant_fill && !fill_core);
       s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
       s4_block_row <= sweep_grant;
+      s4_from_core <= grant_core;
+      s4_from_dma <= grant_dma;
+      s4_from_fill <= grant_fill;
     end
   end
 
+  // The access stage's line has copies for the hazard checks and for the word-state select, so those
+  // do not wait behind the load of the data select.
   always_ff @(posedge clk) begin
     s4_op <= op;
     s4_line <= line;
+    s4_group <= line[0];
+    block_line <= line;
     s4_page_ok <= grant_core ? core_page_ok : (grant_dma ? dma_page_valid : 1'b1);
     s4_map <= grant_dma ? dma_page_map : core_map;
     s4_core <= core_core;
@@ -404,15 +425,12 @@ module spm_bank_issue
     s4_tag <= grant_dma ? dma_tag : snoop_tag;
     s4_register_core <= !core_line_full;
     s4_register_dma <= !dma_line_full;
-    s4_coherent <= sweep_coherent;
-    if (grant_fill)
-      s4_source <= fill_index;
-    else if (grant_dma)
-      s4_source <= LB_INDEX_BITS'(dma_entry);
+    if (grant_dma)
+      s4_source <= dma_entry;
     else if (grant_snoop)
-      s4_source <= LB_INDEX_BITS'(snoop_entry);
+      s4_source <= snoop_entry;
     else
-      s4_source <= LB_INDEX_BITS'(core_slot);
+      s4_source <= core_slot;
   end
 
   // Both heads' bits are registered, so the choice between them follows the access.
@@ -425,7 +443,7 @@ module spm_bank_issue
     if (rst_n && b_valid)
       assert (!granted);
     if (rst_n && blind_write)
-      assert (!hazard(line, s4_line, s4_block, s4_block_row));
+      assert (!hazard(line, block_line, s4_block, s4_block_row));
   end
 
 endmodule

@@ -33,11 +33,13 @@ module spm_bank_line_buffers
 
   // RELEASE
   input  logic release_valid,
-  input  logic [LB_INDEX_BITS-1:0] release_index,
 
   // FILLED LINE
+  input  logic [BANK_LINE_BITS-1:0] block_line,
+  input  logic block,
+  input  logic block_row,
   output logic fill_valid,
-  output logic [LB_INDEX_BITS-1:0] fill_index,
+  output logic fill_blocked,
   output logic [BANK_LINE_BITS-1:0] fill_line,
   output owner_t fill_owner,
   input  logic fill_issue,
@@ -52,7 +54,7 @@ module spm_bank_line_buffers
   // LINE MATCH
   input  logic [BANK_LINE_BITS-1:0] core_line,
   input  logic [BANK_LINE_BITS-1:0] dma_line,
-  input  logic [BANK_LINE_BITS-1:0] command_line,
+  input  logic [BANK_LINE_BITS-1:0] retire_line,
   output logic core_match,
   output logic dma_match,
   output logic command_match,
@@ -62,9 +64,9 @@ module spm_bank_line_buffers
   output logic drain_busy,
 
   // ACCESS STAGE READ
-  input  logic [LB_INDEX_BITS-1:0] read_buffer,
   output logic [LINE_BITS-1:0] buffer_data,
   output logic [BE_BITS-1:0] buffer_write_be,
+  output logic [WORDS-1:0] buffer_written,
   output logic [WORDS-1:0] buffer_fill_mask,
   output logic [WORDS-1:0] buffer_response_mask,
   output owner_t buffer_owner,
@@ -84,8 +86,15 @@ module spm_bank_line_buffers
   logic [ENTRIES-1:0] phase;
   logic [ENTRIES-1:0] alloc_here;
   logic [ENTRIES-1:0] fill_here;
+  logic [ENTRIES-1:0] filled;
+  logic [ENTRIES-1:0] fill_pick;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] fill_entry;
+  logic [ENTRIES-1:0] fill_select;
+  logic [ENTRIES-1:0] fill_mark;
   logic [ENTRIES-1:0] entry_clk;
-  logic [LB_INDEX_BITS-1:0] free_index;
+  logic [ENTRIES-1:0] free_pick;
+  logic [LB_INDEX_BITS-1:0] free_released;
   logic beat_valid;
   logic [LB_INDEX_BITS-1:0] beat_tag;
   logic beat_number;
@@ -102,6 +111,7 @@ module spm_bank_line_buffers
   logic [LK_TAG_BITS-1:0] entry_tag [ENTRIES];
   logic [MAP_BITS-1:0] entry_map [ENTRIES];
   logic [BE_BITS-1:0] entry_write_be [ENTRIES];
+  logic [WORDS-1:0] entry_written [ENTRIES];
   logic [LINE_BITS-1:0] entry_data [ENTRIES];
 
   // FILL BEAT REGISTER
@@ -127,17 +137,15 @@ module spm_bank_line_buffers
   end
 
   // FREE ENTRY
-  always_comb begin
-    free_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--)
-      if (!busy[i])
-        free_index = LB_INDEX_BITS'(i);
-  end
+  // The lowest free entry, as a one-hot word.
+  assign free_pick = ~busy & (busy + ENTRIES'(1));
 
   // ENTRY STORAGE
-  // A fill beat writes the bytes that the owner's store does not write, so the entry ends up holding the merged line.
+  // A fill beat writes the bytes that the owner's store does not write, so the entry ends up holding
+  // the merged line. Beats come only to busy entries and allocations only to free ones, so the beat
+  // alone tells the two writes apart.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign alloc_here[i] = alloc_prepare && free_index == LB_INDEX_BITS'(i);
+    assign alloc_here[i] = alloc_prepare && free_pick[i];
     assign fill_here[i] = beat_valid && beat_tag == LB_INDEX_BITS'(i);
 
     spm_clock_gate u_gate (
@@ -157,10 +165,11 @@ module spm_bank_line_buffers
     logic [LK_TAG_BITS-1:0] tag_q;
     logic [MAP_BITS-1:0] map_q;
     logic [BE_BITS-1:0] write_be_q;
+    logic [WORDS-1:0] written_q;
     logic [LINE_BITS-1:0] data_q;
 
     always_ff @(posedge entry_clk[i]) begin
-      if (alloc_here[i]) begin
+      if (!fill_here[i]) begin
         line_q <= alloc_line;
         pa_q <= alloc_pa;
         fill_mask_q <= alloc_fill_mask;
@@ -171,6 +180,7 @@ module spm_bank_line_buffers
         tag_q <= alloc_tag;
         map_q <= alloc_map;
         write_be_q <= alloc_write_be;
+        written_q <= words_touched(alloc_write_be);
         data_q <= alloc_data;
       end else begin
         for (int b = 0; b < 32; b++) begin
@@ -190,10 +200,15 @@ module spm_bank_line_buffers
     assign entry_tag[i] = tag_q;
     assign entry_map[i] = map_q;
     assign entry_write_be[i] = write_be_q;
+    assign entry_written[i] = written_q;
     assign entry_data[i] = data_q;
   end
 
   // ENTRY STATE
+  // The counters add their early terms first, so the late term from the access stage only chooses
+  // between two sums.
+  assign free_released = free_count + LB_INDEX_BITS'(release_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
@@ -204,7 +219,7 @@ module spm_bank_line_buffers
       phase <= '0;
       free_count <= LB_INDEX_BITS'(ENTRIES);
     end else begin
-      free_count <= free_count - LB_INDEX_BITS'(alloc_valid) + LB_INDEX_BITS'(release_valid);
+      free_count <= alloc_valid ? free_released - LB_INDEX_BITS'(1) : free_released;
       for (int i = 0; i < ENTRIES; i++) begin
         if (phase_mark && busy[i])
           phase[i] <= 1'b1;
@@ -222,28 +237,41 @@ module spm_bank_line_buffers
           beat0_in[i] <= 1'b1;
         if (fill_here[i] && beat_number)
           beat1_in[i] <= 1'b1;
-        if (fill_issue && fill_index == LB_INDEX_BITS'(i))
+        if (fill_issue && fill_pick[i])
           issued[i] <= 1'b1;
-        if (release_valid && release_index == LB_INDEX_BITS'(i))
+        if (release_valid && fill_entry[i])
           busy[i] <= 1'b0;
       end
     end
   end
 
   // FILLED LINE
+  // The lowest filled entry is picked as a one-hot word, which selects its fields.
+  assign filled = busy & beat0_in & beat1_in & ~issued;
+  assign fill_pick = filled & (~filled + ENTRIES'(1));
+  assign fill_valid = |filled;
+
+  // Every entry's line is checked against the line that the access stage blocks, in parallel with the
+  // pick, so the picked fill's hazard is known soon after the pick.
   always_comb begin
-    fill_valid = 1'b0;
-    fill_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (busy[i] && beat0_in[i] && beat1_in[i] && !issued[i]) begin
-        fill_valid = 1'b1;
-        fill_index = LB_INDEX_BITS'(i);
-      end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (block_row)
+        blocked[i] = block_line[BANK_LINE_BITS-1:1] == entry_line[i][BANK_LINE_BITS-1:1];
+      else
+        blocked[i] = block && block_line == entry_line[i];
     end
   end
 
-  assign fill_line = entry_line[fill_index];
-  assign fill_owner = entry_owner[fill_index];
+  assign fill_blocked = |(fill_pick & blocked);
+
+  always_comb begin
+    fill_line = '0;
+    fill_owner = OWNER_LOAD;
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_line = fill_line | ({BANK_LINE_BITS{fill_pick[i]}} & entry_line[i]);
+      fill_owner = owner_t'(fill_owner | ({2{fill_pick[i]}} & entry_owner[i]));
+    end
+  end
 
   // READ REQUEST
   always_comb begin
@@ -269,22 +297,48 @@ module spm_bank_line_buffers
     for (int i = 0; i < ENTRIES; i++) begin
       core_match = core_match || (busy[i] && entry_line[i] == core_line);
       dma_match = dma_match || (busy[i] && entry_line[i] == dma_line);
-      command_match = command_match || (busy[i] && entry_line[i] == command_line);
+      command_match = command_match || (busy[i] && entry_line[i] == retire_line);
       drain_busy = drain_busy || (busy[i] && (phase[i] || !entry_owner[i][1]));
     end
   end
 
   // ACCESS STAGE READ
-  assign buffer_data = entry_data[read_buffer];
-  assign buffer_write_be = entry_write_be[read_buffer];
-  assign buffer_fill_mask = entry_fill_mask[read_buffer];
-  assign buffer_response_mask = entry_response_mask[read_buffer];
-  assign buffer_owner = entry_owner[read_buffer];
-  assign buffer_core = entry_core[read_buffer];
-  assign buffer_id = entry_id[read_buffer];
-  assign buffer_tag = entry_tag[read_buffer];
-  assign buffer_map = entry_map[read_buffer];
-  assign buffer_pa = entry_pa[read_buffer];
-  assign buffer_phase = phase[read_buffer];
+  // The pick is registered every cycle, so an issued fill finds its entry selected in the access stage.
+  // The other fields have a copy of the pick of their own, apart from the load of the line's data,
+  // and the owner and the written words, which decide whether the fill sends REGISTER, have a third.
+  always_ff @(posedge clk) begin
+    fill_entry <= fill_pick;
+    fill_select <= fill_pick;
+    fill_mark <= fill_pick;
+  end
+
+  always_comb begin
+    buffer_data = '0;
+    buffer_write_be = '0;
+    buffer_fill_mask = '0;
+    buffer_response_mask = '0;
+    buffer_owner = OWNER_LOAD;
+    buffer_written = '0;
+    buffer_core = '0;
+    buffer_id = '0;
+    buffer_tag = '0;
+    buffer_map = '0;
+    buffer_pa = '0;
+    buffer_phase = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      buffer_data = buffer_data | ({LINE_BITS{fill_entry[i]}} & entry_data[i]);
+      buffer_write_be = buffer_write_be | ({BE_BITS{fill_select[i]}} & entry_write_be[i]);
+      buffer_fill_mask = buffer_fill_mask | ({WORDS{fill_select[i]}} & entry_fill_mask[i]);
+      buffer_response_mask = buffer_response_mask | ({WORDS{fill_select[i]}} & entry_response_mask[i]);
+      buffer_owner = owner_t'(buffer_owner | ({2{fill_mark[i]}} & entry_owner[i]));
+      buffer_written = buffer_written | ({WORDS{fill_mark[i]}} & entry_written[i]);
+      buffer_core = buffer_core | ({2{fill_select[i]}} & entry_core[i]);
+      buffer_id = buffer_id | ({ID_BITS{fill_select[i]}} & entry_id[i]);
+      buffer_tag = buffer_tag | ({LK_TAG_BITS{fill_select[i]}} & entry_tag[i]);
+      buffer_map = buffer_map | ({MAP_BITS{fill_select[i]}} & entry_map[i]);
+      buffer_pa = buffer_pa | ({PA_LINE_BITS{fill_select[i]}} & entry_pa[i]);
+      buffer_phase = buffer_phase | (fill_select[i] && phase[i]);
+    end
+  end
 
 endmodule

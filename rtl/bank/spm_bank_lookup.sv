@@ -44,7 +44,8 @@ module spm_bank_lookup
   output logic [WORDS-1:0] dma_mask,
   output logic [LK_TAG_BITS-1:0] dma_tag,
   output logic [1:0] dma_entry,
-  output logic [BE_BITS-1:0] dma_be,
+  output logic dma_full,
+  output logic dma_partial,
   output logic [LINE_BITS-1:0] dma_wdata,
   input  logic dma_pop,
 
@@ -52,6 +53,11 @@ module spm_bank_lookup
   input  logic [1:0] read_entry,
   output logic [LINE_BITS-1:0] read_wdata,
   output logic [BE_BITS-1:0] read_be,
+
+  // RETIRING PAGES
+  input  logic [(1<<BANK_PAGE_BITS)-1:0] retiring,
+  output logic dma_retiring,
+
 
   // RETIRE DRAIN
   input  logic [BANK_PAGE_BITS-1:0] drain_page,
@@ -68,6 +74,10 @@ module spm_bank_lookup
   logic [LK_TAG_BITS-1:0] entry_tag [LOOKUPS];
   logic [LINE_BITS-1:0] entry_wdata [LOOKUPS];
   logic [BE_BITS-1:0] entry_be [LOOKUPS];
+  logic [BANK_LINE_BITS-1:0] entry_line [LOOKUPS];
+  logic [LOOKUPS-1:0] entry_full;
+  logic [LOOKUPS-1:0] entry_partial;
+  logic [LOOKUPS-1:0] entry_retiring;
 
   logic [1:0] free_entry;
   logic stage1_valid;
@@ -75,6 +85,8 @@ module spm_bank_lookup
   logic [5:0] stage1_set;
   logic stage2_valid;
   logic [1:0] stage2_entry;
+  logic [PA_PAGE_BITS-1:0] stage2_page;
+  logic stage2_dma;
   logic [3:0] way_hit;
   logic hit;
   logic [BANK_PAGE_BITS-1:0] hit_page;
@@ -82,15 +94,22 @@ module spm_bank_lookup
   logic dma_push;
   logic miss;
   logic [2:0] credits_owed;
+  logic [2:0] credits_known;
+  logic [2:0] snoop_pushed;
+  logic [2:0] dma_pushed;
 
   logic [1:0] snoop_fifo [LOOKUPS];
   logic [1:0] snoop_write_pointer;
   logic [1:0] snoop_read_pointer;
+  logic [1:0] snoop_next_pointer;
   logic [2:0] snoop_count;
+  logic [LOOKUPS-1:0] snoop_head;
   logic [1:0] dma_fifo [LOOKUPS];
   logic [1:0] dma_write_pointer;
   logic [1:0] dma_read_pointer;
+  logic [1:0] dma_next_pointer;
   logic [2:0] dma_count;
+  logic [LOOKUPS-1:0] dma_head;
 
   // FREE ENTRY
   // The top sends a lookup only with a credit, so an entry is always free when one arrives.
@@ -116,6 +135,8 @@ module spm_bank_lookup
     logic [LK_TAG_BITS-1:0] tag_q;
     logic [LINE_BITS-1:0] wdata_q;
     logic [BE_BITS-1:0] be_q;
+    logic full_q;
+    logic partial_q;
 
     always_ff @(posedge entry_clk[e]) begin
       op_q <= fb_lk_op;
@@ -124,6 +145,8 @@ module spm_bank_lookup
       tag_q <= fb_lk_tag;
       wdata_q <= fb_lk_wdata;
       be_q <= fb_lk_be;
+      full_q <= &fb_lk_be;
+      partial_q <= |words_partial(fb_lk_be);
     end
 
     assign entry_op[e] = op_q;
@@ -132,6 +155,9 @@ module spm_bank_lookup
     assign entry_tag[e] = tag_q;
     assign entry_wdata[e] = wdata_q;
     assign entry_be[e] = be_q;
+    assign entry_full[e] = full_q;
+    assign entry_partial[e] = partial_q;
+    assign entry_line[e] = {entry_page[e], addr_q[1:0]};
   end
 
   // SEARCH STAGES
@@ -149,6 +175,8 @@ module spm_bank_lookup
     stage1_entry <= free_entry;
     stage1_set <= fb_lk_addr[9:4] ^ fb_lk_addr[15:10];
     stage2_entry <= stage1_entry;
+    stage2_page <= entry_addr[stage1_entry][PA_LINE_BITS-1:2];
+    stage2_dma <= entry_op[stage1_entry][1];
   end
 
   // REVERSE TAG
@@ -165,18 +193,20 @@ module spm_bank_lookup
   assign port_free = !stage1_valid;
 
   // COMPARE
+  // The lookup's page and kind are registered beside the reverse-tag read, so the compare starts
+  // from registers and not from the entry multiplexer.
   always_comb begin
     hit_page = '0;
     for (int w = 0; w < 4; w++) begin
-      way_hit[w] = tag_read_data[64*w+63] && tag_read_data[64*w+7+:PA_PAGE_BITS] == entry_addr[stage2_entry][PA_LINE_BITS-1:2];
+      way_hit[w] = tag_read_data[64*w+63] && tag_read_data[64*w+7+:PA_PAGE_BITS] == stage2_page;
       hit_page = hit_page | (way_hit[w] ? tag_read_data[64*w+:BANK_PAGE_BITS] : '0);
     end
   end
 
   assign hit = |way_hit;
   assign miss = stage2_valid && !hit;
-  assign snoop_push = stage2_valid && hit && !entry_op[stage2_entry][1];
-  assign dma_push = stage2_valid && hit && entry_op[stage2_entry][1];
+  assign snoop_push = stage2_valid && hit && !stage2_dma;
+  assign dma_push = stage2_valid && hit && stage2_dma;
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
@@ -207,9 +237,22 @@ module spm_bank_lookup
       entry_page[stage2_entry] <= hit_page;
   end
 
+  // RETIRING PAGES
+  // The retiring flag of every entry's page is looked up in parallel, so the DMA head's flag follows
+  // from its one-hot select without a page lookup behind it.
+  always_comb begin
+    for (int e = 0; e < LOOKUPS; e++)
+      entry_retiring[e] = retiring[entry_page[e]];
+  end
+
   // HIT ANSWER AND CREDITS
   // Credits are held back while a command waits for the reverse tag, so the lookups in flight run
-  // out and the command finds the macro free without delaying any lookup.
+  // out and the command finds the macro free without delaying any lookup. The counters here and in
+  // the queues add their early terms first, so the late pops only choose between two sums.
+  assign credits_known = credits_owed - 3'(credits_owed != '0 && !command_waiting) + 3'(miss) + (open ? 3'(LOOKUPS) : 3'd0);
+  assign snoop_pushed = snoop_count + 3'(snoop_push);
+  assign dma_pushed = dma_count + 3'(dma_push);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fb_lk_hit <= 1'b0;
@@ -218,7 +261,7 @@ module spm_bank_lookup
     end else begin
       fb_lk_hit <= stage2_valid && hit;
       fb_lk_credit <= credits_owed != '0 && !command_waiting;
-      credits_owed <= credits_owed - 3'(credits_owed != '0 && !command_waiting) + 3'(miss) + 3'(snoop_pop) + 3'(dma_pop) + (open ? 3'(LOOKUPS) : 3'd0);
+      credits_owed <= snoop_pop || dma_pop ? credits_known + 3'd1 : credits_known;
     end
   end
 
@@ -233,7 +276,7 @@ module spm_bank_lookup
         snoop_write_pointer <= snoop_write_pointer + 2'd1;
       if (snoop_pop)
         snoop_read_pointer <= snoop_read_pointer + 2'd1;
-      snoop_count <= snoop_count + 3'(snoop_push) - 3'(snoop_pop);
+      snoop_count <= snoop_pop ? snoop_pushed - 3'd1 : snoop_pushed;
     end
   end
 
@@ -242,12 +285,38 @@ module spm_bank_lookup
       snoop_fifo[snoop_write_pointer] <= stage2_entry;
   end
 
+  // The head's entry is kept in registers, binary and one-hot, so the issue stage reads the head's
+  // line straight from the entry registers.
+  assign snoop_next_pointer = snoop_read_pointer + 2'(snoop_pop);
+
+  always_ff @(posedge clk) begin
+    if (snoop_push && snoop_write_pointer == snoop_next_pointer)
+      snoop_entry <= stage2_entry;
+    else
+      snoop_entry <= snoop_fifo[snoop_next_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_push && snoop_write_pointer == snoop_next_pointer)
+      snoop_head <= LOOKUPS'(1) << stage2_entry;
+    else
+      snoop_head <= LOOKUPS'(1) << snoop_fifo[snoop_next_pointer];
+  end
+
+  always_comb begin
+    snoop_revoke = 1'b0;
+    snoop_line = '0;
+    snoop_mask = '0;
+    snoop_tag = '0;
+    for (int e = 0; e < LOOKUPS; e++) begin
+      snoop_revoke = snoop_revoke | (snoop_head[e] && entry_op[e] == LK_REVOKE);
+      snoop_line = snoop_line | ({BANK_LINE_BITS{snoop_head[e]}} & entry_line[e]);
+      snoop_mask = snoop_mask | ({WORDS{snoop_head[e]}} & entry_mask[e]);
+      snoop_tag = snoop_tag | ({LK_TAG_BITS{snoop_head[e]}} & entry_tag[e]);
+    end
+  end
+
   assign snoop_valid = snoop_count != '0;
-  assign snoop_entry = snoop_fifo[snoop_read_pointer];
-  assign snoop_revoke = entry_op[snoop_entry] == LK_REVOKE;
-  assign snoop_line = {entry_page[snoop_entry], entry_addr[snoop_entry][1:0]};
-  assign snoop_mask = entry_mask[snoop_entry];
-  assign snoop_tag = entry_tag[snoop_entry];
 
   // DMA QUEUE
   always_ff @(posedge clk) begin
@@ -260,7 +329,7 @@ module spm_bank_lookup
         dma_write_pointer <= dma_write_pointer + 2'd1;
       if (dma_pop)
         dma_read_pointer <= dma_read_pointer + 2'd1;
-      dma_count <= dma_count + 3'(dma_push) - 3'(dma_pop);
+      dma_count <= dma_pop ? dma_pushed - 3'd1 : dma_pushed;
     end
   end
 
@@ -269,13 +338,42 @@ module spm_bank_lookup
       dma_fifo[dma_write_pointer] <= stage2_entry;
   end
 
+  assign dma_next_pointer = dma_read_pointer + 2'(dma_pop);
+
+  always_ff @(posedge clk) begin
+    if (dma_push && dma_write_pointer == dma_next_pointer)
+      dma_entry <= stage2_entry;
+    else
+      dma_entry <= dma_fifo[dma_next_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (dma_push && dma_write_pointer == dma_next_pointer)
+      dma_head <= LOOKUPS'(1) << stage2_entry;
+    else
+      dma_head <= LOOKUPS'(1) << dma_fifo[dma_next_pointer];
+  end
+
+  always_comb begin
+    dma_write = 1'b0;
+    dma_full = 1'b0;
+    dma_partial = 1'b0;
+    dma_retiring = 1'b0;
+    dma_line = '0;
+    dma_mask = '0;
+    dma_tag = '0;
+    for (int e = 0; e < LOOKUPS; e++) begin
+      dma_write = dma_write | (dma_head[e] && entry_op[e] == LK_DMA_WRITE);
+      dma_full = dma_full | (dma_head[e] && entry_full[e]);
+      dma_partial = dma_partial | (dma_head[e] && entry_partial[e]);
+      dma_retiring = dma_retiring | (dma_head[e] && entry_retiring[e]);
+      dma_line = dma_line | ({BANK_LINE_BITS{dma_head[e]}} & entry_line[e]);
+      dma_mask = dma_mask | ({WORDS{dma_head[e]}} & entry_mask[e]);
+      dma_tag = dma_tag | ({LK_TAG_BITS{dma_head[e]}} & entry_tag[e]);
+    end
+  end
+
   assign dma_valid = dma_count != '0;
-  assign dma_entry = dma_fifo[dma_read_pointer];
-  assign dma_write = entry_op[dma_entry] == LK_DMA_WRITE;
-  assign dma_line = {entry_page[dma_entry], entry_addr[dma_entry][1:0]};
-  assign dma_mask = entry_mask[dma_entry];
-  assign dma_tag = entry_tag[dma_entry];
-  assign dma_be = entry_be[dma_entry];
   assign dma_wdata = entry_wdata[dma_entry];
 
   // ACCESS STAGE READ

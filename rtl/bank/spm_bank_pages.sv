@@ -24,6 +24,7 @@ module spm_bank_pages
 
   // CORE HEAD
   input  logic [BANK_LINE_BITS-1:0] core_line,
+  input  logic [BANK_PAGE_BITS-1:0] core_page,
   output logic core_page_valid,
   output logic [MAP_BITS-1:0] core_page_map,
   output logic core_page_retiring,
@@ -33,8 +34,10 @@ module spm_bank_pages
   input  logic [BANK_LINE_BITS-1:0] dma_line,
   output logic dma_page_valid,
   output logic [MAP_BITS-1:0] dma_page_map,
-  output logic dma_page_retiring,
   output logic dma_line_full,
+
+  // RETIRING FLAGS FOR THE LOOKUPS
+  output logic [(1<<BANK_PAGE_BITS)-1:0] retiring,
 
   // SWEEP PAGE
   input  logic [BANK_PAGE_BITS-1:0] sweep_page,
@@ -49,11 +52,16 @@ module spm_bank_pages
   logic [MAP_BITS-1:0] page_map [PAGES];
   logic [LINES-1:0] line_full;
   logic [MAPS-1:0] coherent;
+  logic [MAPS-1:0] coherent_before;
+  logic sweep_page_valid;
+  logic [MAP_BITS-1:0] sweep_page_map;
   logic set_pending;
   logic [BANK_LINE_BITS-1:0] set_line;
   logic update_pending;
   logic [BANK_LINE_BITS-1:0] update_line;
   logic update_value;
+  logic clear_pending;
+  logic [BANK_PAGE_BITS-1:0] clear_page;
 
   // PAGE FLAGS
   always_ff @(posedge clk) begin
@@ -79,21 +87,24 @@ module spm_bank_pages
   end
 
   // FULLY REGISTERED LINES
-  // A blind write sets its line from the issue cycle, and an access that rewrites a state row sets
-  // or clears it when the new row is known. Both updates are registered and reach the vector one
-  // cycle later, so a read in that cycle takes the pending value instead. An install clears the
-  // page's four lines and wins over a pending update.
+  // An install clears the page's four lines, a blind write sets its line from the issue cycle, and
+  // an access that rewrites a state row sets or clears it when the new row is known. The updates are
+  // registered and reach the vector one cycle later, in that order, so a read in that cycle takes the
+  // pending value instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clear_pending <= 1'b0;
       set_pending <= 1'b0;
       update_pending <= 1'b0;
     end else begin
+      clear_pending <= install;
       set_pending <= full_set;
       update_pending <= full_update;
     end
   end
 
   always_ff @(posedge clk) begin
+    clear_page <= install_page;
     set_line <= full_set_line;
     update_line <= full_update_line;
     update_value <= full_update_value;
@@ -103,30 +114,43 @@ module spm_bank_pages
     if (!rst_n) begin
       line_full <= '0;
     end else begin
+      if (clear_pending)
+        line_full[{clear_page, 2'd0}+:4] <= 4'd0;
       if (set_pending)
         line_full[set_line] <= 1'b1;
       if (update_pending)
         line_full[update_line] <= update_value;
-      if (install)
-        line_full[{install_page, 2'd0}+:4] <= 4'd0;
     end
   end
 
   // QUERIES
-  assign core_page_valid = page_valid[core_line[BANK_LINE_BITS-1:2]];
-  assign core_page_map = page_map[core_line[BANK_LINE_BITS-1:2]];
-  assign core_page_retiring = page_retiring[core_line[BANK_LINE_BITS-1:2]];
+  assign core_page_valid = page_valid[core_page];
+  assign core_page_map = page_map[core_page];
+  assign core_page_retiring = page_retiring[core_page];
   assign core_line_full = update_pending && update_line == core_line ? update_value
                         : set_pending && set_line == core_line ? 1'b1
+                        : clear_pending && clear_page == core_line[BANK_LINE_BITS-1:2] ? 1'b0
                         : line_full[core_line];
 
   assign dma_page_valid = page_valid[dma_line[BANK_LINE_BITS-1:2]];
   assign dma_page_map = page_map[dma_line[BANK_LINE_BITS-1:2]];
-  assign dma_page_retiring = page_retiring[dma_line[BANK_LINE_BITS-1:2]];
+  assign retiring = page_retiring;
+
   assign dma_line_full = update_pending && update_line == dma_line ? update_value
                        : set_pending && set_line == dma_line ? 1'b1
+                       : clear_pending && clear_page == dma_line[BANK_LINE_BITS-1:2] ? 1'b0
                        : line_full[dma_line];
 
-  assign sweep_coherent = page_valid[sweep_page] && coherent[page_map[sweep_page]];
+  // SWEEP PAGE
+  // The flags of the sweep page are registered in the issue cycle, and the coherent flag of its map
+  // is looked up in the access stage from a copy of the flags one cycle older. The access stage so
+  // sees the value of the issue cycle.
+  always_ff @(posedge clk) begin
+    sweep_page_valid <= page_valid[sweep_page];
+    sweep_page_map <= page_map[sweep_page];
+    coherent_before <= coherent;
+  end
+
+  assign sweep_coherent = sweep_page_valid && coherent_before[sweep_page_map];
 
 endmodule

@@ -9,6 +9,7 @@ module spm_bank_requests
   input  logic rst_n,
 
   // REGISTER QUEUE
+  input  logic register_prepare,
   input  logic register_push,
   input  logic [PA_LINE_BITS-1:0] register_pa,
   input  logic [WORDS-1:0] register_mask,
@@ -17,6 +18,7 @@ module spm_bank_requests
   output logic register_pop,
 
   // WRITEBACK BUFFER
+  input  logic writeback_prepare,
   input  logic writeback_load,
   input  logic [PA_LINE_BITS-1:0] writeback_pa,
   input  logic [WORDS-1:0] writeback_mask,
@@ -47,6 +49,7 @@ module spm_bank_requests
   logic [MAP_BITS-1:0] queue_map [REGISTERS];
   logic [1:0] queue_write_pointer;
   logic [1:0] queue_read_pointer;
+  logic [2:0] register_left;
 
   logic writeback_second;
   logic [2:0] writeback_ahead;
@@ -63,6 +66,9 @@ module spm_bank_requests
   logic sending;
 
   // REGISTER QUEUE
+  // The late push only chooses between two counts.
+  assign register_left = register_count - 3'(register_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write_pointer <= '0;
@@ -73,12 +79,14 @@ module spm_bank_requests
         queue_write_pointer <= queue_write_pointer + 2'd1;
       if (register_pop)
         queue_read_pointer <= queue_read_pointer + 2'd1;
-      register_count <= register_count + 3'(register_push) - 3'(register_pop);
+      register_count <= register_push ? register_left + 3'd1 : register_left;
     end
   end
 
+  // An access that may add a REGISTER issues only with room for it, so the entry under the write
+  // pointer is free and can be written before the access knows whether it adds one.
   always_ff @(posedge clk) begin
-    if (register_push) begin
+    if (register_prepare) begin
       queue_pa[queue_write_pointer] <= register_pa;
       queue_mask[queue_write_pointer] <= register_mask;
       queue_map[queue_write_pointer] <= register_map;
@@ -109,8 +117,10 @@ module spm_bank_requests
     end
   end
 
+  // A retire line issues only while the buffer is free, so the buffer is written before the access
+  // knows whether the line holds Registered words.
   always_ff @(posedge clk) begin
-    if (writeback_load) begin
+    if (writeback_prepare) begin
       writeback_line_pa <= writeback_pa;
       writeback_words <= writeback_mask;
       writeback_line <= writeback_data;

@@ -27,11 +27,14 @@ module spm_bank_response
 
   localparam int QUEUED = RESPONSES - 1;
 
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
+  logic [QUEUED-1:0] read_select;
+  logic [QUEUED-1:0] write_select;
   logic [1:0] queued;
+  logic [1:0] queued_left;
+  logic [2:0] count_left;
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic sending;
   logic head_full;
   logic head_free;
   logic head_from_queue;
@@ -44,16 +47,20 @@ module spm_bank_response
   logic [ID_BITS-1:0] slot_id [QUEUED];
   logic slot_err [QUEUED];
   logic [LINE_BITS-1:0] slot_data [QUEUED];
+  logic [1:0] queue_core;
+  logic [ID_BITS-1:0] queue_id;
+  logic queue_err;
+  logic [LINE_BITS-1:0] queue_data;
 
   // HEAD REGISTER
   // The oldest response sits in a register that drives the ports, and the others wait in three
   // slots behind it. A response that finds the head free goes straight into it, so an empty buffer
   // adds no cycle.
   assign head_full = count != '0;
-  assign head_free = !head_full || xb_rsp_valid;
+  assign head_free = !head_full || sending;
   assign head_from_queue = head_free && queued != '0;
   assign head_from_push = head_free && queued == '0 && prepare;
-  assign head_full_next = (head_full && !xb_rsp_valid) || queued != '0 || push;
+  assign head_full_next = (head_full && !sending) || queued != '0 || push;
   assign to_queue = push && !(head_free && queued == '0);
 
   spm_clock_gate u_head_gate (
@@ -63,12 +70,25 @@ module spm_bank_response
     .gated_clk (head_clk)
   );
 
+  always_comb begin
+    queue_core = '0;
+    queue_id = '0;
+    queue_err = 1'b0;
+    queue_data = '0;
+    for (int s = 0; s < QUEUED; s++) begin
+      queue_core = queue_core | ({2{read_select[s]}} & slot_core[s]);
+      queue_id = queue_id | ({ID_BITS{read_select[s]}} & slot_id[s]);
+      queue_err = queue_err | (read_select[s] && slot_err[s]);
+      queue_data = queue_data | ({LINE_BITS{read_select[s]}} & slot_data[s]);
+    end
+  end
+
   always_ff @(posedge head_clk) begin
     if (head_from_queue) begin
-      xb_rsp_core <= slot_core[read_pointer];
-      xb_rsp_id <= slot_id[read_pointer];
-      xb_rsp_err <= slot_err[read_pointer];
-      xb_rsp_rdata <= slot_data[read_pointer];
+      xb_rsp_core <= queue_core;
+      xb_rsp_id <= queue_id;
+      xb_rsp_err <= queue_err;
+      xb_rsp_rdata <= queue_data;
     end else begin
       xb_rsp_core <= push_core;
       xb_rsp_id <= push_id;
@@ -78,12 +98,21 @@ module spm_bank_response
   end
 
   // SLOTS
-  // The issue stage keeps room for every access in flight, so the slot under the write pointer can
-  // be written before the hit is known.
+  // The issue stage keeps room for every access in flight, so the free slot after the queued ones can
+  // be written before the hit is known. The read pointer is one-hot over the three slots, and the
+  // slot to write follows from it and the number queued.
+  always_comb begin
+    case (queued)
+      2'd0: write_select = read_select;
+      2'd1: write_select = {read_select[QUEUED-2:0], read_select[QUEUED-1]};
+      default: write_select = {read_select[0], read_select[QUEUED-1:1]};
+    endcase
+  end
+
   for (genvar s = 0; s < QUEUED; s++) begin : g_slot
     spm_clock_gate u_gate (
       .clk       (clk),
-      .enable    (prepare && !(head_free && queued == '0) && write_pointer == 2'(s)),
+      .enable    (prepare && !(head_free && queued == '0) && write_select[s]),
       .scan_en   (scan_en),
       .gated_clk (slot_clk[s])
     );
@@ -107,24 +136,27 @@ module spm_bank_response
   end
 
   // POINTERS AND CREDITS
-  assign credits_next = credits + CREDIT_BITS'(xb_rsp_credit) - CREDIT_BITS'(xb_rsp_valid);
+  // The late push only chooses between two counts.
+  assign queued_left = queued - 2'(head_from_queue);
+  assign count_left = count - 3'(sending);
+  // The port's valid has a copy of its own for the logic inside, so the port register drives the pin alone.
+  assign credits_next = credits + CREDIT_BITS'(xb_rsp_credit) - CREDIT_BITS'(sending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= QUEUED'(1);
       queued <= '0;
       count <= '0;
       credits <= '0;
+      sending <= 1'b0;
       xb_rsp_valid <= 1'b0;
     end else begin
-      if (to_queue)
-        write_pointer <= write_pointer == 2'(QUEUED - 1) ? '0 : write_pointer + 2'd1;
       if (head_from_queue)
-        read_pointer <= read_pointer == 2'(QUEUED - 1) ? '0 : read_pointer + 2'd1;
-      queued <= queued + 2'(to_queue) - 2'(head_from_queue);
-      count <= count + 3'(push) - 3'(xb_rsp_valid);
+        read_select <= {read_select[QUEUED-2:0], read_select[QUEUED-1]};
+      queued <= to_queue ? queued_left + 2'd1 : queued_left;
+      count <= push ? count_left + 3'd1 : count_left;
       credits <= credits_next;
+      sending <= head_full_next && credits_next != '0;
       xb_rsp_valid <= head_full_next && credits_next != '0;
     end
   end
