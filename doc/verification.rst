@@ -1,0 +1,316 @@
+Verification
+============
+
+The scratchpad is tested at its ports by one self-checking testbench, ``spm_tb``, written from the Interface
+specification and not from the RTL. It drives ``spm_top`` through models of everything around
+it: four cores, the L2 router, a DMA master and the control-port master. A transaction-level reference model
+predicts every answer, and the testbench compares each response with it as it arrives. Twelve runs, selected by
+``+test=NAME``, cover the specification, the findings of the design review and the throughput and latency
+figures.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/spm_tb.sv``
+     - top module ``spm_tb``: clocks, resets, the design as ``dut``, port models, unknown-output monitor, watchdog
+   * - ``tb/spm_tb_pkg.sv``
+     - message kinds, register map, header layout, time base, pass and fail reporting, the bench's random numbers
+   * - ``tb/spm_ref_model.sv``
+     - reference model (class ``spm_ref_model``)
+   * - ``tb/spm_tb_core.sv``, ``tb/spm_core_agent.sv``
+     - core port driver and monitor, one for each core
+   * - ``tb/spm_tb_l2.sv``, ``tb/spm_l2_model.sv``
+     - L2 router and directory
+   * - ``tb/spm_tb_dma.sv``, ``tb/spm_dma_master.sv``
+     - AXI4 DMA master
+   * - ``tb/spm_tb_csr.sv``, ``tb/spm_csr_master.sv``
+     - AXI4-Lite control master on ``ctrl_clk``
+   * - ``tb/spm_tb_tests.sv``
+     - the runs (class ``spm_tb_tests``)
+   * - ``tb/spm_tb.f``
+     - the bench files in compile order
+
+Each port model is a class that holds its queues, checks and results, stepped on every rising edge by a small
+module that drives the pins. The runs are methods of a class. We keep the bench's logic in classes because
+Verilator copies every module and package task into each caller, which made the bench's C++ too large to
+compile in reasonable time; class methods are compiled once.
+
+Clocks and timing conventions:
+
+- ``clk`` has the period given by ``+period_ns`` (default 0.814 ns). ``ctrl_clk`` toggles on every rising edge
+  of ``clk`` in the same process, so its rising edges coincide with every other rising edge of ``clk``.
+- The bench counts rising edges of ``clk``. Inputs change through non-blocking assignments at an edge and are
+  taken by the design at the next one.
+- Load latency runs from the edge that accepts the request to the cycle in which ``rsp_valid`` is high, snoop
+  latency from the edge on which ``l2_snp_valid`` is taken to the cycle of the answer's last beat, DMA latency
+  from the AR handshake to the cycle of the last R beat, as the interface specification defines them.
+- The L2 model presents DATA in the 160th cycle after the edge that took the READ.
+- A watchdog fails any run after 150,000 cycles (``+watchdog_cycles`` changes it).
+- ``+seed=N`` seeds the bench's own random numbers, so a run repeats whatever the simulator does with its seed.
+
+Port models
+~~~~~~~~~~~
+
+- **Cores.** Each core keeps a queue of requests and presents one whenever it has a free id, holding it until
+  ``req_ready``. The reference model gives the expected data and ``rsp_err`` when the request is accepted.
+  Responses are matched by id, in any order. For the miss stream of the workload the ids repeat, and a response
+  is then matched to the open request whose expected data it carries.
+- **L2 router.** It holds memory and a word-granular directory of the words this cluster owns. It grants 8
+  credits on ``l2_req`` and 8 on ``l2_snprsp`` two cycles after ``rst_n`` rises, returns one a cycle per beat
+  taken, and fails any beat sent without a credit. It answers READ with DATA (the words' values when the READ
+  was taken), REGISTER with REG_ACK and WRITEBACK with WB_ACK, 16 cycles later. It sends FWD_READ and REVOKE
+  within the block's 4 snoop credits and checks each answer. Its read latency can be changed, and its
+  ``l2_req`` and ``l2_snprsp`` credits withheld.
+- **DMA master.** AXI4 bursts, W offered with AW, ``bready`` and ``rready`` high or, when a run asks for
+  backpressure, high in a set share of cycles at random. Bursts are applied to the reference model at their
+  address handshake and checked beat by beat.
+- **Control master.** Separate queues for writes and reads, which may run together. It checks the AXI4-Lite
+  ordering of B and R after their address and data.
+
+Reset contract of the models (Interface specification, section Reset): on ``rst_n`` the cores, the router and the DMA master drop
+everything in flight, the router drops its credits and the directory releases the cluster's words, and the
+reference model clears descriptors, TLB and word state while the L2 contents stay. On ``ctrl_rst_n`` the control
+master abandons its transfer. Requests queued after the first reset cycle are presented in the first cycle after
+the reset ends. Every model fails when the design takes a transfer, answers or grants a credit while its reset
+is low, after four cycles that the reset may take to reach the ports.
+
+Reference model
+---------------
+
+``spm_ref_model`` holds the 64 descriptors, the 256-entry TLB, the forward and reverse mapping of every stash
+page, the state and value of all 32,768 words of the stash, and the L2 contents that the block should leave.
+
+- **Install and retire.** A commit first retires the pages of its map index and of overlapping descriptors
+  (their Registered words become due as WRITEBACKs), then translates every page and installs it, or refuses the
+  descriptor with cause 1, 2 or 3 and retires what it had installed. A commit whose pages miss in the TLB waits
+  until the run has written the entries. The testbench compares STATUS.REFUSED and REFUSE_INFO with it.
+- **Core and DMA accesses.** Loads and DMA reads of Invalid words take the L2's values and make them Valid.
+  Stores and DMA writes make written words Registered and merge partial words, fetching Invalid ones first.
+  A core request whose page is not installed for its map index, or a DMA line that hits no page, changes nothing.
+- **Snoops.** FWD_READ answers the Registered words asked for, REVOKE makes them Invalid. Words of a retire in
+  progress may be answered either way.
+- **Phase end.** Valid words of coherent maps, and words whose fill was in flight at the command, become
+  Invalid. The design stops taking core requests a few cycles after the command, so the model applies the phase
+  end at the first access more than 40 cycles after it, or when STATUS.PHASE_BUSY is seen low.
+- **Checks that use the model beyond single answers.** Every WRITEBACK must carry the retired value of each word
+  and only words the cluster owns. At each checkpoint the directory must hold exactly the words the model has
+  Registered, every word due for writeback must have arrived, and every credit must be back.
+
+The model orders operations in the order the bench sees them accepted. Where the specification leaves the order
+free (two cores, or a core and DMA, on one line at once, or a snoop against an access of that line), the runs
+do not create the conflict, apart from the snoop-against-fill case, whose outcome the specification fixes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 18
+
+   * - Run
+     - What it checks
+     - Review findings
+   * - ``workload``
+     - sustained load and full-line store stream, one core per bank, to Registered lines; load-miss stream in
+       all banks against the 160-cycle L2; uncontended load, snoop and DMA hits; mixed random traffic from all
+       sources on disjoint lines; prints the five figures
+     - DR-08, DR-13, DR-15
+   * - ``basic``
+     - ID and unmapped registers, staging readback, misses and hits, load latency limit of 7, byte enables of
+       loads, partial and whole stores with and without fetch, order of one core on one line, two misses to one
+       line, four cores on one bank, wrong map index and uninstalled page, three descriptor geometries, one
+       core's loads and partial and whole stores on a line that is still filling
+     - DR-03 (error path)
+   * - ``remap``
+     - remap of a map with clean and dirty pages, loads issued at once wait and see the new region, writebacks
+       carry the dirty data, DMA to the old physical pages gets DECERR, staged words alone change nothing,
+       a descriptor over another's stash pages retires it, unmap, the first region installed again
+     - DR-01
+   * - ``refuse``
+     - five pages of bank 0 in one reverse-tag set: the fifth refused with cause 2 (set, bank, map in
+       REFUSE_INFO), the other four served and hit by FWD_READ; one global page at two stash pages refused
+       with cause 1; a refused descriptor retires the page it had installed; cause 3 for range, zero count and
+       rows; REFUSE_INFO cleared by the next commit
+     - DR-02, case (a)
+   * - ``dma``
+     - DMA write into a buffer no core has touched, read back by loads; partial words fetched first; wrong map
+       index gets ``rsp_err`` and sends no REGISTER; DMA read of a never-filled line, of the same line after
+       another agent writes it, and after a phase end; SLVERR for FIXED, WRAP and narrow bursts; DECERR for
+       unmapped and partly mapped bursts; unaligned address; bursts under ``bready`` and ``rready``
+       backpressure; DMA write to a page being retired
+     - DR-03, DR-04, case (b)
+   * - ``phase``
+     - fill in flight across the command answers its load and leaves its words Invalid; word states after a
+       phase end (coherent Valid, non-coherent Valid, Registered); phase end in a stream at one access a bank a
+       cycle within 1024 cycles; phase end while the L2 withholds ``l2_req`` credits for 700 cycles does not
+       end before every REGISTER of the accepted stores is acknowledged
+     - DR-06, DR-07, case (c)
+   * - ``snoop``
+     - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
+       three snoops to one line answered in order, snoop and DMA hit latency limit of 10 uncontended and while
+       a core streams partial writes into the same bank, answers held while ``l2_snprsp`` credits are withheld
+       (4 SNP_DATA on 8 credits), FWD_READ against a fill of the same line
+     - DR-15
+   * - ``lbfull``
+     - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:
+       its WRITEBACKs leave and the install ends before any DATA returns
+     - DR-05
+   * - ``stores``
+     - back-to-back full-line stores to Valid lines one a cycle, one REGISTER each and no READ; stores to
+       Registered lines one a cycle with no REGISTER while credits are withheld; stores that register held back
+       by the REGISTER queue, none lost; partial stores
+     - DR-08
+   * - ``reset_core``
+     - ``rst_n`` alone with misses, stores, DMA bursts, a snoop and control writes in flight; staging writes
+       served during reset; STATUS read during reset; nothing taken and no credit granted before the sweep
+       ends (judged against STATUS.READY reads); first core request taken within 264 cycles; an access in the
+       first cycle after reset on every core and on DMA; a TLB_WRITE held through the reset acts once
+     - DR-09
+   * - ``reset_ctrl``
+     - ``ctrl_rst_n`` alone with a control write, core traffic, misses and DMA bursts in flight and an install
+       waiting for a TLB entry; the core domain goes on; staged words and the interrupt clear; a write in the
+       first ``ctrl_clk`` cycle after reset; the waiting install finishes after the TLB write
+     - DR-09, DR-14
+   * - ``control``
+     - commit answered at once while two TLB misses hold the install; ``csr_irq`` and TLB_MISS_VPN; commit and
+       phase end refused with SLVERR while an install or phase end runs; each miss answered over the control
+       port; DIRTY counts the REGISTER messages of its map; phase end and commit act once; a TLB entry written
+       invalid, and one replaced in its way, miss until written again; CTRL without PHASE_END does nothing;
+       ``wstrb`` ignored
+     - DR-12, DR-14
+
+Every run ends with a checkpoint (directory, credits, writebacks, STATUS). Each check prints ``CHECK name ok``
+or ``CHECK name FAIL reason``; a mismatch prints ``BENCH FAIL`` with the reason and calls ``$error``, at once
+unless ``+keep_going`` is given, in which case the run continues and calls it at the end. The last line is
+``BENCH PASS`` only when nothing failed. Under the four-state simulator the top also fails when a control output
+of the design is unknown more than two cycles after ``rst_n`` rises.
+
+Bounds the specification does not state, and which the bench chooses:
+
+- a phase end in a stream must end within 1024 cycles of the CTRL write (the plan's sweep of about 512 cycles,
+  with room for draining and acknowledgements),
+- the first core request after ``rst_n`` must be taken within 256 + 8 cycles (the sweep bound plus the reset and
+  ready registers),
+- after a reset falls, the ports must be quiet within 4 cycles (``RESET_ENTRY_CYCLES``), since the specification
+  registers the resets on entry without bounding the rest.
+
+Results
+-------
+
+RTL as it stood at 15:39 UTC, all twelve runs, in Verilator 5.046 (``--binary --timing``) and in the
+four-state simulator (``tools/bench_four_state.sh``). Both give the same verdicts. The twelve runs take 2.8 s
+of Verilator simulation together; the build takes about a minute on four threads. The check counts are
+those of a run with ``+keep_going``; without it a failing run stops at its first mismatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - workload
+     - 9
+     - pass
+   * - basic
+     - 22
+     - pass
+   * - remap
+     - 18
+     - pass
+   * - refuse
+     - 29
+     - pass
+   * - dma
+     - 25
+     - fail: a DMA write to a page being retired is answered OKAY and its data is lost
+   * - phase
+     - 17
+     - pass
+   * - snoop
+     - 16
+     - pass
+   * - lbfull
+     - 13
+     - pass
+   * - stores
+     - 9
+     - fail: full-line stores are taken in 4 of every 5 cycles, not one a cycle
+   * - reset_core
+     - 16
+     - pass
+   * - reset_ctrl
+     - 17
+     - pass
+   * - control
+     - 33
+     - pass
+
+Figures from the ``workload`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Goal
+   * - ``bank_accesses_per_cycle``
+     - 0.796
+     - at least 1.0
+   * - ``fill_interval_cycles``
+     - 9.28
+     - at most 8.0
+   * - ``load_hit_latency_cycles``
+     - 6
+     - at most 7
+   * - ``snoop_hit_latency_cycles``
+     - 7
+     - at most 10
+   * - ``dma_hit_latency_cycles``
+     - 7
+     - at most 10
+
+Other measurements: the ``snoop`` run saw 9 cycles for both snoop and DMA hits under a contending partial-write
+stream; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 19 misses held open in one
+bank, so the fill interval is set by the line buffers (19 misses over a 176-cycle round trip); ``reset_core``
+saw the first core request taken 264 cycles after ``rst_n`` rose, at the bench's bound, with STATUS.READY still
+low 254 cycles after.
+
+The RTL changed while these runs were written. An intermediate version (15:35 UTC) held 15 misses open a bank
+and gave a fill interval of 11.79 cycles, with the other figures as above.
+
+Checking the checks
+-------------------
+
+The checks were seen to fail on bad input in three ways:
+
+- on the RTL, where the ``dma`` and ``stores`` runs fail as listed above, and earlier RTL versions failed
+  ``reset_core`` and the directory checkpoint of ``dma`` for faults since fixed,
+- on 60 copies of the RTL each with one operator changed at a random place (``&`` and ``|``, ``==`` and ``!=``,
+  a constant bit, ``+ 1``, ``<``), run in the four-state simulator: 18 of 30 were caught by the runs of the time,
+  and 23 of 30 by the runs as they are now (short of the last cleanup), on another draw of places (the two draws
+  differ because the RTL had changed),
+- from random and all-ones starting states of the RTL in Verilator (``--x-initial unique``), which gave the same
+  verdicts as a start from zeros.
+
+``+trace`` prints every accepted request, response and L2 message, and ``+keep_going`` lets a run go on after a
+mismatch, for looking into a failure.
+
+Not covered
+-----------
+
+- Scan shift and test mode: ``scan_en`` and ``test_mode`` are held low in every run.
+- Conflicts whose order the specification leaves free: two cores, or a core and DMA, on one line at once, and a
+  REVOKE against a core store of the same line. A snoop against a retire writeback is accepted either way.
+- DMA to a page while it is being installed, a DMA write of a partial word into a Valid word racing a fill, and
+  DMA bursts that cross a 4 KB boundary (illegal in AXI4).
+- Read and write channel interleaving of the DMA slave (AW and AR in turn) is not checked, only the answers.
+- Long random traffic: the workload has one mixed section (2,000 core requests, 40 DMA bursts, 60 snoops on
+  disjoint lines); everything else is directed, with random data and addresses inside each step.
+- The rate of partial stores, of the REGISTER queue under backpressure and of the snoop channel is printed,
+  not checked against a number.
+- Gate-level runs and coverage are the sign-off's; the bench has been run on RTL only.

@@ -1,0 +1,1913 @@
+package spm_tb_tests_pkg;
+  import spm_tb_pkg::*;
+  import spm_ref_pkg::*;
+  import spm_tb_core_pkg::*;
+  import spm_tb_l2_pkg::*;
+  import spm_tb_dma_pkg::*;
+  import spm_tb_csr_pkg::*;
+
+  // BOUNDS AND CONSTANTS OF THE RUNS
+  localparam int PHASE_BOUND = 1024;
+  localparam int SWEEP_BOUND = 256 + 8;
+  localparam int REFUSE_SET = 33;
+
+class spm_tb_tests;
+
+  bit install_waits_tlb;
+
+  // STEPS
+  task tick(int count = 1);
+    repeat (count) @(tick_event);
+  endtask
+
+  function logic [16:0] offset_of(int page, int line);
+    return 17'((page << 8) | (line << 6));
+  endfunction
+
+  function longint line_of(int page, int line);
+    return model.page_pa[page] * 4 + line;
+  endfunction
+
+  function logic [39:0] address_of(int page, int line);
+    return 40'(line_of(page, line) << 6);
+  endfunction
+
+  // CORES BY NUMBER
+  function int core_push(int core, bit write, logic [16:0] offset, logic [5:0] map,
+                         logic [511:0] wdata = '0, logic [63:0] be = '1, bit measure = 0);
+    return cores[core].push(write, offset, map, wdata, be, 1, measure);
+  endfunction
+
+  function int load(int core, int map, int page, int line, logic [63:0] be = '1, bit measure = 0);
+    return core_push(core, 0, offset_of(page, line), 6'(map), '0, be, measure);
+  endfunction
+
+  function int store(int core, int map, int page, int line, logic [511:0] data, logic [63:0] be = '1);
+    return core_push(core, 1, offset_of(page, line), 6'(map), data, be, 0);
+  endfunction
+
+  function int core_pending(int core);
+    return cores[core].pending();
+  endfunction
+
+  function longint accepted_at(int core, int tag);
+    return cores[core].accepted_at(tag);
+  endfunction
+
+  function longint responded_at(int core, int tag);
+    return cores[core].responded_at(tag);
+  endfunction
+
+  function void reuse_ids(bit on);
+    foreach (cores[c])
+      cores[c].reuse_ids = on;
+  endfunction
+
+  function void count_window(longint start, longint stop);
+    foreach (cores[c])
+      cores[c].clear_window(start, stop);
+  endfunction
+
+  function longint window_accepts();
+    longint total;
+    total = 0;
+    foreach (cores[c])
+      total += cores[c].window_accepts;
+    return total;
+  endfunction
+
+  function int max_load_latency();
+    int worst;
+    worst = 0;
+    foreach (cores[c])
+      if (cores[c].max_measured_latency > worst)
+        worst = cores[c].max_measured_latency;
+    return worst;
+  endfunction
+
+  function bit cores_idle();
+    foreach (cores[c])
+      if (cores[c].pending() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function bit all_idle();
+    return cores_idle() && dma.idle() && l2.idle();
+  endfunction
+
+  function int reads_of(longint line_addr);
+    return l2.reads_of_line.exists(line_addr) ? l2.reads_of_line[line_addr] : 0;
+  endfunction
+
+  // WAITS
+  task wait_core(int core, int tag, string name, int timeout = 5000);
+    longint start;
+    start = cycle;
+    while (responded_at(core, tag) < 0) begin
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d core %0d request %0d not answered in %0d cycles", cycle, core, tag, timeout));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task wait_accept(int core, int tag, string name, int timeout = 5000);
+    longint start;
+    start = cycle;
+    while (accepted_at(core, tag) < 0) begin
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d core %0d request %0d not accepted in %0d cycles", cycle, core, tag, timeout));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task wait_dma(int tag, string name, int timeout = 5000);
+    longint start;
+    start = cycle;
+    while (!dma.done(tag)) begin
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d DMA burst %0d not finished in %0d cycles", cycle, tag, timeout));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task wait_snoop(int tag, string name, int timeout = 2000);
+    longint start;
+    start = cycle;
+    while (!l2.snoop_done(tag)) begin
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d snoop %0d not answered in %0d cycles", cycle, tag, timeout));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task quiet(string name, int timeout = 20000);
+    int calm;
+    longint start;
+    calm = 0;
+    start = cycle;
+    while (calm < 4) begin
+      tick();
+      calm = all_idle() ? calm + 1 : 0;
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d traffic still open after %0d cycles (cores %0d %0d %0d %0d, dma %0b, l2 %0b)",
+                             cycle, timeout, cores[0].pending(), cores[1].pending(), cores[2].pending(), cores[3].pending(),
+                             dma.idle(), l2.idle()));
+        return;
+      end
+    end
+  endtask
+
+  // CONTROL PORT
+  task csr_access(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                            output int resp, output logic [31:0] read_data);
+    int tag;
+    tag = csr.push(write, addr, data, strb);
+    while (!csr.done(tag))
+      tick();
+    resp = csr.response(tag);
+    read_data = csr.read_data(tag);
+  endtask
+
+  task csr_write_resp(logic [11:0] addr, logic [31:0] data, output int resp, input logic [3:0] strb = 4'hF);
+    logic [31:0] unused;
+    csr_access(1, addr, data, strb, resp, unused);
+  endtask
+
+  task csr_write(logic [11:0] addr, logic [31:0] data, string name = "csr_write");
+    int resp;
+    logic [31:0] unused;
+    csr_access(1, addr, data, 4'hF, resp, unused);
+    if (resp != int'(OKAY))
+      fail(name, $sformatf("cycle %0d write of %03h answered %0d", cycle, addr, resp));
+  endtask
+
+  task csr_read(logic [11:0] addr, output logic [31:0] data, input string name = "csr_read");
+    int resp;
+    csr_access(0, addr, 32'd0, 4'hF, resp, data);
+    if (resp != int'(OKAY))
+      fail(name, $sformatf("cycle %0d read of %03h answered %0d", cycle, addr, resp));
+  endtask
+
+  task wait_status_low(int bit_index, string name, int timeout = 30000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      csr_read(REG_STATUS, status, name);
+      if (!status[bit_index])
+        break;
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d STATUS bit %0d still high after %0d cycles", cycle, bit_index, timeout));
+        break;
+      end
+    end
+  endtask
+
+  // TLB AND DESCRIPTORS
+
+  function int free_way(longint vpn);
+    int set;
+    set = int'(vpn & 63);
+    for (int w = 0; w < 4; w++)
+      if (!model.tlb_valid[set][w] || model.tlb_vpn[set][w] == vpn)
+        return w;
+    return 0;
+  endfunction
+
+  task tlb_entry(longint vpn, longint ppn);
+    int way;
+    logic [63:0] v;
+    logic [63:0] p;
+    way = free_way(vpn);
+    v = 64'(vpn);
+    p = 64'(ppn);
+    csr_write(REG_TLB_STAGE_LO, v[31:0]);
+    csr_write(REG_TLB_STAGE_HI, {1'b1, 27'd0, v[35:32]});
+    csr_write(REG_TLB_STAGE_PA, {4'd0, p[27:0]});
+    csr_write(REG_TLB_WRITE, 32'(way));
+    model.tlb_write(vpn, ppn, 1, way);
+  endtask
+
+  task tlb_write_way(longint vpn, longint ppn, int way, bit valid);
+    logic [63:0] v;
+    logic [63:0] p;
+    v = 64'(vpn);
+    p = 64'(ppn);
+    csr_write(REG_TLB_STAGE_LO, v[31:0]);
+    csr_write(REG_TLB_STAGE_HI, {valid, 27'd0, v[35:32]});
+    csr_write(REG_TLB_STAGE_PA, {4'd0, p[27:0]});
+    csr_write(REG_TLB_WRITE, 32'(way));
+    model.tlb_write(vpn, ppn, valid, way);
+  endtask
+
+  // Both bases must agree in their low four bits, as a TLB entry maps 16 pages of 256 bytes.
+  task tlb_range(longint va_page, longint pa_page, int count);
+    for (longint vpn = va_page >> 4; vpn <= (va_page + count - 1) >> 4; vpn++)
+      tlb_entry(vpn, (pa_page >> 4) + (vpn - (va_page >> 4)));
+  endtask
+
+  function void linear_words(int base, int count, longint va_page, bit coherent, output logic [31:0] words [8]);
+    logic [63:0] va;
+    va = 64'(va_page);
+    words[0] = 32'(base) | (32'(count) << 16) | (32'(coherent) << 31);
+    words[1] = va[31:0];
+    words[2] = {24'd0, va[39:32]};
+    words[3] = 32'd9;
+    words[4] = 32'd1;
+    words[5] = 32'd1;
+    words[6] = 32'd1;
+    words[7] = 32'd0;
+  endfunction
+
+  function void strided_words(int base, int count, longint va_page, bit coherent, int field_log2, int row_log2,
+                                        int object_size, int row_stride, int row_count, output logic [31:0] words [8]);
+    logic [63:0] va;
+    va = 64'(va_page);
+    words[0] = 32'(base) | (32'(count) << 16) | (32'(coherent) << 31);
+    words[1] = va[31:0];
+    words[2] = {24'd0, va[39:32]};
+    words[3] = 32'(field_log2) | (32'(row_log2) << 8);
+    words[4] = 32'(object_size);
+    words[5] = 32'(row_stride);
+    words[6] = 32'(row_count);
+    words[7] = 32'd0;
+  endfunction
+
+  task commit(int map, logic [31:0] words [8], bit enable, output int resp);
+    if (enable)
+      for (int i = 0; i < 8; i++)
+        csr_write(REG_DESC_STAGE + 12'(4 * i), words[i]);
+    csr_write_resp(REG_DESC_COMMIT, 32'(map) | (32'(enable) << 8), resp);
+    if (resp == int'(OKAY)) begin
+      install_waits_tlb = model.commit(map, words, enable);
+      l2.register_per_map[map] = 0;
+    end
+  endtask
+
+  task finish_install(string name);
+    logic [31:0] status;
+    logic [31:0] info;
+    string reason;
+    wait_status_low(STATUS_INSTALL_BUSY, name);
+    csr_read(REG_STATUS, status);
+    csr_read(REG_REFUSE_INFO, info);
+    reason = "";
+    if (install_waits_tlb)
+      reason = "install ended while a page has no TLB entry";
+    else if (status[STATUS_REFUSED] != model.refused)
+      reason = $sformatf("STATUS.REFUSED %0b, expected %0b (cause %0d)", status[STATUS_REFUSED], model.refused,
+                         model.refuse_cause);
+    else if (!model.refused && info != 0)
+      reason = $sformatf("REFUSE_INFO %08h after a commit that was not refused", info);
+    else if (model.refused && (int'(info[15:14]) != model.refuse_cause || int'(info[5:0]) != model.refuse_map))
+      reason = $sformatf("REFUSE_INFO cause %0d map %0d, expected cause %0d map %0d", info[15:14], info[5:0],
+                         model.refuse_cause, model.refuse_map);
+    else if (model.refused && model.refuse_cause != 3
+             && (int'(info[11:6]) != model.refuse_set || int'(info[13:12]) != model.refuse_bank))
+      reason = $sformatf("REFUSE_INFO set %0d bank %0d, expected set %0d bank %0d", info[11:6], info[13:12],
+                         model.refuse_set, model.refuse_bank);
+    check(reason == "", name, reason);
+  endtask
+
+  task install(string name, int map, logic [31:0] words [8]);
+    int resp;
+    commit(map, words, 1, resp);
+    if (resp != int'(OKAY)) begin
+      check(0, name, $sformatf("commit of map %0d answered %0d", map, resp));
+      return;
+    end
+    finish_install(name);
+  endtask
+
+  task install_linear(string name, int map, int base, int count, longint va_page, longint pa_page, bit coherent);
+    logic [31:0] words [8];
+    tlb_range(va_page, pa_page, count);
+    linear_words(base, count, va_page, coherent, words);
+    install(name, map, words);
+  endtask
+
+  task unmap(string name, int map);
+    logic [31:0] words [8];
+    int resp;
+    foreach (words[i])
+      words[i] = 0;
+    commit(map, words, 0, resp);
+    if (resp != int'(OKAY))
+      check(0, name, $sformatf("unmap of map %0d answered %0d", map, resp));
+    else
+      finish_install(name);
+  endtask
+
+  task wait_tlb_miss(string name, longint vpn);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    status = 0;
+    for (int i = 0; i < 50 && !status[STATUS_TLB_MISS]; i++)
+      csr_read(REG_STATUS, status);
+    csr_read(REG_TLB_MISS_VPN_LO, low);
+    csr_read(REG_TLB_MISS_VPN_HI, high);
+    check(status[STATUS_TLB_MISS] && {high[3:0], low} == 36'(vpn), name,
+          $sformatf("STATUS %08h, TLB_MISS_VPN %0h, expected %0h", status, {high[3:0], low}, vpn));
+  endtask
+
+  // PHASE END
+  task phase_end(string name, output longint duration, input int bound = 4000);
+    int resp;
+    longint start;
+    logic [31:0] status;
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    start = csr.last_w_cycle;
+    if (resp != int'(OKAY)) begin
+      check(0, name, $sformatf("CTRL.PHASE_END answered %0d", resp));
+      duration = 0;
+      return;
+    end
+    model.phase_command(cycle);
+    csr_read(REG_STATUS, status);
+    if (!status[STATUS_PHASE_BUSY])
+      fail(name, $sformatf("cycle %0d STATUS.PHASE_BUSY low in the first read after the command", cycle));
+    wait_status_low(STATUS_PHASE_BUSY, name, bound);
+    model.phase_apply();
+    duration = cycle - start;
+  endtask
+
+  // CHECKPOINT
+  task checkpoint(string name);
+    string reason;
+    logic [31:0] status;
+    quiet(name);
+    reason = l2.directory_check();
+    check(reason == "", {name, "_directory"}, reason);
+    reason = l2.credits_check();
+    check(reason == "", {name, "_credits"}, reason);
+    check(model.writebacks_outstanding() == 0, {name, "_writebacks"},
+          $sformatf("%0d Registered words of retired pages never written back", model.writebacks_outstanding()));
+    csr_read(REG_STATUS, status);
+    check(status[STATUS_READY] && !status[STATUS_INSTALL_BUSY] && !status[STATUS_PHASE_BUSY], {name, "_status"},
+          $sformatf("STATUS %08h", status));
+  endtask
+
+  // RESET
+  task reset_both();
+    rst_n_request = 0;
+    ctrl_rst_n_request = 0;
+    tick(8);
+    armed = 1;
+    tick(8);
+    ctrl_rst_n_request = 1;
+    @(ctrl_tick_event);
+    rst_n_request = 1;
+    tick(2);
+  endtask
+
+  task wait_ready(string name);
+    longint start;
+    wait_status_low_inverse(STATUS_READY, name);
+    start = cycle;
+    while (l2.rsp_credits < 8 || l2.snp_credits < 4) begin
+      if (cycle - start > 500) begin
+        fail(name, $sformatf("cycle %0d credits after reset l2_rsp %0d l2_snp %0d", cycle, l2.rsp_credits, l2.snp_credits));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task wait_status_low_inverse(int bit_index, string name, int timeout = 2000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      csr_read(REG_STATUS, status, name);
+      if (status[bit_index])
+        break;
+      if (cycle - start > timeout) begin
+        fail(name, $sformatf("cycle %0d STATUS bit %0d still low after %0d cycles", cycle, bit_index, timeout));
+        break;
+      end
+    end
+  endtask
+
+
+  // SHARED STEPS OF THE RUNS
+
+  function int bank_page(int bank, int index);
+    return 4 * index + bank;
+  endfunction
+
+  task other_write_line(longint line_addr);
+    for (int w = 0; w < WORDS; w++)
+      l2.other_write(line_addr * 16 + w, random32());
+  endtask
+
+  function int consecutive_run(int core, int tags [$]);
+    int run;
+    run = tags.size() > 0 ? 1 : 0;
+    for (int i = 1; i < tags.size(); i++) begin
+      if (accepted_at(core, tags[i]) != accepted_at(core, tags[i - 1]) + 1)
+        break;
+      run++;
+    end
+    return run;
+  endfunction
+
+  // WORKLOAD
+  task test_workload();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    int tag;
+    int tags [$];
+    longint start;
+    longint stop;
+    longint reads_before;
+    longint registers_before;
+    real accesses;
+    real interval;
+    real worst;
+    int fills;
+    longint first;
+    longint last;
+    int page;
+
+    install_linear("workload_install", 0, 0, 256, 64'h40000, 64'h20000, 1);
+
+    // Uncontended latencies
+    for (int c = 0; c < 4; c++) begin
+      tag = load(c, 0, c, 0);
+      wait_core(c, tag, "workload_latency");
+      tag = load(c, 0, c, 0, '1, 1);
+      wait_core(c, tag, "workload_latency");
+      tag = store(c, 0, c, 1, random_line());
+      wait_core(c, tag, "workload_latency");
+    end
+    quiet("workload_latency");
+    for (int c = 0; c < 4; c++) begin
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(c, 1)), 16'hFFFF, 1);
+      wait_snoop(tag, "workload_latency");
+      tag = dma.read(address_of(c, 0), 2, 1);
+      wait_dma(tag, "workload_latency");
+      tag = dma.read(address_of(c, 1), 2, 1);
+      wait_dma(tag, "workload_latency");
+    end
+
+    // Registered lines
+    for (int c = 0; c < 4; c++)
+      for (int j = 1; j <= 8; j++)
+        for (int l = 0; l < 4; l++)
+          tag = store(c, 0, bank_page(c, j), l, random_line());
+    quiet("workload_register");
+
+    // Stream to own bank
+    reads_before = l2.reads;
+    registers_before = l2.registers;
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 700; i++) begin
+        page = bank_page(c, 1 + int'(random_below(8)));
+        if (random_below(2) == 0)
+          tag = load(c, 0, page, int'(random_below(4)));
+        else
+          tag = store(c, 0, page, int'(random_below(4)), random_line());
+      end
+    start = cycle + 40;
+    stop = start + 500;
+    count_window(start, stop);
+    while (cycle < stop)
+      tick();
+    accesses = real'(window_accepts()) / (4.0 * real'(stop - start));
+    quiet("workload_stream");
+    check(l2.reads == reads_before && l2.registers == registers_before, "workload_registered_lines_no_messages",
+          $sformatf("%0d READ and %0d REGISTER for Registered lines", l2.reads - reads_before, l2.registers - registers_before));
+
+    // Miss stream in every bank
+    // Ids repeat here, so that a core keeps more misses open than it has ids.
+    reuse_ids(1);
+    for (int b = 0; b < 4; b++)
+      l2.fill_times[b].delete();
+    l2.fill_log = 1;
+    for (int c = 0; c < 4; c++)
+      for (int j = 9; j <= 48; j++)
+        for (int l = 0; l < 4; l++)
+          tag = load(c, 0, bank_page(c, j), l);
+    start = cycle + 400;
+    while (cores[0].queued() > 0 && cores[1].queued() > 0 && cores[2].queued() > 0 && cores[3].queued() > 0)
+      tick();
+    stop = cycle;
+    l2.fill_log = 0;
+    worst = 0.0;
+    for (int b = 0; b < 4; b++) begin
+      fills = 0;
+      first = -1;
+      last = -1;
+      for (int i = 0; i < l2.fill_times[b].size(); i++)
+        if (l2.fill_times[b][i] >= start && l2.fill_times[b][i] <= stop) begin
+          if (first < 0)
+            first = l2.fill_times[b][i];
+          last = l2.fill_times[b][i];
+          fills++;
+        end
+      if (fills < 2) begin
+        fail("workload_fills", $sformatf("bank %0d had %0d fills in the window %0d to %0d", b, fills, start, stop));
+        interval = 1.0e6;
+      end
+      else
+        interval = real'(last - first) / real'(fills - 1);
+      $display("NOTE bank %0d %0d fills from cycle %0d to %0d, %0.2f cycles apart", b, fills, first, last, interval);
+      if (interval > worst)
+        worst = interval;
+    end
+    quiet("workload_misses");
+    reuse_ids(0);
+
+    // Mixed traffic
+    // Core c takes line c of every page, DMA the pages of indexes 1 to 4 and snoops those of 5 to 8, so no
+    // two sources meet on a line and the order the specification leaves free never decides a result.
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 500; i++) begin
+        page = bank_page(int'(random_below(4)), 49 + int'(random_below(15)));
+        case (random_below(4))
+          0: tag = load(c, 0, page, c);
+          1: tag = load(c, 0, page, c, {random32(), random32()});
+          2: tag = store(c, 0, page, c, random_line());
+          default: tag = store(c, 0, page, c, random_line(), {random32(), random32()});
+        endcase
+      end
+    for (int i = 0; i < 40; i++) begin
+      page = bank_page(int'(random_below(4)), 1 + int'(random_below(4)));
+      beats.delete();
+      strobes.delete();
+      for (int b = 0; b < 2 * (1 + int'(random_below(4))); b++) begin
+        beats.push_back({8{random32()}});
+        strobes.push_back(random_below(3) == 0 ? random32() : 32'hFFFF_FFFF);
+      end
+      if (random_below(2) == 0)
+        tag = dma.write(address_of(page, 0), beats, strobes);
+      else
+        tag = dma.read(address_of(page, 0), beats.size());
+    end
+    for (int i = 0; i < 60; i++) begin
+      page = bank_page(int'(random_below(4)), 5 + int'(random_below(4)));
+      tag = l2.send_snoop(random_below(3) == 0 ? REVOKE : FWD_READ, 34'(line_of(page, int'(random_below(4)))),
+                          16'(random32()) | 16'h1);
+    end
+    quiet("workload_mixed");
+
+    $display("FIGURE bank_accesses_per_cycle %0.3f", accesses);
+    $display("FIGURE fill_interval_cycles %0.2f", worst);
+    $display("FIGURE load_hit_latency_cycles %0d", max_load_latency());
+    $display("FIGURE snoop_hit_latency_cycles %0d", l2.snoop_max_latency);
+    $display("FIGURE dma_hit_latency_cycles %0d", dma.max_measured_latency);
+    checkpoint("workload_end");
+  endtask
+
+  // BASIC ACCESSES
+  task test_basic();
+    logic [31:0] value;
+    logic [31:0] words [8];
+    int tag;
+    int tags [$];
+    longint registers_before;
+    longint line;
+    longint pushed;
+    bit fair;
+
+    // Control registers
+    csr_read(REG_ID, value);
+    check(value == ID_VALUE, "basic_csr_id", $sformatf("ID %08h", value));
+    csr_read(12'h100, value);
+    check(value == 0, "basic_csr_unmapped_read", $sformatf("offset 100 reads %08h", value));
+    csr_write(12'h104, 32'hFFFF_FFFF, "basic_csr_unmapped_write");
+    for (int i = 0; i < 8; i++)
+      csr_write(REG_DESC_STAGE + 12'(4 * i), 32'h1000_0001 * (i + 1));
+    tags.delete();
+    for (int i = 0; i < 8; i++) begin
+      csr_read(REG_DESC_STAGE + 12'(4 * i), value);
+      if (value != 32'h1000_0001 * (i + 1))
+        tags.push_back(i);
+    end
+    check(tags.size() == 0, "basic_csr_stage_readback", $sformatf("%0d staging words read back wrong", tags.size()));
+
+    // Linear and strided maps
+    install_linear("basic_install_linear", 1, 0, 16, 64'h10000, 64'h30000, 1);
+    tlb_range(64'h12000, 64'h32000, 64);
+    strided_words(16, 16, 64'h12000, 0, 1, 1, 4, 16, 4, words);
+    install("basic_install_strided", 2, words);
+
+    // Misses, then hits
+    for (int c = 0; c < 4; c++)
+      for (int b = 0; b < 4; b++)
+        tag = load(c, 1, bank_page(b, c), 0);
+    quiet("basic_misses");
+    tags.delete();
+    for (int c = 0; c < 4; c++)
+      for (int b = 0; b < 4; b++)
+        if (reads_of(line_of(bank_page(b, c), 0)) != 1)
+          tags.push_back(c);
+    check(tags.size() == 0, "basic_one_read_a_miss", $sformatf("%0d lines without exactly one READ", tags.size()));
+    for (int c = 0; c < 4; c++)
+      for (int b = 0; b < 4; b++) begin
+        tag = load(c, 1, bank_page(b, c), 0, '1, 1);
+        wait_core(c, tag, "basic_hit_latency");
+      end
+    check(max_load_latency() <= 7, "basic_load_hit_latency", $sformatf("%0d cycles", max_load_latency()));
+    $display("FIGURE load_hit_latency_cycles %0d", max_load_latency());
+
+    // Load byte enables
+    tag = load(0, 1, 0, 0, 64'h0000_00F0_0000_2000);
+    tag = load(1, 1, 1, 0, 64'h0);
+    tag = load(2, 1, 2, 0, 64'h8000_0000_0000_0001);
+
+    // Partial and whole stores
+    tag = store(1, 1, 1, 0, random_line(), 64'h0000_0000_0050_0000);
+    tag = load(1, 1, 1, 0);
+    line = line_of(2, 1);
+    tag = store(2, 1, 2, 1, random_line(), 64'h0000_0000_8000_0000);
+    wait_core(2, tag, "basic_partial_invalid");
+    check(reads_of(line) >= 1, "basic_partial_store_fetches", "no READ for a partial store to an Invalid word");
+    tag = load(2, 1, 2, 1);
+    line = line_of(3, 2);
+    tag = store(3, 1, 3, 2, random_line());
+    tag = load(3, 1, 3, 2);
+    wait_core(3, tag, "basic_full_store");
+    check(reads_of(line) == 0, "basic_full_store_no_read", $sformatf("%0d READ for a whole-line store", reads_of(line)));
+
+    // Store then load
+    tag = store(0, 1, 4, 3, random_line(), 64'h0000_0000_0000_000F);
+    tag = load(0, 1, 4, 3);
+    tag = store(0, 1, 4, 3, random_line(), 64'hFFFF_0000_0000_0000);
+    tag = load(0, 1, 4, 3);
+
+    // Two misses, one line
+    line = line_of(5, 2);
+    tag = load(1, 1, 5, 2);
+    tag = load(1, 1, 5, 2);
+    tag = load(2, 1, 6, 2);
+    tag = load(3, 1, 6, 2);
+    quiet("basic_same_line");
+    check(reads_of(line) == 1 && reads_of(line_of(6, 2)) == 1, "basic_two_misses_one_read",
+          $sformatf("%0d and %0d READ", reads_of(line), reads_of(line_of(6, 2))));
+
+    // Four cores, one bank
+    for (int l = 1; l < 4; l++)
+      tag = load(0, 1, 0, l);
+    quiet("basic_round_robin");
+    pushed = cycle;
+    tags.delete();
+    for (int c = 0; c < 4; c++)
+      tags.push_back(load(c, 1, 0, c));
+    quiet("basic_round_robin");
+    fair = 1;
+    for (int c = 0; c < 4; c++)
+      if (accepted_at(c, tags[c]) - pushed > 8)
+        fair = 0;
+    check(fair, "basic_round_robin", "a core waited more than 8 cycles with three others on its bank");
+
+    // Wrong map index
+    registers_before = l2.registers;
+    tag = load(0, 3, 0, 0);
+    tag = load(1, 1, 16, 0);
+    tag = load(2, 1, 100, 0);
+    tag = store(3, 2, 0, 0, random_line());
+    tag = store(3, 1, 17, 0, random_line());
+    quiet("basic_wrong_map");
+    check(l2.registers == registers_before, "basic_wrong_map_no_register",
+          $sformatf("%0d REGISTER after refused stores", l2.registers - registers_before));
+    tag = load(3, 1, 0, 0);
+
+    // Strided maps
+    for (int k = 0; k < 16; k++)
+      tag = load(k % 4, 2, 16 + k, k % 4);
+    quiet("basic_strided");
+    tag = store(1, 2, 17, 1, random_line(), 64'h0F0F);
+    tag = load(1, 2, 17, 1);
+    tlb_range(64'h14000, 64'h34000, 112);
+    strided_words(40, 40, 64'h14000, 1, 2, 2, 6, 40, 3, words);
+    install("basic_install_fields", 7, words);
+    tlb_range(64'h15000, 64'h35000, 256);
+    strided_words(80, 24, 64'h15000, 0, 0, 3, 3, 100, 3, words);
+    install("basic_install_objects", 8, words);
+    check(model.descriptors[7].valid && model.descriptors[8].valid, "basic_geometry_installed",
+          "the bench's strided descriptors were refused");
+    for (int k = 0; k < 40; k++)
+      tag = load(k % 4, 7, 40 + k, (k / 4) % 4);
+    for (int k = 0; k < 24; k++)
+      tag = load(k % 4, 8, 80 + k, k % 4);
+    quiet("basic_geometry");
+
+    // One core, one filling line
+    for (int c = 0; c < 4; c++) begin
+      tag = load(c, 7, 44 + c, 3);
+      tag = store(c, 7, 44 + c, 3, random_line(), 64'h0000_0000_00F0_0000);
+      tag = load(c, 7, 44 + c, 3);
+      tag = store(c, 7, 44 + c, 3, random_line(), word_enables(16'h8001));
+      tag = load(c, 7, 44 + c, 3, 64'hFFFF_0000_FFFF_0000);
+      tag = store(c, 7, 44 + c, 3, random_line());
+      tag = load(c, 7, 44 + c, 3);
+    end
+
+    checkpoint("basic_end");
+  endtask
+
+  // REMAP
+  task test_remap();
+    logic [31:0] words [8];
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    logic [39:0] old_clean;
+    logic [39:0] old_dirty;
+    logic [39:0] unmapped_address;
+    longint old_line;
+    int tag;
+    int resp;
+
+    install_linear("remap_install", 2, 32, 8, 64'h50000, 64'h51000, 1);
+    for (int p = 32; p < 36; p++)
+      for (int l = 0; l < 4; l++)
+        tag = load(p % 4, 2, p, l);
+    tag = store(0, 2, 36, 0, random_line());
+    tag = store(1, 2, 37, 1, random_line(), 64'h0000_0000_0000_0500);
+    tag = store(2, 2, 38, 2, random_line(), word_enables(16'h00FF));
+    tag = store(3, 2, 39, 3, random_line());
+    quiet("remap_setup");
+    old_clean = address_of(33, 0);
+    old_dirty = address_of(36, 0);
+    old_line = line_of(32, 0);
+
+    // Staged words alone
+    for (int i = 0; i < 4; i++)
+      csr_write(REG_DESC_STAGE + 12'(4 * i), random32());
+    for (int l = 0; l < 4; l++)
+      tag = load(l, 2, 33, l);
+    quiet("remap_staged");
+
+    // Remap with loads waiting
+    tlb_range(64'h60000, 64'h61000, 8);
+    linear_words(32, 8, 64'h60000, 1, words);
+    commit(2, words, 1, resp);
+    check(resp == int'(OKAY), "remap_commit_okay", $sformatf("commit answered %0d", resp));
+    tick(4);
+    for (int p = 32; p < 40; p++)
+      tag = load(p % 4, 2, p, 0);
+    finish_install("remap_commit");
+    quiet("remap_new_region");
+    check(reads_of(line_of(32, 0)) == 1 && reads_of(old_line) == 1, "remap_loads_fetch_new_region",
+          $sformatf("new line %0d READ, old line %0d READ", reads_of(line_of(32, 0)), reads_of(old_line)));
+
+    // Old physical pages
+    tag = dma.read(old_clean, 2);
+    wait_dma(tag, "remap_old_read");
+    check(dma.response(tag) == DECERR, "remap_old_pa_read_decerr", $sformatf("rresp %0d", dma.response(tag)));
+    line_data = random_line();
+    beats = '{line_data[255:0], line_data[511:256]};
+    strobes = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    tag = dma.write(old_dirty, beats, strobes);
+    wait_dma(tag, "remap_old_write");
+    check(dma.response(tag) == DECERR, "remap_old_pa_write_decerr", $sformatf("bresp %0d", dma.response(tag)));
+    tag = dma.read(address_of(33, 0), 2);
+    wait_dma(tag, "remap_new_read");
+    check(dma.response(tag) == OKAY, "remap_new_pa_read_okay", $sformatf("rresp %0d", dma.response(tag)));
+
+    // Overlapping descriptor
+    tag = store(2, 2, 38, 0, random_line());
+    tag = store(1, 2, 33, 1, random_line(), 64'h0000_FFFF_0000_0000);
+    quiet("remap_dirty_again");
+    install_linear("remap_overlap", 3, 36, 8, 64'h70000, 64'h71000, 1);
+    tag = load(0, 2, 32, 0);
+    tag = load(1, 2, 38, 0);
+    tag = load(2, 3, 38, 0);
+    tag = store(1, 3, 37, 0, random_line());
+    quiet("remap_overlap_access");
+
+    // Unmap
+    unmapped_address = address_of(37, 0);
+    unmap("remap_unmap", 3);
+    tag = load(1, 3, 37, 0);
+    tag = dma.read(unmapped_address, 2);
+    wait_dma(tag, "remap_unmapped_read");
+    check(dma.response(tag) == DECERR, "remap_unmapped_read_decerr", $sformatf("rresp %0d", dma.response(tag)));
+
+    // First region again
+    install_linear("remap_return", 4, 100, 8, 64'h50000, 64'h51000, 1);
+    for (int k = 0; k < 8; k++)
+      for (int l = 0; l < 4; l++)
+        tag = load((k + l) % 4, 4, 100 + k, l);
+    checkpoint("remap_end");
+  endtask
+
+  // REFUSED DESCRIPTORS
+
+  function longint page_in_set(int j);
+    return 64'h80000 | (longint'(j) << 8) | (longint'((j ^ REFUSE_SET) & 63) << 2);
+  endfunction
+
+  task test_refuse();
+    logic [31:0] words [8];
+    longint pa [5];
+    longint va [5];
+    longint fresh;
+    int tag;
+    bit same_set;
+
+    // Five pages, one set
+    same_set = 1;
+    for (int j = 0; j < 5; j++) begin
+      pa[j] = page_in_set(j);
+      va[j] = 64'h90000 | (longint'(j) << 4) | (pa[j] & 15);
+      if (model.set_of(pa[j]) != REFUSE_SET)
+        same_set = 0;
+      tlb_entry(va[j] >> 4, pa[j] >> 4);
+    end
+    check(same_set, "refuse_bench_set", "the bench's physical pages are not in one set");
+    for (int j = 0; j < 5; j++) begin
+      linear_words(64 + 4 * j, 1, va[j], 1, words);
+      install($sformatf("refuse_set_page%0d", j), 10 + j, words);
+    end
+    check(model.refused && model.refuse_cause == 2, "refuse_fifth_page_set_full",
+          $sformatf("model refused %0b cause %0d", model.refused, model.refuse_cause));
+
+    // Installed pages still served
+    for (int j = 0; j < 4; j++) begin
+      tag = store(j, 10 + j, 64 + 4 * j, 1, random_line());
+      tag = load(j, 10 + j, 64 + 4 * j, 0);
+    end
+    tag = load(0, 14, 80, 0);
+    tag = dma.read(40'(pa[4] << 8), 2);
+    wait_dma(tag, "refuse_dma");
+    check(dma.response(tag) == DECERR, "refuse_refused_page_decerr", $sformatf("rresp %0d", dma.response(tag)));
+    quiet("refuse_served");
+    for (int j = 0; j < 4; j++) begin
+      tag = l2.send_snoop(FWD_READ, 34'(pa[j] * 4 + 1), 16'hFFFF);
+      wait_snoop(tag, "refuse_snoop");
+      check(l2.snoop_kind(tag) == SNP_DATA, $sformatf("refuse_snoop_hit%0d", j),
+            $sformatf("answer kind %0d", l2.snoop_kind(tag)));
+    end
+
+    // Page present elsewhere
+    linear_words(96, 1, va[0], 1, words);
+    install("refuse_present_elsewhere", 15, words);
+    check(model.refused && model.refuse_cause == 1, "refuse_second_stash_page",
+          $sformatf("model refused %0b cause %0d", model.refused, model.refuse_cause));
+    tag = load(1, 10, 64, 1);
+    tag = load(2, 15, 96, 1);
+
+    // Refusal retires installed pages
+    fresh = 64'hC0000 | (pa[1] & 15);
+    check(model.set_of(fresh) != REFUSE_SET, "refuse_bench_fresh_set", "fresh page in the full set");
+    tlb_entry(64'hA000, fresh >> 4);
+    tlb_entry(64'hA001, pa[1] >> 4);
+    strided_words(100, 2, 64'hA0000 | (pa[1] & 15), 1, 0, 0, 1, 16, 2, words);
+    install("refuse_partial_install", 16, words);
+    tag = load(0, 16, 100, 0);
+    tag = load(1, 11, 68, 1);
+    tag = dma.read(40'(fresh << 8), 2);
+    wait_dma(tag, "refuse_partial_dma");
+    check(dma.response(tag) == DECERR, "refuse_partial_page_retired", $sformatf("rresp %0d", dma.response(tag)));
+
+    // Range errors
+    tlb_range(64'hA8000, 64'hA8000, 16);
+    linear_words(510, 4, 64'hA8000, 1, words);
+    install("refuse_range_end", 17, words);
+    linear_words(120, 0, 64'hA8000, 1, words);
+    install("refuse_range_zero", 18, words);
+    strided_words(120, 4, 64'hA8000, 1, 0, 0, 1, 1, 2, words);
+    install("refuse_range_rows", 19, words);
+    check(model.refused && model.refuse_cause == 3, "refuse_range_cause",
+          $sformatf("model cause %0d", model.refuse_cause));
+
+    // Next commit clears refusal
+    install_linear("refuse_cleared", 20, 200, 4, 64'hA8004, 64'hA8004, 1);
+    tag = load(0, 20, 200, 0);
+    checkpoint("refuse_end");
+  endtask
+
+  // DMA
+  task test_dma();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    longint registers_before;
+    longint line;
+    longint pa_page;
+    logic [39:0] target;
+    longint phase_cycles;
+    int tag;
+    int resp;
+    logic [31:0] words [8];
+    bit kept;
+
+    install_linear("dma_install", 5, 128, 8, 64'hB0000, 64'hB1000, 1);
+    install_linear("dma_other_map", 6, 140, 2, 64'hB2000, 64'hB3000, 1);
+
+    // DMA into untouched buffer
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 16; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    tag = dma.write(address_of(128, 0), beats, strobes);
+    wait_dma(tag, "dma_write_new_buffer");
+    check(dma.response(tag) == OKAY, "dma_write_new_buffer", $sformatf("bresp %0d", dma.response(tag)));
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 2; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'h3333_3333);
+    end
+    tag = dma.write(address_of(130, 0), beats, strobes);
+    wait_dma(tag, "dma_write_partial");
+    check(dma.response(tag) == OKAY, "dma_write_partial", $sformatf("bresp %0d", dma.response(tag)));
+    check(reads_of(line_of(130, 0)) >= 1 && reads_of(line_of(128, 0)) == 0, "dma_write_fetches_partial_words",
+          $sformatf("%0d READ for partial words, %0d for whole words", reads_of(line_of(130, 0)), reads_of(line_of(128, 0))));
+    for (int p = 128; p < 130; p++)
+      for (int l = 0; l < 4; l++)
+        tag = load((p + l) % 4, 5, p, l);
+    tag = load(2, 5, 130, 0);
+    quiet("dma_readback");
+
+    // Wrong map index
+    registers_before = l2.registers;
+    tag = load(1, 6, 128, 0);
+    tag = store(2, 6, 128, 1, random_line());
+    quiet("dma_wrong_map");
+    check(l2.registers == registers_before, "dma_wrong_map_no_register",
+          $sformatf("%0d REGISTER after a refused store", l2.registers - registers_before));
+    tag = load(3, 5, 128, 1);
+
+    // DMA read of unfilled line
+    line = line_of(131, 2);
+    tag = dma.read(address_of(131, 2), 2);
+    wait_dma(tag, "dma_read_unfilled");
+    check(reads_of(line) == 1, "dma_read_unfilled_fetches", $sformatf("%0d READ", reads_of(line)));
+    quiet("dma_read_unfilled");
+    other_write_line(line);
+    tag = dma.read(address_of(131, 2), 2);
+    wait_dma(tag, "dma_read_valid");
+    phase_end("dma_phase_end", phase_cycles);
+    tag = dma.read(address_of(131, 2), 2);
+    wait_dma(tag, "dma_read_after_phase");
+    check(reads_of(line) == 2, "dma_read_after_phase_refetches", $sformatf("%0d READ", reads_of(line)));
+
+    // Illegal bursts
+    beats = '{256'h1, 256'h2};
+    strobes = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    tag = dma.write(address_of(132, 0), beats, strobes, 3'd5, 2'd0);
+    wait_dma(tag, "dma_fixed_write");
+    check(dma.response(tag) == SLVERR, "dma_fixed_write_slverr", $sformatf("bresp %0d", dma.response(tag)));
+    tag = dma.write(address_of(132, 1), beats, strobes, 3'd4, 2'd1);
+    wait_dma(tag, "dma_narrow_write");
+    check(dma.response(tag) == SLVERR, "dma_narrow_write_slverr", $sformatf("bresp %0d", dma.response(tag)));
+    tag = dma.read(address_of(132, 2), 2, 0, 3'd5, 2'd2);
+    wait_dma(tag, "dma_wrap_read");
+    check(dma.response(tag) == SLVERR, "dma_wrap_read_slverr", $sformatf("rresp %0d", dma.response(tag)));
+    tag = dma.read(address_of(132, 3), 2, 0, 3'd3, 2'd1);
+    wait_dma(tag, "dma_narrow_read");
+    check(dma.response(tag) == SLVERR, "dma_narrow_read_slverr", $sformatf("rresp %0d", dma.response(tag)));
+    for (int l = 0; l < 4; l++)
+      tag = load(l, 5, 132, l);
+
+    // Unmapped addresses
+    tag = dma.read(40'hF0_0000_0000, 4);
+    wait_dma(tag, "dma_unmapped_read");
+    check(dma.response(tag) == DECERR, "dma_unmapped_read_decerr", $sformatf("rresp %0d", dma.response(tag)));
+    beats = '{256'h11, 256'h12, 256'h13, 256'h14};
+    strobes = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    tag = dma.write(address_of(135, 3), beats, strobes);
+    wait_dma(tag, "dma_partly_mapped_write");
+    check(dma.response(tag) == DECERR, "dma_partly_mapped_write_decerr", $sformatf("bresp %0d", dma.response(tag)));
+    tag = dma.read(address_of(135, 3), 4);
+    wait_dma(tag, "dma_partly_mapped_read");
+    tag = dma.read(address_of(133, 1) + 40'h13, 3);
+    wait_dma(tag, "dma_unaligned_read");
+    tag = load(0, 5, 135, 3);
+    quiet("dma_bursts");
+
+    // Response backpressure
+    dma.ready_percent = 30;
+    for (int i = 0; i < 6; i++) begin
+      beats.delete();
+      strobes.delete();
+      for (int b = 0; b < 4; b++) begin
+        line_data = random_line();
+        beats.push_back(line_data[255:0]);
+        strobes.push_back(i % 2 == 0 ? 32'hFFFF_FFFF : random32());
+      end
+      tag = dma.write(address_of(133, 2 * (i % 2)), beats, strobes);
+      tag = dma.read(address_of(133, 0), 8);
+    end
+    wait_dma(tag, "dma_backpressure", 3000);
+    dma.ready_percent = 100;
+    quiet("dma_backpressure");
+
+    // DMA write during retire
+    // The write goes out once the page's first WRITEBACK is seen, so the page is surely being retired.
+    install_linear("dma_retire_install", 7, 150, 1, 64'hB4000, 64'hB5000, 1);
+    for (int l = 0; l < 4; l++)
+      tag = store(l, 7, 150, l, random_line());
+    quiet("dma_retire_dirty");
+    pa_page = model.page_pa[150];
+    target = address_of(150, 3);
+    registers_before = l2.registers;
+    foreach (words[i])
+      words[i] = 0;
+    commit(7, words, 0, resp);
+    check(resp == int'(OKAY), "dma_retire_unmap_okay", $sformatf("unmap answered %0d", resp));
+    while (l2.writebacks_to(pa_page) == 0 && cycle < csr.last_b_cycle + 2000)
+      tick();
+    beats = '{256'hDEAD_0001, 256'hDEAD_0002};
+    strobes = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    tag = dma.write(target, beats, strobes);
+    wait_dma(tag, "dma_retire_write");
+    $display("NOTE retire of page %0h: first WRITEBACK in cycle %0d, DMA write taken %0d, answered %0d",
+             pa_page, l2.first_writeback_cycle, dma.issue_cycle[tag], dma.done_at(tag));
+    check(dma.response(tag) == DECERR, "dma_write_to_retiring_page_decerr", $sformatf("bresp %0d", dma.response(tag)));
+    finish_install("dma_retire_unmap");
+    quiet("dma_retire");
+    check(l2.registers == registers_before, "dma_write_to_retiring_page_no_register",
+          $sformatf("%0d REGISTER", l2.registers - registers_before));
+    kept = 1;
+    for (int w = 0; w < WORDS; w++)
+      if (l2.memory_word((pa_page * 4 + 3) * 16 + w) !== model.image_word((pa_page * 4 + 3) * 16 + w))
+        kept = 0;
+    check(kept, "dma_write_to_retiring_page_lost", "the L2 holds other data than the retire wrote back");
+    install_linear("dma_retire_return", 8, 154, 1, 64'hB4000, 64'hB5000, 1);
+    tag = load(2, 8, 154, 3);
+    checkpoint("dma_end");
+  endtask
+
+  // PHASE END
+  task test_phase();
+    longint x;
+    longint y;
+    longint z;
+    longint w;
+    longint phase_cycles;
+    longint command;
+    longint hold_start;
+    longint release_cycle;
+    longint end_cycle;
+    longint registers_at_release;
+    longint registers_at_hold;
+    longint registers_needed;
+    int unacked_at_end;
+    bit owned_at_end;
+    int tag;
+    int probe;
+    int resp;
+    int tags [$];
+    int store_cores [$];
+    longint lines [$];
+    logic [31:0] status;
+
+    install_linear("phase_install", 9, 192, 16, 64'hC0000, 64'hC1000, 1);
+    install_linear("phase_install_noncoherent", 21, 208, 4, 64'hC2000, 64'hC3000, 0);
+    install_linear("phase_install_stores", 29, 224, 8, 64'hC4000, 64'hC5000, 1);
+
+    // Fill across the command
+    tag = load(1, 9, 193, 0);
+    tag = load(0, 21, 208, 0);
+    tag = store(2, 9, 194, 0, random_line());
+    quiet("phase_setup");
+    x = line_of(192, 0);
+    y = line_of(193, 0);
+    z = line_of(208, 0);
+    w = line_of(194, 0);
+    tag = load(0, 9, 192, 0);
+    while (reads_of(x) == 0)
+      tick();
+    tick(4);
+    other_write_line(x);
+    other_write_line(y);
+    other_write_line(z);
+    phase_end("phase_fill_in_flight", phase_cycles);
+    check(responded_at(0, tag) >= 0, "phase_fill_answers_before_end", "the load in flight was not answered when the phase ended");
+    tag = load(0, 9, 192, 0);
+    tag = load(1, 9, 193, 0);
+    tag = load(2, 21, 208, 0);
+    tag = load(3, 9, 194, 0);
+    quiet("phase_after");
+    check(reads_of(x) == 2 && reads_of(y) == 2 && reads_of(z) == 1 && reads_of(w) == 0, "phase_word_states",
+          $sformatf("READ counts: fill in flight %0d (2), Valid coherent %0d (2), Valid not coherent %0d (1), Registered %0d (0)",
+                    reads_of(x), reads_of(y), reads_of(z), reads_of(w)));
+
+    // Phase end mid-stream
+    for (int p = 196; p < 208; p++)
+      for (int l = 0; l < 4; l++)
+        tag = store(p % 4, 9, p, l, random_line());
+    quiet("phase_register");
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 1200; i++) begin
+        if (random_below(2) == 0)
+          tag = load(c, 9, 196 + c + 4 * int'(random_below(3)), int'(random_below(4)));
+        else
+          tag = store(c, 9, 196 + c + 4 * int'(random_below(3)), int'(random_below(4)), random_line());
+      end
+    tick(200);
+    phase_end("phase_mid_stream", phase_cycles, 3000);
+    $display("NOTE phase end in a stream took %0d cycles", phase_cycles);
+    check(phase_cycles <= PHASE_BOUND, "phase_mid_stream_bound", $sformatf("%0d cycles, bound %0d", phase_cycles, PHASE_BOUND));
+    quiet("phase_stream");
+
+    // Credits withheld 700 cycles
+    l2.withhold_req_credits = 1;
+    hold_start = cycle;
+    registers_at_hold = l2.registers;
+    tags.delete();
+    store_cores.delete();
+    lines.delete();
+    for (int c = 1; c < 4; c++)
+      for (int l = 0; l < 4; l++) begin
+        tags.push_back(store(c, 29, 224 + c, l, random_line()));
+        store_cores.push_back(c);
+        lines.push_back(line_of(224 + c, l));
+      end
+    while ((cores[1].queued() > 0 || cores[2].queued() > 0 || cores[3].queued() > 0) && cycle < hold_start + 300)
+      tick();
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    command = csr.last_w_cycle;
+    check(resp == int'(OKAY), "phase_withheld_command", $sformatf("CTRL answered %0d", resp));
+    model.phase_command(cycle);
+    tick(8);
+    probe = load(0, 9, 196, 0);
+    while (cycle < hold_start + 600)
+      tick();
+    csr_read(REG_STATUS, status);
+    check(status[STATUS_PHASE_BUSY] && accepted_at(0, probe) < 0, "phase_withheld_busy",
+          $sformatf("STATUS %08h, probe accepted at %0d", status, accepted_at(0, probe)));
+    while (cycle < hold_start + 700)
+      tick();
+    registers_at_release = l2.registers;
+    release_cycle = cycle;
+    l2.release_credits();
+    wait_accept(0, probe, "phase_withheld_probe", 4000);
+    end_cycle = accepted_at(0, probe);
+    unacked_at_end = l2.unacked_registers;
+    owned_at_end = 1;
+    registers_needed = 0;
+    foreach (tags[i])
+      if (accepted_at(store_cores[i], tags[i]) >= 0 && accepted_at(store_cores[i], tags[i]) < command) begin
+        registers_needed++;
+        for (int v = 0; v < WORDS; v++)
+          if (!l2.is_owned(lines[i] * 16 + v))
+            owned_at_end = 0;
+      end
+    wait_status_low(STATUS_PHASE_BUSY, "phase_withheld_end");
+    model.phase_apply();
+    $display("NOTE %0d stores before the command, %0d REGISTER had left at the release in cycle %0d, phase ended in cycle %0d",
+             registers_needed, registers_at_release - registers_at_hold, release_cycle, end_cycle);
+    check(registers_at_release - registers_at_hold < registers_needed, "phase_withheld_scenario",
+          "every REGISTER left before the credits were withheld");
+    check(end_cycle > release_cycle && unacked_at_end == 0 && owned_at_end && l2.last_reg_ack_cycle < end_cycle,
+          "phase_waits_for_reg_ack",
+          $sformatf("ended %0d, credits released %0d, %0d REGISTER unacknowledged, every word registered %0b",
+                    end_cycle, release_cycle, unacked_at_end, owned_at_end));
+    checkpoint("phase_end");
+  endtask
+
+  // SNOOPS
+  task test_snoop();
+    int snoop_tags [$];
+    int answered;
+    int tag;
+    int load_tag;
+    int snoops [3];
+    int worst_snoop;
+    int worst_dma;
+    longint line;
+    bit ordered;
+
+    install_linear("snoop_install", 22, 256, 16, 64'hD0000, 64'hD1000, 1);
+    for (int b = 0; b < 4; b++)
+      tag = store(b, 22, 256 + b, 0, random_line());
+    tag = store(0, 22, 260, 1, random_line(), word_enables(16'h00FF));
+    tag = load(1, 22, 261, 2);
+    tag = store(0, 22, 264, 2, random_line(), word_enables(16'h00FF));
+    quiet("snoop_setup");
+
+    // Forwarded reads
+    for (int b = 0; b < 4; b++) begin
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(256 + b, 0)), 16'hFFFF, 1);
+      wait_snoop(tag, "snoop_fwd_read");
+    end
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(260, 1)), 16'hFFFF);
+    wait_snoop(tag, "snoop_fwd_read_part");
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(260, 1)), 16'h0F0F);
+    wait_snoop(tag, "snoop_fwd_read_mask");
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(261, 2)), 16'hFFFF);
+    wait_snoop(tag, "snoop_fwd_read_valid");
+    tag = l2.send_snoop(FWD_READ, 34'h3_FFFF_FF00, 16'hFFFF);
+    wait_snoop(tag, "snoop_fwd_read_unmapped");
+
+    // Revokes
+    tag = l2.send_snoop(REVOKE, 34'(line_of(256, 0)), 16'h000F);
+    wait_snoop(tag, "snoop_revoke");
+    for (int v = 0; v < 4; v++)
+      l2.other_write(line_of(256, 0) * 16 + v, random32());
+    tag = load(0, 22, 256, 0);
+    tag = l2.send_snoop(REVOKE, 34'(line_of(261, 2)), 16'hFFFF);
+    wait_snoop(tag, "snoop_revoke_valid");
+    quiet("snoop_revoke");
+
+    // Snoop order on one line
+    line = line_of(257, 0);
+    snoops[0] = l2.send_snoop(FWD_READ, 34'(line), 16'hFFFF);
+    snoops[1] = l2.send_snoop(REVOKE, 34'(line), 16'hFFFF);
+    snoops[2] = l2.send_snoop(FWD_READ, 34'(line), 16'hFFFF);
+    quiet("snoop_order");
+    ordered = l2.snoop_answered_at(snoops[0]) < l2.snoop_answered_at(snoops[1])
+              && l2.snoop_answered_at(snoops[1]) < l2.snoop_answered_at(snoops[2]);
+    check(ordered, "snoop_one_line_in_order", "answers to one line out of order");
+
+    // Uncontended DMA hits
+    tag = dma.read(address_of(258, 0), 2, 1);
+    wait_dma(tag, "snoop_dma_latency");
+    tag = dma.read(address_of(261, 2), 2, 1);
+    wait_dma(tag, "snoop_dma_latency");
+    check(l2.snoop_max_latency <= 10, "snoop_hit_latency", $sformatf("%0d cycles", l2.snoop_max_latency));
+    check(dma.max_measured_latency <= 10, "dma_hit_latency", $sformatf("%0d cycles", dma.max_measured_latency));
+    $display("FIGURE snoop_hit_latency_cycles %0d", l2.snoop_max_latency);
+    $display("FIGURE dma_hit_latency_cycles %0d", dma.max_measured_latency);
+
+    // Hits against partial writes
+    for (int p = 262; p < 272; p += 4)
+      for (int l = 0; l < 4; l++)
+        tag = store(2, 22, p, l, random_line());
+    quiet("snoop_contention_setup");
+    for (int i = 0; i < 480; i++)
+      tag = store(2, 22, 262 + 4 * (i % 3), (i / 3) % 4, random_line(), 64'h0000_0000_0000_0001 << (i % 64));
+    worst_snoop = 0;
+    worst_dma = 0;
+    for (int i = 0; i < 6; i++) begin
+      tick(60 + i);
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(258, 0)), 16'hFFFF);
+      wait_snoop(tag, "snoop_contended");
+      if (l2.snoop_latency_of(tag) > worst_snoop)
+        worst_snoop = l2.snoop_latency_of(tag);
+      tag = dma.read(address_of(258, 0), 2);
+      wait_dma(tag, "snoop_dma_contended");
+      if (dma.latency(tag) > worst_dma)
+        worst_dma = dma.latency(tag);
+    end
+    check(cores[2].queued() > 0, "snoop_contention_present", "the partial writes ended before the last snoop");
+    $display("NOTE contended latencies: snoop %0d, DMA %0d", worst_snoop, worst_dma);
+    check(worst_snoop <= 10, "snoop_contended_latency", $sformatf("%0d cycles", worst_snoop));
+    check(worst_dma <= 10, "dma_contended_latency", $sformatf("%0d cycles", worst_dma));
+    quiet("snoop_contention");
+
+    // Answers held by credits
+    l2.withhold_snprsp_credits = 1;
+    snoop_tags.delete();
+    for (int i = 0; i < 10; i++)
+      snoop_tags.push_back(l2.send_snoop(FWD_READ, 34'(line_of(262 + 4 * (i % 3), i % 4)), 16'hFFFF));
+    tick(200);
+    answered = 0;
+    foreach (snoop_tags[i])
+      if (l2.snoop_done(snoop_tags[i]))
+        answered++;
+    check(answered == 4, "snoop_answers_wait_for_credits", $sformatf("%0d SNP_DATA answers with 8 credits", answered));
+    l2.release_credits();
+    quiet("snoop_credits_released");
+
+    // Snoop against a fill
+    l2.read_latency = 300;
+    line = line_of(264, 2);
+    load_tag = load(0, 22, 264, 2);
+    while (reads_of(line) == 0)
+      tick();
+    tick(10);
+    tag = l2.send_snoop(FWD_READ, 34'(line), 16'hFFFF);
+    wait_snoop(tag, "snoop_against_fill");
+    check(l2.snoop_latency_of(tag) <= 10 && responded_at(0, load_tag) < 0, "snoop_against_fill_at_once",
+          $sformatf("snoop answered in %0d cycles, load answered %0b", l2.snoop_latency_of(tag), responded_at(0, load_tag) >= 0));
+    wait_core(0, load_tag, "snoop_against_fill_load");
+    l2.read_latency = 160;
+    checkpoint("snoop_end");
+  endtask
+
+  // LINE BUFFERS FULL OF MISSES WHILE A REMAP WRITES BACK
+  task test_lbfull();
+    logic [31:0] words [8];
+    longint reads_before;
+    longint first_due;
+    longint last_change;
+    longint in_flight;
+    int tag;
+    int resp;
+
+    install_linear("lbfull_dirty", 23, 300, 4, 64'hE0000, 64'hE1000, 1);
+    install_linear("lbfull_misses", 24, 320, 32, 64'hE2000, 64'hE3000, 1);
+    for (int l = 0; l < 4; l++) begin
+      tag = store(0, 23, 300, l, random_line());
+      tag = store(1, 23, 301, l, random_line(), word_enables(16'hF00F));
+    end
+    quiet("lbfull_setup");
+
+    // Misses fill the line buffers
+    l2.read_latency = 800;
+    reads_before = l2.reads;
+    for (int i = 0; i < 32; i++)
+      tag = load(i % 4, 24, 320 + 4 * (i / 4), i % 4);
+    last_change = cycle;
+    in_flight = 0;
+    while (cycle < last_change + 60) begin
+      tick();
+      if (l2.reads - reads_before != in_flight) begin
+        in_flight = l2.reads - reads_before;
+        last_change = cycle;
+      end
+    end
+    first_due = l2.next_due();
+    $display("NOTE %0d misses hold line buffers of bank 0", in_flight);
+    check(in_flight >= 7 && in_flight <= 21, "lbfull_entries_busy", $sformatf("%0d READ in flight for 32 misses", in_flight));
+
+    // Remap writes back
+    tlb_range(64'hE4000, 64'hE5000, 4);
+    linear_words(300, 4, 64'hE4000, 1, words);
+    commit(23, words, 1, resp);
+    check(resp == int'(OKAY), "lbfull_commit", $sformatf("commit answered %0d", resp));
+    while (cycle < first_due && model.writebacks_outstanding() > 0)
+      tick();
+    check(model.writebacks_outstanding() == 0 && cycle < first_due, "lbfull_writeback_while_full",
+          $sformatf("%0d words still due at cycle %0d, first DATA due %0d", model.writebacks_outstanding(), cycle, first_due));
+    finish_install("lbfull_remap");
+    l2.read_latency = 160;
+    quiet("lbfull_drain", 10000);
+    for (int l = 0; l < 4; l++)
+      tag = load(l, 23, 300, l);
+    checkpoint("lbfull_end");
+  endtask
+
+  // FULL-LINE STORES
+  task test_stores();
+    int tags [$];
+    int tag;
+    int run;
+    int stalled;
+    longint registers_before;
+    longint reads_before;
+    longint start;
+
+    install_linear("stores_install", 25, 0, 64, 64'hF0000, 64'hF1000, 1);
+    for (int j = 0; j < 8; j++)
+      for (int l = 0; l < 4; l++)
+        tag = load((j + l) % 4, 25, bank_page(0, j), l);
+    quiet("stores_valid_lines");
+
+    // Stores to Valid lines
+    registers_before = l2.registers;
+    reads_before = l2.reads;
+    tags.delete();
+    for (int j = 0; j < 8; j++)
+      for (int l = 0; l < 4; l++)
+        tags.push_back(store(0, 25, bank_page(0, j), l, random_line()));
+    quiet("stores_valid");
+    run = consecutive_run(0, tags);
+    $display("NOTE %0d of 32 stores to Valid lines accepted in consecutive cycles", run);
+    if ($test$plusargs("trace"))
+      foreach (tags[i])
+        $display("TRACE store %0d accepted %0d answered %0d", i, accepted_at(0, tags[i]), responded_at(0, tags[i]));
+    check(run == 32, "stores_valid_one_a_cycle", $sformatf("only %0d consecutive", run));
+    check(l2.reads == reads_before && l2.registers - registers_before == 32, "stores_valid_one_register_each",
+          $sformatf("%0d READ, %0d REGISTER", l2.reads - reads_before, l2.registers - registers_before));
+
+    // Stores to Registered lines
+    l2.withhold_req_credits = 1;
+    registers_before = l2.registers;
+    tags.delete();
+    for (int j = 0; j < 8; j++)
+      for (int l = 0; l < 4; l++)
+        tags.push_back(store(0, 25, bank_page(0, j), l, random_line()));
+    start = cycle;
+    while (core_pending(0) > 0 && cycle < start + 500)
+      tick();
+    run = consecutive_run(0, tags);
+    check(run == 32 && l2.registers == registers_before, "stores_registered_one_a_cycle",
+          $sformatf("%0d consecutive, %0d REGISTER", run, l2.registers - registers_before));
+
+    // REGISTER queue backpressure
+    tags.delete();
+    for (int j = 8; j < 16; j++)
+      for (int l = 0; l < 4; l++)
+        tags.push_back(store(0, 25, bank_page(0, j), l, random_line()));
+    tick(300);
+    stalled = 0;
+    foreach (tags[i])
+      if (accepted_at(0, tags[i]) < 0)
+        stalled++;
+    run = consecutive_run(0, tags);
+    $display("NOTE with credits withheld %0d stores went one a cycle and %0d of 32 wait", run, stalled);
+    l2.release_credits();
+    quiet("stores_release");
+    check(l2.registers - registers_before == 32, "stores_backpressure_no_loss",
+          $sformatf("%0d REGISTER for 32 stores", l2.registers - registers_before));
+
+    // Partial stores
+    tags.delete();
+    for (int i = 0; i < 16; i++)
+      tags.push_back(store(0, 25, bank_page(0, i % 8), i % 4, random_line(), 64'h00F0_0000_0000_0F00));
+    quiet("stores_partial");
+    $display("NOTE 16 partial stores accepted over %0d cycles", accepted_at(0, tags[15]) - accepted_at(0, tags[0]) + 1);
+    checkpoint("stores_end");
+  endtask
+
+  // CLUSTER RESET IN MID-TRAFFIC
+  task test_reset_core();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    logic [31:0] status;
+    logic [31:0] words [8];
+    longint fall;
+    longint rise;
+    longint last_not_ready;
+    longint first_ready;
+    longint stage_done;
+    longint command_taken;
+    longint earliest;
+    int first_tags [4];
+    int first_dma;
+    int tag;
+    int resp;
+    int way;
+
+    install_linear("reset_core_install", 26, 0, 32, 64'h100000, 64'h101000, 1);
+    for (int c = 0; c < 4; c++) begin
+      tag = store(c, 26, c, 0, random_line());
+      tag = load(c, 26, 4 + c, 0);
+    end
+    quiet("reset_core_setup");
+
+    // Traffic in flight
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 24; i++)
+        case (i % 3)
+          0: tag = load(c, 26, 8 + c + 4 * (i / 12), (i / 3) % 4);
+          1: tag = store(c, 26, 24 + c, (i / 3) % 4, random_line());
+          default: tag = load(c, 26, 4 + c, 0);
+        endcase
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 16; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    tag = dma.write(address_of(16, 0), beats, strobes);
+    tag = dma.read(address_of(20, 0), 16);
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(0, 0)), 16'hFFFF);
+    tick(25);
+    check(l2.reads_pending() > 0 && !dma.idle(), "reset_core_traffic_in_flight",
+          $sformatf("%0d READ unanswered, DMA idle %0b", l2.reads_pending(), dma.idle()));
+
+    // Cluster reset
+    way = free_way(64'h10000);
+    rst_n_request = 0;
+    tick();
+    fall = cycle;
+    last_not_ready = -1;
+    first_ready = -1;
+    command_taken = -1;
+    stage_done = -1;
+    fork
+      begin
+        tick(2);
+        csr_write(REG_TLB_STAGE_LO, 32'h10000, "reset_core_stage_during_reset");
+        csr_write(REG_TLB_STAGE_HI, 32'h8000_0000, "reset_core_stage_during_reset");
+        csr_write(REG_TLB_STAGE_PA, 32'h1010, "reset_core_stage_during_reset");
+        stage_done = csr.last_b_cycle;
+        csr_write_resp(REG_TLB_WRITE, 32'(way), resp);
+        command_taken = csr.last_aw_cycle;
+        check(resp == int'(OKAY), "reset_core_command_answered", $sformatf("TLB_WRITE answered %0d", resp));
+      end
+      begin
+        tick(3);
+        model.reset_cluster();
+        for (int c = 0; c < 4; c++)
+          first_tags[c] = load(c, 26, c, 0);
+        first_dma = dma.read(address_of(0, 0), 2);
+        csr_read(REG_STATUS, status, "reset_core_status_during_reset");
+        check(!status[STATUS_READY] && !rst_n_level, "reset_core_status_read_in_reset", $sformatf("STATUS %08h", status));
+        while (cycle < fall + 40)
+          tick();
+        rst_n_request = 1;
+        tick();
+        rise = cycle;
+        forever begin
+          csr_read(REG_STATUS, status, "reset_core_status_poll");
+          if (status[STATUS_READY]) begin
+            first_ready = csr.last_ar_cycle;
+            break;
+          end
+          last_not_ready = csr.last_ar_cycle;
+          if (cycle > rise + 2000)
+            break;
+        end
+      end
+    join
+    check(stage_done >= 0 && stage_done < rise, "reset_core_stage_writes_served",
+          $sformatf("staging writes answered in cycle %0d, rst_n rose in %0d", stage_done, rise));
+    model.tlb_write(64'h10000, 64'h1010, 1, way);
+    for (int c = 0; c < 4; c++)
+      wait_core(c, first_tags[c], "reset_core_first_access", 2000);
+    wait_dma(first_dma, "reset_core_first_dma", 2000);
+
+    // Nothing before the sweep ends
+    // A STATUS read that returned READY low bounds the sweep's end from below; the crossing gets 4 cycles.
+    earliest = accepted_at(0, first_tags[0]);
+    for (int c = 1; c < 4; c++)
+      if (accepted_at(c, first_tags[c]) < earliest)
+        earliest = accepted_at(c, first_tags[c]);
+    $display("NOTE rst_n fell in cycle %0d", fall);
+    $display("NOTE rst_n rose in cycle %0d, STATUS.READY low at %0d and high at %0d, first core access %0d, first DMA %0d, first credit %0d, command %0d",
+             rise, last_not_ready, first_ready, earliest, dma.first_handshake_after_reset, l2.first_credit_cycle, command_taken);
+    check(earliest - rise <= SWEEP_BOUND, "reset_core_sweep_bound",
+          $sformatf("first core access %0d cycles after rst_n rose", earliest - rise));
+    check(earliest >= last_not_ready - 4 && dma.first_handshake_after_reset >= last_not_ready - 4
+          && l2.first_credit_cycle >= last_not_ready - 4 && command_taken >= last_not_ready - 4
+          && (l2.first_message_cycle < 0 || l2.first_message_cycle >= last_not_ready - 4),
+          "reset_core_nothing_during_sweep",
+          $sformatf("STATUS.READY was low in cycle %0d", last_not_ready));
+
+    // Held command acted once
+    tlb_range(64'h100000, 64'h101000, 32);
+    linear_words(0, 16, 64'h100000, 1, words);
+    commit(26, words, 1, resp);
+    tick(100);
+    csr_read(REG_STATUS, status);
+    check(!status[STATUS_TLB_MISS], "reset_core_command_acted", $sformatf("STATUS %08h", status));
+    finish_install("reset_core_reinstall");
+
+    // Traffic after reset
+    for (int c = 0; c < 4; c++) begin
+      tag = load(c, 26, c, 0);
+      tag = store(c, 26, 4 + c, 1, random_line());
+      tag = load(c, 26, 8 + c, 2);
+    end
+    tag = dma.read(address_of(12, 0), 4);
+    checkpoint("reset_core_end");
+  endtask
+
+  // CONTROL RESET IN MID-TRAFFIC
+  task test_reset_ctrl();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    logic [31:0] words [8];
+    logic [31:0] status;
+    logic [31:0] value;
+    longint accepted_before;
+    longint accepted_during;
+    longint fall;
+    longint rise;
+    longint vpn;
+    int tag;
+    int resp;
+    int wrong;
+
+    install_linear("reset_ctrl_install", 27, 0, 32, 64'h110000, 64'h111000, 1);
+    for (int p = 0; p < 16; p++)
+      for (int l = 0; l < 4; l++)
+        tag = load(p % 4, 27, p, l);
+    quiet("reset_ctrl_warm");
+
+    // Install waiting on TLB
+    linear_words(64, 4, 64'h120000, 1, words);
+    commit(28, words, 1, resp);
+    check(resp == int'(OKAY) && install_waits_tlb, "reset_ctrl_commit", $sformatf("commit answered %0d", resp));
+    status = 0;
+    for (int i = 0; i < 50 && !status[STATUS_TLB_MISS]; i++)
+      csr_read(REG_STATUS, status);
+    @(ctrl_tick_event);
+    check(status[STATUS_TLB_MISS] && irq_level === 1'b1, "reset_ctrl_tlb_miss_irq", $sformatf("STATUS %08h irq %b", status, irq_level));
+
+    // Core traffic
+    for (int c = 0; c < 4; c++) begin
+      for (int l = 0; l < 4; l++)
+        tag = load(c, 27, 20 + c, l);
+      for (int i = 0; i < 400; i++)
+        if (i % 3 == 1)
+          tag = store(c, 27, 4 * (i % 4) + c, (i / 4) % 4, random_line());
+        else
+          tag = load(c, 27, 4 * (i % 4) + c, (i / 4) % 4);
+    end
+
+    // Staged words
+    for (int i = 0; i < 4; i++)
+      csr_write(REG_DESC_STAGE + 12'(4 * i), random32());
+    csr_write(REG_TLB_STAGE_HI, 32'h8000_000F);
+    csr_write(REG_TLB_STAGE_PA, 32'h0ABC_DEF0);
+    csr_write(REG_DIRTY_SELECT, 32'd27);
+
+    // DMA bursts in flight
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 16; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    tag = dma.write(address_of(24, 0), beats, strobes);
+    tag = dma.read(address_of(28, 0), 16);
+    tick(12);
+    check(l2.reads_pending() > 0 && !dma.idle(), "reset_ctrl_traffic_in_flight",
+          $sformatf("%0d READ unanswered, DMA idle %0b", l2.reads_pending(), dma.idle()));
+    accepted_before = cores[0].accepted_total + cores[1].accepted_total + cores[2].accepted_total + cores[3].accepted_total;
+    fork
+      begin
+        csr_write_resp(REG_DESC_STAGE + 12'h10, 32'h1234_5678, resp);
+      end
+      begin
+        ctrl_rst_n_request = 0;
+        @(ctrl_tick_event);
+        fall = cycle;
+        repeat (8)
+          @(ctrl_tick_event);
+        ctrl_rst_n_request = 1;
+        @(ctrl_tick_event);
+        rise = cycle;
+      end
+    join
+    accepted_during = cores[0].accepted_total + cores[1].accepted_total + cores[2].accepted_total + cores[3].accepted_total
+                      - accepted_before;
+    $display("NOTE ctrl_rst_n low from cycle %0d to %0d, %0d core requests accepted, %0d still queued", fall, rise,
+             accepted_during, cores[0].pending() + cores[1].pending() + cores[2].pending() + cores[3].pending());
+
+    // First access after reset
+    csr_write(REG_TLB_STAGE_LO, 32'h0000_5A5A, "reset_ctrl_first_access");
+    check(csr.last_aw_cycle <= rise + 12, "reset_ctrl_first_access_taken",
+          $sformatf("reset ended in cycle %0d, write taken in %0d", rise, csr.last_aw_cycle));
+    check(accepted_during > 0, "reset_ctrl_core_domain_goes_on", "no core request accepted during ctrl_rst_n");
+    wrong = 0;
+    for (int i = 0; i < 8; i++) begin
+      csr_read(REG_DESC_STAGE + 12'(4 * i), value);
+      if (value != 0)
+        wrong++;
+    end
+    csr_read(REG_TLB_STAGE_HI, value);
+    if (value != 0)
+      wrong++;
+    csr_read(REG_TLB_STAGE_PA, value);
+    if (value != 0)
+      wrong++;
+    csr_read(REG_DIRTY_SELECT, value);
+    if (value != 0)
+      wrong++;
+    csr_read(REG_TLB_STAGE_LO, value);
+    if (value != 32'h0000_5A5A)
+      wrong++;
+    check(wrong == 0, "reset_ctrl_staged_words_cleared", $sformatf("%0d registers not as expected", wrong));
+    csr_read(REG_STATUS, status);
+    check(status[STATUS_INSTALL_BUSY] && status[STATUS_TLB_MISS], "reset_ctrl_install_survives",
+          $sformatf("STATUS %08h", status));
+
+    // Answer the miss
+    foreach (model.missing_vpns[i]) begin
+      vpn = model.missing_vpns[i];
+      tlb_entry(vpn, 64'h1230 + (vpn - 64'h12000));
+    end
+    install_waits_tlb = model.resolve();
+    finish_install("reset_ctrl_install_after");
+    @(ctrl_tick_event);
+    check(irq_level === 1'b0, "reset_ctrl_irq_low", "irq_level still high");
+    for (int k = 0; k < 4; k++)
+      tag = load(k, 28, 64 + k, k);
+    checkpoint("reset_ctrl_end");
+  endtask
+
+  // CONTROL COMMANDS
+  task test_control();
+    logic [31:0] words [8];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint vpn;
+    longint line;
+    longint writebacks_before;
+    longint phase_cycles;
+    longint answered;
+    int tag;
+    int resp;
+    bit known;
+
+    // Commit answered at once
+    linear_words(0, 8, 64'h13000C, 1, words);
+    commit(30, words, 1, resp);
+    answered = csr.last_b_cycle - csr.last_w_cycle;
+    check(resp == int'(OKAY) && answered <= 16, "control_commit_answers_at_once",
+          $sformatf("answered %0d after %0d cycles", resp, answered));
+    status = 0;
+    for (int i = 0; i < 50 && !status[STATUS_TLB_MISS]; i++)
+      csr_read(REG_STATUS, status);
+    @(ctrl_tick_event);
+    check(status[STATUS_TLB_MISS] && status[STATUS_INSTALL_BUSY] && irq_level === 1'b1, "control_tlb_miss_raises_irq",
+          $sformatf("STATUS %08h irq %b", status, irq_level));
+    csr_read(REG_TLB_MISS_VPN_LO, low);
+    csr_read(REG_TLB_MISS_VPN_HI, high);
+    vpn = {high[3:0], low};
+    check(vpn == 64'h13000 || vpn == 64'h13001, "control_tlb_miss_vpn", $sformatf("TLB_MISS_VPN %0h", vpn));
+
+    // Commands while busy
+    csr_write_resp(REG_DESC_COMMIT, 32'd31 | 32'h100, resp);
+    check(resp == int'(SLVERR), "control_commit_while_busy_slverr", $sformatf("answered %0d", resp));
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(SLVERR), "control_phase_while_busy_slverr", $sformatf("answered %0d", resp));
+
+    // Answer each miss
+    for (int i = 0; i < 6; i++) begin
+      csr_read(REG_STATUS, status);
+      if (!status[STATUS_INSTALL_BUSY])
+        break;
+      if (status[STATUS_TLB_MISS]) begin
+        csr_read(REG_TLB_MISS_VPN_LO, low);
+        csr_read(REG_TLB_MISS_VPN_HI, high);
+        vpn = {high[3:0], low};
+        known = vpn == 64'h13000 || vpn == 64'h13001;
+        check(known, $sformatf("control_tlb_miss_vpn%0d", i), $sformatf("TLB_MISS_VPN %0h", vpn));
+        if (!known)
+          break;
+        tlb_entry(vpn, 64'h1310 + (vpn - 64'h13000));
+      end
+      tick(20);
+    end
+    install_waits_tlb = model.resolve();
+    finish_install("control_install_after_misses");
+    @(ctrl_tick_event);
+    check(irq_level === 1'b0, "control_irq_falls", "irq_level still high");
+    for (int k = 0; k < 8; k++)
+      tag = load(k % 4, 30, k, k % 4);
+    tag = load(0, 31, 0, 0);
+    quiet("control_loads");
+
+    // Dirty count
+    for (int k = 0; k < 6; k++)
+      tag = store(k % 4, 30, k, 1, random_line(), k == 5 ? word_enables(16'h0003) : '1);
+    quiet("control_dirty");
+    csr_write(REG_DIRTY_SELECT, 32'd30);
+    csr_read(REG_DIRTY_SELECT, value);
+    check(value[5:0] == 6'd30, "control_dirty_select", $sformatf("DIRTY_SELECT %08h", value));
+    csr_read(REG_DIRTY, value);
+    check(value[15:0] == 16'(l2.register_per_map[30]) && l2.register_per_map[30] > 0, "control_dirty_count",
+          $sformatf("DIRTY %0d, REGISTER messages %0d", value[15:0], l2.register_per_map[30]));
+
+    // Phase end once
+    line = line_of(6, 2);
+    tag = load(2, 30, 6, 2);
+    quiet("control_phase_setup");
+    phase_end("control_phase_end", phase_cycles);
+    tag = load(2, 30, 6, 2);
+    quiet("control_phase_refetch");
+    tick(400);
+    tag = load(2, 30, 6, 2);
+    quiet("control_phase_once");
+    csr_read(REG_STATUS, status);
+    check(reads_of(line) == 2 && !status[STATUS_PHASE_BUSY], "control_phase_acts_once",
+          $sformatf("%0d READ of the line (2), STATUS %08h", reads_of(line), status));
+
+    // Commit during phase end
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(OKAY), "control_phase_command", $sformatf("answered %0d", resp));
+    model.phase_command(cycle);
+    csr_write_resp(REG_DESC_COMMIT, 32'd31 | 32'h100, resp);
+    check(resp == int'(SLVERR), "control_commit_during_phase_slverr", $sformatf("answered %0d", resp));
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(SLVERR), "control_phase_during_phase_slverr", $sformatf("answered %0d", resp));
+    wait_status_low(STATUS_PHASE_BUSY, "control_phase_wait");
+    model.phase_apply();
+
+    // Commit once
+    install_linear("control_commit_once", 32, 100, 1, 64'h140000, 64'h141000, 1);
+    tag = store(0, 32, 100, 0, random_line());
+    quiet("control_commit_store");
+    writebacks_before = l2.writebacks;
+    tick(400);
+    tag = load(0, 32, 100, 0);
+    quiet("control_commit_after");
+    check(l2.writebacks == writebacks_before, "control_commit_acts_once",
+          $sformatf("%0d WRITEBACK after the install", l2.writebacks - writebacks_before));
+
+    // Invalid and replaced TLB entries
+    tlb_write_way(64'h15028, 64'h3528, 0, 0);
+    linear_words(120, 1, 64'h150280, 1, words);
+    commit(33, words, 1, resp);
+    wait_tlb_miss("control_tlb_invalid_entry", 64'h15028);
+    tlb_write_way(64'h15028, 64'h3528, 0, 1);
+    install_waits_tlb = model.resolve();
+    finish_install("control_tlb_invalid_then_valid");
+    tlb_write_way(64'h15068, 64'h3568, 1, 1);
+    tlb_write_way(64'h150A8, 64'h35A8, 2, 1);
+    tlb_write_way(64'h150E8, 64'h35E8, 3, 1);
+    tlb_write_way(64'h15128, 64'h3628, 1, 1);
+    linear_words(124, 1, 64'h150680, 1, words);
+    commit(34, words, 1, resp);
+    wait_tlb_miss("control_tlb_replaced_entry", 64'h15068);
+    tlb_write_way(64'h15068, 64'h3568, 2, 1);
+    install_waits_tlb = model.resolve();
+    finish_install("control_tlb_replaced_then_written");
+    tag = load(0, 33, 120, 0);
+    tag = load(0, 34, 124, 1);
+    quiet("control_tlb_loads");
+
+    // CTRL without PHASE_END
+    tag = load(2, 30, 6, 2);
+    quiet("control_ctrl_zero_setup");
+    csr_write(REG_CTRL, 32'd0);
+    tick(700);
+    tag = load(2, 30, 6, 2);
+    quiet("control_ctrl_zero");
+    check(reads_of(line) == 3, "control_ctrl_zero_no_phase", $sformatf("%0d READ of the line (3)", reads_of(line)));
+
+    // Registers
+    csr_read(REG_ID, value);
+    check(value == ID_VALUE, "control_id", $sformatf("ID %08h", value));
+    csr_read(12'h0F0, value);
+    check(value == 0, "control_unmapped_read", $sformatf("reads %08h", value));
+    begin
+      int strobe_resp;
+      csr_write_resp(REG_DESC_STAGE + 12'h1C, 32'hA5A5_5A5A, strobe_resp, 4'h1);
+      csr_read(REG_DESC_STAGE + 12'h1C, value);
+      check(strobe_resp == int'(OKAY) && value == 32'hA5A5_5A5A, "control_wstrb_ignored", $sformatf("read back %08h", value));
+    end
+    csr_write(REG_TLB_STAGE_PA, 32'h0123_4567);
+    csr_read(REG_TLB_STAGE_PA, value);
+    check(value[27:0] == 28'h123_4567, "control_tlb_stage_readback", $sformatf("read back %08h", value));
+    checkpoint("control_end");
+  endtask
+
+  // RUN
+  task run(string name);
+    install_waits_tlb = 0;
+    reset_both();
+    wait_ready("reset_ready");
+    case (name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "remap": test_remap();
+      "refuse": test_refuse();
+      "dma": test_dma();
+      "phase": test_phase();
+      "snoop": test_snoop();
+      "lbfull": test_lbfull();
+      "stores": test_stores();
+      "reset_core": test_reset_core();
+      "reset_ctrl": test_reset_ctrl();
+      "control": test_control();
+      default: fail("test", $sformatf("no run named %s", name));
+    endcase
+  endtask
+
+endclass
+
+endpackage
