@@ -3,7 +3,7 @@ module spm_bank
   import spm_pkg::*;
   import spm_bank_pkg::*;
 #(
-  parameter int LB_ENTRIES = 20
+  parameter int LB_ENTRIES = 17
 ) (
   input  logic clk,
   input  logic rst_n,

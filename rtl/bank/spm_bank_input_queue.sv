@@ -101,7 +101,7 @@ module spm_bank_input_queue
   // POINTERS
   // The late pop only chooses between two counts.
   assign count_arrived = count + 3'(xb_req_valid);
-  assign credits_known = credits_owed - 3'(credits_owed != '0) + (open ? 3'(SLOTS) : 3'd0);
+  assign credits_known = credits_owed + (open ? 3'(SLOTS) : 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,13 +119,15 @@ module spm_bank_input_queue
 
   // CREDITS
   // Four credits are granted once the clearing sweep has ended, then one for each slot that frees.
+  // A pop returns its credit in the next cycle without passing through the owed count, so the loop
+  // through the crossbar is four cycles and four slots carry one request a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= '0;
       xb_req_credit <= 1'b0;
     end else begin
-      credits_owed <= pop ? credits_known + 3'd1 : credits_known;
-      xb_req_credit <= credits_owed != '0;
+      credits_owed <= (!pop && credits_owed != '0) ? credits_known - 3'd1 : credits_known;
+      xb_req_credit <= pop || credits_owed != '0;
     end
   end
 

@@ -402,7 +402,9 @@ module spm_bank_issue
       s4_push <= (grant_core && core_write) || (grant_dma && dma_write) || (grant_fill && fill_writer);
       s4_alloc <= (grant_core && core_may_alloc) || (grant_dma && dma_may_alloc);
       s4_answer <= grant_snoop || grant_dma || (grant_fill && !fill_core);
-      s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
+      // A load of a fully Registered line cannot miss, so it does not block the line behind it.
+      s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE}
+                  && !(grant_core && op == OP_LOAD && core_line_full);
       s4_block_row <= sweep_grant;
       s4_from_core <= grant_core;
       s4_from_dma <= grant_dma;

@@ -388,7 +388,7 @@ module spm_dma
   always_ff @(posedge clk) begin
     if (aw_handshake || ar_handshake) begin
       decode_error_q <= 1'b0;
-    end else if (write_answer && head_nohit) begin
+    end else if (write_answer && (head_nohit || head_status == LKR_NACK)) begin
       decode_error_q <= 1'b1;
     end
   end
@@ -404,13 +404,14 @@ module spm_dma
 
   always_ff @(posedge clk) begin
     if (r_answer_load) begin
-      r_data_q <= head_data;
       r_last_q <= head_info.last_line & (head_beat | ~head_info.send_high);
-      if (head_nohit) begin
+      // A bank answers NACK when the page was retired while the access waited, so the line is
+      // installed nowhere by the time it is answered.
+      if (head_nohit || head_status != LKR_DATA) begin
+        r_data_q <= '0;
         r_resp_q <= RESP_DECERR;
-      end else if (head_status != LKR_DATA) begin
-        r_resp_q <= RESP_SLVERR;
       end else begin
+        r_data_q <= head_data;
         r_resp_q <= RESP_OKAY;
       end
     end else if (r_error_load) begin
@@ -439,7 +440,7 @@ module spm_dma
 
   always_ff @(posedge clk) begin
     if (write_answer_last) begin
-      b_resp_q <= (decode_error_q | head_nohit) ? RESP_DECERR : RESP_OKAY;
+      b_resp_q <= (decode_error_q | head_nohit | (head_status == LKR_NACK)) ? RESP_DECERR : RESP_OKAY;
     end else if (w_handshake && unsupported_q && remaining_q == 9'd1) begin
       b_resp_q <= RESP_SLVERR;
     end
@@ -454,7 +455,7 @@ module spm_dma
 
   // CHECKS
   wlast_on_last_beat: assert property (@(posedge clk) disable iff (!rst_n) !w_handshake || (dma_wlast == (remaining_q == 9'd1)));
-  read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !r_answer_load || head_nohit || (head_status == LKR_DATA));
+  read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !r_answer_load || head_nohit || (head_status != LKR_ACK));
   one_address_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(aw_ready_q && ar_ready_q));
   write_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !(busy_next && write_next) || (write_remaining_next == remaining_next));
 
