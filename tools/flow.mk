@@ -1,0 +1,71 @@
+# TOOLS
+SYNTH_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# DFFHQx4 has no scan twin. The platform's own list also bars the scan flops and clock gates, which
+# the floorplan and the clock gates need sized.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+results_dir = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# Runs a command with its output in a log, and shows the log's end if it fails.
+logged = $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# One stage of the layout flow for a level. The do- targets run unconditionally, since this
+# project's own stamps decide what is redone.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE) $($(1)_REPAIR_DONT_USE)' \
+  SDC_FILE=$(PROJECT_ROOT)/$($(1)_SDC) \
+  PARTITION_VIEWS=$(BUILD)/views \
+  $(2)
+
+# SYNTHESIS
+define run_synth
+	mkdir -p $(BUILD)/$(1)/synth $(call results_dir,$(1))
+	cd $(PROJECT_ROOT) && \
+	  PLATFORM_DIR=$(ASAP7_DIR) \
+	  SYNTH_TOP=$(1) \
+	  SYNTH_FILES='$($(1)_RTL)' \
+	  SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
+	  SYNTH_SDC=$($(1)_SDC) \
+	  SYNTH_MACRO_LIBS='$(foreach macro,$($(1)_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)' \
+	  SYNTH_MACRO_LEFS='$(foreach macro,$($(1)_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)' \
+	  SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUTPUT_DIR=$(BUILD)/$(1)/synth \
+	  $(SYNTH_EXE) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
+	cp $(BUILD)/$(1)/synth/$(1).v $(call results_dir,$(1))/1_2_yosys.v
+	cp $(PROJECT_ROOT)/$($(1)_SDC) $(call results_dir,$(1))/1_2_yosys.sdc
+	$(call logged,$(BUILD)/$(1)/synth/odb.log,$(call orfs,$(1),do-1_synth))
+endef
+
+# FLOORPLAN, PLACEMENT AND VIEWS
+define run_floorplan
+	$(call logged,$(BUILD)/$(1)/floorplan.log,$(call orfs,$(1),do-floorplan))
+	grep -h "^Outline\|^Macro \|^Scan swap" $(BUILD)/$(1)/floorplan.log
+endef
+
+define run_place
+	$(call logged,$(BUILD)/$(1)/place.log,$(call orfs,$(1),do-place))
+	grep -h "^Scan chain\|^Design area" $(BUILD)/$(1)/place.log | tail -8
+	grep -h -A2 "report_wns\|report_tns" $(BUILD)/$(1)/reports/asap7/$(1)/base/3_detailed_place.rpt | grep max
+	$(call logged,$(BUILD)/$(1)/write_def.log,ODB_FILE=$(call results_dir,$(1))/3_place.odb \
+	  DEF_FILE=$(BUILD)/$(1)/$(1).place.def $(LAYOUT_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl)
+endef
+
+# Views of a placed partition, for the top to start before the partition is routed. They are estimates.
+# The LEF gets the symmetry that lets the top mirror the banks about the vertical axis.
+define run_abstract
+	$(call logged,$(BUILD)/$(1)/abstract.log,$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_place))
+	mkdir -p $(BUILD)/views
+	sed 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(call results_dir,$(1))/$(1).lef > $(BUILD)/views/$(1).lef
+	cp $(call results_dir,$(1))/$(1)_typ.lib $(BUILD)/views/$(1).slow.lib
+endef
