@@ -1,0 +1,98 @@
+PROJECT_ROOT := $(CURDIR)
+export PROJECT_ROOT
+BUILD := $(PROJECT_ROOT)/build
+THREADS ?= 4
+LEVELS := spm_bank spm_map spm_top
+LEVEL ?= spm_bank
+PYTHON ?= python3
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+MAKEFLAGS += --no-builtin-rules
+
+include tools/flow.mk
+
+# DESIGN
+# Each level's sources, in their order, are those that its design description lists for sign-off.
+spm_bank_DESIGN := designs/spm_bank.json
+spm_map_DESIGN := designs/spm_map.json
+spm_top_DESIGN := design.json
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+$(foreach level,$(LEVELS),$(eval $(level)_RTL ?= $(call design_files,$($(level)_DESIGN))))
+
+spm_bank_SDC ?= constraints/spm_bank.func.sdc
+spm_map_SDC ?= constraints/spm_map.func.sdc
+spm_top_SDC ?= constraints/spm_top.func.sdc
+
+# Macros, partitions and cells barred from repairs, as each level's settings name them. Synthesis
+# leaves the partitions as black boxes at the top.
+setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk)
+$(foreach level,$(LEVELS),$(eval $(level)_MACROS := $(call setting,$(level),MACRO_NAMES)))
+$(foreach level,$(LEVELS),$(eval $(level)_PARTITIONS := $(call setting,$(level),PARTITION_NAMES)))
+$(foreach level,$(LEVELS),$(eval $(level)_BLACKBOXES := $($(level)_PARTITIONS)))
+$(foreach level,$(LEVELS),$(eval $(level)_REPAIR_DONT_USE := $(call setting,$(level),REPAIR_DONT_USE)))
+
+# The layout scripts that a level's settings name, and those that these source.
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
+scripts_in = $(shell grep -ho 'flow/scripts/[a-z_]*\.tcl' $(1))
+level_scripts = $(sort $(foreach script,$(call scripts_in,flow/$(1)/config.mk),$(script) $(call scripts_in,$(script))))
+
+# STAMPS
+# A stage is redone when the content of its inputs changes: its stamp is named by a hash of them
+# and of the stage before it, so dates never decide.
+stage_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
+
+define LEVEL_RULES
+$(1)_STAMPS := $(BUILD)/$(1)/stamps
+$(1)_SYNTH_HASH := $$(call stage_hash,$$($(1)_RTL) tools/synth.tcl tools/flow.mk $$($(1)_SDC),$(1) $$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_MACROS) $$(foreach part,$$($(1)_PARTITIONS),$$($$(part)_PLACE_HASH)))
+$(1)_FLOORPLAN_HASH := $$(call stage_hash,flow/$(1)/config.mk $$(filter-out $(PLACE_SCRIPTS),$$(call level_scripts,$(1))),$$($(1)_SYNTH_HASH))
+$(1)_PLACE_HASH := $$(call stage_hash,flow/$(1)/config.mk $(PLACE_SCRIPTS),$$($(1)_FLOORPLAN_HASH))
+
+$(1)-synth: $$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH)
+$(1)-floorplan: $$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH)
+$(1)-place: $$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH)
+$(1)-abstract: $$($(1)_STAMPS)/abstract-$$($(1)_PLACE_HASH)
+
+# The top reads its partitions' views as soon as its netlist enters the layout database.
+$$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH): | $$(foreach part,$$($(1)_PARTITIONS),$$(part)-abstract)
+	@mkdir -p $$(@D) && rm -f $$(@D)/synth-*
+	$$(call run_synth,$(1))
+	@touch $$@
+
+$$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH): | $$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH)
+	@rm -f $$(@D)/floorplan-*
+	$$(call run_floorplan,$(1))
+	@touch $$@
+
+$$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH): | $$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH)
+	@rm -f $$(@D)/place-*
+	$$(call run_place,$(1))
+	@touch $$@
+
+$$($(1)_STAMPS)/abstract-$$($(1)_PLACE_HASH): | $$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH)
+	@rm -f $$(@D)/abstract-*
+	$$(call run_abstract,$(1))
+	@touch $$@
+
+$(1)-check: $(1)-place
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(1).place.def \
+	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/views/$$(part).lef)
+	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-check
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# TARGETS FOR ONE LEVEL
+synth floorplan place abstract check: %: $(LEVEL)-%
+
+all: $(foreach level,$(LEVELS),$(level)-check)
+
+# Each check is seen to fail on a faulty input of its own.
+check-cases:
+	! $(PYTHON) scripts/check_floorplan.py --level spm_bank --def tests/cases/bank_floorplan_faults.def
+	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_over_limit.v
+
+.PHONY: synth floorplan place abstract check all check-cases
+.DEFAULT_GOAL := all

@@ -1,0 +1,26 @@
+set block [ord::get_db_block]
+
+# CROSSBAR AND MAP SIDES
+# Both clusters stand at the east end of their edge, so that the mirrored banks 2 and 3 bring theirs
+# to the west end and all four banks' clusters face the centre line of the die. The pins take every
+# M5 track, 20.8 a micron, with a tenth to spare. A second layer of another pitch cannot be used:
+# pins on M3 and M5 together cannot all land on the top's tracks once the bank is mirrored.
+proc east_cluster {edge ports} {
+  set die [[ord::get_db_block] getDieArea]
+  set right [expr {double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set width [expr {[llength $ports] * 0.048 * 1.1}]
+  set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge [expr {$right - $width}] $right]
+}
+east_cluster bottom [get_ports xb_*]
+east_cluster top [concat [get_ports mu_*] [get_ports fb_*]]
+
+# CLOCK, RESET AND SCAN
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] -region left:*
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
+
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,44 @@
+export DESIGN_NAME = spm_bank
+export PLATFORM = asap7
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
+export OUTLINE_UTILIZATION = 0.62
+export OUTLINE_WIDTH_RATIO = 1
+export OUTLINE_HEIGHT_RATIO = 1.4
+export OUTLINE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+
+# MACROS AND PINS
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros_bank.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+# The channel between the pin edges of a mirrored pair carries the macros' M4 pins out and leaves
+# room for the hold buffers that their inputs need. Stacked pairs stand 2 um apart.
+export MACRO_PIN_CHANNEL = 6
+export MACRO_STACK_GAP = 2
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_bank.tcl
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_partition.tcl
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# One chain for each scan port of the package's BANK_CHAINS.
+export SCAN_CHAINS = clk:4
+# Names of synchronizer first stages, on which no chain may end.
+export SCAN_SYNCHRONIZER_PATTERN = *sync*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,53 @@
+export DESIGN_NAME = spm_top
+export PLATFORM = asap7
+
+# LIBRARIES
+# The partitions enter as the views of their own runs.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export PARTITION_NAMES = spm_bank spm_map
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part).lef)
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part).slow.lib)
+
+# FLOORPLAN
+# The die is the south strip, the row of banks and the north strip, 2.3 times as wide as high. The
+# strips are sized from their wire counts in the plan's floorplan section.
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
+export OUTLINE_SOUTH_STRIP = 120.15
+export OUTLINE_NORTH_STRIP = 94.23
+export OUTLINE_WIDTH_RATIO = 2.3
+export OUTLINE_HEIGHT_RATIO = 1
+export OUTLINE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+
+# PARTITIONS AND PINS
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros_top.tcl
+# The bank row ends 10.80 um from the east edge, with channels within the specification's 12 um,
+# and u_map stands 9.99 um above it; the west strip takes the rest of the width.
+export PARTITION_CHANNEL = 11.88
+export PARTITION_EAST_MARGIN = 10.80
+export MAP_ROW_GAP = 9.99
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
+
+# PLACEMENT
+# The top's repairs buffer long wires across the strips. Taking those buffers and inverters in LVT
+# keeps the SLVT share within the specification's 28%, which SLVT repair buffers broke (29.5%).
+export PLACE_DENSITY_LB_ADDON = 0.20
+export REPAIR_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# The top's own chains take the scan ports that the RTL does not pass to a partition, in order:
+# TOP_CLK_CHAINS on clk, then one on ctrl_clk.
+export SCAN_CHAINS = clk:3 ctrl_clk:1
+# Names of synchronizer first stages, on which no chain may end.
+export SCAN_SYNCHRONIZER_PATTERN = *sync*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
