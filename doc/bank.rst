@@ -218,6 +218,53 @@ The bank is built for the 814 ps clock with port budgets that leave it little of
 * The access stage gets its source as flags, copies of its line for the hazard check and of its group for the word-state select, and the line buffer fields of a fill through three registered copies of the pick (data, other fields, owner and written words). Each entry keeps the words that its owner writes.
 * The REGISTER queue and the writeback buffer are written as soon as an access that may use them is in the access stage, as the response slots are, because the issue stage has already made sure of their room. Counters add their early terms first, so a late term from the access stage only chooses between two sums.
 * The phase-end sweep looks up its page's flags in the issue cycle and the coherent flag of the page's map in the access stage, from a copy of the coherent flags one cycle older, so the access stage sees the value of the issue cycle.
+* Commands run one at a time, so at most one page is retiring, the page of the running RETIRE. A retiring flag and a compare with the command's page replace a flag for each page, and the core head and every lookup entry check their page with a 7-bit compare instead of a 128-way lookup.
+* The DMA head's readiness picks the data macros' write data, so it is the latest select in the issue stage. Every lookup entry is checked in parallel for a retiring page, a busy line buffer (each line buffer compares its line with all four entries) and the access stage's hazard, and the DMA head only selects the result.
+* Core responses and lookup answers take the line read, or for a fill the fill data merged over it, and never the written data of the input slots or lookup entries. Only fills write among the accesses that answer with data, so the slot multiplexers are out of the response paths.
+* The full flag of a core request is kept a word at a time (16 bits) in the slots and the head copy, so the byte enables from the port pass one gate before the register. The head copy builds the next head twice, for the head leaving and for the head staying, and the late pop picks last.
+* The byte enables of the access stage's source have their own copy of the slot number, apart from the 512-bit data select, because the word masks that follow them decide REGISTER and the state row.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+We placed the bank with ``make spm_bank-place`` (placement stage, ideal clocks, wires estimated from placement, slow corner) once before and twice after these changes. P2 is the RTL as it stands, apart from a width cast in the line buffers' READ index that changes no logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells after synthesis
+     - Worst slack (ps)
+     - Total negative slack (ps)
+     - Failing endpoints
+   * - P0
+     - before this pass
+     - 65,985
+     - -186.8
+     - -86,765
+     - 1,774
+   * - P1
+     - retiring compare, parallel DMA conditions, answer data, head copy
+     - 68,636
+     - -169.3
+     - -46,067
+     - 1,321
+   * - P2
+     - P1 and the byte enable select, written words of the slots
+     - 69,183
+     - -152.0
+     - -56,083
+     - 1,340
+
+The bank does not meet timing after placement. The worst paths of P2 are these.
+
+* the DMA head's readiness, from the lookup entries' pages, the line buffers' busy bits and the access stage's line, to the 512 write data inputs of the data macros (-152 ps). The select itself is ready after about 300 ps, and spreading it to 512 multiplexers beside eight macros on both edges of the bank takes another 300 ps.
+* the core head's map and page through the issue decision to the macro addresses (-136 ps).
+* ``xb_rsp_rdata`` and ``fb_rsp_data`` from their output registers to the pins (-144 ps and -101 ps against budgets of 269 ps and 289 ps). The placer puts many of these registers up to 220 um from their pins, next to the macros and line buffers that feed them, so the port budgets are missed on wire alone.
+* ``fb_lk_wdata`` into the lookup entries (-55 ps), whose registers sit beside the data macros.
+
+The write data select needs a registered choice between the core head and the DMA head, which the one-slot full-line writes of both heads do not give without a change of arbitration. The output paths need their registers held near the pins by the floorplan, which the RTL alone cannot do.
 
 Reset
 -----

@@ -108,6 +108,7 @@ module spm_bank
   logic [WORDS-1:0] s4_mask;
   logic [LK_TAG_BITS-1:0] s4_tag;
   logic [1:0] s4_source;
+  logic [1:0] s4_be_source;
   logic s4_register_line;
   logic s4_respond;
   logic s4_push;
@@ -188,8 +189,10 @@ module spm_bank
   logic core_line_full;
   logic dma_page_valid;
   logic [MAP_BITS-1:0] dma_page_map;
-  logic dma_retiring;
-  logic [(1<<BANK_PAGE_BITS)-1:0] retiring;
+  logic retire_busy;
+  logic dma_blocked;
+  logic [LOOKUPS-1:0][BANK_LINE_BITS-1:0] lookup_line;
+  logic [LOOKUPS-1:0] lookup_match;
   logic dma_line_full;
   logic full_set;
   logic [BANK_LINE_BITS-1:0] full_set_line;
@@ -217,7 +220,6 @@ module spm_bank
   logic [WORDS-1:0] read_mask;
   logic read_sent;
   logic core_match;
-  logic dma_match;
   logic command_match;
   logic buffers_busy;
   logic [LINE_BITS-1:0] buffer_data;
@@ -310,6 +312,7 @@ module spm_bank
     .pop          (core_pop),
     .empty        (queue_empty),
     .read_slot    (s4_source),
+    .read_be_slot (s4_be_source),
     .read_wdata   (slot_wdata),
     .read_be      (slot_be)
   );
@@ -354,10 +357,16 @@ module spm_bank
     .dma_wdata          (dma_wdata),
     .dma_pop            (dma_pop),
     .read_entry         (s4_source),
+    .read_be_entry      (s4_be_source),
     .read_wdata         (entry_wdata),
     .read_be            (entry_be),
-    .retiring           (retiring),
-    .dma_retiring       (dma_retiring),
+    .retire_busy        (retire_busy),
+    .block_line         (block_line),
+    .block              (s4_block),
+    .block_row          (s4_block_row),
+    .lookup_line        (lookup_line),
+    .lookup_match       (lookup_match),
+    .dma_blocked        (dma_blocked),
     .drain_page         (command_page),
     .drain_pending      (drain_pending)
   );
@@ -388,7 +397,7 @@ module spm_bank
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
     .dma_line_full      (dma_line_full),
-    .retiring           (retiring),
+    .retire_busy        (retire_busy),
     .sweep_page         (sweep_row[ROW_BITS-1:1]),
     .sweep_coherent     (sweep_coherent)
   );
@@ -433,10 +442,10 @@ module spm_bank
     .read_mask            (read_mask),
     .read_sent            (read_sent),
     .core_line            (core_line),
-    .dma_line             (dma_line),
+    .lookup_line          (lookup_line),
     .retire_line          (retire_line),
     .core_match           (core_match),
-    .dma_match            (dma_match),
+    .lookup_match         (lookup_match),
     .command_match        (command_match),
     .phase_mark           (phase_mark),
     .drain_busy           (buffers_busy),
@@ -499,9 +508,8 @@ module spm_bank
     .dma_wdata          (dma_wdata),
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
-    .dma_retiring       (dma_retiring),
+    .dma_blocked        (dma_blocked),
     .dma_line_full      (dma_line_full),
-    .dma_match          (dma_match),
     .dma_pop            (dma_pop),
     .fill_valid         (fill_valid),
     .fill_blocked       (fill_blocked),
@@ -555,6 +563,7 @@ module spm_bank
     .s4_mask            (s4_mask),
     .s4_tag             (s4_tag),
     .s4_source          (s4_source),
+    .s4_be_source       (s4_be_source),
     .s4_register_line   (s4_register_line),
     .s4_respond         (s4_respond),
     .s4_push            (s4_push),

@@ -126,6 +126,8 @@ module spm_bank_access
   logic [WORDS-1:0] fill_words;
   logic [BE_BITS-1:0] override;
   logic [LINE_BITS-1:0] merged;
+  logic [BE_BITS-1:0] fill_override;
+  logic [LINE_BITS-1:0] read_line;
   logic [31:0] merged_state;
   logic [WORDS-1:0] snoop_words;
   logic [WORDS-1:0] needed;
@@ -171,11 +173,17 @@ module spm_bank_access
   // every access to the line but a snoop waits, and the other words keep the state and data read now.
   assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_FILL};
   assign write_be = writer ? source_be : '0;
-  assign written = from_fill ? buffer_written : words_touched(write_be);
+  assign written = from_fill ? buffer_written : (writer ? touched : '0);
   assign fill_words = from_fill ? buffer_fill_mask : '0;
   assign override = write_be | word_bytes(fill_words);
   assign merged = (byte_bits(override) & source_data) | (~byte_bits(override) & line_data);
   assign merged_state = set_words(set_words(line_state, fill_words, buffer_phase ? 2'd0 : 2'd1), written, 2'd2);
+
+  // ANSWER DATA
+  // Only loads, snoops, DMA reads and fills answer with data, and none of them but a fill writes, so
+  // the answers take the line read or the fill merge and not the written data of the slots.
+  assign fill_override = buffer_write_be | word_bytes(buffer_fill_mask);
+  assign read_line = from_fill ? (byte_bits(fill_override) & buffer_data) | (~byte_bits(fill_override) & line_data) : line_data;
 
   // HIT CHECK
   always_comb begin
@@ -208,7 +216,7 @@ module spm_bank_access
   assign response_core = from_fill ? buffer_core : s4_core;
   assign response_id = from_fill ? buffer_id : s4_id;
   assign response_err = from_core && !s4_page_ok;
-  assign response_data = merged & word_bits(response_words);
+  assign response_data = read_line & word_bits(response_words);
 
   // LOOKUP ANSWER
   always_comb begin
@@ -259,7 +267,7 @@ module spm_bank_access
   end
 
   // The second beat waits in a register of its own, so both beats leave from the output register.
-  assign answer_line = merged & word_bits(answer_words);
+  assign answer_line = read_line & word_bits(answer_words);
 
   always_ff @(posedge clk) begin
     if (s4_valid && s4_answer) begin

@@ -35,6 +35,7 @@ module spm_bank_input_queue
 
   // ACCESS STAGE READ
   input  logic [1:0] read_slot,
+  input  logic [1:0] read_be_slot,
   output logic [LINE_BITS-1:0] read_wdata,
   output logic [BE_BITS-1:0] read_be
 );
@@ -56,7 +57,21 @@ module spm_bank_input_queue
   logic [1:0] slot_core [SLOTS];
   logic [ID_BITS-1:0] slot_id [SLOTS];
   logic [BE_BITS-1:0] slot_be [SLOTS];
-  logic [SLOTS-1:0] slot_full;
+  logic [WORDS-1:0] slot_full [SLOTS];
+  logic [WORDS-1:0] head_full_words;
+
+  logic stay_write;
+  logic [WORDS-1:0] stay_full;
+  logic [BANK_LINE_BITS-1:0] stay_line;
+  logic [MAP_BITS-1:0] stay_map;
+  logic [1:0] stay_core;
+  logic [ID_BITS-1:0] stay_id;
+  logic advance_write;
+  logic [WORDS-1:0] advance_full;
+  logic [BANK_LINE_BITS-1:0] advance_line;
+  logic [MAP_BITS-1:0] advance_map;
+  logic [1:0] advance_core;
+  logic [ID_BITS-1:0] advance_id;
   logic [LINE_BITS-1:0] slot_wdata [SLOTS];
 
   // SLOT STORAGE
@@ -75,7 +90,7 @@ module spm_bank_input_queue
     logic [ID_BITS-1:0] id_q;
     logic [BE_BITS-1:0] be_q;
     logic [LINE_BITS-1:0] wdata_q;
-    logic full_q;
+    logic [WORDS-1:0] full_q;
 
     always_ff @(posedge slot_clk[s]) begin
       write_q <= xb_req_write;
@@ -85,7 +100,7 @@ module spm_bank_input_queue
       id_q <= xb_req_id;
       be_q <= xb_req_be;
       wdata_q <= xb_req_wdata;
-      full_q <= &xb_req_be;
+      full_q <= words_full(xb_req_be);
     end
 
     assign slot_write[s] = write_q;
@@ -136,54 +151,63 @@ module spm_bank_input_queue
   assign empty = count == '0;
   assign head_slot = read_pointer;
   assign head_wdata = slot_wdata[read_pointer];
+  assign head_full = &head_full_words;
 
   // The head's narrow fields are copied into registers of their own every cycle, so the issue stage
   // reads them without a multiplexer. The next head is the slot after the head when the head leaves,
   // else the head itself, and a request that becomes the head at once comes straight from the ports.
-  // The page has a copy of its own for the page flag lookups, which are the longest paths of the issue
-  // stage.
+  // The late pop picks last between the two candidates. The page has a copy of its own for the page
+  // flag lookups, and the full flag is kept a word at a time, so that the byte enables from the port
+  // pass one gate before the register.
   assign after_pointer = read_pointer + 2'd1;
   assign stay_arrives = xb_req_valid && write_pointer == read_pointer;
   assign advance_arrives = xb_req_valid && write_pointer == after_pointer;
 
-  always_ff @(posedge clk) begin
-    if (pop && advance_arrives) begin
-      head_write <= xb_req_write;
-      head_full <= &xb_req_be;
-      head_line <= xb_req_line;
-      head_page <= xb_req_line[BANK_LINE_BITS-1:2];
-      head_map <= xb_req_map;
-      head_core <= xb_req_core;
-      head_id <= xb_req_id;
-    end else if (pop) begin
-      head_write <= slot_write[after_pointer];
-      head_full <= slot_full[after_pointer];
-      head_line <= slot_line[after_pointer];
-      head_page <= slot_line[after_pointer][BANK_LINE_BITS-1:2];
-      head_map <= slot_map[after_pointer];
-      head_core <= slot_core[after_pointer];
-      head_id <= slot_id[after_pointer];
-    end else if (stay_arrives) begin
-      head_write <= xb_req_write;
-      head_full <= &xb_req_be;
-      head_line <= xb_req_line;
-      head_page <= xb_req_line[BANK_LINE_BITS-1:2];
-      head_map <= xb_req_map;
-      head_core <= xb_req_core;
-      head_id <= xb_req_id;
+  always_comb begin
+    if (stay_arrives) begin
+      stay_write = xb_req_write;
+      stay_full = words_full(xb_req_be);
+      stay_line = xb_req_line;
+      stay_map = xb_req_map;
+      stay_core = xb_req_core;
+      stay_id = xb_req_id;
     end else begin
-      head_write <= slot_write[read_pointer];
-      head_full <= slot_full[read_pointer];
-      head_line <= slot_line[read_pointer];
-      head_page <= slot_line[read_pointer][BANK_LINE_BITS-1:2];
-      head_map <= slot_map[read_pointer];
-      head_core <= slot_core[read_pointer];
-      head_id <= slot_id[read_pointer];
+      stay_write = slot_write[read_pointer];
+      stay_full = slot_full[read_pointer];
+      stay_line = slot_line[read_pointer];
+      stay_map = slot_map[read_pointer];
+      stay_core = slot_core[read_pointer];
+      stay_id = slot_id[read_pointer];
     end
+    if (advance_arrives) begin
+      advance_write = xb_req_write;
+      advance_full = words_full(xb_req_be);
+      advance_line = xb_req_line;
+      advance_map = xb_req_map;
+      advance_core = xb_req_core;
+      advance_id = xb_req_id;
+    end else begin
+      advance_write = slot_write[after_pointer];
+      advance_full = slot_full[after_pointer];
+      advance_line = slot_line[after_pointer];
+      advance_map = slot_map[after_pointer];
+      advance_core = slot_core[after_pointer];
+      advance_id = slot_id[after_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_write <= pop ? advance_write : stay_write;
+    head_full_words <= pop ? advance_full : stay_full;
+    head_line <= pop ? advance_line : stay_line;
+    head_page <= pop ? advance_line[BANK_LINE_BITS-1:2] : stay_line[BANK_LINE_BITS-1:2];
+    head_map <= pop ? advance_map : stay_map;
+    head_core <= pop ? advance_core : stay_core;
+    head_id <= pop ? advance_id : stay_id;
   end
 
   // ACCESS STAGE READ
   assign read_wdata = slot_wdata[read_slot];
-  assign read_be = slot_be[read_slot];
+  assign read_be = slot_be[read_be_slot];
 
 endmodule

@@ -54,9 +54,8 @@ module spm_bank_issue
   input  logic [LINE_BITS-1:0] dma_wdata,
   input  logic dma_page_valid,
   input  logic [MAP_BITS-1:0] dma_page_map,
-  input  logic dma_retiring,
+  input  logic dma_blocked,
   input  logic dma_line_full,
-  input  logic dma_match,
   output logic dma_pop,
 
   // FILLED LINE
@@ -124,6 +123,7 @@ module spm_bank_issue
   output logic [WORDS-1:0] s4_mask,
   output logic [LK_TAG_BITS-1:0] s4_tag,
   output logic [1:0] s4_source,
+  output logic [1:0] s4_be_source,
   output logic s4_register_line,
   output logic s4_respond,
   output logic s4_push,
@@ -202,19 +202,6 @@ module spm_bank_issue
       fill_turn <= grant_core;
   end
 
-  // HAZARD
-  // An access in the access stage that may allocate a line buffer or rewrite its state row blocks its
-  // line for one cycle. Its write half then takes the next slot.
-  function automatic logic hazard(input logic [BANK_LINE_BITS-1:0] candidate,
-                                  input logic [BANK_LINE_BITS-1:0] held,
-                                  input logic block,
-                                  input logic block_row);
-    if (block_row)
-      hazard = held[BANK_LINE_BITS-1:1] == candidate[BANK_LINE_BITS-1:1];
-    else
-      hazard = block && held == candidate;
-  endfunction
-
   // ROOM
   assign response_room = response_count + 3'(s4_respond) < 3'(RESPONSES);
   assign register_room = register_count + 3'(s4_push) < 3'(REGISTERS);
@@ -259,9 +246,7 @@ module spm_bank_issue
 
   assign dma_may_alloc = !dma_write || dma_partial;
   assign dma_ready = dma_valid
-                  && !dma_retiring
-                  && !dma_match
-                  && !hazard(dma_line, block_line, s4_block, s4_block_row)
+                  && !dma_blocked
                   && answer_room
                   && (buffer_room || !dma_may_alloc)
                   && (register_room || !dma_write);
@@ -433,6 +418,17 @@ module spm_bank_issue
       s4_source <= snoop_entry;
     else
       s4_source <= core_slot;
+  end
+
+  // The byte enables of the source have a copy of its slot of their own, apart from the load of the
+  // 512 data bits, because the word masks that follow them decide REGISTER and the state row.
+  always_ff @(posedge clk) begin
+    if (grant_dma)
+      s4_be_source <= dma_entry;
+    else if (grant_snoop)
+      s4_be_source <= snoop_entry;
+    else
+      s4_be_source <= core_slot;
   end
 
   // Both heads' bits are registered, so the choice between them follows the access.

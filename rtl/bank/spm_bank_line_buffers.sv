@@ -53,10 +53,10 @@ module spm_bank_line_buffers
 
   // LINE MATCH
   input  logic [BANK_LINE_BITS-1:0] core_line,
-  input  logic [BANK_LINE_BITS-1:0] dma_line,
+  input  logic [LOOKUPS-1:0][BANK_LINE_BITS-1:0] lookup_line,
   input  logic [BANK_LINE_BITS-1:0] retire_line,
   output logic core_match,
-  output logic dma_match,
+  output logic [LOOKUPS-1:0] lookup_match,
   output logic command_match,
 
   // PHASE
@@ -77,6 +77,8 @@ module spm_bank_line_buffers
   output logic [PA_LINE_BITS-1:0] buffer_pa,
   output logic buffer_phase
 );
+
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] read_pending;
@@ -285,18 +287,19 @@ module spm_bank_line_buffers
     end
   end
 
-  assign read_pa = entry_pa[read_index];
-  assign read_mask = entry_fill_mask[read_index];
+  assign read_pa = entry_pa[ENTRY_BITS'(read_index)];
+  assign read_mask = entry_fill_mask[ENTRY_BITS'(read_index)];
 
   // LINE MATCH
   always_comb begin
     core_match = 1'b0;
-    dma_match = 1'b0;
+    lookup_match = '0;
     command_match = 1'b0;
     drain_busy = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       core_match = core_match || (busy[i] && entry_line[i] == core_line);
-      dma_match = dma_match || (busy[i] && entry_line[i] == dma_line);
+      for (int e = 0; e < LOOKUPS; e++)
+        lookup_match[e] = lookup_match[e] || (busy[i] && entry_line[i] == lookup_line[e]);
       command_match = command_match || (busy[i] && entry_line[i] == retire_line);
       drain_busy = drain_busy || (busy[i] && (phase[i] || !entry_owner[i][1]));
     end

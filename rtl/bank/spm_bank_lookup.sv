@@ -51,13 +51,18 @@ module spm_bank_lookup
 
   // ACCESS STAGE READ
   input  logic [1:0] read_entry,
+  input  logic [1:0] read_be_entry,
   output logic [LINE_BITS-1:0] read_wdata,
   output logic [BE_BITS-1:0] read_be,
 
-  // RETIRING PAGES
-  input  logic [(1<<BANK_PAGE_BITS)-1:0] retiring,
-  output logic dma_retiring,
-
+  // DMA HEAD CONDITIONS
+  input  logic retire_busy,
+  input  logic [BANK_LINE_BITS-1:0] block_line,
+  input  logic block,
+  input  logic block_row,
+  output logic [LOOKUPS-1:0][BANK_LINE_BITS-1:0] lookup_line,
+  input  logic [LOOKUPS-1:0] lookup_match,
+  output logic dma_blocked,
 
   // RETIRE DRAIN
   input  logic [BANK_PAGE_BITS-1:0] drain_page,
@@ -78,6 +83,7 @@ module spm_bank_lookup
   logic [LOOKUPS-1:0] entry_full;
   logic [LOOKUPS-1:0] entry_partial;
   logic [LOOKUPS-1:0] entry_retiring;
+  logic [LOOKUPS-1:0] entry_blocked;
 
   logic [1:0] free_entry;
   logic stage1_valid;
@@ -158,6 +164,7 @@ module spm_bank_lookup
     assign entry_full[e] = full_q;
     assign entry_partial[e] = partial_q;
     assign entry_line[e] = {entry_page[e], addr_q[1:0]};
+    assign lookup_line[e] = entry_line[e];
   end
 
   // SEARCH STAGES
@@ -237,12 +244,15 @@ module spm_bank_lookup
       entry_page[stage2_entry] <= hit_page;
   end
 
-  // RETIRING PAGES
-  // The retiring flag of every entry's page is looked up in parallel, so the DMA head's flag follows
-  // from its one-hot select without a page lookup behind it.
+  // ENTRY CONDITIONS
+  // Every entry is checked in parallel for a retiring page, a busy line buffer and the access stage's
+  // hazard, so the DMA head's readiness follows from its one-hot select. The data macros' write data
+  // waits for that readiness. Only the page of the running RETIRE can be retiring.
   always_comb begin
-    for (int e = 0; e < LOOKUPS; e++)
-      entry_retiring[e] = retiring[entry_page[e]];
+    for (int e = 0; e < LOOKUPS; e++) begin
+      entry_retiring[e] = retire_busy && entry_page[e] == drain_page;
+      entry_blocked[e] = entry_retiring[e] || lookup_match[e] || hazard(entry_line[e], block_line, block, block_row);
+    end
   end
 
   // HIT ANSWER AND CREDITS
@@ -358,7 +368,7 @@ module spm_bank_lookup
     dma_write = 1'b0;
     dma_full = 1'b0;
     dma_partial = 1'b0;
-    dma_retiring = 1'b0;
+    dma_blocked = 1'b0;
     dma_line = '0;
     dma_mask = '0;
     dma_tag = '0;
@@ -366,7 +376,7 @@ module spm_bank_lookup
       dma_write = dma_write | (dma_head[e] && entry_op[e] == LK_DMA_WRITE);
       dma_full = dma_full | (dma_head[e] && entry_full[e]);
       dma_partial = dma_partial | (dma_head[e] && entry_partial[e]);
-      dma_retiring = dma_retiring | (dma_head[e] && entry_retiring[e]);
+      dma_blocked = dma_blocked | (dma_head[e] && entry_blocked[e]);
       dma_line = dma_line | ({BANK_LINE_BITS{dma_head[e]}} & entry_line[e]);
       dma_mask = dma_mask | ({WORDS{dma_head[e]}} & entry_mask[e]);
       dma_tag = dma_tag | ({LK_TAG_BITS{dma_head[e]}} & entry_tag[e]);
@@ -378,7 +388,7 @@ module spm_bank_lookup
 
   // ACCESS STAGE READ
   assign read_wdata = entry_wdata[read_entry];
-  assign read_be = entry_be[read_entry];
+  assign read_be = entry_be[read_be_entry];
 
   // RETIRE DRAIN
   always_comb begin

@@ -36,8 +36,8 @@ module spm_bank_pages
   output logic [MAP_BITS-1:0] dma_page_map,
   output logic dma_line_full,
 
-  // RETIRING FLAGS FOR THE LOOKUPS
-  output logic [(1<<BANK_PAGE_BITS)-1:0] retiring,
+  // RETIRING PAGE
+  output logic retire_busy,
 
   // SWEEP PAGE
   input  logic [BANK_PAGE_BITS-1:0] sweep_page,
@@ -48,7 +48,6 @@ module spm_bank_pages
   localparam int LINES = 1 << BANK_LINE_BITS;
 
   logic [PAGES-1:0] page_valid;
-  logic [PAGES-1:0] page_retiring;
   logic [MAP_BITS-1:0] page_map [PAGES];
   logic [LINES-1:0] line_full;
   logic [MAPS-1:0] coherent;
@@ -64,18 +63,21 @@ module spm_bank_pages
   logic [BANK_PAGE_BITS-1:0] clear_page;
 
   // PAGE FLAGS
+  // Commands run one at a time, so only the page of the running RETIRE can be retiring, and its
+  // number stays in the command's register until the RETIRE ends. A flag and a compare take the
+  // place of a flag for each page.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_valid <= '0;
-      page_retiring <= '0;
+      retire_busy <= 1'b0;
     end else begin
       if (install)
         page_valid[install_page] <= 1'b1;
       if (retire_start)
-        page_retiring[retire_page] <= 1'b1;
+        retire_busy <= 1'b1;
       if (retire_end) begin
         page_valid[retire_page] <= 1'b0;
-        page_retiring[retire_page] <= 1'b0;
+        retire_busy <= 1'b0;
       end
     end
   end
@@ -126,7 +128,7 @@ module spm_bank_pages
   // QUERIES
   assign core_page_valid = page_valid[core_page];
   assign core_page_map = page_map[core_page];
-  assign core_page_retiring = page_retiring[core_page];
+  assign core_page_retiring = retire_busy && core_page == retire_page;
   assign core_line_full = update_pending && update_line == core_line ? update_value
                         : set_pending && set_line == core_line ? 1'b1
                         : clear_pending && clear_page == core_line[BANK_LINE_BITS-1:2] ? 1'b0
@@ -134,7 +136,6 @@ module spm_bank_pages
 
   assign dma_page_valid = page_valid[dma_line[BANK_LINE_BITS-1:2]];
   assign dma_page_map = page_map[dma_line[BANK_LINE_BITS-1:2]];
-  assign retiring = page_retiring;
 
   assign dma_line_full = update_pending && update_line == dma_line ? update_value
                        : set_pending && set_line == dma_line ? 1'b1

@@ -1,6 +1,8 @@
 // Operation codes, sizes and word-state helpers shared by the units of a bank.
 package spm_bank_pkg;
 
+  import spm_pkg::BANK_LINE_BITS;
+
   // SIZES
   localparam int ROW_BITS = 8;
   localparam int SLOTS = 4;
@@ -62,6 +64,11 @@ package spm_bank_pkg;
       words_touched[w] = |byte_enables[4*w+:4];
   endfunction
 
+  function automatic logic [15:0] words_full(input logic [63:0] byte_enables);
+    for (int w = 0; w < 16; w++)
+      words_full[w] = &byte_enables[4*w+:4];
+  endfunction
+
   function automatic logic [15:0] words_partial(input logic [63:0] byte_enables);
     for (int w = 0; w < 16; w++)
       words_partial[w] = |byte_enables[4*w+:4] && !(&byte_enables[4*w+:4]);
@@ -80,6 +87,18 @@ package spm_bank_pkg;
   function automatic logic [511:0] byte_bits(input logic [63:0] bytes);
     for (int b = 0; b < 64; b++)
       byte_bits[8*b+:8] = {8{bytes[b]}};
+  endfunction
+
+  // An access in the access stage that may allocate a line buffer or rewrite its state row blocks its
+  // line for one cycle. Its write half then takes the next slot.
+  function automatic logic hazard(input logic [BANK_LINE_BITS-1:0] candidate,
+                                  input logic [BANK_LINE_BITS-1:0] held,
+                                  input logic block,
+                                  input logic block_row);
+    if (block_row)
+      hazard = held[BANK_LINE_BITS-1:1] == candidate[BANK_LINE_BITS-1:1];
+    else
+      hazard = block && held == candidate;
   endfunction
 
   // Words in the mask take the new state, the others keep theirs.
