@@ -198,7 +198,9 @@ Where the specifications leave the choice, we decided:
 Status
 ------
 
-The RTL passes Verilator's lint with all warnings on (apart from unused parameters of the shared package) and is read by Yosys through read_slang. It has been simulated only against simple stand-ins of the banks, the L2 and the control port. Those runs covered commit, remap over overlapping and dirty descriptors, unmap, the three refusal causes, TLB misses answered during install, the phase end with held acknowledgements, streams from one and from four banks, REGISTER ids running out, reset during an install, and random sequences of commits against a reference. The project's testbench has not yet been run on this unit.
+The RTL passes Verilator's lint with all warnings on (apart from unused parameters of the shared package) and is read by Yosys through read_slang. It was first simulated against simple stand-ins of the banks, the L2 and the control port. Those runs covered commit, remap over overlapping and dirty descriptors, unmap, the three refusal causes, TLB misses answered during install, the phase end with held acknowledgements, streams from one and from four banks, REGISTER ids running out, reset during an install, and random sequences of commits against a reference. The project's top-level testbench passes its twelve runs on this RTL, both as Verilator reads it and with the unit as Yosys reads it (the sign-off mutant check with no mutant on).
+
+The TLB's entry merge writes each way through a constant part-select under a compare. Yosys writes a part-select at a variable offset on the left of an assignment back out as a part-select that starts at a negative offset, which Verilator reads wrongly. In that reading every TLB write to ways 1 to 3 was lost and a strided install never ended. The placement figures below come from the RTL before this change, which leaves the merge's function as it was.
 
 The first placement missed the clock by 84 ps after synthesis had estimated 6 ps to spare. The worst paths ran from the REGISTER sequence number through the arbiter's choice into the 256-bit beat, from the bank inputs into queue entries placed far from the bank ports, from the arbiter to the dirty counts, and from the control ports to the descriptor macro. The arrival registers, the registered choice terms, the registered dirty count input, the registered commit command and the registered range selection above come from that run.
 

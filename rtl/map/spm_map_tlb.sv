@@ -103,9 +103,15 @@ module spm_map_tlb
     end
   end
 
+  // Each way is written through a constant part-select under a compare. A variable offset here comes
+  // out of synthesis as a part-select from a negative offset, which some simulators read wrongly.
   always_comb begin
     merged_row = sram_rdata;
-    merged_row[pending_way*64 +: 64] = pending_data;
+    for (int w = 0; w < WAYS; w++) begin
+      if (pending_way == 2'(w)) begin
+        merged_row[64*w +: 64] = pending_data;
+      end
+    end
   end
 
   // LOOKUP ARBITRATION
