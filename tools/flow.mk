@@ -69,3 +69,5 @@ define run_abstract
 	sed 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(call results_dir,$(1))/$(1).lef > $(BUILD)/views/$(1).lef
 	cp $(call results_dir,$(1))/$(1)_typ.lib $(BUILD)/views/$(1).slow.lib
 endef
+
+include tools/equiv.mk

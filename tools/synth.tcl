@@ -45,7 +45,8 @@ set_clock_gating -auto -cells ICGx1_ASAP7_75t_L
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $env(SYNTH_OUTPUT_DIR)/stages
 
 # REPORTS
 set out $env(SYNTH_OUTPUT_DIR)
