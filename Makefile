@@ -79,13 +79,17 @@ $(1)-check: $(1)-place
 	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/views/$$(part).lef)
 	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-check
+# The last netlist that the flow writes, against the RTL.
+$(1)-equiv: $(1)-place
+	$$(call run_equiv,$(1))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-check $(1)-equiv
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
 # TARGETS FOR ONE LEVEL
-synth floorplan place abstract check: %: $(LEVEL)-%
+synth floorplan place abstract check equiv: %: $(LEVEL)-%
 
 all: $(foreach level,$(LEVELS),$(level)-check)
 
@@ -93,6 +97,42 @@ all: $(foreach level,$(LEVELS),$(level)-check)
 check-cases:
 	! $(PYTHON) scripts/check_floorplan.py --level spm_bank --def tests/cases/bank_floorplan_faults.def
 	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_over_limit.v
+	$(call run_equiv_fault_case,tests/cases/equiv_fault)
 
-.PHONY: synth floorplan place abstract check all check-cases
+.PHONY: synth floorplan place abstract check equiv all check-cases
 .DEFAULT_GOAL := all
+
+# CONTINUOUS INTEGRATION
+# The sign-off command judges the bench, the early constraints and taps; the project's own checks
+# hold the placed design to the floorplan and scan targets.
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+ci-function:
+	$(SIGNOFF) lock
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(level).function &&) true
+
+ci-early: all
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/$(level).place.def -j $(THREADS) --out $(BUILD)/signoff/$(level).early &&) true
+
+ci-equiv: all
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-equiv &&) true
+
+ci: ci-function check-cases ci-early ci-equiv
+
+.PHONY: ci ci-function ci-early ci-equiv
+
+# LAYOUT PICTURES
+# Committed under doc/images; each is made from the level's placed database.
+image_lefs = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
+  $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef \
+  $(wildcard $(BUILD)/views/*.lef)
+
+%-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs)' IMAGE_DEF=$(BUILD)/$*/$*.place.def \
+	  IMAGE_FILE=doc/images/$*.png IMAGE_RESOLUTION=$(if $(filter spm_top,$*),0.5,0.2) \
+	  openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+
+images: $(foreach level,$(LEVELS),$(level)-image)
+
+.PHONY: images

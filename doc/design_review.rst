@@ -114,7 +114,7 @@ Second review
      - A DMA write to a page being retired hits its still-valid reverse tag after that line was written back, is acknowledged, and is then cleared with the page; the directory names the cluster as owner of data that no longer exists.
      - serious
      - A page is marked retiring before its first writeback, and core and DMA requests to it wait, whatever their map index, until its tags are cleared; snoops are served throughout.
-     - ``remap``
+     - ``dma``
    * - DR-18
      - A store accepted just before the phase-end command generates its REGISTER after it; with the L2 withholding credits, the phase ends while that REGISTER is still queued.
      - serious
