@@ -23,22 +23,23 @@ wire of up to about 1 mm has a register at both ends.
        credits, phase-end hold and ``xb_drained``
    * - spm_xbar_rsp
      - u_xbar_rsp
-     - two response slots a bank, round robin a core among the banks, crossbar response register,
-       response credits
+     - three response slots a bank, which take every response, round robin a core among the banks,
+       crossbar response register, response credits
    * - spm_l2_port
      - u_l2
-     - l2_req output register, l2_rsp input register, a fill register for each bank, acknowledges
-       to the map unit, l2_rsp credits
+     - l2_req output register, l2_rsp input register, two fill registers for each bank,
+       acknowledges to the map unit, l2_rsp credits
    * - spm_snoop_port
      - u_snoop
      - snoop queue, l2_snp credits, snoop answer slots, l2_snprsp output register and its credits
    * - spm_dma
      - u_dma
-     - AXI4 slave, burst to line split, write assembly, DMA answer slots, R and B registers
+     - AXI4 slave, read address registers, burst to line split, write assembly, DMA answer slots,
+       R and B registers
    * - spm_lookup
      - u_lookup
-     - a lookup register for each bank (``fb_lk``), lookup credits of the four banks, hit
-       pipeline
+     - the lookup register (``fb_lk``), two write data stages for each bank, lookup credits of the
+       four banks, hit and answer registers for each bank, hit pipeline
    * - spm_answer
      - in u_snoop and u_dma
      - four answer slots, reserved before a lookup, each taking the beats of its own bank, drained
@@ -60,8 +61,8 @@ Latency
 -------
 
 Edge 0 is the edge on which a port takes the request. A register loaded on edge N drives the port
-in cycle N + 1, and the receiver samples it on edge N + 1. The figures are by construction, with
-the bank stages of the Plan. The top-level testbench measures them.
+after edge N, and the receiver samples it on edge N + 1. The figures are by construction, with the
+bank stages of the Plan. The top-level testbench measures them.
 
 .. list-table:: Load hit, uncontended
    :header-rows: 1
@@ -85,10 +86,13 @@ the bank stages of the Plan. The top-level testbench measures them.
      - bank read register (``xb_rsp``)
      - bank
    * - 5
-     - crossbar response register
+     - response slot at the crossbar
      - top
    * - 6
-     - response output register, ``rsp_valid`` sampled by the core on edge 7
+     - crossbar response register
+     - top
+   * - 7
+     - response output register, ``rsp_valid`` high after edge 7 and sampled by the core on edge 8
      - top
 
 .. list-table:: Snoop hit (FWD_READ) and DMA read hit of one line, uncontended
@@ -98,7 +102,8 @@ the bank stages of the Plan. The top-level testbench measures them.
      - register
      - level
    * - 0
-     - lookup register of each bank (``fb_lk``), loaded from the l2_snp or dma_ar pins
+     - lookup register (``fb_lk``) beside the L2 and DMA pins, loaded from the l2_snp pins or the
+       read address registers
      - top
    * - 1
      - bank ``fb_`` input register
@@ -116,14 +121,167 @@ the bank stages of the Plan. The top-level testbench measures them.
      - ``fb_rsp`` beat 0, beat 1
      - bank
    * - 7, 8
+     - answer register of the bank, beat 0, beat 1
+     - top
+   * - 8, 9
      - l2_snprsp (or R) output register, beat 0, beat 1
      - top
 
-The second beat is sampled on edge 9, one cycle inside the limit of 10, and that cycle is left
-to contention at bank arbitration. The top adds no cycle beyond the Plan's: a snoop or an AR that
-finds the lookup bus free goes straight from the pins into the lookup registers, and the first
-beat of an answer goes straight from the bank's ``fb_rsp`` into the output register while its slot
-is the oldest.
+The answer register adds one edge to the snoop and DMA paths and the response slot one edge to the
+load path. Both were added so that no path runs from a far partition pin through logic in the same
+cycle (see Timing of the long wires below). A snoop or an AR that finds the lookup bus free goes
+straight into the lookup register, and the first beat of an answer goes straight from the answer
+register into the output register while its slot is the oldest.
+
+.. list-table:: Latency figures of the testbench (workload and snoop runs of this RTL)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - now
+     - limit
+   * - load_hit_latency_cycles
+     - 6
+     - 7
+     - 7
+   * - snoop_hit_latency_cycles
+     - 7
+     - 8
+     - 10
+   * - dma_hit_latency_cycles
+     - 7
+     - 8
+     - 10
+   * - snoop and DMA hit against a core partial write (snoop run)
+     - 9, 9
+     - 10, 10
+     - 10
+
+A partial write holds bank arbitration for two cycles, so a contended snoop or DMA hit takes two
+cycles more than an uncontended one. The answer register therefore uses the last spare cycle of the
+snoop and DMA paths, and the lookup path keeps its single register between the pins and the banks.
+
+Timing of the long wires
+------------------------
+
+The first placements of the top missed by 800 to 1,100 ps. Nearly every failing path ran from a
+far partition pin, or to one, and either crossed the die through logic in the same cycle or was
+buffered far above the Plan's 0.55 ns/mm. We changed the RTL where a path had logic behind a long
+wire, and the layout settings where the wires themselves were slow.
+
+RTL, with the latency it costs:
+
+- Each bank's ``fb_rsp`` and ``fb_lk_hit`` are registered on arrival, beside the answer slots
+  (snoop and DMA hit one cycle more). The answer slots' multiplexers, the bypass into the output
+  registers and ``head_take`` had run behind 550 um of wire from u_bank3 (worst -1,103 ps).
+- Bank responses land in three slots beside the crossbar before arbitration (load hit one cycle
+  more, three response credits instead of two). The per-core arbitration had run behind the wire
+  from u_bank3 and u_bank0 (-404 ps).
+- The fill data pass two registers for each bank (fills one cycle later), and the DMA write data
+  two stages for each bank (a write line one cycle later, and a write burst at two beats in four
+  cycles instead of three). Both had one register stage over the whole wire, with the fill decode on
+  the far registers' enables (-775 and -515 ps).
+- The read address registers hold the AR payload, the lookup header is chosen by registers, and
+  the lookup register stands by the pins and drives the banks. The pins had reached the far lookup
+  copies through the grant (-366 and -318 ps). No latency.
+- ``xb_drained`` is read from ``req_ready`` and not from the request pins (-224 ps), the core
+  entries keep the bank bits undecoded, and each partition's reset passes two registers of its own
+  (-112 ps). No latency.
+
+Layout settings:
+
+- Estimates use M4 to M7 for signal wires, in a hook of the top's layout settings, where the
+  platform's values stand for a mix of all layers. The flow's detailed placement step reads the
+  platform's values again, so its report is the more pessimistic of the two.
+- Rows stop 6 um short of the partitions' sides, so the 11.8 um channels between the banks hold no
+  cell. 7,762 cells had stood there, and buffers in them drew wires through the channels.
+- The target density is about 0.4 instead of 0.26. At 0.26 the registers of the north pins of
+  u_bank1 and u_bank2 found no room in the channel below u_map and spilled across the banks into
+  the south strip, so their wires crossed the bank row twice.
+- The L2 and DMA pins stay west of u_map. With them above its middle (run 3) the L2 and DMA logic
+  spread along the band above u_map, its own paths missed by up to 400 ps and the lookup register
+  missed u_bank0 by 680 ps, so we went back.
+
+.. list-table:: Placement of the top, worst setup slack (ns) and total negative slack (ns)
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS, platform wire values
+     - TNS
+     - WNS, M4 to M7
+     - TNS
+   * - earlier run
+     - before this work
+     - -1.103
+     - -3,148
+     -
+     -
+   * - top_place2 run 1
+     - channel blockages, M4 to M7 estimates (failed in detailed placement, figures before it)
+     -
+     -
+     - -0.923
+     - -2,110
+   * - top_place2 run 2
+     - the RTL above with one write data stage, without the core decode and the lookup header
+       choice, no rows in the channels, density 0.4
+     - -0.735
+     - -31.2
+     - -0.495
+     - -15.9
+   * - top_place2 run 3
+     - L2 and DMA pins above u_map, two R registers, core decode, lookup header choice
+     - -0.921
+     - -343
+     - -0.683
+     - -172
+   * - top_place2 run 4
+     - pins and R register as in run 2, two write data stages
+     - -0.670
+     - -27.4
+     - -0.404
+     - -11.9
+
+Each run placed the banks as their RTL stood at the time, so the bank views differ slightly between
+runs.
+
+The top still misses after run 4. Its worst paths (M4 to M7 estimates, slack in ps) all join the
+north pins of u_bank3 to the L2 and DMA logic west of u_map:
+
+.. list-table:: Worst paths of run 4
+   :header-rows: 1
+
+   * - path
+     - slack
+     - what limits it
+   * - ``fb_rsp`` of u_bank3 to its answer register
+     - -404
+     - wire alone, 1,220 um of buffered route for 520 um of distance
+   * - DMA write assembly to the first write data stage
+     - -376
+     - wire alone, the stage stands near u_bank3
+   * - l2_rsp input register to the first fill register
+     - -244
+     - wire alone
+   * - lookup register to ``fb_lk`` of u_bank3
+     - -108
+     - wire into the partition's 540 ps input budget
+   * - ``core3_req_valid`` to ``req_ready`` and the entry valids
+     - -77
+     - pins to the core port's registers
+   * - ``dma_rready`` to the R register's enable
+     - -46
+     - pin to 256 enables
+
+The buffered routes from the north pins of u_bank2 and u_bank3 to the logic west of u_map do not run
+in the 10 um channel below u_map or in the band above it. The estimates take horizontal layers
+under u_map's span as closed, so the wires drop across u_bank2 to the south strip, run west and
+climb across u_bank1, about 1.2 ns for the far bank. The same paths measured from -74 to -404 ps
+over runs 2 and 4, so their figures move with placement. A register stage can no longer be added
+on the snoop and DMA paths, whose contended figures are at the limit of 10, so the route under u_map
+itself has to be mended.
+
 
 Crossbar
 --------
@@ -133,8 +291,9 @@ pointer. ``req_ready`` comes from a register and is high whenever an entry will 
 edge, so a request is taken on every edge in which the oldest leaves, and none is lost when it
 waits. The entry under the write pointer takes the pins on every edge on which ``req_ready`` is
 high, whether ``req_valid`` is high or not. The late request pins (530 ps) then reach only the
-valid bits and the pointer, not the enables of 600 registers. The port decodes the bank from
-``offset[9:8]`` on entry, so arbitration starts from registers alone.
+valid bits and the pointer, not the enables of 600 registers. The entry keeps ``offset[9:8]`` and
+the bank is decoded behind it, so the request pins reach no decoder and arbitration starts from
+registers alone.
 
 For each bank a round-robin arbiter picks one of the cores whose head names that bank, provided the
 bank has returned a request credit (4 after its sweep). The arbiters keep a mask of the requesters
@@ -142,37 +301,42 @@ after the last one granted, so that a choice is two priority picks side by side.
 multiplexer into the bank's crossbar register and leaves its core port. One core's requests to one
 bank leave in order, so a core's accesses to one line are served in order.
 
-Responses arrive from the four banks in cycle 5. Each bank has two response slots at the crossbar.
-A core's arbiter chooses among the banks whose oldest response (the oldest slot, or the arriving
-response when the slots are empty) is for that core. The winner goes into the crossbar response
-register. An arriving response is written into the slot under its bank's write pointer whether it
-wins or not, and only the pointers follow the arbitration, so the grant drives no slot enable. A
+Responses arrive from the four banks after edge 4. Each bank has three response slots beside the
+crossbar, and every response lands in one of them on edge 5, so the wire from a far bank ends in a
+register and no arbitration runs behind it. A core's arbiter chooses among the banks whose oldest slot
+holds a response for that core. The winner goes into the crossbar response register. The slot under a
+bank's write pointer takes the bank's pins on every edge unless all three slots are full, and the
+bank's valid moves only the pointer, so neither the valid nor the grant drives a slot enable. A
 response credit returns to the bank for each response taken, and the crossbar grants the bank its
-two credits once the bank's ``mu_ready`` is high.
+three credits once the bank's ``mu_ready`` is high.
 
-- The bank counts a credit in the cycle in which it arrives (Partition interfaces), so a credit
-  spent on edge N returns on edge N + 2 when its response is taken at once. Two credits keep one
-  response a cycle going from every bank.
-- Credits bound the responses held and arriving for a bank to two, so the slot under the write
+- The bank counts a credit in the cycle in which it arrives (Partition interfaces). A credit spent
+  on edge N lands with its response on edge N + 1, is returned on edge N + 2 when the response is
+  taken at once, and can be spent again on edge N + 3. Three credits keep one response a cycle going
+  from every bank, so ``bank_accesses_per_cycle`` stays at 1.000.
+- Credits bound the responses held and arriving for a bank to three, so the slot under the write
   pointer is always free when a response arrives. An assertion checks it.
 - Each bank also holds four responses of its own, so slots beyond the credit loop would add only
-  storage. Four slots a bank were 8,300 registers.
+  storage.
 
 ``xb_hold`` is registered at the crossbar. While it is high the core ports take no request, and
 the accepted ones drain. ``xb_drained`` is a register, high when the hold has been seen, no core
-port holds or is taking a request and no crossbar register is full, so the last request is then
-in its bank's input register. It is valid from the third cycle of the hold on.
+port holds a request or has ``req_ready`` high, and no crossbar register is full, so the last
+request is then in its bank's input register. It is read from registers alone, not from the late
+request pins, and is valid from the third cycle of the hold on.
 
 L2 channels
 -----------
 
 - l2_req is ``fab_req`` one cycle later from an output register, and ``l2_req_credit`` reaches
   ``fab_req_credit`` through a register.
-- l2_rsp enters an input register. A DATA beat goes to the fill register of the bank in
-  ``tid[6:5]``, with ``fb_fill_valid`` and ``fb_fill_tag`` from ``tid[4:0]``. Each bank has its own
-  fill register, which can stand beside its pins, so no register drives the row of banks. The
-  second beat has no header, so it takes the first beat's tid. REG_ACK and WB_ACK go to
-  ``fab_ack`` from a register.
+- l2_rsp enters an input register. A DATA beat goes to the fill registers of the bank in
+  ``tid[6:5]``, with ``fb_fill_valid`` and ``fb_fill_tag`` from ``tid[4:0]``. Each bank has two
+  fill registers of its own in a row, the second beside its pins, so the wire to a far bank has a
+  register on the way. They take every beat and only their valid says whose beat it is, so no
+  bank's decode reaches a register's enable. A fill reaches the bank one edge later than with one
+  register, which costs the fill interval about 0.03 cycles. The second beat has no header, so it
+  takes the first beat's tid. REG_ACK and WB_ACK go to ``fab_ack`` from a register.
 - Every l2_rsp beat leaves the input register in the next cycle, so its credit returns at once.
   The 8 credits are granted one a cycle once the core domain is ready (STATUS.READY).
 
@@ -182,11 +346,18 @@ Snoops
 Snoops enter a queue of four entries beside the pins, and the 4 l2_snp credits are granted once the
 core domain is ready. A credit returns when a snoop leaves the queue for the lookup bus.
 
-A lookup needs a credit from every bank and a free answer slot. Each bank has its own lookup
-register, loaded with the same lookup, so that each can stand beside its bank's pins and no
-register drives the row of banks. A pipeline of three registers follows the lookup, so that the
-four ``fb_lk_hit`` of a lookup are read with its tag. Each bank's ``fb_lk_credit`` is registered
-before it is counted, which lengthens the credit loop by one cycle and changes no latency.
+A lookup needs a credit from every bank and a free answer slot. The lookup register stands beside
+the L2 and DMA pins, where the lookup is chosen, and drives the four banks' ``fb_lk`` pins, which
+the partition's input budget allows for the farthest bank. Its header follows the chosen side in
+every cycle. The side is the snoop's whenever a snoop waits or the DMA makes no claim, which is
+exactly when a sent lookup is a snoop, so the header is chosen by registers and the late
+``l2_snp_valid`` reaches only the valid. The DMA write data and byte enables reach
+each bank through two stages of its own, which follow their inputs in every cycle. A full write
+line waits one cycle before its lookup is sent, so the assembled line stands in its registers from
+two cycles before the grant, and the stages bring it to the banks with the lookup. Each bank's ``fb_lk_hit`` and ``fb_rsp`` are registered on arrival beside the answer
+slots, and a pipeline of four registers follows the lookup, so that the four hits of a lookup are
+read with its tag. Each bank's ``fb_lk_credit`` is registered before it is counted, which lengthens
+the credit loop by one cycle and changes no latency.
 
 A snoop waiting in the queue goes before a DMA line. A DMA line that the DMA registers already
 offer (``arready`` raised, or a line of a burst held) goes before a snoop that arrives at the pins
@@ -195,9 +366,10 @@ one side only, since the L2 and DMA pins and their logic stand apart. An unconte
 goes straight from the pins into the lookup registers.
 
 When no bank hits, the slot holds a SNP_NACK (mask zero). Otherwise the slot records the bank. A
-bank answers at least two cycles after its hit, so each slot takes the beats of its own bank
-through a multiplexer that registers select, and only the valid and tag of the arriving beat
-decide when. An assertion checks that an answer comes only from the bank that hit.
+bank answers at least two cycles after its hit, and the hit and the answer registers delay both by
+one edge, so each slot takes the beats of its own bank through a multiplexer that registers select,
+and only the valid and tag of the arriving beat decide when. An assertion checks that an answer
+comes only from the bank that hit.
 
 Answers leave in the order the snoops were taken. This keeps the per-line order of the
 Interface specification without comparing lines, and it adds no dependency on the L2, because a
@@ -218,14 +390,17 @@ handshake of its last beat.
   beats with SLVERR and zero data, a write takes its beats and answers SLVERR, and no line is
   looked up.
 - A read burst is split into lines. A line asks for the words of its beats in the burst (words 0
-  to 7, 8 to 15, or both) with DMA_READ. The first line's lookup leaves from the AR pins on the AR
-  handshake, and later lines leave from the burst registers, one a cycle while slots and credits
-  allow. Both beats of every line come back, and a beat outside the burst is dropped.
+  to 7, 8 to 15, or both) with DMA_READ. The read address registers follow the AR pins until
+  ``arready`` rises. AXI4 holds ``arvalid`` and the address until the handshake, so a raised
+  ``arready`` is the handshake, and the first line's lookup leaves from these registers on it,
+  without a path from the pins to the lookup register. An assertion checks that the pins still hold
+  the registered address. Later lines leave from the burst registers, one a cycle while slots and
+  credits allow. Both beats of every line come back, and a beat outside the burst is dropped.
 - A write burst assembles each line from its beats in two half-line registers and sends it with
   DMA_WRITE, the line's 512 data bits and its 64 byte enables. A half that the burst does not
-  write has its byte enables clear. ``wready`` falls while a full line waits for the lookup bus, so
-  a long burst runs at two beats in three cycles. The data and byte-enable parts of the lookup
-  registers load whenever a full line waits, not on the grant, since the line cannot change then.
+  write has its byte enables clear. ``wready`` falls while a full line waits for the lookup bus, and
+  a full line waits at least one cycle for the write data stages (see Snoops), so a long burst runs
+  at two beats in four cycles.
 - ``wready`` is computed from the W beats alone, because only they change the count of a write
   burst, and not from ``rready`` or ``bready``.
 - Answers drain in order. A line that no bank holds gives DECERR (read data zero). ``bresp`` is
@@ -287,8 +462,9 @@ Resets
 rst_n is registered on entry in clk beside its pin on the west edge. No register there reaches the
 far side of the die in one cycle, so the registered reset passes a second register for each unit of
 the top (each core port, both halves of the crossbar, the L2, snoop and DMA ports, the lookup and
-the bridge), which stands beside its unit. The banks and the map unit take a third register each, so
-they enter and leave reset one cycle after the top's units. The top's units ignore the partitions
+the bridge), which stands beside its unit. The banks and the map unit take two registers each on
+the way from the rst_n register, whose reset pins lie up to 1 mm away, so they enter and leave reset
+one cycle after the top's units. The top's units ignore the partitions
 while in reset, and the partitions grant no credit until their sweep ends. ctrl_rst_n is registered in ctrl_clk and resets the control registers alone,
 including the staged words, as the Interface specification asks. Both are synchronous, and only
 control state is reset: valids, pointers, counters, credits, readies and the strobes. Data
@@ -312,8 +488,8 @@ Decisions
 
 Where the Interface specification and the Partition interfaces leave a choice, we decided:
 
-- The response output register loads on edge 6, so ``rsp_valid`` is sampled on edge 7 as in the
-  Plan's load table.
+- The response output register loads on edge 7, so ``rsp_valid`` is high after edge 7, as the
+  Interface specification states for a load hit.
 - A bank sends the two ``fb_rsp`` beats of a DATA answer in consecutive cycles. The snoop path
   relies on it to send SNP_DATA back to back without losing a cycle, and an assertion in
   spm_snoop_port checks it.
@@ -327,29 +503,33 @@ Where the Interface specification and the Partition interfaces leave a choice, w
   line.
 - W beats wait for their AW. ``wlast`` is checked by an assertion and the burst length decides.
 
-Synthesis of the top with the partitions as black boxes gives 26,665 registers and 86,453 cells
-(synthesis report of the top's second placement run with this RTL, against 28,082 and 101,783 with
-four response slots a bank and one lookup and one fill register for all banks). Nearly all registers hold 512-bit and 256-bit data.
+Synthesis of the top with the partitions as black boxes gives 33,098 registers and 80,927 cells
+(synthesis report of top_place2 run 4), against 26,665 and 86,453 before the register stages of
+Timing of the long wires. The stages add about 6,000 registers, and most of them follow their
+inputs in every cycle, which saves the enable multiplexers of the copies they replace. Nearly all
+registers hold 512-bit and 256-bit data.
 
 .. list-table:: Data registers of the top (bits, from the RTL)
    :header-rows: 1
 
    * - registers
      - bits
-   * - core port request entries, 2 x 600 a core
-     - 4,800
+   * - core port request entries, 2 x 598 a core
+     - 4,784
    * - core port response output registers, 517 a core
      - 2,068
    * - crossbar registers, 598 a bank
      - 2,392
-   * - crossbar response slots, 2 x 519 a bank
-     - 4,152
+   * - crossbar response slots, 3 x 519 a bank
+     - 6,228
    * - crossbar response registers, 517 a core
      - 2,068
-   * - lookup registers, 632 a bank
-     - 2,528
-   * - fill registers, 263 a bank
-     - 1,052
+   * - lookup register, 55 bits, and write data stages, 2 x 576 a bank
+     - 4,663
+   * - fill registers, 2 x 263 a bank
+     - 2,104
+   * - answer registers, 279 a bank
+     - 1,116
    * - answer slots, 4 for snoops and 4 for DMA, 512 data bits each
      - about 4,400
 

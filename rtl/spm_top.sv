@@ -152,11 +152,12 @@ module spm_top
 
   // RESET REGISTERS
   logic rst_n_q;
-  logic partition_rst_n_q;
   logic [CORES-1:0] core_rst_n_q;
   logic xbar_req_rst_n_q;
   logic xbar_rsp_rst_n_q;
+  logic [BANKS-1:0] bank_path_rst_n_q;
   logic [BANKS-1:0] bank_rst_n_q;
+  logic map_path_rst_n_q;
   logic map_rst_n_q;
   logic l2_rst_n_q;
   logic snoop_rst_n_q;
@@ -173,7 +174,7 @@ module spm_top
   core_request_t [CORES-1:0] head_request;
   logic [CORES-1:0] head_pop;
   logic [CORES-1:0] core_holding;
-  logic [CORES-1:0] core_accepting;
+  logic [CORES-1:0] core_ready;
   logic [CORES-1:0] core_rsp_valid;
   core_response_t [CORES-1:0] core_rsp;
   logic [BANKS-1:0] xb_req_valid;
@@ -222,6 +223,7 @@ module spm_top
   logic [BANKS-1:0][BE_BITS-1:0] lk_be;
   logic [BANKS-1:0] lk_credit;
   logic [BANKS-1:0] lk_hit;
+  lookup_answer_t [BANKS-1:0] bank_answer;
   lookup_answer_t [BANKS-1:0] answer;
   logic resolve_valid;
   logic [LK_TAG_BITS-1:0] resolve_tag;
@@ -297,12 +299,12 @@ module spm_top
   // RESET REGISTERS
   // Both resets are synchronous and registered on entry. rst_n enters on the west edge, and no register
   // there reaches the far side of the die in one cycle, so the registered rst_n passes a second register
-  // for each unit, which stands beside that unit. The partitions, to the far east, take a third register
-  // of their own and so enter and leave reset one cycle after the top's units. Their clearing sweep keeps
-  // them from granting a credit long after that, and the top's units ignore them while in reset.
+  // for each unit, which stands beside that unit. The partitions, whose reset pins lie up to 1 mm from
+  // the rst_n pin, take two registers of their own on the way and so enter and leave reset one cycle after
+  // the top's units. Their clearing sweep keeps them from granting a credit long after that, and the top's
+  // units ignore them while in reset.
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
-    partition_rst_n_q <= rst_n_q;
   end
 
   always_ff @(posedge clk) begin
@@ -314,8 +316,10 @@ module spm_top
     dma_rst_n_q <= rst_n_q;
     lookup_rst_n_q <= rst_n_q;
     bridge_rst_n_q <= rst_n_q;
-    bank_rst_n_q <= {BANKS{partition_rst_n_q}};
-    map_rst_n_q <= partition_rst_n_q;
+    bank_path_rst_n_q <= {BANKS{rst_n_q}};
+    bank_rst_n_q <= bank_path_rst_n_q;
+    map_path_rst_n_q <= rst_n_q;
+    map_rst_n_q <= map_path_rst_n_q;
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -353,7 +357,7 @@ module spm_top
     .head_request(head_request[0]),
     .head_pop(head_pop[0]),
     .holding(core_holding[0]),
-    .accepting(core_accepting[0]),
+    .ready(core_ready[0]),
     .xb_rsp_valid(core_rsp_valid[0]),
     .xb_rsp(core_rsp[0])
   );
@@ -379,7 +383,7 @@ module spm_top
     .head_request(head_request[1]),
     .head_pop(head_pop[1]),
     .holding(core_holding[1]),
-    .accepting(core_accepting[1]),
+    .ready(core_ready[1]),
     .xb_rsp_valid(core_rsp_valid[1]),
     .xb_rsp(core_rsp[1])
   );
@@ -405,7 +409,7 @@ module spm_top
     .head_request(head_request[2]),
     .head_pop(head_pop[2]),
     .holding(core_holding[2]),
-    .accepting(core_accepting[2]),
+    .ready(core_ready[2]),
     .xb_rsp_valid(core_rsp_valid[2]),
     .xb_rsp(core_rsp[2])
   );
@@ -431,7 +435,7 @@ module spm_top
     .head_request(head_request[3]),
     .head_pop(head_pop[3]),
     .holding(core_holding[3]),
-    .accepting(core_accepting[3]),
+    .ready(core_ready[3]),
     .xb_rsp_valid(core_rsp_valid[3]),
     .xb_rsp(core_rsp[3])
   );
@@ -449,7 +453,7 @@ module spm_top
     .head_request(head_request),
     .head_pop(head_pop),
     .core_holding(core_holding),
-    .core_accepting(core_accepting),
+    .core_ready(core_ready),
     .bank_valid(xb_req_valid),
     .bank_core(xb_req_core),
     .bank_request(xb_req),
@@ -523,12 +527,12 @@ module spm_top
     .fb_lk_be(lk_be[0]),
     .fb_lk_credit(lk_credit[0]),
     .fb_lk_hit(lk_hit[0]),
-    .fb_rsp_valid(answer[0].valid),
-    .fb_rsp_beat(answer[0].beat),
-    .fb_rsp_tag(answer[0].tag),
-    .fb_rsp_status(answer[0].status),
-    .fb_rsp_mask(answer[0].mask),
-    .fb_rsp_data(answer[0].data)
+    .fb_rsp_valid(bank_answer[0].valid),
+    .fb_rsp_beat(bank_answer[0].beat),
+    .fb_rsp_tag(bank_answer[0].tag),
+    .fb_rsp_status(bank_answer[0].status),
+    .fb_rsp_mask(bank_answer[0].mask),
+    .fb_rsp_data(bank_answer[0].data)
   );
 
   spm_bank u_bank1 (
@@ -585,12 +589,12 @@ module spm_top
     .fb_lk_be(lk_be[1]),
     .fb_lk_credit(lk_credit[1]),
     .fb_lk_hit(lk_hit[1]),
-    .fb_rsp_valid(answer[1].valid),
-    .fb_rsp_beat(answer[1].beat),
-    .fb_rsp_tag(answer[1].tag),
-    .fb_rsp_status(answer[1].status),
-    .fb_rsp_mask(answer[1].mask),
-    .fb_rsp_data(answer[1].data)
+    .fb_rsp_valid(bank_answer[1].valid),
+    .fb_rsp_beat(bank_answer[1].beat),
+    .fb_rsp_tag(bank_answer[1].tag),
+    .fb_rsp_status(bank_answer[1].status),
+    .fb_rsp_mask(bank_answer[1].mask),
+    .fb_rsp_data(bank_answer[1].data)
   );
 
   spm_bank u_bank2 (
@@ -647,12 +651,12 @@ module spm_top
     .fb_lk_be(lk_be[2]),
     .fb_lk_credit(lk_credit[2]),
     .fb_lk_hit(lk_hit[2]),
-    .fb_rsp_valid(answer[2].valid),
-    .fb_rsp_beat(answer[2].beat),
-    .fb_rsp_tag(answer[2].tag),
-    .fb_rsp_status(answer[2].status),
-    .fb_rsp_mask(answer[2].mask),
-    .fb_rsp_data(answer[2].data)
+    .fb_rsp_valid(bank_answer[2].valid),
+    .fb_rsp_beat(bank_answer[2].beat),
+    .fb_rsp_tag(bank_answer[2].tag),
+    .fb_rsp_status(bank_answer[2].status),
+    .fb_rsp_mask(bank_answer[2].mask),
+    .fb_rsp_data(bank_answer[2].data)
   );
 
   spm_bank u_bank3 (
@@ -709,12 +713,12 @@ module spm_top
     .fb_lk_be(lk_be[3]),
     .fb_lk_credit(lk_credit[3]),
     .fb_lk_hit(lk_hit[3]),
-    .fb_rsp_valid(answer[3].valid),
-    .fb_rsp_beat(answer[3].beat),
-    .fb_rsp_tag(answer[3].tag),
-    .fb_rsp_status(answer[3].status),
-    .fb_rsp_mask(answer[3].mask),
-    .fb_rsp_data(answer[3].data)
+    .fb_rsp_valid(bank_answer[3].valid),
+    .fb_rsp_beat(bank_answer[3].beat),
+    .fb_rsp_tag(bank_answer[3].tag),
+    .fb_rsp_status(bank_answer[3].status),
+    .fb_rsp_mask(bank_answer[3].mask),
+    .fb_rsp_data(bank_answer[3].data)
   );
 
   // MAP UNIT
@@ -956,9 +960,11 @@ module spm_top
     .lk_be(lk_be),
     .lk_credit(lk_credit),
     .lk_hit(lk_hit),
+    .bank_answer(bank_answer),
     .resolve_valid(resolve_valid),
     .resolve_tag(resolve_tag),
-    .resolve_hit(resolve_hit)
+    .resolve_hit(resolve_hit),
+    .answer(answer)
   );
 
   // CONTROL REGISTERS

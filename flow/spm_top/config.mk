@@ -27,7 +27,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros_top.tcl
 export PARTITION_CHANNEL = 11.88
 export PARTITION_EAST_MARGIN = 10.80
 export MAP_ROW_GAP = 9.99
-export MACRO_ROWS_HALO_X = 1
+# Rows stop 6 um short of the partitions' sides, so the channels between the banks hold no rows and no
+# cell. The top's wires cross the banks on M7 and run along the strips, and repair buffers that stood in a
+# channel drew long wires through it.
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
@@ -37,9 +40,13 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
 
 # PLACEMENT
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics_top.tcl
+# Cells take about a twentieth of the free area. At a target density of 0.26 the registers beside the
+# partitions' pins found too little room in the channel below u_map and spilled across the banks into the
+# south strip, so cells may gather to about 0.4 where they belong.
+export PLACE_DENSITY_LB_ADDON = 0.35
 # The top's repairs buffer long wires across the strips. Taking those buffers and inverters in LVT
 # keeps the SLVT share within the specification's 28%, which SLVT repair buffers broke (29.5%).
-export PLACE_DENSITY_LB_ADDON = 0.20
 export REPAIR_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # The top's own chains take the scan ports that the RTL does not pass to a partition, in order:

@@ -29,7 +29,7 @@ module spm_core_port
   output core_request_t head_request,
   input  logic head_pop,
   output logic holding,
-  output logic accepting,
+  output logic ready,
 
   // FROM THE CROSSBAR
   input  logic xb_rsp_valid,
@@ -39,10 +39,10 @@ module spm_core_port
   logic ready_q;
   logic push;
   core_request_t incoming;
-  logic [BANKS-1:0] incoming_bank;
+  logic [1:0] incoming_bank;
   logic [1:0] entry_valid_q;
   core_request_t [1:0] entry_q;
-  logic [1:0][BANKS-1:0] entry_bank_q;
+  logic [1:0][1:0] entry_bank_q;
   logic read_q;
   logic write_q;
   logic [1:0] entry_valid_next;
@@ -57,11 +57,7 @@ module spm_core_port
   assign incoming.id = req_id;
   assign incoming.wdata = req_wdata;
   assign incoming.be = req_be;
-
-  always_comb begin
-    incoming_bank = '0;
-    incoming_bank[req_offset[9:8]] = 1'b1;
-  end
+  assign incoming_bank = req_offset[9:8];
 
   // REQUEST ENTRIES
   // The pins are written into the entry under the write pointer in every cycle in which req_ready is
@@ -106,10 +102,15 @@ module spm_core_port
 
   assign req_ready = ready_q;
   assign head_valid = entry_valid_q[read_q];
-  assign head_bank = entry_bank_q[read_q];
+
+  always_comb begin
+    head_bank = '0;
+    head_bank[entry_bank_q[read_q]] = 1'b1;
+  end
+
   assign head_request = entry_q[read_q];
   assign holding = |entry_valid_q;
-  assign accepting = push;
+  assign ready = ready_q;
 
   // RESPONSE OUTPUT REGISTER
   always_ff @(posedge clk) begin

@@ -80,6 +80,11 @@ module spm_dma
   // ADDRESS CHANNELS
   logic aw_ready_q;
   logic ar_ready_q;
+  logic [ID_BITS-1:0] ar_id_q;
+  logic [PA_LINE_BITS-1:0] ar_line_q;
+  logic ar_beat_q;
+  logic [7:0] ar_len_q;
+  logic ar_supported_q;
   logic read_turn_q;
   logic aw_handshake;
   logic ar_handshake;
@@ -107,6 +112,7 @@ module spm_dma
   logic low_written_q;
   logic high_written_q;
   logic line_full_q;
+  logic line_ready_q;
   logic line_last_q;
 
   // READ LINES
@@ -117,7 +123,6 @@ module spm_dma
 
   // LOOKUP
   logic slot_free;
-  logic ar_supported;
   logic ar_two;
   line_info_t ar_info;
   line_info_t lookup_info;
@@ -158,8 +163,11 @@ module spm_dma
 
   // ADDRESS CHANNELS
   // AW and AR take turns when both wait. A ready rises only for a valid already seen, so never both at once.
+  // AXI4 holds arvalid and the read address until the handshake, so a raised arready is the handshake, and
+  // the read address registers, which follow the pins until arready rises, hold its payload. The first
+  // line's lookup then leaves from registers.
   assign aw_handshake = dma_awvalid & aw_ready_q;
-  assign ar_handshake = dma_arvalid & ar_ready_q;
+  assign ar_handshake = ar_ready_q;
   assign address_free = sys_ready & ~busy_q & ~aw_handshake & ~ar_handshake;
 
   always_ff @(posedge clk) begin
@@ -175,6 +183,16 @@ module spm_dma
       end else if (ar_handshake) begin
         read_turn_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ar_ready_q) begin
+      ar_id_q <= dma_arid;
+      ar_line_q <= dma_araddr[PA_BITS-1:6];
+      ar_beat_q <= dma_araddr[5];
+      ar_len_q <= dma_arlen;
+      ar_supported_q <= (dma_arburst == BURST_INCR) & (dma_arsize == SIZE_32_BYTES);
     end
   end
 
@@ -207,12 +225,12 @@ module spm_dma
     end else if (ar_handshake) begin
       busy_next = 1'b1;
       write_next = 1'b0;
-      beat_next = dma_araddr[5];
-      remaining_next = {1'b0, dma_arlen} + 9'd1;
+      beat_next = ar_beat_q;
+      remaining_next = {1'b0, ar_len_q} + 9'd1;
       line_full_next = 1'b0;
       if (lk_grant) begin
         beat_next = 1'b0;
-        remaining_next = {1'b0, dma_arlen} + 9'd1 - (ar_two ? 9'd2 : 9'd1);
+        remaining_next = {1'b0, ar_len_q} + 9'd1 - (ar_two ? 9'd2 : 9'd1);
       end
     end else begin
       if (lk_grant && !write_q) begin
@@ -247,11 +265,13 @@ module spm_dma
       busy_q <= 1'b0;
       remaining_q <= '0;
       line_full_q <= 1'b0;
+      line_ready_q <= 1'b0;
       w_ready_q <= 1'b0;
     end else begin
       busy_q <= busy_next;
       remaining_q <= remaining_next;
       line_full_q <= line_full_next;
+      line_ready_q <= line_full_q & line_full_next;
       w_ready_q <= (aw_handshake | (busy_q & write_q)) & (write_remaining_next != '0) & ~line_full_next;
     end
   end
@@ -264,9 +284,9 @@ module spm_dma
       unsupported_q <= (dma_awburst != BURST_INCR) | (dma_awsize != SIZE_32_BYTES);
       line_q <= dma_awaddr[PA_BITS-1:6];
     end else if (ar_handshake) begin
-      id_q <= dma_arid;
-      unsupported_q <= ~ar_supported;
-      line_q <= dma_araddr[PA_BITS-1:6] + {{(PA_LINE_BITS-1){1'b0}}, lk_grant};
+      id_q <= ar_id_q;
+      unsupported_q <= ~ar_supported_q;
+      line_q <= ar_line_q + {{(PA_LINE_BITS-1){1'b0}}, lk_grant};
     end else if (lk_grant) begin
       line_q <= line_q + 1'b1;
     end
@@ -323,27 +343,28 @@ module spm_dma
   end
 
   // FIRST LINE OF A READ BURST
-  // The first line's lookup leaves from the address pins at the AR handshake, so that the lookup register serves as
-  // its input register and a one-line read keeps within 10 cycles. Later lines leave from the burst registers.
-  assign ar_supported = (dma_arburst == BURST_INCR) & (dma_arsize == SIZE_32_BYTES);
-  assign ar_two = ~dma_araddr[5] & (dma_arlen != 8'd0);
+  // The first line's lookup leaves from the read address registers at the AR handshake, so that a one-line
+  // read keeps within its latency. Later lines leave from the burst registers.
+  assign ar_two = ~ar_beat_q & (ar_len_q != 8'd0);
 
   always_comb begin
     ar_info.write = 1'b0;
-    ar_info.send_low = ~dma_araddr[5];
-    ar_info.send_high = dma_araddr[5] | ar_two;
-    ar_info.last_line = ar_two ? (dma_arlen == 8'd1) : (dma_arlen == 8'd0);
+    ar_info.send_low = ~ar_beat_q;
+    ar_info.send_high = ar_beat_q | ar_two;
+    ar_info.last_line = ar_two ? (ar_len_q == 8'd1) : (ar_len_q == 8'd0);
   end
 
-  assign lk_valid = busy_q ? ((read_pending | line_full_q) & slot_free) : (ar_handshake & ar_supported & slot_free);
+  // A full write line waits one cycle before its lookup, so that the two write data stages on the way to
+  // the banks hold it when the banks take the lookup.
+  assign lk_valid = busy_q ? ((read_pending | line_ready_q) & slot_free) : (ar_handshake & ar_supported_q & slot_free);
 
   // A raised arready means a handshake in this cycle, since AXI4 holds arvalid until it, so the claim on
   // the lookup bus comes from registers alone.
-  assign lk_claim = busy_q ? ((read_pending | line_full_q) & slot_free) : (ar_ready_q & slot_free);
+  assign lk_claim = busy_q ? ((read_pending | line_ready_q) & slot_free) : (ar_ready_q & slot_free);
   assign lk_op = (busy_q & write_q) ? LK_DMA_WRITE : LK_DMA_READ;
-  assign lk_addr = busy_q ? line_q : dma_araddr[PA_BITS-1:6];
+  assign lk_addr = busy_q ? line_q : ar_line_q;
   assign lk_mask = busy_q ? (write_q ? write_mask : {{8{lookup_info.send_high}}, {8{lookup_info.send_low}}}) : {{8{ar_info.send_high}}, {8{ar_info.send_low}}};
-  assign lk_line_ready = line_full_q;
+  assign lk_line_ready = line_ready_q;
   assign lk_wdata = {high_data_q, low_data_q};
   assign lk_be = write_be;
 
@@ -457,6 +478,9 @@ module spm_dma
   wlast_on_last_beat: assert property (@(posedge clk) disable iff (!rst_n) !w_handshake || (dma_wlast == (remaining_q == 9'd1)));
   read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !r_answer_load || head_nohit || (head_status != LKR_ACK));
   one_address_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(aw_ready_q && ar_ready_q));
+  read_address_held: assert property (@(posedge clk) disable iff (!rst_n) !ar_ready_q
+    || (dma_arvalid && dma_arid == ar_id_q && dma_araddr[PA_BITS-1:5] == {ar_line_q, ar_beat_q} && dma_arlen == ar_len_q
+        && ar_supported_q == ((dma_arburst == BURST_INCR) && (dma_arsize == SIZE_32_BYTES))));
   write_count_alone: assert property (@(posedge clk) disable iff (!rst_n) !(busy_next && write_next) || (write_remaining_next == remaining_next));
 
 endmodule

@@ -118,31 +118,36 @@ module spm_l2_port
   end
 
   // FILL REGISTERS
-  // Each bank has its own fill register, loaded only with that bank's beats, so that each can stand
-  // beside its bank's pins and no register drives the whole row of banks.
+  // Each bank has two fill registers of its own, loaded with every beat but valid only for that bank's
+  // beats, so the wire to a far bank has a register at both ends, the second beside the bank's pins, and
+  // no bank's valid reaches a register's enable.
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
-    logic fill_here;
+    logic stage_valid_q;
+    logic [4:0] stage_tag_q;
+    logic stage_beat_q;
+    logic [BEAT_BITS-1:0] stage_data_q;
     logic valid_q;
     logic [4:0] tag_q;
     logic beat_q;
     logic [BEAT_BITS-1:0] data_q;
 
-    assign fill_here = is_fill & (fill_tid[6:5] == 2'(bank));
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        stage_valid_q <= 1'b0;
         valid_q <= 1'b0;
       end else begin
-        valid_q <= fill_here;
+        stage_valid_q <= is_fill & (fill_tid[6:5] == 2'(bank));
+        valid_q <= stage_valid_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fill_here) begin
-        tag_q <= fill_tid[4:0];
-        beat_q <= second_beat_q;
-        data_q <= rsp_data_q;
-      end
+      stage_tag_q <= fill_tid[4:0];
+      stage_beat_q <= second_beat_q;
+      stage_data_q <= rsp_data_q;
+      tag_q <= stage_tag_q;
+      beat_q <= stage_beat_q;
+      data_q <= stage_data_q;
     end
 
     assign fill_valid[bank] = valid_q;

@@ -1,6 +1,7 @@
-// Snoop and DMA lookups to the banks, with a lookup register for each bank, the banks' credits and the hit pipeline.
+// Snoop and DMA lookups to the banks: the lookup register, the write data stages, and the banks' credits, hits and answers.
 module spm_lookup
   import spm_pkg::*;
+  import spm_top_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
@@ -26,7 +27,7 @@ module spm_lookup
   input  logic [1:0] dma_slot,
   output logic dma_grant,
 
-  // LOOKUP REGISTERS, ONE FOR EACH BANK
+  // BANKS
   output logic [BANKS-1:0] lk_valid,
   output logic [BANKS-1:0][1:0] lk_op,
   output logic [BANKS-1:0][PA_LINE_BITS-1:0] lk_addr,
@@ -36,28 +37,38 @@ module spm_lookup
   output logic [BANKS-1:0][BE_BITS-1:0] lk_be,
   input  logic [BANKS-1:0] lk_credit,
   input  logic [BANKS-1:0] lk_hit,
+  input  lookup_answer_t [BANKS-1:0] bank_answer,
 
-  // HIT RESULT
+  // HIT RESULT AND ANSWERS
   output logic resolve_valid,
   output logic [LK_TAG_BITS-1:0] resolve_tag,
-  output logic [BANKS-1:0] resolve_hit
+  output logic [BANKS-1:0] resolve_hit,
+  output lookup_answer_t [BANKS-1:0] answer
 );
+
+  // The hits of a lookup arrive one edge after the banks give them.
+  localparam int HIT_STAGES = LK_HIT_LATENCY + 1;
 
   logic [BANKS-1:0] credit_available;
   logic all_credits;
   logic send;
+  logic prefer_snoop;
   logic [1:0] op;
   logic [PA_LINE_BITS-1:0] addr;
   logic [WORDS-1:0] mask;
   logic [LK_TAG_BITS-1:0] tag;
   logic valid_q;
+  logic [1:0] op_q;
+  logic [PA_LINE_BITS-1:0] addr_q;
+  logic [WORDS-1:0] mask_q;
   logic [LK_TAG_BITS-1:0] tag_q;
-  logic [LK_HIT_LATENCY-1:0] pipe_valid_q;
-  logic [LK_HIT_LATENCY-1:0][LK_TAG_BITS-1:0] pipe_tag_q;
+  logic [HIT_STAGES-1:0] pipe_valid_q;
+  logic [HIT_STAGES-1:0][LK_TAG_BITS-1:0] pipe_tag_q;
+  logic [BANKS-1:0] hit_q;
 
   // BANK CREDITS
   // A lookup takes a credit from every bank, so it goes only when all four hold one. A credit pulse
-  // from a far bank is registered beside that bank before it is counted.
+  // from a far bank is registered before it is counted.
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank_credit
     logic credit_q;
 
@@ -91,80 +102,106 @@ module spm_lookup
   assign dma_grant = dma_valid & all_credits & ~snoop_waiting;
   assign send = snoop_grant | dma_grant;
 
-  assign op = snoop_grant ? snoop_op : dma_op;
-  assign addr = snoop_grant ? snoop_addr : dma_addr;
-  assign mask = snoop_grant ? snoop_mask : dma_mask;
-  assign tag = snoop_grant ? {1'b0, snoop_slot} : {1'b1, dma_slot};
+  // A sent lookup is the snoop's exactly when a snoop waits or the DMA makes no claim, so the header is
+  // chosen by registers and not by the late l2_snp_valid pin.
+  assign prefer_snoop = snoop_waiting | ~dma_claim;
+  assign op = prefer_snoop ? snoop_op : dma_op;
+  assign addr = prefer_snoop ? snoop_addr : dma_addr;
+  assign mask = prefer_snoop ? snoop_mask : dma_mask;
+  assign tag = prefer_snoop ? {1'b0, snoop_slot} : {1'b1, dma_slot};
 
-  // LOOKUP REGISTERS
-  // Each bank has its own copy, which can stand beside its pins, so that no register drives the whole
-  // row of banks. The write data copies follow the DMA's assembled line while it waits, so their enable is a
-  // register of the DMA and not the grant.
+  // LOOKUP REGISTER
+  // The lookup register stands beside the L2 and DMA pins, where the lookup is chosen, and drives the
+  // four banks' pins. Its header follows the chosen side in every cycle and only its valid is reset, so
+  // the grant reaches one register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_q <= op;
+    addr_q <= addr;
+    mask_q <= mask;
+    tag_q <= tag;
+  end
+
+  // WRITE DATA STAGES
+  // A DMA write line stays in its assembly registers from two cycles before its lookup is sent, so two
+  // stages for each bank bring it to the banks with the lookup, and the wire from the assembly registers
+  // to a far bank has two registers on the way. The stages follow their inputs in every cycle.
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
-    logic valid_copy_q;
-    logic [1:0] op_q;
-    logic [PA_LINE_BITS-1:0] addr_q;
-    logic [WORDS-1:0] mask_q;
-    logic [LK_TAG_BITS-1:0] copy_tag_q;
+    logic [LINE_BITS-1:0] wdata_stage_q;
+    logic [BE_BITS-1:0] be_stage_q;
     logic [LINE_BITS-1:0] wdata_q;
     logic [BE_BITS-1:0] be_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_copy_q <= 1'b0;
-      end else begin
-        valid_copy_q <= send;
-      end
+      wdata_stage_q <= dma_wdata;
+      be_stage_q <= dma_be;
+      wdata_q <= wdata_stage_q;
+      be_q <= be_stage_q;
     end
 
-    always_ff @(posedge clk) begin
-      if (send) begin
-        op_q <= op;
-        addr_q <= addr;
-        mask_q <= mask;
-        copy_tag_q <= tag;
-      end
-      if (dma_line_ready) begin
-        wdata_q <= dma_wdata;
-        be_q <= dma_be;
-      end
-    end
-
-    assign lk_valid[bank] = valid_copy_q;
+    assign lk_valid[bank] = valid_q;
     assign lk_op[bank] = op_q;
     assign lk_addr[bank] = addr_q;
     assign lk_mask[bank] = mask_q;
-    assign lk_tag[bank] = copy_tag_q;
+    assign lk_tag[bank] = tag_q;
     assign lk_wdata[bank] = wdata_q;
     assign lk_be[bank] = be_q;
+  end
+
+  // HITS AND ANSWERS
+  // Each bank's hit and answer are registered on arrival beside the answer slots, so no path runs from a
+  // far bank's pins through the slots' logic. The hit and the answer of a lookup both take one edge more,
+  // and a bank still answers at least two cycles after its hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_q <= '0;
+    end else begin
+      hit_q <= lk_hit;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank_answer
+    lookup_answer_t answer_q;
+
+    always_ff @(posedge clk) begin
+      answer_q <= bank_answer[bank];
+      if (!rst_n) begin
+        answer_q.valid <= 1'b0;
+      end
+    end
+
+    assign answer[bank] = answer_q;
   end
 
   // HIT PIPELINE
   // The banks answer fb_lk_hit exactly three cycles after the lookup, in step with this pipeline.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
       pipe_valid_q <= '0;
     end else begin
-      valid_q <= send;
-      pipe_valid_q <= {pipe_valid_q[LK_HIT_LATENCY-2:0], valid_q};
+      pipe_valid_q <= {pipe_valid_q[HIT_STAGES-2:0], valid_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      tag_q <= tag;
-    end
-    pipe_tag_q <= {pipe_tag_q[LK_HIT_LATENCY-2:0], tag_q};
+    pipe_tag_q <= {pipe_tag_q[HIT_STAGES-2:0], tag_q};
   end
 
-  assign resolve_valid = pipe_valid_q[LK_HIT_LATENCY-1];
-  assign resolve_tag = pipe_tag_q[LK_HIT_LATENCY-1];
-  assign resolve_hit = lk_hit;
+  assign resolve_valid = pipe_valid_q[HIT_STAGES-1];
+  assign resolve_tag = pipe_tag_q[HIT_STAGES-1];
+  assign resolve_hit = hit_q;
 
   // CHECKS
-  hit_only_when_expected: assert property (@(posedge clk) disable iff (!rst_n) !(|lk_hit) || resolve_valid);
+  hit_only_when_expected: assert property (@(posedge clk) disable iff (!rst_n) !(|hit_q) || resolve_valid);
   one_grant: assert property (@(posedge clk) disable iff (!rst_n) !(snoop_grant && dma_grant));
+  header_of_grant: assert property (@(posedge clk) disable iff (!rst_n) !send || (prefer_snoop == snoop_grant));
   dma_valid_is_claimed: assert property (@(posedge clk) disable iff (!rst_n) !dma_valid || dma_claim);
   write_line_held: assert property (@(posedge clk) disable iff (!rst_n) !(dma_grant && dma_op == LK_DMA_WRITE) || dma_line_ready);
 

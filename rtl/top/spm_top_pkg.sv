@@ -3,9 +3,10 @@ package spm_top_pkg;
   import spm_pkg::*;
 
   // SIZES
-  // A bank spends a response credit in the cycle that it arrives, so the loop through the crossbar is
-  // two cycles and two slots a bank keep one response a cycle going.
-  localparam int RSP_SLOTS = 2;
+  // A response lands in a slot one edge after the bank sends it, and its credit reaches the bank two
+  // edges after that, so the loop through the crossbar is three cycles and three slots a bank keep one
+  // response a cycle going.
+  localparam int RSP_SLOTS = 3;
   localparam int ANSWER_SLOTS = 4;
   localparam int SNOOP_CREDITS = 4;
   localparam int FILL_CREDITS = 8;

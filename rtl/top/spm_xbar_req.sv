@@ -16,7 +16,7 @@ module spm_xbar_req
   input  core_request_t [CORES-1:0] head_request,
   output logic [CORES-1:0] head_pop,
   input  logic [CORES-1:0] core_holding,
-  input  logic [CORES-1:0] core_accepting,
+  input  logic [CORES-1:0] core_ready,
 
   // BANKS
   output logic [BANKS-1:0] bank_valid,
@@ -32,13 +32,15 @@ module spm_xbar_req
   logic [BANKS-1:0][CORES-1:0] grant;
 
   // PHASE-END HOLD
+  // A core port whose req_ready is low takes no request at the next edge, so the drained state is read
+  // from registers alone and not from the late request pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= 1'b0;
       drained_q <= 1'b0;
     end else begin
       hold_q <= hold;
-      drained_q <= hold_q & ~(|core_holding) & ~(|core_accepting) & ~(|bank_valid);
+      drained_q <= hold_q & ~(|core_holding) & ~(|core_ready) & ~(|bank_valid);
     end
   end
 

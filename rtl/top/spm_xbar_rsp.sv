@@ -20,6 +20,8 @@ module spm_xbar_rsp
 
   localparam int RESPONSE_BITS = $bits(core_response_t);
   localparam int SLOT_BITS = 2 + RESPONSE_BITS;
+  localparam int POINTER_BITS = $clog2(RSP_SLOTS);
+  localparam logic [POINTER_BITS-1:0] LAST_SLOT = POINTER_BITS'(RSP_SLOTS - 1);
 
   logic [BANKS-1:0] ready_q;
   logic [BANKS-1:0] offer;
@@ -38,26 +40,21 @@ module spm_xbar_rsp
   end
 
   // RESPONSE SLOTS
-  // A response that its core takes at once does not stay in the slots, so that an idle crossbar adds one
-  // cycle. An arriving response is written into the slot under the write pointer whether or not it is
-  // taken, and only the pointers wait for the arbitration, which keeps the grant off the slots' enables.
-  // The credits bound the responses held and arriving to the number of slots, so that slot is free.
+  // Every response from a bank lands in a slot beside the crossbar, and arbitration reads the slots alone,
+  // so the wire from a far bank ends in a register. The slot under the write pointer takes the bank's
+  // pins in every cycle unless all slots are full, and the bank's valid moves only the pointer, so it
+  // reaches no register's enable. The credits bound the responses held to the number of slots, so a
+  // response never arrives while they are full.
   for (genvar bank = 0; bank < BANKS; bank++) begin : per_bank
-    localparam int POINTER_BITS = $clog2(RSP_SLOTS);
-
     logic [RSP_SLOTS-1:0][SLOT_BITS-1:0] slot_q;
     logic [POINTER_BITS-1:0] read_q;
     logic [POINTER_BITS-1:0] write_q;
     logic [POINTER_BITS:0] count_q;
-    logic waiting;
-    logic keep;
-    logic release_slot;
-    logic [SLOT_BITS-1:0] waiting_slot;
+    logic full;
+    logic [SLOT_BITS-1:0] head_slot;
 
-    assign waiting = count_q != '0;
-    assign waiting_slot = slot_q[read_q];
-    assign keep = bank_valid[bank] & (waiting | ~taken[bank]);
-    assign release_slot = waiting & taken[bank];
+    assign full = count_q == (POINTER_BITS + 1)'(RSP_SLOTS);
+    assign head_slot = slot_q[read_q];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -65,13 +62,13 @@ module spm_xbar_rsp
         write_q <= '0;
         count_q <= '0;
       end else begin
-        if (keep) begin
-          write_q <= write_q + 1'b1;
+        if (bank_valid[bank]) begin
+          write_q <= (write_q == LAST_SLOT) ? '0 : write_q + 1'b1;
         end
-        if (release_slot) begin
-          read_q <= read_q + 1'b1;
+        if (taken[bank]) begin
+          read_q <= (read_q == LAST_SLOT) ? '0 : read_q + 1'b1;
         end
-        case ({keep, release_slot})
+        case ({bank_valid[bank], taken[bank]})
           2'b10: count_q <= count_q + 1'b1;
           2'b01: count_q <= count_q - 1'b1;
           default: count_q <= count_q;
@@ -79,15 +76,17 @@ module spm_xbar_rsp
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (bank_valid[bank]) begin
-        slot_q[write_q] <= {bank_core[bank], bank_response[bank]};
+    for (genvar slot = 0; slot < RSP_SLOTS; slot++) begin : per_slot
+      always_ff @(posedge clk) begin
+        if (write_q == POINTER_BITS'(slot) && !full) begin
+          slot_q[slot] <= {bank_core[bank], bank_response[bank]};
+        end
       end
     end
 
-    assign offer[bank] = waiting | bank_valid[bank];
-    assign offer_core[bank] = waiting ? waiting_slot[SLOT_BITS-1 -: 2] : bank_core[bank];
-    assign offer_response[bank] = waiting ? waiting_slot[RESPONSE_BITS-1:0] : bank_response[bank];
+    assign offer[bank] = count_q != '0;
+    assign offer_core[bank] = head_slot[SLOT_BITS-1 -: 2];
+    assign offer_response[bank] = head_slot[RESPONSE_BITS-1:0];
 
     spm_credit_grant #(
       .INITIAL(RSP_SLOTS),
@@ -101,7 +100,7 @@ module spm_xbar_rsp
     );
 
     // CHECKS
-    slot_free_for_arrival: assert property (@(posedge clk) disable iff (!rst_n) !bank_valid[bank] || (count_q != (POINTER_BITS + 1)'(RSP_SLOTS)));
+    slot_free_for_arrival: assert property (@(posedge clk) disable iff (!rst_n) !bank_valid[bank] || !full);
   end
 
   // ARBITRATION AND MUX FOR EACH CORE
