@@ -106,7 +106,7 @@ check-cases:
 # The sign-off command judges the bench, the early constraints and taps; the project's own checks
 # hold the placed design to the floorplan and scan targets.
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci-function:
 	$(SIGNOFF) lock
@@ -131,8 +131,15 @@ image_lefs = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x
 %-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs)' IMAGE_DEF=$(BUILD)/$*/$*.place.def \
 	  IMAGE_FILE=doc/images/$*.png IMAGE_RESOLUTION=$(if $(filter spm_top,$*),0.5,0.2) \
-	  openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+	  openroad -no_init -gui scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 
 images: $(foreach level,$(LEVELS),$(level)-image)
 
 .PHONY: images
+
+# PROTOCOL MODELS
+# Run outside CI; they need Debian's rumur.
+model:
+	$(MAKE) --no-print-directory -C model BUILD=$(BUILD)/model THREADS=$(THREADS)
+
+.PHONY: model

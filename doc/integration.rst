@@ -167,18 +167,20 @@ in the Interface specification.
 
 - Keep at most one registrant for each word, either one cluster or the L2 itself.
 - On REGISTER(line, mask, map index), make this cluster the registrant of the masked words, send
-  REVOKE to the previous registrant, and answer REG_ACK.
+  REVOKE to the previous registrant, and answer REG_ACK once that registrant has answered.
 - On READ(line, mask), answer DATA in two beats with current words, and fetch words registered at
   another cluster from it by FWD_READ.
 - On WRITEBACK, write the words still registered to this cluster into the L2, clear their
   registration, and answer WB_ACK. Words registered to another cluster since then are dropped.
 - Take SNP_DATA as the answer to FWD_READ and SNP_ACK as the answer to REVOKE. SNP_NACK means that the
-  cluster no longer holds the words because its WRITEBACK crossed the snoop, and the directory then
-  takes the data from that WRITEBACK.
+  cluster no longer holds the words because its WRITEBACK crossed the snoop. The directory takes the
+  data from the first WRITEBACK of those words that it receives after sending the snoop, which can
+  arrive before the SNP_NACK, and keeps taking requests meanwhile.
+- Take the messages of one line on the request channel in the order they arrive.
 - Release every registration of this cluster when the SoC resets it (see Resets).
 
 The block's phase end makes Valid words of coherent maps Invalid and keeps Registered ones. It needs
-nothing from the directory beyond acknowledging the REGISTERs sent before it.
+nothing from the directory beyond acknowledging every REGISTER that the accepted requests generated.
 
 
 Mapping rules for software

@@ -212,11 +212,11 @@ Messages and their answers:
    * - REGISTER(addr, mask, map)
      - block
      - this cluster now owns the words in mask
-     - REG_ACK(tid) once the directory names the cluster as their owner; other owners are revoked by the L2
+     - REG_ACK(tid) once every previous owner has answered the L2's REVOKE and the directory names this cluster as their owner
    * - WRITEBACK(addr, mask, data)
      - block
      - the block gives up the words in mask, with their data
-     - WB_ACK(tid) once the L2 holds the data and the words have no owner
+     - WB_ACK(tid) once the L2 has taken the data of the words that the directory still names this cluster as owner of, and cleared their owner; words that another cluster has registered since keep their new owner
    * - FWD_READ(addr, mask)
      - L2
      - another agent reads words that the directory says this cluster owns
@@ -226,7 +226,7 @@ Messages and their answers:
      - another agent has registered the words
      - SNP_ACK(mask') after the Registered words in mask' = mask have become Invalid here; SNP_NACK if none of them was Registered
 
-SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed the snoop, and the L2 must take them from that WRITEBACK. The block answers snoops in the order that they arrive for one line; answers for different lines can return in any order. The block never waits on a snoop's answer to answer another snoop, so the L2 may hold a READ's DATA until its own snoops have been answered.
+SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed the snoop. The L2 takes them from the first WRITEBACK of them that it receives after sending the snoop, which can arrive before the SNP_NACK, and goes on taking requests meanwhile. Messages of one line keep their order on the request channel, and the L2 takes them in that order, so a WRITEBACK never overtakes a REGISTER of its line. The block answers snoops in the order that they arrive for one line; answers for different lines can return in any order. The block never waits on a snoop's answer to answer another snoop, so the L2 may hold a READ's DATA until its own snoops have been answered.
 
 DMA port
 ~~~~~~~~
@@ -358,7 +358,7 @@ Writes to CTRL, DESC_COMMIT and TLB_WRITE are commands for the core domain. Each
 * **Commit** (DESC_COMMIT with ENABLE). If an install, retire or phase end is in progress the write gets SLVERR and nothing happens. Otherwise the write gets OKAY at once and the map unit then retires every page of the map index if it is valid, and of every other valid descriptor whose stash pages overlap the new one (those descriptors become invalid), and then installs every page of the new descriptor. STATUS.INSTALL_BUSY is high until that ends. The new descriptor is valid when INSTALL_BUSY falls with REFUSED low.
 * **Install** of a page translates it, looks its physical page up in the reverse tags of all four banks, and writes its forward tag, its reverse tag and all its words Invalid. The descriptor is refused (REFUSED, REFUSE_INFO, and the pages installed so far are retired) if a page's physical page is already installed at any stash page (cause 1), or its reverse-tag set in its bank holds four pages (cause 2). The set of physical page P is P[15:10] xor P[21:16] (PA bits).
 * **TLB miss** during install stops that bank's page generator. STATUS.TLB_MISS and ``csr_irq`` are high and TLB_MISS_VPN names the page until a TLB_WRITE; the generators then try again.
-* **Retire** of a page writes back its Registered words (WRITEBACK), then clears its word state and both tags. Core requests with the map index, and core and DMA requests to the page whatever their map index, wait until the page is retired. Snoops are served throughout.
+* **Retire** of a page waits for the fills in flight to the page, writes back its Registered words (WRITEBACK), then clears its word state and both tags. Core requests with the map index, and core and DMA requests to the page whatever their map index, wait until the page is retired. Snoops are served throughout.
 * **Unmap** (DESC_COMMIT without ENABLE) retires every page of the map index and makes the descriptor invalid.
 * **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. The core ports stop accepting requests, the accepted ones finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers its requests but leaves its words Invalid. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
 

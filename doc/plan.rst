@@ -279,6 +279,13 @@ with its vias.
 Pipeline and stage budgets
 --------------------------
 
+The tables below are the plan's first budget. The implementation moved some stages to close placed
+timing: load hits leave the crossbar through response slots (7 cycles at the port), and snoop and
+DMA answers are registered beside the L2 and DMA logic (8 cycles uncontended, 10 behind a partial
+write). The Top micro-architecture gives the cycles as built. A read-modify-write's write reaches
+the SRAM two cycles after its read, and the bank holds every other access to that line in between,
+so none sees the stale row (Bank micro-architecture, Hazards).
+
 Load hit
 ~~~~~~~~
 
