@@ -170,7 +170,7 @@ Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buff
 Writes and REGISTER
 -------------------
 
-* A store with all 64 byte enables, or a DMA write with all of them, writes the data row and an all-Registered state row in its one slot. It sends REGISTER with the full mask when the line's fully Registered bit was clear, and sets that bit from the issue cycle.
+* A store with all 64 byte enables writes the data row and an all-Registered state row in its one slot. A DMA write with all of them writes the all-Registered state row in its issue slot and its data in the write half, two cycles later, and blocks its line in the cycle between. Both send REGISTER with the full mask when the line's fully Registered bit was clear, and set that bit from the issue cycle.
 * Any other store or DMA write is a read-modify-write. Its REGISTER names the touched words that were not Registered.
 * The REGISTER queue holds four messages. An access that may add one issues only with room for it, so stores stall while the queue is full.
 * A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered.
@@ -210,16 +210,19 @@ Timing
 
 The bank is built for the 814 ps clock with port budgets that leave it little of the cycle at its pins, so every output comes from a register and no input reaches more than a short decode before one. Inside, the issue stage decides in one cycle among six sources and drives twelve macros, which sets most of the structure below.
 
-* ``xb_rsp`` comes from the response output register, ``fb_rsp_data`` from a register that holds the beat being sent (the second beat waits in a register of its own), and ``mu_req`` from its output register. Each valid that the bank also reads inside has a copy of its own, so the port register drives its pin alone.
+* ``xb_rsp`` comes from the response output register and ``mu_req`` from its output register. ``fb_rsp_data`` comes from a register that holds the beat being sent (the second beat waits in a register of its own), and a register of the beat's words, one bit a byte, clears the unanswered words after it. A snoop's words follow from the word-state read late in the access stage, so they reach one register instead of 256 data bits by the north edge. Each valid that the bank also reads inside has a copy of its own, so the port register drives its pin alone. The placement holds every output register in a strip under its pins (see Placement results).
 * ``mu_cmd`` and the fill beats are registered on entry. A command therefore starts one cycle after ``mu_cmd_valid``, and a fill beat reaches its line buffer one cycle after it arrives, which adds one cycle to every miss.
 * The fully Registered vector takes its updates (install, blind write, rewrite of a state row) one cycle late from registers, applied in that order. A read of a line with an update pending takes the pending value, so the vector reads as if it were written at once.
-* The core queue keeps copies of its head's narrow fields in registers, loaded every cycle from the slot that will be the head, or from the ports when a request becomes the head at once. The page flags are looked up from a copy of the head's page. The snoop and DMA queues keep their head entry in registers, also one-hot, and every lookup entry carries whether its byte enables are all set or write a word in part. The retiring flag of every lookup entry's page is looked up in parallel.
+* The core queue keeps copies of its head's narrow fields in registers, loaded every cycle from the slot that will be the head, or from the ports when a request becomes the head at once. The page flags are looked up from a copy of the head's page. The head's map index also has a one-hot copy, so the busy flag of its map is an AND-OR of registers and not a 64-way multiplexer ahead of the grant. The snoop and DMA queues keep their head entry in registers, also one-hot. The retiring flag of every lookup entry's page is looked up in parallel.
+* Every lookup entry carries whether it is a REVOKE or a DMA write, whether its byte enables are all set or write a word in part, and the words that they touch or write in part. These flags are formed from the entry in the cycle after it is written, so the port's lookup goes straight into registers. An entry heads a queue three cycles after it is written at the soonest.
 * Filled line buffers are picked as a one-hot word, and each entry's line is checked against the access stage's blocked line in parallel with the pick. A retire step matches the line buffers with a line taken straight from registers.
-* The access stage gets its source as flags, copies of its line for the hazard check and of its group for the word-state select, and the line buffer fields of a fill through three registered copies of the pick (data, other fields, owner and written words). Each entry keeps the words that its owner writes.
-* The REGISTER queue and the writeback buffer are written as soon as an access that may use them is in the access stage, as the response slots are, because the issue stage has already made sure of their room. Counters add their early terms first, so a late term from the access stage only chooses between two sums.
-* The phase-end sweep looks up its page's flags in the issue cycle and the coherent flag of the page's map in the access stage, from a copy of the coherent flags one cycle older, so the access stage sees the value of the issue cycle.
-* Commands run one at a time, so at most one page is retiring, the page of the running RETIRE. A retiring flag and a compare with the command's page replace a flag for each page, and the core head and every lookup entry check their page with a 7-bit compare instead of a 128-way lookup.
-* The DMA head's readiness picks the data macros' write data, so it is the latest select in the issue stage. Every lookup entry is checked in parallel for a retiring page, a busy line buffer (each line buffer compares its line with all four entries) and the access stage's hazard, and the DMA head only selects the result.
+* The access stage gets its source as flags, copies of its line for the hazard check and of its group for the word-state select, and the words that its byte enables touch or write in part, copied at issue from the core head or the DMA head. The byte enable multiplexers so stay out of the hit check and the response masks.
+* A fill's line buffer fields (data, byte enables, masks, owner and written words) are loaded into registers in the issue cycle, since the pick comes from registers alone and a filled entry takes no beat or allocation. Only the phase bit, which a PHASE command can still set, and the release go through a registered copy of the pick. Each entry keeps the words that its owner writes.
+* The REGISTER queue and the writeback buffer are written as soon as an access that may use them is in the access stage, as the response slots are, because the issue stage has already made sure of their room. Counters add their early terms first, so a late term from the access stage, the reverse-tag compare or a credit port only chooses among the sums.
+* The phase-end sweep looks up its page's flags in the issue cycle and the coherent flag of the page's map in the access stage, from a copy of the coherent flags one cycle older, so the access stage sees the value of the issue cycle. The write half clears the Valid words of the rows it holds, so the coherent flag only has to reach one register.
+* Commands run one at a time, so at most one page is retiring, the page of the running RETIRE. A retiring flag and a compare with the command's page replace a flag for each page, and the core head and every lookup entry check their page with a 7-bit compare instead of a 128-way lookup. The line of a retire step has its own copy of the page.
+* A full-line DMA write writes its state row blind in its issue slot and its data in the write half, so the data macros' write data is chosen by the write half's valid alone, between the write half and the core head. A DMA access already leaves the next slot free for its answer on ``fb_rsp``, so the second slot costs DMA traffic nothing, and an access or fill behind it waits one cycle more. Its line is blocked in the cycle between, as for a partial DMA write.
+* The DMA head's readiness is the latest condition of the issue stage. The operation and line are picked among the sources that rank above the DMA head and among those below it, and the readiness picks last. Every lookup entry is checked in parallel for a retiring page, a busy line buffer (each line buffer compares its line with all four entries) and the access stage's hazard, and the DMA head only selects the result.
 * Core responses and lookup answers take the line read, or for a fill the fill data merged over it, and never the written data of the input slots or lookup entries. Only fills write among the accesses that answer with data, so the slot multiplexers are out of the response paths.
 * The full flag of a core request is kept a word at a time (16 bits) in the slots and the head copy, so the byte enables from the port pass one gate before the register. The head copy builds the next head twice, for the head leaving and for the head staying, and the late pop picks last.
 * The byte enables of the access stage's source have their own copy of the slot number, apart from the 512-bit data select, because the word masks that follow them decide REGISTER and the state row.
@@ -227,19 +230,19 @@ The bank is built for the 814 ps clock with port budgets that leave it little of
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-We placed the bank with ``make spm_bank-place`` (placement stage, ideal clocks, wires estimated from placement, slow corner) once before and twice after these changes. P2 is the RTL as it stands, apart from a width cast in the line buffers' READ index that changes no logic.
+We placed the bank with ``make spm_bank-place`` (placement stage, ideal clocks, wires estimated from placement, slow corner). P0 to P2 come from the first timing pass, P3 to P9 from the second, whose RTL and placement changes are those described above. P8 is the RTL and the flow as they stand. Failing endpoints are those with negative setup slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - RTL
+     - Change
      - Cells after synthesis
      - Worst slack (ps)
      - Total negative slack (ps)
      - Failing endpoints
    * - P0
-     - before this pass
+     - before the first pass
      - 65,985
      - -186.8
      - -86,765
@@ -256,15 +259,63 @@ We placed the bank with ``make spm_bank-place`` (placement stage, ideal clocks, 
      - -152.0
      - -56,083
      - 1,340
+   * - P3
+     - full-line DMA data in the write half, one-hot head map, state row chosen by the command grant, reverse-tag counters; output registers held by their pins
+     - 68,016
+     - -246.4
+     - -144,010
+     - 2,263
+   * - P4
+     - P3 and the fill data register, load words copied at issue, ``fb_rsp_data`` cleared after its register; head map and busy flags held under the issue stage
+     - 67,445
+     - -145.3
+     - -17,688
+     - 544
+   * - P5
+     - P4 and the issue choice in two halves, all fill fields picked at issue, retire page copy, lookup flags a cycle after the entry, credit ports chosen last; lookup data held by their pins
+     - 69,742
+     - -171.1
+     - -25,328
+     - 483
+   * - P6
+     - P5 and touched and partial words copied at issue, sweep Valid words cleared in the write half; head map and busy flags beside the reverse tag
+     - 68,902
+     - -220.1
+     - -25,034
+     - 557
+   * - P7
+     - P6 and the answer words a byte at a time; ``rst_n`` pin at the middle of the west edge, only the head map held under the issue stage
+     - 68,893
+     - -151.6
+     - -16,754
+     - 471
+   * - P8
+     - P7 and the load response words chosen at issue, sweep map one-hot; narrow north outputs left to the placer
+     - 68,544
+     - -89.3
+     - -6,365
+     - 297
+   * - P9
+     - P8 with the valid, beat, tag and status registers of ``fb_rsp`` left to the placer (not kept)
+     - 68,544
+     - -214.2
+     - -9,517
+     - 388
 
-The bank does not meet timing after placement. The worst paths of P2 are these.
+The bank does not yet meet timing after placement. The worst paths of P8 are these.
 
-* the DMA head's readiness, from the lookup entries' pages, the line buffers' busy bits and the access stage's line, to the 512 write data inputs of the data macros (-152 ps). The select itself is ready after about 300 ps, and spreading it to 512 multiplexers beside eight macros on both edges of the bank takes another 300 ps.
-* the core head's map and page through the issue decision to the macro addresses (-136 ps).
-* ``xb_rsp_rdata`` and ``fb_rsp_data`` from their output registers to the pins (-144 ps and -101 ps against budgets of 269 ps and 289 ps). The placer puts many of these registers up to 220 um from their pins, next to the macros and line buffers that feed them, so the port budgets are missed on wire alone.
-* ``fb_lk_wdata`` into the lookup entries (-55 ps), whose registers sit beside the data macros.
+* ``rst_n`` into ``fb_rsp_valid`` and the lookup entries' used bits by the north edge (-89 ps and -74 ps). ``rst_n`` reaches every control register unregistered with 360 ps after its input budget, and its pin now stands at the middle of the west edge.
+* a filled line buffer's line, and the DMA head's page, through the issue choice to the data macros' addresses (-82 ps and -68 ps).
+* the line buffers' READ choice into the ``mu_req_addr`` register (-69 ps), and ``mu_req_credit`` into the request credit counter (-67 ps).
+* the ``fb_rsp_data`` register and its byte mask to the pins (-51 ps against 289 ps).
 
-The write data select needs a registered choice between the core head and the DMA head, which the one-slot full-line writes of both heads do not give without a change of arbitration. The output paths need their registers held near the pins by the floorplan, which the RTL alone cannot do.
+The placement holds three groups of registers in regions, made before global placement by a script (``flow/scripts/regions_bank.tcl``) that finds them from the ports.
+
+* The registers that drive the crossbar outputs, ``fb_rsp`` and ``mu_req_data`` stand in strips under their pins. Without them P2 missed the output budgets by up to 144 ps on wire alone.
+* The lookup entries' write data, byte enables and operation stand in a strip under the north output strip, since they are registered straight from their pins.
+* The one-hot copy of the core head's map index stands under the issue stage. Left free, it followed the busy flags' registers to the north edge (P3), away from the crossbar ports that load it.
+
+The registers in the strips draw the logic that only serves them, so a run moves other paths as well. Between runs whose RTL and settings differ little the worst slack moved by up to 125 ps (P8 and P9), mostly on paths from ``rst_n``, whose tree the placement stage buffers for slew and not for timing. A single run therefore judges a change only roughly.
 
 Reset
 -----

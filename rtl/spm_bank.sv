@@ -106,6 +106,9 @@ module spm_bank
   logic [1:0] s4_core;
   logic [ID_BITS-1:0] s4_id;
   logic [WORDS-1:0] s4_mask;
+  logic [WORDS-1:0] s4_touched;
+  logic [WORDS-1:0] s4_partial;
+  logic [WORDS-1:0] s4_load_words;
   logic [LK_TAG_BITS-1:0] s4_tag;
   logic [1:0] s4_source;
   logic [1:0] s4_be_source;
@@ -143,9 +146,12 @@ module spm_bank
   logic [BANK_LINE_BITS-1:0] core_line;
   logic [BANK_PAGE_BITS-1:0] core_page;
   logic [MAP_BITS-1:0] core_map;
+  logic [MAPS-1:0] core_map_select;
   logic [1:0] core_core;
   logic [ID_BITS-1:0] core_id;
   logic core_full;
+  logic [WORDS-1:0] core_touched;
+  logic [WORDS-1:0] core_partial;
   logic [LINE_BITS-1:0] core_wdata;
   logic [1:0] core_slot;
   logic core_pop;
@@ -176,7 +182,8 @@ module spm_bank
   logic [1:0] dma_entry;
   logic dma_full;
   logic dma_partial;
-  logic [LINE_BITS-1:0] dma_wdata;
+  logic [WORDS-1:0] dma_touched_words;
+  logic [WORDS-1:0] dma_partial_words;
   logic dma_pop;
   logic [LINE_BITS-1:0] entry_wdata;
   logic [BE_BITS-1:0] entry_be;
@@ -227,6 +234,7 @@ module spm_bank
   logic [WORDS-1:0] buffer_written;
   logic [WORDS-1:0] buffer_fill_mask;
   logic [WORDS-1:0] buffer_response_mask;
+  logic [WORDS-1:0] buffer_load_words;
   owner_t buffer_owner;
   logic [1:0] buffer_core;
   logic [ID_BITS-1:0] buffer_id;
@@ -286,35 +294,38 @@ module spm_bank
 
   // CORE INPUT QUEUE
   spm_bank_input_queue u_input_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .open         (open),
-    .xb_req_valid (xb_req_valid),
-    .xb_req_write (xb_req_write),
-    .xb_req_line  (xb_req_line),
-    .xb_req_map   (xb_req_map),
-    .xb_req_core  (xb_req_core),
-    .xb_req_id    (xb_req_id),
-    .xb_req_wdata (xb_req_wdata),
-    .xb_req_be    (xb_req_be),
-    .xb_req_credit(xb_req_credit),
-    .head_valid   (core_valid),
-    .head_write   (core_write),
-    .head_line    (core_line),
-    .head_page    (core_page),
-    .head_map     (core_map),
-    .head_core    (core_core),
-    .head_id      (core_id),
-    .head_full    (core_full),
-    .head_wdata   (core_wdata),
-    .head_slot    (core_slot),
-    .pop          (core_pop),
-    .empty        (queue_empty),
-    .read_slot    (s4_source),
-    .read_be_slot (s4_be_source),
-    .read_wdata   (slot_wdata),
-    .read_be      (slot_be)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .open            (open),
+    .xb_req_valid    (xb_req_valid),
+    .xb_req_write    (xb_req_write),
+    .xb_req_line     (xb_req_line),
+    .xb_req_map      (xb_req_map),
+    .xb_req_core     (xb_req_core),
+    .xb_req_id       (xb_req_id),
+    .xb_req_wdata    (xb_req_wdata),
+    .xb_req_be       (xb_req_be),
+    .xb_req_credit   (xb_req_credit),
+    .head_valid      (core_valid),
+    .head_write      (core_write),
+    .head_line       (core_line),
+    .head_page       (core_page),
+    .head_map        (core_map),
+    .head_map_select (core_map_select),
+    .head_core       (core_core),
+    .head_id         (core_id),
+    .head_full       (core_full),
+    .head_touched    (core_touched),
+    .head_partial    (core_partial),
+    .head_wdata      (core_wdata),
+    .head_slot       (core_slot),
+    .pop             (core_pop),
+    .empty           (queue_empty),
+    .read_slot       (s4_source),
+    .read_be_slot    (s4_be_source),
+    .read_wdata      (slot_wdata),
+    .read_be         (slot_be)
   );
 
   // LOOKUPS
@@ -354,7 +365,8 @@ module spm_bank
     .dma_entry          (dma_entry),
     .dma_full           (dma_full),
     .dma_partial        (dma_partial),
-    .dma_wdata          (dma_wdata),
+    .dma_touched_words  (dma_touched_words),
+    .dma_partial_words  (dma_partial_words),
     .dma_pop            (dma_pop),
     .read_entry         (s4_source),
     .read_be_entry      (s4_be_source),
@@ -454,6 +466,7 @@ module spm_bank
     .buffer_written       (buffer_written),
     .buffer_fill_mask     (buffer_fill_mask),
     .buffer_response_mask (buffer_response_mask),
+    .buffer_load_words    (buffer_load_words),
     .buffer_owner         (buffer_owner),
     .buffer_core          (buffer_core),
     .buffer_id            (buffer_id),
@@ -479,9 +492,12 @@ module spm_bank
     .core_write         (core_write),
     .core_line          (core_line),
     .core_map           (core_map),
+    .core_map_select    (core_map_select),
     .core_core          (core_core),
     .core_id            (core_id),
     .core_full          (core_full),
+    .core_touched       (core_touched),
+    .core_partial       (core_partial),
     .core_wdata         (core_wdata),
     .core_slot          (core_slot),
     .core_page_valid    (core_page_valid),
@@ -505,7 +521,8 @@ module spm_bank
     .dma_entry          (dma_entry),
     .dma_full           (dma_full),
     .dma_partial        (dma_partial),
-    .dma_wdata          (dma_wdata),
+    .dma_touched_words  (dma_touched_words),
+    .dma_partial_words  (dma_partial_words),
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
     .dma_blocked        (dma_blocked),
@@ -561,6 +578,9 @@ module spm_bank
     .s4_core            (s4_core),
     .s4_id              (s4_id),
     .s4_mask            (s4_mask),
+    .s4_touched         (s4_touched),
+    .s4_partial         (s4_partial),
+    .s4_load_words      (s4_load_words),
     .s4_tag             (s4_tag),
     .s4_source          (s4_source),
     .s4_be_source       (s4_be_source),
@@ -611,6 +631,9 @@ module spm_bank
     .s4_core              (s4_core),
     .s4_id                (s4_id),
     .s4_mask              (s4_mask),
+    .s4_touched           (s4_touched),
+    .s4_partial           (s4_partial),
+    .s4_load_words        (s4_load_words),
     .s4_tag               (s4_tag),
     .s4_register_line     (s4_register_line),
     .s4_coherent          (sweep_coherent),
@@ -632,6 +655,7 @@ module spm_bank
     .buffer_written       (buffer_written),
     .buffer_fill_mask     (buffer_fill_mask),
     .buffer_response_mask (buffer_response_mask),
+    .buffer_load_words    (buffer_load_words),
     .buffer_owner         (buffer_owner),
     .buffer_core          (buffer_core),
     .buffer_id            (buffer_id),

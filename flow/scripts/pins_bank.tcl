@@ -15,7 +15,13 @@ east_cluster bottom [get_ports xb_*]
 east_cluster top [concat [get_ports mu_*] [get_ports fb_*]]
 
 # CLOCK, RESET AND SCAN
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] -region left:*
+# rst_n reaches every control register of the bank unregistered, with about 360 ps after its input
+# budget, and the output registers stand in the east corners. Its pin sits at the middle of the west
+# edge, where the farthest register is nearest.
+set_io_pin_constraint -pin_names [get_ports {clk scan_en test_mode scan_in* scan_out*}] -region left:*
+set die [$block getDieArea]
+set middle [expr {double([$die yMin] + [$die yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+set_io_pin_constraint -pin_names [get_ports rst_n] -region [format "left:%.3f-%.3f" [expr {$middle - 2}] [expr {$middle + 2}]]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
 

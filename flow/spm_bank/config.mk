@@ -33,6 +33,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_partition.tcl
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/regions_bank.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # One chain for each scan port of the package's BANK_CHAINS.
 export SCAN_CHAINS = clk:4

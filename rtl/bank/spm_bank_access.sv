@@ -19,6 +19,9 @@ module spm_bank_access
   input  logic [1:0] s4_core,
   input  logic [ID_BITS-1:0] s4_id,
   input  logic [WORDS-1:0] s4_mask,
+  input  logic [WORDS-1:0] s4_touched,
+  input  logic [WORDS-1:0] s4_partial,
+  input  logic [WORDS-1:0] s4_load_words,
   input  logic [LK_TAG_BITS-1:0] s4_tag,
   input  logic s4_register_line,
   input  logic s4_coherent,
@@ -44,6 +47,7 @@ module spm_bank_access
   input  logic [WORDS-1:0] buffer_written,
   input  logic [WORDS-1:0] buffer_fill_mask,
   input  logic [WORDS-1:0] buffer_response_mask,
+  input  logic [WORDS-1:0] buffer_load_words,
   input  owner_t buffer_owner,
   input  logic [1:0] buffer_core,
   input  logic [ID_BITS-1:0] buffer_id,
@@ -145,11 +149,17 @@ module spm_bank_access
   logic answer_second;
   logic answer_busy;
   logic answer_two_beats;
-  logic [LINE_BITS-1:0] answer_line;
+  logic [BEAT_BITS-1:0] beat_data;
+  logic [BE_BITS-1:0] answer_bytes;
+  logic [BEAT_BITS/8-1:0] beat_bytes;
   logic [BEAT_BITS-1:0] answer_high;
+  logic [BEAT_BITS/8-1:0] high_bytes;
 
   logic rewrite;
   logic rewrite_prepare;
+  logic b_clear_valid;
+  logic [31:0] b_row0;
+  logic [31:0] b_row1;
   logic [31:0] single_state;
 
   // LINE READ
@@ -166,12 +176,14 @@ module spm_bank_access
   assign source_data = from_fill ? buffer_data : (from_dma ? entry_wdata : slot_wdata);
   assign source_be = from_fill ? buffer_write_be : request_be;
   assign request_be = from_dma ? entry_be : slot_be;
-  assign touched = words_touched(request_be);
+  // The words that the byte enables touch or write in part come from copies made at issue, so the
+  // byte enable multiplexers stay out of the hit check and the response masks.
+  assign touched = s4_touched;
 
   // MERGE
   // A fill writes only the words of its READ. They stay Invalid while the line buffer is busy, since
   // every access to the line but a snoop waits, and the other words keep the state and data read now.
-  assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_FILL};
+  assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL};
   assign write_be = writer ? source_be : '0;
   assign written = from_fill ? buffer_written : (writer ? touched : '0);
   assign fill_words = from_fill ? buffer_fill_mask : '0;
@@ -192,7 +204,7 @@ module spm_bank_access
     else if (s4_op == OP_DMA_READ)
       needed = s4_mask;
     else
-      needed = words_partial(request_be);
+      needed = s4_partial;
   end
 
   assign miss = s4_valid && s4_alloc && s4_page_ok && |(needed & invalid);
@@ -203,13 +215,9 @@ module spm_bank_access
   assign fill_writer = buffer_owner == OWNER_STORE || buffer_owner == OWNER_DMA_WRITE;
 
   // CORE RESPONSE
-  always_comb begin
-    response_words = '0;
-    if (s4_op == OP_LOAD && s4_page_ok)
-      response_words = touched;
-    if (from_fill && buffer_owner == OWNER_LOAD)
-      response_words = buffer_response_mask;
-  end
+  // The words that a load or a load's fill answers with are registered at issue, so the 512 response
+  // masks are chosen by registers alone.
+  assign response_words = from_fill ? buffer_load_words : s4_load_words;
 
   assign response_prepare = s4_valid && s4_respond;
   assign response_push = s4_valid && ((from_core && !miss) || (from_fill && fill_core));
@@ -267,7 +275,10 @@ module spm_bank_access
   end
 
   // The second beat waits in a register of its own, so both beats leave from the output register.
-  assign answer_line = read_line & word_bits(answer_words);
+  // The beat's words are registered beside its data, a byte at a time, and clear the unanswered words
+  // after the register, because a snoop's words follow from the word-state read and would otherwise
+  // reach the 256 data bits by the north edge last.
+  assign answer_bytes = word_bytes(answer_words);
 
   always_ff @(posedge clk) begin
     if (s4_valid && s4_answer) begin
@@ -275,11 +286,19 @@ module spm_bank_access
       fb_rsp_status <= answer_status;
       fb_rsp_mask <= answer_mask;
       answer_two_beats <= answer_status == LKR_DATA;
-      fb_rsp_data <= answer_line[BEAT_BITS-1:0];
-      answer_high <= answer_line[LINE_BITS-1:BEAT_BITS];
+      beat_data <= read_line[BEAT_BITS-1:0];
+      beat_bytes <= answer_bytes[BEAT_BITS/8-1:0];
+      answer_high <= read_line[LINE_BITS-1:BEAT_BITS];
+      high_bytes <= answer_bytes[BE_BITS-1:BEAT_BITS/8];
     end else if (answer_busy && !answer_second && answer_two_beats) begin
-      fb_rsp_data <= answer_high;
+      beat_data <= answer_high;
+      beat_bytes <= high_bytes;
     end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BEAT_BITS / 8; b++)
+      fb_rsp_data[8*b+:8] = beat_data[8*b+:8] & {8{beat_bytes[b]}};
   end
 
   assign fb_rsp_beat = answer_second;
@@ -337,6 +356,10 @@ module spm_bank_access
       OP_STORE,
       OP_DMA_WRITE: rewrite = hit_write;
       OP_FILL: rewrite = 1'b1;
+      OP_DMA_LINE: begin
+        rewrite = s4_page_ok;
+        single_state = ROW_REGISTERED;
+      end
       OP_REVOKE: begin
         rewrite = |snoop_words;
         single_state = set_words(line_state, snoop_words, 2'd0);
@@ -350,7 +373,7 @@ module spm_bank_access
     endcase
   end
 
-  assign rewrite_prepare = s4_valid && s4_op inside {OP_STORE, OP_DMA_WRITE, OP_FILL, OP_REVOKE, OP_RETIRE_LINE, OP_SWEEP};
+  assign rewrite_prepare = s4_valid && s4_op inside {OP_STORE, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL, OP_REVOKE, OP_RETIRE_LINE, OP_SWEEP};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -359,24 +382,31 @@ module spm_bank_access
       b_valid <= s4_valid && rewrite;
   end
 
+  // A sweep row keeps the rows as read and a flag to clear their Valid words, applied in the write
+  // half, because the coherent flag of the page's map is found late in the access stage.
   always_ff @(posedge clk) begin
     if (rewrite_prepare) begin
       b_line <= s4_line;
       b_both <= s4_op == OP_SWEEP;
       b_data_write <= writer;
       b_data <= merged;
+      b_clear_valid <= s4_op == OP_SWEEP && s4_coherent;
       if (s4_op == OP_SWEEP) begin
-        b_state0 <= s4_coherent ? set_words(state_read0, words_valid(state_read0), 2'd0) : state_read0;
-        b_state1 <= s4_coherent ? set_words(state_read1, words_valid(state_read1), 2'd0) : state_read1;
+        b_row0 <= state_read0;
+        b_row1 <= state_read1;
       end else begin
-        b_state0 <= single_state;
-        b_state1 <= single_state;
+        b_row0 <= single_state;
+        b_row1 <= single_state;
       end
     end
   end
 
+  assign b_state0 = b_clear_valid ? set_words(b_row0, words_valid(b_row0), 2'd0) : b_row0;
+  assign b_state1 = b_clear_valid ? set_words(b_row1, words_valid(b_row1), 2'd0) : b_row1;
+
   // FULLY REGISTERED LINE
-  assign full_update = s4_valid && rewrite && s4_op != OP_SWEEP;
+  // A full-line DMA write set its line's bit from the issue cycle.
+  assign full_update = s4_valid && rewrite && !(s4_op inside {OP_SWEEP, OP_DMA_LINE});
   assign full_update_value = &words_registered(single_state);
 
   // ASSERTIONS

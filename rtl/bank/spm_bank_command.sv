@@ -90,6 +90,7 @@ module spm_bank_command
   logic [2:0] request_op;
   logic [ROW_BITS-1:0] row;
   logic [1:0] sub_line;
+  logic [BANK_PAGE_BITS-1:0] retire_page;
   logic [2:0] registers_left;
   logic [1:0] finish_wait;
   logic [PA_PAGE_BITS-1:0] pa_page;
@@ -158,7 +159,7 @@ module spm_bank_command
   always_comb begin
     command_valid = 1'b0;
     command_op = OP_NONE;
-    command_line = {page, sub_line};
+    command_line = {retire_page, sub_line};
     command_tag_write = 1'b0;
     command_tag_data = '0;
     case (state)
@@ -192,8 +193,9 @@ module spm_bank_command
   end
 
   // The line of a retire step comes straight from registers, for the line match and the hazard check,
-  // which only a retire step needs.
-  assign retire_line = {page, sub_line};
+  // which only a retire step needs. Its page has a copy of its own, apart from the page that the page
+  // flags and the lookup entries compare with.
+  assign retire_line = {retire_page, sub_line};
 
   // PAGE FLAGS
   assign install = state == INSTALL_ROW0 && command_grant;
@@ -358,6 +360,7 @@ module spm_bank_command
   always_ff @(posedge clk) begin
     if (mu_cmd_valid) begin
       page <= mu_cmd_page;
+      retire_page <= mu_cmd_page;
       map <= mu_cmd_map;
       pa_page <= mu_cmd_pa_page;
     end

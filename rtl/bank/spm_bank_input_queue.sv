@@ -25,9 +25,12 @@ module spm_bank_input_queue
   output logic [BANK_LINE_BITS-1:0] head_line,
   output logic [BANK_PAGE_BITS-1:0] head_page,
   output logic [MAP_BITS-1:0] head_map,
+  output logic [MAPS-1:0] head_map_select,
   output logic [1:0] head_core,
   output logic [ID_BITS-1:0] head_id,
   output logic head_full,
+  output logic [WORDS-1:0] head_touched,
+  output logic [WORDS-1:0] head_partial,
   output logic [LINE_BITS-1:0] head_wdata,
   output logic [1:0] head_slot,
   input  logic pop,
@@ -58,16 +61,22 @@ module spm_bank_input_queue
   logic [ID_BITS-1:0] slot_id [SLOTS];
   logic [BE_BITS-1:0] slot_be [SLOTS];
   logic [WORDS-1:0] slot_full [SLOTS];
+  logic [WORDS-1:0] slot_touched [SLOTS];
+  logic [WORDS-1:0] slot_partial [SLOTS];
   logic [WORDS-1:0] head_full_words;
 
   logic stay_write;
   logic [WORDS-1:0] stay_full;
+  logic [WORDS-1:0] stay_touched;
+  logic [WORDS-1:0] stay_partial;
   logic [BANK_LINE_BITS-1:0] stay_line;
   logic [MAP_BITS-1:0] stay_map;
   logic [1:0] stay_core;
   logic [ID_BITS-1:0] stay_id;
   logic advance_write;
   logic [WORDS-1:0] advance_full;
+  logic [WORDS-1:0] advance_touched;
+  logic [WORDS-1:0] advance_partial;
   logic [BANK_LINE_BITS-1:0] advance_line;
   logic [MAP_BITS-1:0] advance_map;
   logic [1:0] advance_core;
@@ -91,6 +100,8 @@ module spm_bank_input_queue
     logic [BE_BITS-1:0] be_q;
     logic [LINE_BITS-1:0] wdata_q;
     logic [WORDS-1:0] full_q;
+    logic [WORDS-1:0] touched_q;
+    logic [WORDS-1:0] partial_q;
 
     always_ff @(posedge slot_clk[s]) begin
       write_q <= xb_req_write;
@@ -101,6 +112,8 @@ module spm_bank_input_queue
       be_q <= xb_req_be;
       wdata_q <= xb_req_wdata;
       full_q <= words_full(xb_req_be);
+      touched_q <= words_touched(xb_req_be);
+      partial_q <= words_partial(xb_req_be);
     end
 
     assign slot_write[s] = write_q;
@@ -111,6 +124,8 @@ module spm_bank_input_queue
     assign slot_be[s] = be_q;
     assign slot_wdata[s] = wdata_q;
     assign slot_full[s] = full_q;
+    assign slot_touched[s] = touched_q;
+    assign slot_partial[s] = partial_q;
   end
 
   // POINTERS
@@ -158,7 +173,8 @@ module spm_bank_input_queue
   // else the head itself, and a request that becomes the head at once comes straight from the ports.
   // The late pop picks last between the two candidates. The page has a copy of its own for the page
   // flag lookups, and the full flag is kept a word at a time, so that the byte enables from the port
-  // pass one gate before the register.
+  // pass one gate before the register. The words that the byte enables touch or write in part are kept
+  // the same way for the access stage, and the map index has a one-hot copy for the busy check.
   assign after_pointer = read_pointer + 2'd1;
   assign stay_arrives = xb_req_valid && write_pointer == read_pointer;
   assign advance_arrives = xb_req_valid && write_pointer == after_pointer;
@@ -167,6 +183,8 @@ module spm_bank_input_queue
     if (stay_arrives) begin
       stay_write = xb_req_write;
       stay_full = words_full(xb_req_be);
+      stay_touched = words_touched(xb_req_be);
+      stay_partial = words_partial(xb_req_be);
       stay_line = xb_req_line;
       stay_map = xb_req_map;
       stay_core = xb_req_core;
@@ -174,6 +192,8 @@ module spm_bank_input_queue
     end else begin
       stay_write = slot_write[read_pointer];
       stay_full = slot_full[read_pointer];
+      stay_touched = slot_touched[read_pointer];
+      stay_partial = slot_partial[read_pointer];
       stay_line = slot_line[read_pointer];
       stay_map = slot_map[read_pointer];
       stay_core = slot_core[read_pointer];
@@ -182,6 +202,8 @@ module spm_bank_input_queue
     if (advance_arrives) begin
       advance_write = xb_req_write;
       advance_full = words_full(xb_req_be);
+      advance_touched = words_touched(xb_req_be);
+      advance_partial = words_partial(xb_req_be);
       advance_line = xb_req_line;
       advance_map = xb_req_map;
       advance_core = xb_req_core;
@@ -189,6 +211,8 @@ module spm_bank_input_queue
     end else begin
       advance_write = slot_write[after_pointer];
       advance_full = slot_full[after_pointer];
+      advance_touched = slot_touched[after_pointer];
+      advance_partial = slot_partial[after_pointer];
       advance_line = slot_line[after_pointer];
       advance_map = slot_map[after_pointer];
       advance_core = slot_core[after_pointer];
@@ -199,9 +223,12 @@ module spm_bank_input_queue
   always_ff @(posedge clk) begin
     head_write <= pop ? advance_write : stay_write;
     head_full_words <= pop ? advance_full : stay_full;
+    head_touched <= pop ? advance_touched : stay_touched;
+    head_partial <= pop ? advance_partial : stay_partial;
     head_line <= pop ? advance_line : stay_line;
     head_page <= pop ? advance_line[BANK_LINE_BITS-1:2] : stay_line[BANK_LINE_BITS-1:2];
     head_map <= pop ? advance_map : stay_map;
+    head_map_select <= pop ? MAPS'(1) << advance_map : MAPS'(1) << stay_map;
     head_core <= pop ? advance_core : stay_core;
     head_id <= pop ? advance_id : stay_id;
   end

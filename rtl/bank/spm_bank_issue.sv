@@ -21,9 +21,12 @@ module spm_bank_issue
   input  logic core_write,
   input  logic [BANK_LINE_BITS-1:0] core_line,
   input  logic [MAP_BITS-1:0] core_map,
+  input  logic [MAPS-1:0] core_map_select,
   input  logic [1:0] core_core,
   input  logic [ID_BITS-1:0] core_id,
   input  logic core_full,
+  input  logic [WORDS-1:0] core_touched,
+  input  logic [WORDS-1:0] core_partial,
   input  logic [LINE_BITS-1:0] core_wdata,
   input  logic [1:0] core_slot,
   input  logic core_page_valid,
@@ -51,7 +54,8 @@ module spm_bank_issue
   input  logic [1:0] dma_entry,
   input  logic dma_full,
   input  logic dma_partial,
-  input  logic [LINE_BITS-1:0] dma_wdata,
+  input  logic [WORDS-1:0] dma_touched_words,
+  input  logic [WORDS-1:0] dma_partial_words,
   input  logic dma_page_valid,
   input  logic [MAP_BITS-1:0] dma_page_map,
   input  logic dma_blocked,
@@ -121,6 +125,9 @@ module spm_bank_issue
   output logic [1:0] s4_core,
   output logic [ID_BITS-1:0] s4_id,
   output logic [WORDS-1:0] s4_mask,
+  output logic [WORDS-1:0] s4_touched,
+  output logic [WORDS-1:0] s4_partial,
+  output logic [WORDS-1:0] s4_load_words,
   output logic [LK_TAG_BITS-1:0] s4_tag,
   output logic [1:0] s4_source,
   output logic [1:0] s4_be_source,
@@ -158,6 +165,14 @@ module spm_bank_issue
   logic command_ready;
   logic sweep_ready;
 
+  logic sweep_first_ready;
+  logic fill_first;
+  logic upper_ready;
+  bank_op_t upper_op;
+  logic [BANK_LINE_BITS-1:0] upper_line;
+  bank_op_t lower_op;
+  logic [BANK_LINE_BITS-1:0] lower_line;
+
   logic grant_sweep_first;
   logic grant_snoop;
   logic grant_dma;
@@ -174,9 +189,9 @@ module spm_bank_issue
   logic uses_tag;
   logic both_groups;
   logic blind_write;
+  logic core_blind_write;
   logic clear_rows;
   logic [ROW_BITS-1:0] access_row;
-  logic [LINE_BITS-1:0] held_data;
 
   // REGISTERED INPUTS
   always_ff @(posedge clk) begin
@@ -220,8 +235,10 @@ module spm_bank_issue
 
   assign core_page_ok = core_page_valid && core_page_map == core_map;
   assign core_may_alloc = core_op != OP_STORE_LINE;
+  // The head's map index is also kept one-hot, so its busy flag is an AND-OR of registers and not a
+  // 64-way multiplexer ahead of the grant.
   assign core_ready = core_valid
-                   && !map_busy[core_map]
+                   && !(|(map_busy & core_map_select))
                    && !core_page_retiring
                    && !core_match
                    && !hazard(core_line, block_line, s4_block, s4_block_row)
@@ -265,6 +282,9 @@ module spm_bank_issue
 
   // ARBITRATION
   // The write half of a read-modify-write owns the slot two cycles after its read.
+  assign sweep_first_ready = sweep_ready && sweep_turn == 2'd0;
+  assign fill_first = fill_ready && (fill_turn || !core_ready);
+
   always_comb begin
     grant_sweep_first = 1'b0;
     grant_snoop = 1'b0;
@@ -274,7 +294,7 @@ module spm_bank_issue
     grant_core = 1'b0;
     grant_sweep_last = 1'b0;
     if (!b_valid) begin
-      if (sweep_ready && sweep_turn == 2'd0)
+      if (sweep_first_ready)
         grant_sweep_first = 1'b1;
       else if (snoop_ready)
         grant_snoop = 1'b1;
@@ -282,7 +302,7 @@ module spm_bank_issue
         grant_dma = 1'b1;
       else if (command_ready)
         grant_command = 1'b1;
-      else if (fill_ready && (fill_turn || !core_ready))
+      else if (fill_first)
         grant_fill = 1'b1;
       else if (core_ready)
         grant_core = 1'b1;
@@ -300,61 +320,79 @@ module spm_bank_issue
   assign sweep_grant = grant_sweep_first || grant_sweep_last;
 
   // SELECTED ACCESS
+  // The operation and line are picked in two halves, among the sources that rank above the DMA head
+  // and among those below it, so the DMA head's readiness, the latest condition, picks last. The line
+  // matters only when an access is granted.
+  assign upper_ready = sweep_first_ready || snoop_ready;
+
   always_comb begin
-    op = OP_NONE;
-    line = '0;
-    if (grant_snoop) begin
-      op = snoop_op;
-      line = snoop_line;
-    end
-    if (grant_dma) begin
-      op = dma_op;
-      line = dma_line;
-    end
-    if (grant_fill) begin
-      op = OP_FILL;
-      line = fill_line;
-    end
-    if (grant_command) begin
-      op = command_op;
-      line = command_line;
-    end
-    if (grant_core) begin
-      op = core_op;
-      line = core_line;
-    end
-    if (sweep_grant) begin
-      op = OP_SWEEP;
-      line = {sweep_row, 1'b0};
+    if (sweep_first_ready) begin
+      upper_op = OP_SWEEP;
+      upper_line = {sweep_row, 1'b0};
+    end else begin
+      upper_op = snoop_op;
+      upper_line = snoop_line;
     end
   end
 
-  assign uses_data = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FWD_READ, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL, OP_RETIRE_LINE};
+  always_comb begin
+    if (command_ready) begin
+      lower_op = command_op;
+      lower_line = command_line;
+    end else if (fill_first) begin
+      lower_op = OP_FILL;
+      lower_line = fill_line;
+    end else if (core_ready) begin
+      lower_op = core_op;
+      lower_line = core_line;
+    end else begin
+      lower_op = sweep_ready ? OP_SWEEP : OP_NONE;
+      lower_line = {sweep_row, 1'b0};
+    end
+  end
+
+  always_comb begin
+    if (b_valid)
+      op = OP_NONE;
+    else if (upper_ready)
+      op = upper_op;
+    else if (dma_ready)
+      op = dma_op;
+    else
+      op = lower_op;
+  end
+
+  assign line = upper_ready ? upper_line : (dma_ready ? dma_line : lower_line);
+
+  assign uses_data = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FWD_READ, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
   assign uses_state = op != OP_NONE && op != OP_TAG_CLEAR;
   assign uses_tag = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_RETIRE_LINE, OP_TAG_CLEAR, OP_CLEAR}
                  || (op == OP_INSTALL_ROW && command_tag_write);
   assign both_groups = op inside {OP_SWEEP, OP_INSTALL_ROW, OP_CLEAR};
-  assign blind_write = (grant_core && core_op == OP_STORE_LINE && core_page_ok) || (grant_dma && dma_op == OP_DMA_LINE && dma_page_valid);
+  assign core_blind_write = grant_core && core_op == OP_STORE_LINE && core_page_ok;
+  assign blind_write = core_blind_write || (grant_dma && dma_op == OP_DMA_LINE && dma_page_valid);
   assign clear_rows = grant_command && (command_op == OP_INSTALL_ROW || command_op == OP_CLEAR);
   assign access_row = b_valid ? b_line[BANK_LINE_BITS-1:1] : line[BANK_LINE_BITS-1:1];
 
   // DATA MACROS
   assign data_select[0] = b_valid ? b_data_write && !b_line[0] : uses_data && !line[0];
   assign data_select[1] = b_valid ? b_data_write && b_line[0] : uses_data && line[0];
-  assign data_write = b_valid || blind_write;
+  // A full-line DMA write writes its state row blind in its issue slot and its data in the write half,
+  // so the data macros' write data is chosen by a register alone. A DMA access already leaves the
+  // next slot free for its answer, so the second slot costs DMA traffic nothing.
+  assign data_write = b_valid || core_blind_write;
   assign data_address = access_row;
-  // A blind write of the core head issues only while the DMA head is not ready, so the DMA head's
-  // readiness picks the write data without waiting for the grant, and it comes last.
-  assign held_data = b_valid ? b_data : core_wdata;
-  assign data_write_data = dma_ready && !b_valid ? dma_wdata : held_data;
+  assign data_write_data = b_valid ? b_data : core_wdata;
 
   // STATE MACROS
   assign state_select[0] = b_valid ? b_both || !b_line[0] : uses_state && (both_groups || !line[0]);
   assign state_select[1] = b_valid ? b_both || b_line[0] : uses_state && (both_groups || line[0]);
   assign state_write = b_valid || blind_write || clear_rows;
   assign state_address = access_row;
-  assign state_write_data0 = b_valid ? b_state0 : (blind_write ? ROW_REGISTERED : ROW_INVALID);
-  assign state_write_data1 = b_valid ? b_state1 : (blind_write ? ROW_REGISTERED : ROW_INVALID);
+  // Outside the write half a state row is written either blind (all Registered) or cleared by a
+  // command, so the command's grant picks the row and the core head's page check stays out of it.
+  assign state_write_data0 = b_valid ? b_state0 : (clear_rows ? ROW_INVALID : ROW_REGISTERED);
+  assign state_write_data1 = b_valid ? b_state1 : (clear_rows ? ROW_INVALID : ROW_REGISTERED);
 
   // FORWARD TAG
   assign tag_select = !b_valid && uses_tag;
@@ -388,7 +426,7 @@ module spm_bank_issue
       s4_alloc <= (grant_core && core_may_alloc) || (grant_dma && dma_may_alloc);
       s4_answer <= grant_snoop || grant_dma || (grant_fill && !fill_core);
       // A load of a fully Registered line cannot miss, so it does not block the line behind it.
-      s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE}
+      s4_block <= granted && op inside {OP_LOAD, OP_STORE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL, OP_RETIRE_LINE}
                   && !(grant_core && op == OP_LOAD && core_line_full);
       s4_block_row <= sweep_grant;
       s4_from_core <= grant_core;
@@ -409,6 +447,9 @@ module spm_bank_issue
     s4_core <= core_core;
     s4_id <= core_id;
     s4_mask <= grant_dma ? dma_mask : snoop_mask;
+    s4_touched <= grant_dma ? dma_touched_words : core_touched;
+    s4_partial <= grant_dma ? dma_partial_words : core_partial;
+    s4_load_words <= grant_core && core_op == OP_LOAD && core_page_ok ? core_touched : '0;
     s4_tag <= grant_dma ? dma_tag : snoop_tag;
     s4_register_core <= !core_line_full;
     s4_register_dma <= !dma_line_full;

@@ -69,6 +69,7 @@ module spm_bank_line_buffers
   output logic [WORDS-1:0] buffer_written,
   output logic [WORDS-1:0] buffer_fill_mask,
   output logic [WORDS-1:0] buffer_response_mask,
+  output logic [WORDS-1:0] buffer_load_words,
   output owner_t buffer_owner,
   output logic [1:0] buffer_core,
   output logic [ID_BITS-1:0] buffer_id,
@@ -93,8 +94,19 @@ module spm_bank_line_buffers
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] fill_entry;
   logic [ENTRIES-1:0] fill_select;
-  logic [ENTRIES-1:0] fill_mark;
   logic [ENTRIES-1:0] entry_clk;
+  logic fill_data_clk;
+  logic [LINE_BITS-1:0] picked_data;
+  logic [BE_BITS-1:0] picked_write_be;
+  logic [WORDS-1:0] picked_written;
+  logic [WORDS-1:0] picked_fill_mask;
+  logic [WORDS-1:0] picked_response_mask;
+  owner_t picked_owner;
+  logic [1:0] picked_core;
+  logic [ID_BITS-1:0] picked_id;
+  logic [LK_TAG_BITS-1:0] picked_tag;
+  logic [MAP_BITS-1:0] picked_map;
+  logic [PA_LINE_BITS-1:0] picked_pa;
   logic [ENTRIES-1:0] free_pick;
   logic [LB_INDEX_BITS-1:0] free_released;
   logic beat_valid;
@@ -306,42 +318,65 @@ module spm_bank_line_buffers
   end
 
   // ACCESS STAGE READ
-  // The pick is registered every cycle, so an issued fill finds its entry selected in the access stage.
-  // The other fields have a copy of the pick of their own, apart from the load of the line's data,
-  // and the owner and the written words, which decide whether the fill sends REGISTER, have a third.
+  // The pick comes from registers alone, so the picked entry's fields are loaded into registers of
+  // their own in the issue cycle, and the access stage reads them without a multiplexer over all
+  // entries. A filled entry takes no beat and no allocation, so the registers hold what the entry
+  // holds in the access stage. The phase bit can still be set then, so it is read through a
+  // registered copy of the pick, as is the release of the entry.
   always_ff @(posedge clk) begin
     fill_entry <= fill_pick;
     fill_select <= fill_pick;
-    fill_mark <= fill_pick;
   end
 
   always_comb begin
-    buffer_data = '0;
-    buffer_write_be = '0;
-    buffer_fill_mask = '0;
-    buffer_response_mask = '0;
-    buffer_owner = OWNER_LOAD;
-    buffer_written = '0;
-    buffer_core = '0;
-    buffer_id = '0;
-    buffer_tag = '0;
-    buffer_map = '0;
-    buffer_pa = '0;
-    buffer_phase = 1'b0;
+    picked_data = '0;
+    picked_write_be = '0;
+    picked_written = '0;
+    picked_fill_mask = '0;
+    picked_response_mask = '0;
+    picked_owner = OWNER_LOAD;
+    picked_core = '0;
+    picked_id = '0;
+    picked_tag = '0;
+    picked_map = '0;
+    picked_pa = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      buffer_data = buffer_data | ({LINE_BITS{fill_entry[i]}} & entry_data[i]);
-      buffer_write_be = buffer_write_be | ({BE_BITS{fill_select[i]}} & entry_write_be[i]);
-      buffer_fill_mask = buffer_fill_mask | ({WORDS{fill_select[i]}} & entry_fill_mask[i]);
-      buffer_response_mask = buffer_response_mask | ({WORDS{fill_select[i]}} & entry_response_mask[i]);
-      buffer_owner = owner_t'(buffer_owner | ({2{fill_mark[i]}} & entry_owner[i]));
-      buffer_written = buffer_written | ({WORDS{fill_mark[i]}} & entry_written[i]);
-      buffer_core = buffer_core | ({2{fill_select[i]}} & entry_core[i]);
-      buffer_id = buffer_id | ({ID_BITS{fill_select[i]}} & entry_id[i]);
-      buffer_tag = buffer_tag | ({LK_TAG_BITS{fill_select[i]}} & entry_tag[i]);
-      buffer_map = buffer_map | ({MAP_BITS{fill_select[i]}} & entry_map[i]);
-      buffer_pa = buffer_pa | ({PA_LINE_BITS{fill_select[i]}} & entry_pa[i]);
-      buffer_phase = buffer_phase | (fill_select[i] && phase[i]);
+      picked_data = picked_data | ({LINE_BITS{fill_pick[i]}} & entry_data[i]);
+      picked_write_be = picked_write_be | ({BE_BITS{fill_pick[i]}} & entry_write_be[i]);
+      picked_written = picked_written | ({WORDS{fill_pick[i]}} & entry_written[i]);
+      picked_fill_mask = picked_fill_mask | ({WORDS{fill_pick[i]}} & entry_fill_mask[i]);
+      picked_response_mask = picked_response_mask | ({WORDS{fill_pick[i]}} & entry_response_mask[i]);
+      picked_owner = owner_t'(picked_owner | ({2{fill_pick[i]}} & entry_owner[i]));
+      picked_core = picked_core | ({2{fill_pick[i]}} & entry_core[i]);
+      picked_id = picked_id | ({ID_BITS{fill_pick[i]}} & entry_id[i]);
+      picked_tag = picked_tag | ({LK_TAG_BITS{fill_pick[i]}} & entry_tag[i]);
+      picked_map = picked_map | ({MAP_BITS{fill_pick[i]}} & entry_map[i]);
+      picked_pa = picked_pa | ({PA_LINE_BITS{fill_pick[i]}} & entry_pa[i]);
     end
   end
+
+  spm_clock_gate u_fill_data_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .scan_en   (scan_en),
+    .gated_clk (fill_data_clk)
+  );
+
+  always_ff @(posedge fill_data_clk) begin
+    buffer_data <= picked_data;
+    buffer_write_be <= picked_write_be;
+    buffer_written <= picked_written;
+    buffer_fill_mask <= picked_fill_mask;
+    buffer_response_mask <= picked_response_mask;
+    buffer_load_words <= picked_owner == OWNER_LOAD ? picked_response_mask : '0;
+    buffer_owner <= picked_owner;
+    buffer_core <= picked_core;
+    buffer_id <= picked_id;
+    buffer_tag <= picked_tag;
+    buffer_map <= picked_map;
+    buffer_pa <= picked_pa;
+  end
+
+  assign buffer_phase = |(fill_select & phase);
 
 endmodule

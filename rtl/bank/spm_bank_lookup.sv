@@ -46,7 +46,8 @@ module spm_bank_lookup
   output logic [1:0] dma_entry,
   output logic dma_full,
   output logic dma_partial,
-  output logic [LINE_BITS-1:0] dma_wdata,
+  output logic [WORDS-1:0] dma_touched_words,
+  output logic [WORDS-1:0] dma_partial_words,
   input  logic dma_pop,
 
   // ACCESS STAGE READ
@@ -80,8 +81,12 @@ module spm_bank_lookup
   logic [LINE_BITS-1:0] entry_wdata [LOOKUPS];
   logic [BE_BITS-1:0] entry_be [LOOKUPS];
   logic [BANK_LINE_BITS-1:0] entry_line [LOOKUPS];
+  logic [LOOKUPS-1:0] entry_revoke;
+  logic [LOOKUPS-1:0] entry_dma_write;
   logic [LOOKUPS-1:0] entry_full;
   logic [LOOKUPS-1:0] entry_partial;
+  logic [WORDS-1:0] entry_touched_words [LOOKUPS];
+  logic [WORDS-1:0] entry_partial_words [LOOKUPS];
   logic [LOOKUPS-1:0] entry_retiring;
   logic [LOOKUPS-1:0] entry_blocked;
 
@@ -100,9 +105,15 @@ module spm_bank_lookup
   logic dma_push;
   logic miss;
   logic [2:0] credits_owed;
-  logic [2:0] credits_known;
-  logic [2:0] snoop_pushed;
-  logic [2:0] dma_pushed;
+  logic [2:0] credits_early;
+  logic [2:0] credits_one;
+  logic [2:0] credits_two;
+  logic returns_one;
+  logic returns_two;
+  logic [2:0] snoop_more;
+  logic [2:0] snoop_less;
+  logic [2:0] dma_more;
+  logic [2:0] dma_less;
 
   logic [1:0] snoop_fifo [LOOKUPS];
   logic [1:0] snoop_write_pointer;
@@ -141,8 +152,13 @@ module spm_bank_lookup
     logic [LK_TAG_BITS-1:0] tag_q;
     logic [LINE_BITS-1:0] wdata_q;
     logic [BE_BITS-1:0] be_q;
+    logic written_q;
+    logic revoke_q;
+    logic dma_write_q;
     logic full_q;
     logic partial_q;
+    logic [WORDS-1:0] touched_words_q;
+    logic [WORDS-1:0] partial_words_q;
 
     always_ff @(posedge entry_clk[e]) begin
       op_q <= fb_lk_op;
@@ -151,8 +167,21 @@ module spm_bank_lookup
       tag_q <= fb_lk_tag;
       wdata_q <= fb_lk_wdata;
       be_q <= fb_lk_be;
-      full_q <= &fb_lk_be;
-      partial_q <= |words_partial(fb_lk_be);
+    end
+
+    // The flags that the queue heads read are formed from the entry in the cycle after it is written,
+    // so the port's lookup goes straight into registers by the pins. The entry can head a queue three
+    // cycles after it is written at the soonest, after its reverse-tag compare.
+    always_ff @(posedge clk) begin
+      written_q <= fb_lk_valid && free_entry == 2'(e);
+      if (written_q) begin
+        revoke_q <= op_q == LK_REVOKE;
+        dma_write_q <= op_q == LK_DMA_WRITE;
+        full_q <= &be_q;
+        partial_q <= |words_partial(be_q);
+        touched_words_q <= words_touched(be_q);
+        partial_words_q <= words_partial(be_q);
+      end
     end
 
     assign entry_op[e] = op_q;
@@ -161,8 +190,12 @@ module spm_bank_lookup
     assign entry_tag[e] = tag_q;
     assign entry_wdata[e] = wdata_q;
     assign entry_be[e] = be_q;
+    assign entry_revoke[e] = revoke_q;
+    assign entry_dma_write[e] = dma_write_q;
     assign entry_full[e] = full_q;
     assign entry_partial[e] = partial_q;
+    assign entry_touched_words[e] = touched_words_q;
+    assign entry_partial_words[e] = partial_words_q;
     assign entry_line[e] = {entry_page[e], addr_q[1:0]};
     assign lookup_line[e] = entry_line[e];
   end
@@ -246,8 +279,8 @@ module spm_bank_lookup
 
   // ENTRY CONDITIONS
   // Every entry is checked in parallel for a retiring page, a busy line buffer and the access stage's
-  // hazard, so the DMA head's readiness follows from its one-hot select. The data macros' write data
-  // waits for that readiness. Only the page of the running RETIRE can be retiring.
+  // hazard, so the DMA head's readiness follows from its one-hot select. Only the page of the running
+  // RETIRE can be retiring.
   always_comb begin
     for (int e = 0; e < LOOKUPS; e++) begin
       entry_retiring[e] = retire_busy && entry_page[e] == drain_page;
@@ -258,10 +291,16 @@ module spm_bank_lookup
   // HIT ANSWER AND CREDITS
   // Credits are held back while a command waits for the reverse tag, so the lookups in flight run
   // out and the command finds the macro free without delaying any lookup. The counters here and in
-  // the queues add their early terms first, so the late pops only choose between two sums.
-  assign credits_known = credits_owed - 3'(credits_owed != '0 && !command_waiting) + 3'(miss) + (open ? 3'(LOOKUPS) : 3'd0);
-  assign snoop_pushed = snoop_count + 3'(snoop_push);
-  assign dma_pushed = dma_count + 3'(dma_push);
+  // the queues add their early terms first, so the late miss, pushes and pops only choose a sum.
+  assign credits_early = credits_owed - 3'(credits_owed != '0 && !command_waiting) + (open ? 3'(LOOKUPS) : 3'd0);
+  assign credits_one = credits_early + 3'd1;
+  assign credits_two = credits_early + 3'd2;
+  assign returns_one = miss != (snoop_pop || dma_pop);
+  assign returns_two = miss && (snoop_pop || dma_pop);
+  assign snoop_more = snoop_count + 3'd1;
+  assign snoop_less = snoop_count - 3'd1;
+  assign dma_more = dma_count + 3'd1;
+  assign dma_less = dma_count - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,7 +310,7 @@ module spm_bank_lookup
     end else begin
       fb_lk_hit <= stage2_valid && hit;
       fb_lk_credit <= credits_owed != '0 && !command_waiting;
-      credits_owed <= snoop_pop || dma_pop ? credits_known + 3'd1 : credits_known;
+      credits_owed <= returns_two ? credits_two : (returns_one ? credits_one : credits_early);
     end
   end
 
@@ -286,7 +325,10 @@ module spm_bank_lookup
         snoop_write_pointer <= snoop_write_pointer + 2'd1;
       if (snoop_pop)
         snoop_read_pointer <= snoop_read_pointer + 2'd1;
-      snoop_count <= snoop_pop ? snoop_pushed - 3'd1 : snoop_pushed;
+      if (snoop_push && !snoop_pop)
+        snoop_count <= snoop_more;
+      if (snoop_pop && !snoop_push)
+        snoop_count <= snoop_less;
     end
   end
 
@@ -319,7 +361,7 @@ module spm_bank_lookup
     snoop_mask = '0;
     snoop_tag = '0;
     for (int e = 0; e < LOOKUPS; e++) begin
-      snoop_revoke = snoop_revoke | (snoop_head[e] && entry_op[e] == LK_REVOKE);
+      snoop_revoke = snoop_revoke | (snoop_head[e] && entry_revoke[e]);
       snoop_line = snoop_line | ({BANK_LINE_BITS{snoop_head[e]}} & entry_line[e]);
       snoop_mask = snoop_mask | ({WORDS{snoop_head[e]}} & entry_mask[e]);
       snoop_tag = snoop_tag | ({LK_TAG_BITS{snoop_head[e]}} & entry_tag[e]);
@@ -339,7 +381,10 @@ module spm_bank_lookup
         dma_write_pointer <= dma_write_pointer + 2'd1;
       if (dma_pop)
         dma_read_pointer <= dma_read_pointer + 2'd1;
-      dma_count <= dma_pop ? dma_pushed - 3'd1 : dma_pushed;
+      if (dma_push && !dma_pop)
+        dma_count <= dma_more;
+      if (dma_pop && !dma_push)
+        dma_count <= dma_less;
     end
   end
 
@@ -372,8 +417,12 @@ module spm_bank_lookup
     dma_line = '0;
     dma_mask = '0;
     dma_tag = '0;
+    dma_touched_words = '0;
+    dma_partial_words = '0;
     for (int e = 0; e < LOOKUPS; e++) begin
-      dma_write = dma_write | (dma_head[e] && entry_op[e] == LK_DMA_WRITE);
+      dma_write = dma_write | (dma_head[e] && entry_dma_write[e]);
+      dma_touched_words = dma_touched_words | ({WORDS{dma_head[e]}} & entry_touched_words[e]);
+      dma_partial_words = dma_partial_words | ({WORDS{dma_head[e]}} & entry_partial_words[e]);
       dma_full = dma_full | (dma_head[e] && entry_full[e]);
       dma_partial = dma_partial | (dma_head[e] && entry_partial[e]);
       dma_blocked = dma_blocked | (dma_head[e] && entry_blocked[e]);
@@ -384,7 +433,6 @@ module spm_bank_lookup
   end
 
   assign dma_valid = dma_count != '0;
-  assign dma_wdata = entry_wdata[dma_entry];
 
   // ACCESS STAGE READ
   assign read_wdata = entry_wdata[read_entry];

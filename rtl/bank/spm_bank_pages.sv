@@ -53,7 +53,7 @@ module spm_bank_pages
   logic [MAPS-1:0] coherent;
   logic [MAPS-1:0] coherent_before;
   logic sweep_page_valid;
-  logic [MAP_BITS-1:0] sweep_page_map;
+  logic [MAPS-1:0] sweep_map_select;
   logic set_pending;
   logic [BANK_LINE_BITS-1:0] set_line;
   logic update_pending;
@@ -143,15 +143,15 @@ module spm_bank_pages
                        : line_full[dma_line];
 
   // SWEEP PAGE
-  // The flags of the sweep page are registered in the issue cycle, and the coherent flag of its map
-  // is looked up in the access stage from a copy of the flags one cycle older. The access stage so
-  // sees the value of the issue cycle.
+  // The flags of the sweep page are registered in the issue cycle, its map one-hot, and the coherent
+  // flag of its map is looked up in the access stage from a copy of the flags one cycle older. The
+  // access stage so sees the value of the issue cycle.
   always_ff @(posedge clk) begin
     sweep_page_valid <= page_valid[sweep_page];
-    sweep_page_map <= page_map[sweep_page];
+    sweep_map_select <= MAPS'(1) << page_map[sweep_page];
     coherent_before <= coherent;
   end
 
-  assign sweep_coherent = sweep_page_valid && coherent_before[sweep_page_map];
+  assign sweep_coherent = sweep_page_valid && |(coherent_before & sweep_map_select);
 
 endmodule

@@ -58,6 +58,7 @@ module spm_bank_requests
   logic [LINE_BITS-1:0] writeback_line;
 
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_left;
   logic register_first;
   logic send_second;
   logic send_writeback;
@@ -137,13 +138,16 @@ module spm_bank_requests
   assign register_pop = send_register;
   assign read_sent = send_read;
 
+  // The credit from the port only chooses between two counts.
+  assign credits_left = credits - CREDIT_BITS'(sending);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
       register_first <= 1'b0;
       mu_req_valid <= 1'b0;
     end else begin
-      credits <= credits + CREDIT_BITS'(mu_req_credit) - CREDIT_BITS'(sending);
+      credits <= mu_req_credit ? credits_left + CREDIT_BITS'(1) : credits_left;
       if (send_register || send_read)
         register_first <= send_read;
       mu_req_valid <= sending;

@@ -33,7 +33,9 @@ module spm_bank_response
   logic [1:0] queued_left;
   logic [2:0] count_left;
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_left;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic credits_remain;
   logic sending;
   logic head_full;
   logic head_free;
@@ -136,11 +138,13 @@ module spm_bank_response
   end
 
   // POINTERS AND CREDITS
-  // The late push only chooses between two counts.
+  // The late push and the credit from the port only choose between two counts.
   assign queued_left = queued - 2'(head_from_queue);
   assign count_left = count - 3'(sending);
+  assign credits_left = credits - CREDIT_BITS'(sending);
+  assign credits_next = xb_rsp_credit ? credits_left + CREDIT_BITS'(1) : credits_left;
+  assign credits_remain = xb_rsp_credit ? credits_left != '1 : credits_left != '0;
   // The port's valid has a copy of its own for the logic inside, so the port register drives the pin alone.
-  assign credits_next = credits + CREDIT_BITS'(xb_rsp_credit) - CREDIT_BITS'(sending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,8 +160,8 @@ module spm_bank_response
       queued <= to_queue ? queued_left + 2'd1 : queued_left;
       count <= push ? count_left + 3'd1 : count_left;
       credits <= credits_next;
-      sending <= head_full_next && credits_next != '0;
-      xb_rsp_valid <= head_full_next && credits_next != '0;
+      sending <= head_full_next && credits_remain;
+      xb_rsp_valid <= head_full_next && credits_remain;
     end
   end
 

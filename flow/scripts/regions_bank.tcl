@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc hold_in_box {name insts left bottom right top} {
+  upvar block block dbu dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $left $bottom $right $top
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "Region %s: %d cells in (%.3f %.3f) (%.3f %.3f)" $name [llength $insts] \
+    [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
+proc registers_of {cells} {
+  set registers {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Holds registers in a strip under the pins of the given ports, from the given distance off the edge,
+# deep enough for the registers to fill the given share of it. Returns the strip's far side.
+proc hold_at_pins {name registers ports edge offset share} {
+  upvar block block dbu dbu core core row_height row_height
+  set area 0
+  foreach inst $registers {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+
+  set left [$core xMax]
+  set right [$core xMin]
+  foreach port $ports {
+    foreach pin [[$block findBTerm [get_full_name $port]] getBPins] {
+      set box [$pin getBBox]
+      set left [expr {min($left, [$box xMin])}]
+      set right [expr {max($right, [$box xMax])}]
+    }
+  }
+  set left [expr {max($left, [$core xMin])}]
+  set right [expr {min($right, [$core xMax])}]
+
+  set depth [expr {int(ceil($area / $share / ($right - $left) / $row_height)) * $row_height}]
+  if {$edge eq "bottom"} {
+    set bottom [expr {[$core yMin] + $offset}]
+    set top [expr {$bottom + $depth}]
+    hold_in_box $name $registers $left $bottom $right $top
+    return $top
+  }
+  set top [expr {[$core yMax] - $offset}]
+  set bottom [expr {$top - $depth}]
+  hold_in_box $name $registers $left $bottom $right $top
+  return $bottom
+}
+
+# OUTPUT REGISTERS BY THEIR PINS
+# Every bank output comes from a register, and the port budgets leave the register to pin path 269 to
+# 314 ps. Left free, global placement pulls the wide registers (xb_rsp_rdata, fb_rsp_data, mu_req_data)
+# towards the macros and line buffers that feed them, up to 220 um from their pins, and the outputs miss
+# on wire alone. These registers are therefore held in a strip along their edge under their pins, deep
+# enough to fill a quarter of it, so the port buffers and the input logic keep room there. The paths
+# from the macros to them have most of a cycle for the distance. The narrow north outputs (the request
+# header, the lookup hit and the credits) are chosen late in the cycle from logic in the middle of the
+# bank and are left to the placer.
+set outputs [get_ports -filter "direction == output" xb_*]
+set south_strip_top [hold_at_pins crossbar_outputs [registers_of [get_fanin -to $outputs -startpoints_only -only_cells -flat]] \
+  $outputs bottom 0 0.25]
+set outputs [get_ports {fb_rsp_* mu_req_data*}]
+set north_strip_bottom [hold_at_pins north_outputs [registers_of [get_fanin -to $outputs -startpoints_only -only_cells -flat]] \
+  $outputs top 0 0.25]
+
+# LOOKUP DATA BY ITS PINS
+# The lookup entries' write data, byte enables and operation are registered straight from the north
+# pins, with 219 ps for the wire after the input budget, and are read by the access stage a cycle or
+# more later. They are held in a strip under the output strip, at half its area.
+set inputs [get_ports {fb_lk_wdata* fb_lk_be* fb_lk_op*}]
+hold_at_pins lookup_inputs [registers_of [get_fanout -from $inputs -endpoints_only -only_cells -flat]] \
+  $inputs top [expr {[$core yMax] - $north_strip_bottom}] 0.5
+
+# HEAD MAP INDEX BY THE ISSUE STAGE
+# The core head's map index is kept one-hot, and the issue stage ANDs it with the registered busy
+# flags of the map indices early in its cycle. Left free, the one-hot copy follows the busy flags'
+# registers to their pins on the north edge, away from the crossbar ports that load it a third of a
+# cycle before the edge. It is held between the south strip and the word-state macros, under the
+# issue stage, and the busy flags cross the bank from their registers instead, with most of a cycle.
+set tag_left [$core xMax]
+set tag_right [$core xMin]
+set tag_bottom [$core yMax]
+foreach master {fakeram7_256x32 fakeram7_128x64} {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set tag_left [expr {min($tag_left, [$box xMin])}]
+    set tag_right [expr {max($tag_right, [$box xMax])}]
+    set tag_bottom [expr {min($tag_bottom, [$box yMin])}]
+  }
+}
+hold_in_box head_map [registers_of [get_cells u_input_queue.head_map_select*]] \
+  $tag_left $south_strip_top $tag_right [expr {$tag_bottom - 2 * $row_height}]
