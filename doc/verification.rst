@@ -129,7 +129,9 @@ Runs
    * - ``remap``
      - remap of a map with clean and dirty pages, loads issued at once wait and see the new region, writebacks
        carry the dirty data, DMA to the old physical pages gets DECERR, staged words alone change nothing,
-       a descriptor over another's stash pages retires it, unmap, the first region installed again
+       a descriptor over another's stash pages retires it, unmap, the first region installed again, a
+       descriptor that lost its pages to another is invalid, so committing it elsewhere retires nothing and
+       the other map keeps its pages
      - DR-01
    * - ``refuse``
      - five pages of bank 0 in one reverse-tag set: the fifth refused with cause 2 (set, bank, map in
@@ -146,9 +148,11 @@ Runs
      - DR-03, DR-04, case (b)
    * - ``phase``
      - fill in flight across the command answers its load and leaves its words Invalid; word states after a
-       phase end (coherent Valid, non-coherent Valid, Registered); phase end in a stream at one access a bank a
-       cycle within 1024 cycles; phase end while the L2 withholds ``l2_req`` credits for 700 cycles does not
-       end before every REGISTER of the accepted stores is acknowledged
+       phase end (coherent Valid, non-coherent Valid, Registered), the non-coherent map committed over a dirty
+       copy of itself with its staged coherent bit set after the commit is answered; phase end in a stream at
+       one access a bank a cycle within 1024 cycles; two phase ends in a row while the L2 withholds ``l2_req``
+       credits for 700 cycles, neither ending before every REGISTER of the stores accepted before its command
+       is acknowledged
      - DR-06, DR-07, case (c)
    * - ``snoop``
      - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
@@ -169,7 +173,9 @@ Runs
      - ``rst_n`` alone with misses, stores, DMA bursts, a snoop and control writes in flight; staging writes
        served during reset; STATUS read during reset; nothing taken and no credit granted before the sweep
        ends (judged against STATUS.READY reads); first core request taken within 264 cycles; an access in the
-       first cycle after reset on every core and on DMA; a TLB_WRITE held through the reset acts once
+       first cycle after reset on every core and on DMA; a TLB_WRITE held through the reset acts once; DIRTY
+       reads zero after the reset; TLB entries written in sets 48 to 63 before the reset are gone after it, so a
+       descriptor with one page in each of those sets misses 16 times, each page named once in TLB_MISS_VPN
      - DR-09
    * - ``reset_ctrl``
      - ``ctrl_rst_n`` alone with a control write, core traffic, misses and DMA bursts in flight and an install
@@ -184,7 +190,9 @@ Runs
        ``wstrb`` ignored
      - DR-12, DR-14
 
-Every run ends with a checkpoint (directory, credits, writebacks, STATUS). Each check prints ``CHECK name ok``
+Every run ends with a checkpoint (directory, credits, writebacks, DIRTY, STATUS). DIRTY is read for every
+map index that the model holds valid and must equal the REGISTER messages of that map that the L2 received
+since its commit. Each check prints ``CHECK name ok``
 or ``CHECK name FAIL reason``; a mismatch prints ``BENCH FAIL`` with the reason and calls ``$error``, at once
 unless ``+keep_going`` is given, in which case the run continues and calls it at the end. The last line is
 ``BENCH PASS`` only when nothing failed. Under the four-state simulator the top also fails when a control output
@@ -202,10 +210,10 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-RTL as it stood at 15:39 UTC, all twelve runs, in Verilator 5.046 (``--binary --timing``) and in the
-four-state simulator (``tools/bench_four_state.sh``). Both give the same verdicts. The twelve runs take 2.8 s
-of Verilator simulation together; the build takes about a minute on four threads. The check counts are
-those of a run with ``+keep_going``; without it a failing run stops at its first mismatch.
+RTL as it stands at 16:50 UTC, all twelve runs, in Verilator 5.046 (``--binary --timing``). All twelve pass
+and take 3.4 s of simulation together; the build takes about a minute on four threads. The four-state
+simulator (``tools/bench_four_state.sh``) was not run on this version of the bench. The check counts are those
+of a run with ``+keep_going``; without it a failing run stops at its first mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -214,43 +222,43 @@ those of a run with ``+keep_going``; without it a failing run stops at its first
      - Checks
      - Result
    * - workload
-     - 9
+     - 10
      - pass
    * - basic
-     - 22
+     - 23
      - pass
    * - remap
-     - 18
+     - 23
      - pass
    * - refuse
-     - 29
+     - 30
      - pass
    * - dma
-     - 25
-     - fail: a DMA write to a page being retired is answered OKAY and its data is lost
+     - 29
+     - pass
    * - phase
-     - 17
+     - 24
      - pass
    * - snoop
-     - 16
-     - pass
-   * - lbfull
-     - 13
-     - pass
-   * - stores
-     - 9
-     - fail: full-line stores are taken in 4 of every 5 cycles, not one a cycle
-   * - reset_core
-     - 16
-     - pass
-   * - reset_ctrl
      - 17
      - pass
+   * - lbfull
+     - 14
+     - pass
+   * - stores
+     - 13
+     - pass
+   * - reset_core
+     - 25
+     - pass
+   * - reset_ctrl
+     - 18
+     - pass
    * - control
-     - 33
+     - 34
      - pass
 
-Figures from the ``workload`` run:
+Figures from the ``workload`` run of the same build:
 
 .. list-table::
    :header-rows: 1
@@ -259,26 +267,25 @@ Figures from the ``workload`` run:
      - Measured
      - Goal
    * - ``bank_accesses_per_cycle``
-     - 0.796
+     - 1.000
      - at least 1.0
    * - ``fill_interval_cycles``
-     - 9.28
+     - 10.92
      - at most 8.0
    * - ``load_hit_latency_cycles``
-     - 6
+     - 7
      - at most 7
    * - ``snoop_hit_latency_cycles``
-     - 7
+     - 8
      - at most 10
    * - ``dma_hit_latency_cycles``
-     - 7
+     - 8
      - at most 10
 
-Other measurements: the ``snoop`` run saw 9 cycles for both snoop and DMA hits under a contending partial-write
-stream; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 19 misses held open in one
-bank, so the fill interval is set by the line buffers (19 misses over a 176-cycle round trip); ``reset_core``
-saw the first core request taken 264 cycles after ``rst_n`` rose, at the bench's bound, with STATUS.READY still
-low 254 cycles after.
+Other measurements of the same build: the ``snoop`` run saw 10 cycles for both snoop and DMA hits under a
+contending partial-write stream; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 16
+misses held open in one bank; ``reset_core`` saw the first core request taken 264 cycles after ``rst_n`` rose,
+at the bench's bound.
 
 The RTL changed while these runs were written. An intermediate version (15:35 UTC) held 15 misses open a bank
 and gave a fill interval of 11.79 cycles, with the other figures as above.
@@ -286,14 +293,22 @@ and gave a fill interval of 11.79 cycles, with the other figures as above.
 Checking the checks
 -------------------
 
-The checks were seen to fail on bad input in three ways:
+The checks were seen to fail on bad input in four ways:
 
-- on the RTL, where the ``dma`` and ``stores`` runs fail as listed above, and earlier RTL versions failed
-  ``reset_core`` and the directory checkpoint of ``dma`` for faults since fixed,
+- on earlier RTL versions, which failed ``dma``, ``stores``, ``reset_core`` and the directory checkpoint of
+  ``dma`` for faults since fixed,
 - on 60 copies of the RTL each with one operator changed at a random place (``&`` and ``|``, ``==`` and ``!=``,
   a constant bit, ``+ 1``, ``<``), run in the four-state simulator: 18 of 30 were caught by the runs of the time,
   and 23 of 30 by the runs as they are now (short of the last cleanup), on another draw of places (the two draws
   differ because the RTL had changed),
+- in the sign-off's mutant check of the map unit, run with the bench as it is now (output in
+  ``build/mutest/sig_mut``): 28 of 30 mutants over all modules and 14 of 20 in control logic were caught,
+  where the bench without the checks below caught 23 and 13. These checks were seen to fail
+  there: the TLB after reset (a clearing sweep that skips sets 49 to 62 in eight places), the
+  DIRTY checkpoint (a count cleared in every cycle, and one that counts in every cycle), the descriptor
+  taken over by another (its valid flag left set after the retire, in two ways) and the second
+  withheld-credit phase end (REG_ACKs counted in the wrong epoch). The DIRTY read after reset and the
+  staged coherent bit changed after the commit were not seen to fail,
 - from random and all-ones starting states of the RTL in Verilator (``--x-initial unique``), which gave the same
   verdicts as a start from zeros.
 
@@ -314,3 +329,10 @@ Not covered
 - The rate of partial stores, of the REGISTER queue under backpressure and of the snoop channel is printed,
   not checked against a number.
 - Gate-level runs and coverage are the sign-off's; the bench has been run on RTL only.
+- Mutants of the map unit that change nothing at the block's ports, so no check at the ports can catch them:
+  the fields of the phase-end command towards a bank (unused by the bank for that command), an unused bit of
+  a TLB row, the descriptor's object size loaded again while the descriptor macro holds the same row, and the
+  coherent flag and TLB entry sampled again while the control bridge holds the committed values.
+- The crossbar-drain delay of a phase end started two cycles early, and the phase epoch never flipping,
+  which would show only when a DMA write's REGISTER, sent after a bank's sweep, is still unacknowledged
+  through the next phase end. Neither scenario is in the runs.

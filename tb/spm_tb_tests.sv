@@ -385,7 +385,19 @@ class spm_tb_tests;
   task checkpoint(string name);
     string reason;
     logic [31:0] status;
+    logic [31:0] value;
+    int expected;
     quiet(name);
+    reason = "";
+    for (int m = 0; m < 64; m++)
+      if (model.descriptors[m].valid) begin
+        csr_write(REG_DIRTY_SELECT, 32'(m));
+        csr_read(REG_DIRTY, value);
+        expected = l2.register_per_map[m] > 65535 ? 65535 : l2.register_per_map[m];
+        if (value[15:0] != 16'(expected) && reason == "")
+          reason = $sformatf("map %0d DIRTY %0d, %0d REGISTER messages since its commit", m, value[15:0], expected);
+      end
+    check(reason == "", {name, "_dirty"}, reason);
     reason = l2.directory_check();
     check(reason == "", {name, "_directory"}, reason);
     reason = l2.credits_check();
@@ -841,6 +853,28 @@ class spm_tb_tests;
     for (int k = 0; k < 8; k++)
       for (int l = 0; l < 4; l++)
         tag = load((k + l) % 4, 4, 100 + k, l);
+    quiet("remap_return_loads");
+
+    // Retired descriptor stays invalid
+    // Map 32 loses its stash pages to map 37 and is then committed elsewhere. Being invalid, it has nothing
+    // to retire, so map 37 keeps the pages.
+    install_linear("remap_taken_first", 32, 120, 4, 64'h90100, 64'h91100, 1);
+    tag = store(0, 32, 120, 0, random_line());
+    quiet("remap_taken_setup");
+    install_linear("remap_taken_over", 37, 120, 4, 64'h92100, 64'h93100, 1);
+    for (int p = 120; p < 124; p++)
+      tag = store(p % 4, 37, p, 1, random_line());
+    quiet("remap_taken_stores");
+    install_linear("remap_taken_elsewhere", 32, 140, 4, 64'h90100, 64'h91100, 1);
+    for (int p = 120; p < 124; p++) begin
+      tag = load(p % 4, 37, p, 1);
+      tag = load(p % 4, 37, p, 2);
+      tag = load(p % 4, 32, p, 0);
+    end
+    tag = load(0, 32, 140, 0);
+    tag = dma.read(64'h93100 << 8, 2);
+    wait_dma(tag, "remap_taken_dma");
+    check(dma.response(tag) == OKAY, "remap_taken_pages_kept", $sformatf("rresp %0d", dma.response(tag)));
     checkpoint("remap_end");
   endtask
 
@@ -1088,12 +1122,9 @@ class spm_tb_tests;
   endtask
 
   // PHASE END
-  task test_phase();
-    longint x;
-    longint y;
-    longint z;
-    longint w;
-    longint phase_cycles;
+  // A phase end while the L2 withholds the l2_req credits for 700 cycles must wait for the REG_ACK of every
+  // store accepted before the command.
+  task phase_withheld(string name, int first_page);
     longint command;
     longint hold_start;
     longint release_cycle;
@@ -1103,7 +1134,6 @@ class spm_tb_tests;
     longint registers_needed;
     int unacked_at_end;
     bit owned_at_end;
-    int tag;
     int probe;
     int resp;
     int tags [$];
@@ -1111,8 +1141,83 @@ class spm_tb_tests;
     longint lines [$];
     logic [31:0] status;
 
+    l2.withhold_req_credits = 1;
+    hold_start = cycle;
+    registers_at_hold = l2.registers;
+    tags.delete();
+    store_cores.delete();
+    lines.delete();
+    for (int c = 1; c < 4; c++)
+      for (int l = 0; l < 4; l++) begin
+        tags.push_back(store(c, 29, first_page + c, l, random_line()));
+        store_cores.push_back(c);
+        lines.push_back(line_of(first_page + c, l));
+      end
+    while ((cores[1].queued() > 0 || cores[2].queued() > 0 || cores[3].queued() > 0) && cycle < hold_start + 300)
+      tick();
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    command = csr.last_w_cycle;
+    check(resp == int'(OKAY), {name, "_command"}, $sformatf("CTRL answered %0d", resp));
+    model.phase_command(cycle);
+    tick(8);
+    probe = load(0, 9, 196, 0);
+    while (cycle < hold_start + 600)
+      tick();
+    csr_read(REG_STATUS, status);
+    check(status[STATUS_PHASE_BUSY] && accepted_at(0, probe) < 0, {name, "_busy"},
+          $sformatf("STATUS %08h, probe accepted at %0d", status, accepted_at(0, probe)));
+    while (cycle < hold_start + 700)
+      tick();
+    registers_at_release = l2.registers;
+    release_cycle = cycle;
+    l2.release_credits();
+    wait_accept(0, probe, {name, "_probe"}, 4000);
+    end_cycle = accepted_at(0, probe);
+    unacked_at_end = l2.unacked_registers;
+    owned_at_end = 1;
+    registers_needed = 0;
+    foreach (tags[i])
+      if (accepted_at(store_cores[i], tags[i]) >= 0 && accepted_at(store_cores[i], tags[i]) < command) begin
+        registers_needed++;
+        for (int v = 0; v < WORDS; v++)
+          if (!l2.is_owned(lines[i] * 16 + v))
+            owned_at_end = 0;
+      end
+    wait_status_low(STATUS_PHASE_BUSY, {name, "_end"});
+    model.phase_apply();
+    $display("NOTE %0d stores before the command, %0d REGISTER had left at the release in cycle %0d, phase ended in cycle %0d",
+             registers_needed, registers_at_release - registers_at_hold, release_cycle, end_cycle);
+    check(registers_at_release - registers_at_hold < registers_needed, {name, "_scenario"},
+          "every REGISTER left before the credits were withheld");
+    check(end_cycle > release_cycle && unacked_at_end == 0 && owned_at_end && l2.last_reg_ack_cycle < end_cycle,
+          {name, "_waits_for_reg_ack"},
+          $sformatf("ended %0d, credits released %0d, %0d REGISTER unacknowledged, every word registered %0b",
+                    end_cycle, release_cycle, unacked_at_end, owned_at_end));
+  endtask
+
+  task test_phase();
+    logic [31:0] words [8];
+    longint x;
+    longint y;
+    longint z;
+    longint w;
+    longint phase_cycles;
+    int tag;
+    int resp;
+
     install_linear("phase_install", 9, 192, 16, 64'hC0000, 64'hC1000, 1);
-    install_linear("phase_install_noncoherent", 21, 208, 4, 64'hC2000, 64'hC3000, 0);
+    // The non-coherent map is committed over a dirty copy of itself, and its staged coherent bit is set while
+    // the L2 holds the retire's WB_ACK. The flag must still come from the staged words at the commit.
+    install_linear("phase_install_noncoherent_first", 21, 208, 4, 64'hC2000, 64'hC3000, 0);
+    tag = store(0, 21, 209, 1, random_line());
+    quiet("phase_noncoherent_dirty");
+    linear_words(208, 4, 64'hC2000, 0, words);
+    l2.ack_latency = 200;
+    commit(21, words, 1, resp);
+    check(resp == int'(OKAY), "phase_noncoherent_commit", $sformatf("commit answered %0d", resp));
+    csr_write(REG_DESC_STAGE, words[0] | 32'h8000_0000);
+    l2.ack_latency = 16;
+    finish_install("phase_install_noncoherent");
     install_linear("phase_install_stores", 29, 224, 8, 64'hC4000, 64'hC5000, 1);
 
     // Fill across the command
@@ -1160,59 +1265,9 @@ class spm_tb_tests;
     check(phase_cycles <= PHASE_BOUND, "phase_mid_stream_bound", $sformatf("%0d cycles, bound %0d", phase_cycles, PHASE_BOUND));
     quiet("phase_stream");
 
-    // Credits withheld 700 cycles
-    l2.withhold_req_credits = 1;
-    hold_start = cycle;
-    registers_at_hold = l2.registers;
-    tags.delete();
-    store_cores.delete();
-    lines.delete();
-    for (int c = 1; c < 4; c++)
-      for (int l = 0; l < 4; l++) begin
-        tags.push_back(store(c, 29, 224 + c, l, random_line()));
-        store_cores.push_back(c);
-        lines.push_back(line_of(224 + c, l));
-      end
-    while ((cores[1].queued() > 0 || cores[2].queued() > 0 || cores[3].queued() > 0) && cycle < hold_start + 300)
-      tick();
-    csr_write_resp(REG_CTRL, 32'd1, resp);
-    command = csr.last_w_cycle;
-    check(resp == int'(OKAY), "phase_withheld_command", $sformatf("CTRL answered %0d", resp));
-    model.phase_command(cycle);
-    tick(8);
-    probe = load(0, 9, 196, 0);
-    while (cycle < hold_start + 600)
-      tick();
-    csr_read(REG_STATUS, status);
-    check(status[STATUS_PHASE_BUSY] && accepted_at(0, probe) < 0, "phase_withheld_busy",
-          $sformatf("STATUS %08h, probe accepted at %0d", status, accepted_at(0, probe)));
-    while (cycle < hold_start + 700)
-      tick();
-    registers_at_release = l2.registers;
-    release_cycle = cycle;
-    l2.release_credits();
-    wait_accept(0, probe, "phase_withheld_probe", 4000);
-    end_cycle = accepted_at(0, probe);
-    unacked_at_end = l2.unacked_registers;
-    owned_at_end = 1;
-    registers_needed = 0;
-    foreach (tags[i])
-      if (accepted_at(store_cores[i], tags[i]) >= 0 && accepted_at(store_cores[i], tags[i]) < command) begin
-        registers_needed++;
-        for (int v = 0; v < WORDS; v++)
-          if (!l2.is_owned(lines[i] * 16 + v))
-            owned_at_end = 0;
-      end
-    wait_status_low(STATUS_PHASE_BUSY, "phase_withheld_end");
-    model.phase_apply();
-    $display("NOTE %0d stores before the command, %0d REGISTER had left at the release in cycle %0d, phase ended in cycle %0d",
-             registers_needed, registers_at_release - registers_at_hold, release_cycle, end_cycle);
-    check(registers_at_release - registers_at_hold < registers_needed, "phase_withheld_scenario",
-          "every REGISTER left before the credits were withheld");
-    check(end_cycle > release_cycle && unacked_at_end == 0 && owned_at_end && l2.last_reg_ack_cycle < end_cycle,
-          "phase_waits_for_reg_ack",
-          $sformatf("ended %0d, credits released %0d, %0d REGISTER unacknowledged, every word registered %0b",
-                    end_cycle, release_cycle, unacked_at_end, owned_at_end));
+    // Credits withheld 700 cycles, in both phase epochs
+    phase_withheld("phase_withheld", 224);
+    phase_withheld("phase_withheld_again", 228);
     checkpoint("phase_end");
   endtask
 
@@ -1481,6 +1536,12 @@ class spm_tb_tests;
     int tag;
     int resp;
     int way;
+    int misses;
+    bit missed [64];
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint vpn;
 
     install_linear("reset_core_install", 26, 0, 32, 64'h100000, 64'h101000, 1);
     for (int c = 0; c < 4; c++) begin
@@ -1488,6 +1549,10 @@ class spm_tb_tests;
       tag = load(c, 26, 4 + c, 0);
     end
     quiet("reset_core_setup");
+
+    // TLB entries that the reset must clear
+    for (int s = 48; s < 64; s++)
+      tlb_write_way(64'hA000 + s, 64'hB000 + s, 3, 1);
 
     // Traffic in flight
     for (int c = 0; c < 4; c++)
@@ -1580,6 +1645,13 @@ class spm_tb_tests;
           "reset_core_nothing_during_sweep",
           $sformatf("STATUS.READY was low in cycle %0d", last_not_ready));
 
+    // Dirty counts cleared
+    for (int m = 0; m < 64; m += 13) begin
+      csr_write(REG_DIRTY_SELECT, 32'(m));
+      csr_read(REG_DIRTY, value);
+      check(value[15:0] == 16'd0, $sformatf("reset_core_dirty_cleared_map%0d", m), $sformatf("DIRTY %0d", value[15:0]));
+    end
+
     // Held command acted once
     tlb_range(64'h100000, 64'h101000, 32);
     linear_words(0, 16, 64'h100000, 1, words);
@@ -1596,6 +1668,39 @@ class spm_tb_tests;
       tag = load(c, 26, 8 + c, 2);
     end
     tag = dma.read(address_of(12, 0), 4);
+    quiet("reset_core_after");
+
+    // TLB cleared
+    // One page in each of the 4 KB pages whose sets 48 to 63 held entries before the reset: every one must
+    // miss and be named in TLB_MISS_VPN.
+    strided_words(300, 16, (64'hA000 + 48) << 4, 1, 0, 0, 1, 16, 16, words);
+    commit(49, words, 1, resp);
+    check(resp == int'(OKAY), "reset_core_tlb_commit", $sformatf("commit answered %0d", resp));
+    misses = 0;
+    for (int i = 0; i < 200; i++) begin
+      csr_read(REG_STATUS, status);
+      if (!status[STATUS_INSTALL_BUSY])
+        break;
+      if (status[STATUS_TLB_MISS]) begin
+        csr_read(REG_TLB_MISS_VPN_LO, low);
+        csr_read(REG_TLB_MISS_VPN_HI, high);
+        vpn = {high[3:0], low};
+        if (vpn < 64'hA000 + 48 || vpn > 64'hA000 + 63 || missed[int'(vpn & 63)]) begin
+          check(0, "reset_core_tlb_miss_vpn", $sformatf("TLB_MISS_VPN %0h", vpn));
+          break;
+        end
+        missed[int'(vpn & 63)] = 1;
+        misses++;
+        tlb_entry(vpn, 64'hC000 + (vpn & 63));
+      end
+    end
+    install_waits_tlb = model.resolve();
+    finish_install("reset_core_tlb_install");
+    check(misses == 16, "reset_core_tlb_cleared", $sformatf("%0d of the 16 pages missed in the TLB", misses));
+    for (int k = 0; k < 16; k++)
+      tag = load(k % 4, 49, 300 + k, k % 4);
+    for (int k = 0; k < 6; k++)
+      tag = store(k % 4, 49, 300 + k, 3, random_line());
     checkpoint("reset_core_end");
   endtask
 
