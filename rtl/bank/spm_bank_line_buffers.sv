@@ -197,9 +197,13 @@ module spm_bank_line_buffers
         written_q <= words_touched(alloc_write_be);
         data_q <= alloc_data;
       end else begin
-        for (int b = 0; b < 32; b++) begin
-          if (!write_be_q[32*beat_number+b])
-            data_q[256*beat_number+8*b+:8] <= beat_data[8*b+:8];
+        // Both beats are spelled out, so no part-select on the left has a variable start. Yosys writes
+        // such a select back out with a negative offset, which Verilator places at bit 0.
+        for (int beat = 0; beat < 2; beat++) begin
+          for (int b = 0; b < 32; b++) begin
+            if (beat_number == 1'(beat) && !write_be_q[32*beat+b])
+              data_q[256*beat+8*b+:8] <= beat_data[8*b+:8];
+          end
         end
       end
     end

@@ -116,8 +116,11 @@ module spm_bank_pages
     if (!rst_n) begin
       line_full <= '0;
     end else begin
-      if (clear_pending)
-        line_full[{clear_page, 2'd0}+:4] <= 4'd0;
+      // Spelled out by page, as the line buffers' fill beats are, to keep variable starts off the left
+      for (int page = 0; page < PAGES; page++) begin
+        if (clear_pending && clear_page == BANK_PAGE_BITS'(page))
+          line_full[4*page+:4] <= 4'd0;
+      end
       if (set_pending)
         line_full[set_line] <= 1'b1;
       if (update_pending)
