@@ -130,8 +130,8 @@ image_lefs = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x
 
 %-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs)' IMAGE_DEF=$(BUILD)/$*/$*.place.def \
-	  IMAGE_FILE=doc/images/$*.png IMAGE_RESOLUTION=$(if $(filter spm_top,$*),0.5,0.2) \
-	  openroad -no_init -gui scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+	  IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$*.png IMAGE_WIDTH=$(if $(filter spm_top,$*),1200,600) \
+	  openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
 
 images: $(foreach level,$(LEVELS),$(level)-image)
 

@@ -9,9 +9,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros in colour, wires off, so the floorplan reads at a small size
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# The power grid and the filler and tap cells are left out, so the floorplan reads at a small size
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(IMAGE_FILE)

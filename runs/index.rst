@@ -1,0 +1,148 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at the slow corner in func mode, from the flow's report after the stage named. Hold, global-route overflow and DRC are not measured before routing. Area is the standard-cell area after the stage (macros excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - spm_bank, LB 20
+     - synthesis
+     - -142 (estimate)
+     -
+     -
+     -
+     -
+     - 12,619
+     - 01
+   * - first synthesis
+     - spm_map
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 6,545
+     - 01
+   * - first synthesis
+     - spm_top
+     - synthesis
+     - -1 (estimate)
+     -
+     -
+     -
+     -
+     - 15,541
+     - 01
+   * - first placement
+     - spm_bank, LB 20
+     - detailed placement
+     - -224
+     - -135.2
+     -
+     -
+     -
+     - 16,902
+     - 02
+   * - first placement
+     - spm_map
+     - detailed placement
+     - -150
+     - -30.0
+     -
+     -
+     -
+     - 8,548
+     - 02
+   * - first placement
+     - spm_top
+     - detailed placement
+     - -1453
+     - -7128.4
+     -
+     -
+     -
+     - 26,496
+     - 02
+   * - map run 2
+     - spm_map
+     - detailed placement
+     - -27
+     - -0.3
+     -
+     -
+     -
+     - not kept
+     - 03
+   * - bank pass 14
+     - spm_bank, LB 20
+     - synthesis
+     - +1.5 (estimate)
+     -
+     -
+     -
+     -
+     - not kept
+     - 04
+   * - top run 2
+     - spm_top
+     - detailed placement
+     - -1103
+     - -3147.6
+     -
+     -
+     -
+     - not kept
+     - 05
+   * - bank P0
+     - spm_bank, LB 17
+     - detailed placement
+     - -187
+     - -86.8
+     -
+     -
+     -
+     - not kept
+     - 07
+   * - bank P2
+     - spm_bank, LB 17
+     - detailed placement
+     - -152
+     - -56.1
+     -
+     -
+     -
+     - not kept
+     - 07
+   * - bank P8
+     - spm_bank, LB 17
+     - detailed placement
+     - -89
+     - -6.4
+     -
+     -
+     -
+     - not kept
+     - 07
+   * - top run 4
+     - spm_top
+     - detailed placement
+     - -670
+     - -27.4
+     -
+     -
+     -
+     - not kept
+     - 08

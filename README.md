@@ -10,23 +10,25 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 814 ps at SS, 5% OCV, 25 ps setup uncertainty | placed WNS: spm_map RESULT_MAP_WNS, spm_bank RESULT_BANK_WNS, spm_top RESULT_TOP_WNS (trial target -41 ps) | RESULT_PLACE_RUN |
-| Load hit latency | at most 7 cycles | RESULT_LOAD | bench, workload run |
-| Snoop hit latency | at most 10 cycles | RESULT_SNOOP | bench, workload run |
-| DMA hit latency | at most 10 cycles | RESULT_DMA | bench, workload run |
-| Bank accesses per cycle | at least 1.0 | RESULT_RATE | bench, workload run |
-| Fill interval | at most 8.0 cycles | RESULT_FILL (open) | bench, workload run |
-| Cells, spm_bank | about 66,000 | RESULT_BANK_CELLS at LB_ENTRIES 17 | runs/01 |
-| Cells, spm_map | about 35,000 | RESULT_MAP_CELLS | RESULT_MAP_CELLS_RUN |
-| Cells, spm_top | about 35,000 | RESULT_TOP_CELLS (open) | RESULT_TOP_CELLS_RUN |
-| SLVT share | at most 28% a level | RESULT_SLVT | RESULT_PLACE_RUN |
-| Bank outline | about 1:1.4 at 62% | RESULT_BANK_OUTLINE | RESULT_PLACE_RUN |
-| Map unit | 64% starting utilization | RESULT_MAP_OUTLINE | RESULT_PLACE_RUN |
-| Top outline | about 2.3:1, channels at most 12 um | RESULT_TOP_OUTLINE | RESULT_PLACE_RUN |
+| Clock, core | 814 ps at SS, 5% OCV, 25 ps setup uncertainty | WNS after placement: spm_map -27 ps, spm_bank -89 ps, spm_top -670 ps (trial target -41 ps; open) | runs/03 run 2, runs/07 P8, runs/08 run 4 |
+| Load hit latency | at most 7 cycles | 7 | bench, workload run |
+| Snoop hit latency | at most 10 cycles | 8 (10 behind a partial write) | bench, workload and snoop runs |
+| DMA hit latency | at most 10 cycles | 8 (10 behind a partial write) | bench, workload and snoop runs |
+| Bank accesses per cycle | at least 1.0 | 1.000 | bench, workload run |
+| Fill interval | at most 8.0 cycles | 10.92 (open: LB_ENTRIES 17 from the cell count) | bench, workload run; runs/06 |
+| Cells, spm_bank | about 66,000 | 68,544 at LB_ENTRIES 17 (16 gave 64,382, 18 gave 68,196) | runs/01, runs/07 P8 |
+| Cells, spm_map | about 35,000 | 39,396 | runs/03 run 2 |
+| Cells, spm_top | about 35,000 | 80,927 (open) | runs/08 run 4 |
+| SLVT share | at most 28% a level | spm_bank 18.3%, spm_map 15.9%, spm_top 3.7% of placed cells | flow check after placement |
+| Bank outline | about 1:1.4 at 62% | core 183.65 x 257.31 um (1:1.40), 62.0% | floorplan stage |
+| Map unit | 64% starting utilization | core 355.21 x 51.30 um, 64.0% | floorplan stage |
+| Top outline | about 2.3:1, channels at most 12 um | core 1085.56 x 469.53 um (2.31:1), channels 11.88 um | floorplan stage |
 | Static IR drop | 3% a rail (1.0% partition, 2.0% top) | not measured yet | |
+| Equivalence, placed netlist against RTL | equal | equal at every level | `make LEVEL-equiv` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | spm_map 28 and 14; spm_bank and spm_top not measured yet | sign-off mutant check |
 | Routing, DRC, LVS | clean | not routed yet | |
 
-The figures come from commit RESULT_COMMIT. runs/ holds the run table and a record of each run that decided something.
+The layout figures come from the runs named, whose RTL differs from this commit only by the later fixes that those records and the commit log describe; the bench figures come from this commit. runs/ holds the run table and a record of each run that decided something. The RTL is not frozen yet.
 
 ## Using the repository
 
