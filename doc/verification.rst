@@ -137,14 +137,17 @@ Runs
      - five pages of bank 0 in one reverse-tag set: the fifth refused with cause 2 (set, bank, map in
        REFUSE_INFO), the other four served and hit by FWD_READ; one global page at two stash pages refused
        with cause 1; a refused descriptor retires the page it had installed; cause 3 for range, zero count and
-       rows; REFUSE_INFO cleared by the next commit
+       rows; REFUSE_INFO cleared by the next commit; the five pages differ in PA bit 14 and in the other
+       bits of the set; a page in the even set 32 beside the full set 33 is installed and served by DMA and
+       REVOKE
      - DR-02, case (a)
    * - ``dma``
      - DMA write into a buffer no core has touched, read back by loads; partial words fetched first; wrong map
        index gets ``rsp_err`` and sends no REGISTER; DMA read of a never-filled line, of the same line after
        another agent writes it, and after a phase end; SLVERR for FIXED, WRAP and narrow bursts; DECERR for
        unmapped and partly mapped bursts; unaligned address; bursts under ``bready`` and ``rready``
-       backpressure; DMA write to a page being retired
+       backpressure; DMA write to a page being retired; two whole-page bursts back to back into one bank,
+       each line with word 3 written in part and word 14 not at all, and REVOKE of word 14 answered SNP_NACK
      - DR-03, DR-04, case (b)
    * - ``phase``
      - fill in flight across the command answers its load and leaves its words Invalid; word states after a
@@ -158,16 +161,24 @@ Runs
      - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
        three snoops to one line answered in order, snoop and DMA hit latency limit of 10 uncontended and while
        a core streams partial writes into the same bank, answers held while ``l2_snprsp`` credits are withheld
-       (4 SNP_DATA on 8 credits), FWD_READ against a fill of the same line
+       (4 SNP_DATA on 8 credits, three snoops waiting), a DMA write to another line of that bank meanwhile
+       with word 14 left out, whose REVOKE gets SNP_NACK, FWD_READ against a fill of the same line
      - DR-15
    * - ``lbfull``
      - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:
-       its WRITEBACKs leave and the install ends before any DATA returns
+       its WRITEBACKs leave and the install ends before any DATA returns; a phase end and an unmap each
+       started while a miss waits 800 cycles for its DATA, PHASE_BUSY and INSTALL_BUSY falling only after
+       the load is answered
      - DR-05
    * - ``stores``
      - back-to-back full-line stores to Valid lines one a cycle, one REGISTER each and no READ; stores to
        Registered lines one a cycle with no REGISTER while credits are withheld; stores that register held back
-       by the REGISTER queue, none lost; partial stores
+       by the REGISTER queue, none lost; partial stores; stores with one byte enable clear (byte 60 in half
+       of them) from four cores into one bank, read back; whole-line stores to Registered lines of a
+       single-page map send no REGISTER, and 32 loads of one of them are taken one a cycle; after an unmap and
+       an install of that page in another map a whole-line store sends REGISTER again; an unmap of four dirty
+       lines ends once withheld credits return, while the fills of 16 partial-store misses of that bank fill
+       its REGISTER queue
      - DR-08
    * - ``reset_core``
      - ``rst_n`` alone with misses, stores, DMA bursts, a snoop and control writes in flight; staging writes
@@ -210,8 +221,9 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-RTL as it stands at 16:50 UTC, all twelve runs, in Verilator 5.046 (``--binary --timing``). All twelve pass
-and take 3.4 s of simulation together; the build takes about a minute on four threads. The four-state
+RTL as committed at 17:06 UTC, all twelve runs of the bench with the checks added for the bank's mutants, in
+Verilator 5.046 (``--binary --timing``). All twelve pass and take 3.7 s of simulation together; the build takes
+about a minute on four threads. The four-state
 simulator (``tools/bench_four_state.sh``) was not run on this version of the bench. The check counts are those
 of a run with ``+keep_going``; without it a failing run stops at its first mismatch.
 
@@ -231,22 +243,22 @@ of a run with ``+keep_going``; without it a failing run stops at its first misma
      - 23
      - pass
    * - refuse
-     - 30
+     - 34
      - pass
    * - dma
-     - 29
+     - 38
      - pass
    * - phase
      - 24
      - pass
    * - snoop
-     - 17
+     - 18
      - pass
    * - lbfull
-     - 14
+     - 17
      - pass
    * - stores
-     - 13
+     - 23
      - pass
    * - reset_core
      - 25
@@ -309,6 +321,16 @@ The checks were seen to fail on bad input in four ways:
   taken over by another (its valid flag left set after the retire, in two ways) and the second
   withheld-credit phase end (REG_ACKs counted in the wrong epoch). The DIRTY read after reset and the
   staged coherent bit changed after the commit were not seen to fail,
+- in the sign-off's mutant check of the bank, run with the bench as it is now (output in
+  ``build/mutest_bank/sig_mut``): 24 of 30 mutants over all modules and 16 of 20 in control logic were caught,
+  short of the 26 that the bar asks for over all modules. The bench without the checks below caught 20 and 16
+  (``build/lead/sig_mut_bank``). These checks were seen to fail there: the five pages of one set that now
+  differ in PA bit 14 (a set index that drops that bit), the page in the even set beside the full odd set
+  (the reverse-tag address bit 0 held at 1), the loads after stores with one byte enable clear (byte 60 taken
+  as written in one input queue slot) and the unmap behind queued REGISTERs (the writeback counter's borrow
+  bit held at 1, which never lets the WRITEBACK leave). The phase end and the unmap behind a slow fill, the
+  loads of one Registered line, the REVOKE of the word that DMA writes left out (in ``dma`` and ``snoop``),
+  the REGISTER counts of whole-line stores and the partial-word DMA writes were not seen to fail,
 - from random and all-ones starting states of the RTL in Verilator (``--x-initial unique``), which gave the same
   verdicts as a start from zeros.
 
@@ -333,6 +355,19 @@ Not covered
   the fields of the phase-end command towards a bank (unused by the bank for that command), an unused bit of
   a TLB row, the descriptor's object size loaded again while the descriptor macro holds the same row, and the
   coherent flag and TLB entry sampled again while the control bridge holds the committed values.
+- Mutants of the bank that change nothing at the ports, or only a delay that the specification does not
+  bound: the map index kept in the forward-tag macro, which only an assertion reads (the page flags decide the
+  map check), a filled line buffer that is picked again after its issue, which the access stage's hazard holds
+  back until the entry is released, so that another fill waits one cycle, and a retire that waits for every
+  busy lookup of its bank rather than those of its page.
+- A phase-end sweep and a DMA write or REVOKE on the same row of one bank in one cycle. No run places the
+  two there together, so the sweep's hazard against the access stage is not checked.
+- Bank mutants that survive runs aimed at them: the fully-Registered flags of the page last commanded
+  cleared in every cycle, the touched words of the fourth lookup entry, the partial flag of the second, a
+  retire that does not wait for fills of its own lines and a phase end that does not wait for core fills.
+  The runs do not reach the state that these need at the ports, or the design covers the fault another way.
+- Loads of one Valid line in consecutive cycles are taken at less than one a cycle (a run of 7 in a test
+  build), and only those of a Registered line one a cycle. The bench checks the latter alone.
 - The crossbar-drain delay of a phase end started two cycles early, and the phase epoch never flipping,
   which would show only when a DMA write's REGISTER, sent after a bank's sweep, is still unacknowledged
   through the next phase end. Neither scenario is in the runs.

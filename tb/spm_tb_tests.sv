@@ -881,7 +881,7 @@ class spm_tb_tests;
   // REFUSED DESCRIPTORS
 
   function longint page_in_set(int j);
-    return 64'h80000 | (longint'(j) << 8) | (longint'((j ^ REFUSE_SET) & 63) << 2);
+    return 64'h80000 | (longint'(9 * j) << 8) | (longint'((9 * j ^ REFUSE_SET) & 63) << 2);
   endfunction
 
   task test_refuse();
@@ -889,6 +889,7 @@ class spm_tb_tests;
     longint pa [5];
     longint va [5];
     longint fresh;
+    longint even;
     int tag;
     bit same_set;
 
@@ -925,6 +926,21 @@ class spm_tb_tests;
       check(l2.snoop_kind(tag) == SNP_DATA, $sformatf("refuse_snoop_hit%0d", j),
             $sformatf("answer kind %0d", l2.snoop_kind(tag)));
     end
+
+    // Even set beside the full odd set
+    even = 64'h80000 | (longint'(50) << 8) | (longint'(50 ^ (REFUSE_SET - 1)) << 2);
+    check(model.set_of(even) == REFUSE_SET - 1, "refuse_bench_even_set", "page not in the even set");
+    tlb_entry(64'h9105, even >> 4);
+    linear_words(88, 1, 64'h91050 | (even & 15), 1, words);
+    install("refuse_even_set_taken", 21, words);
+    tag = store(0, 21, 88, 2, random_line());
+    quiet("refuse_even_set_store");
+    tag = dma.read(40'(even << 8) | 40'h80, 2);
+    wait_dma(tag, "refuse_even_set_dma");
+    check(dma.response(tag) == OKAY, "refuse_even_set_dma_hit", $sformatf("rresp %0d", dma.response(tag)));
+    tag = l2.send_snoop(REVOKE, 34'(even * 4 + 2), 16'h00FF);
+    wait_snoop(tag, "refuse_even_set_snoop");
+    check(l2.snoop_kind(tag) == SNP_ACK, "refuse_even_set_revoke", $sformatf("answer kind %0d", l2.snoop_kind(tag)));
 
     // Page present elsewhere
     linear_words(96, 1, va[0], 1, words);
@@ -1118,6 +1134,30 @@ class spm_tb_tests;
     check(kept, "dma_write_to_retiring_page_lost", "the L2 holds other data than the retire wrote back");
     install_linear("dma_retire_return", 8, 154, 1, 64'hB4000, 64'hB5000, 1);
     tag = load(2, 8, 154, 3);
+
+    // Whole-page bursts with one word left out
+    // Two bursts of four lines to one bank keep its lookups busy, and in each line word 3 is written in part
+    // and word 14 not at all.
+    install_linear("dma_page_bursts", 9, 160, 8, 64'hB6000, 64'hB7000, 1);
+    beats.delete();
+    strobes.delete();
+    for (int b = 0; b < 8; b++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(b % 2 == 0 ? 32'hFFFF_3FFF : 32'hF0FF_FFFF);
+    end
+    tag = dma.write(address_of(160, 0), beats, strobes);
+    resp = dma.write(address_of(164, 0), beats, strobes);
+    wait_dma(resp, "dma_page_bursts");
+    quiet("dma_page_bursts_done");
+    for (int p = 160; p <= 164; p += 4)
+      for (int l = 0; l < 4; l++) begin
+        tag = l2.send_snoop(REVOKE, 34'(line_of(p, l)), 16'h4000);
+        wait_snoop(tag, "dma_page_bursts_revoke");
+        check(l2.snoop_kind(tag) == SNP_NACK, "dma_unwritten_word_not_registered",
+              $sformatf("REVOKE of word 14 of page %0d line %0d answered %0d", p, l, l2.snoop_kind(tag)));
+        tag = load(l, 9, p, l);
+      end
     checkpoint("dma_end");
   endtask
 
@@ -1273,6 +1313,10 @@ class spm_tb_tests;
 
   // SNOOPS
   task test_snoop();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    int dma_tag;
     int snoop_tags [$];
     int answered;
     int tag;
@@ -1364,7 +1408,7 @@ class spm_tb_tests;
     // Answers held by credits
     l2.withhold_snprsp_credits = 1;
     snoop_tags.delete();
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 7; i++)
       snoop_tags.push_back(l2.send_snoop(FWD_READ, 34'(line_of(262 + 4 * (i % 3), i % 4)), 16'hFFFF));
     tick(200);
     answered = 0;
@@ -1372,8 +1416,27 @@ class spm_tb_tests;
       if (l2.snoop_done(snoop_tags[i]))
         answered++;
     check(answered == 4, "snoop_answers_wait_for_credits", $sformatf("%0d SNP_DATA answers with 8 credits", answered));
+
+    // DMA write beside the waiting snoops
+    // Three snoops of bank 2 wait for credits, and a DMA write of another line of that bank, with word 3
+    // written in part and word 14 not at all, is served meanwhile.
+    beats.delete();
+    strobes.delete();
+    line_data = random_line();
+    beats.push_back(line_data[255:0]);
+    beats.push_back(line_data[511:256]);
+    strobes.push_back(32'hFFFF_3FFF);
+    strobes.push_back(32'hF0FF_FFFF);
+    dma_tag = dma.write(address_of(258, 1), beats, strobes);
+    tick(100);
     l2.release_credits();
+    wait_dma(dma_tag, "snoop_beside_dma_write");
     quiet("snoop_credits_released");
+    tag = l2.send_snoop(REVOKE, 34'(line_of(258, 1)), 16'h4000);
+    wait_snoop(tag, "snoop_dma_unwritten_word");
+    check(l2.snoop_kind(tag) == SNP_NACK, "snoop_dma_unwritten_word_not_registered",
+          $sformatf("REVOKE of word 14 answered %0d", l2.snoop_kind(tag)));
+    tag = load(1, 22, 258, 1);
 
     // Snoop against a fill
     l2.read_latency = 300;
@@ -1398,6 +1461,7 @@ class spm_tb_tests;
     longint first_due;
     longint last_change;
     longint in_flight;
+    longint duration;
     int tag;
     int resp;
 
@@ -1441,11 +1505,37 @@ class spm_tb_tests;
     quiet("lbfull_drain", 10000);
     for (int l = 0; l < 4; l++)
       tag = load(l, 23, 300, l);
+    quiet("lbfull_loads");
+
+    // Phase end behind a slow fill
+    // The load is accepted before the command, so it is answered before PHASE_BUSY falls.
+    l2.read_latency = 800;
+    tag = load(1, 24, 321, 0);
+    wait_accept(1, tag, "lbfull_phase_load");
+    tick(20);
+    phase_end("lbfull_phase_end", duration, 4000);
+    check(responded_at(1, tag) >= 0, "lbfull_phase_waits_for_load",
+          $sformatf("PHASE_BUSY low in cycle %0d before the load accepted in cycle %0d was answered", cycle, accepted_at(1, tag)));
+    quiet("lbfull_phase_drain");
+
+    // Retire behind a slow fill
+    // The unmap retires page 322 while a miss to it waits for its DATA.
+    tag = load(2, 24, 322, 1);
+    wait_accept(2, tag, "lbfull_retire_load");
+    tick(20);
+    unmap("lbfull_unmap_during_fill", 24);
+    check(responded_at(2, tag) >= 0, "lbfull_retire_waits_for_fill",
+          $sformatf("INSTALL_BUSY low in cycle %0d before the load accepted in cycle %0d was answered", cycle, accepted_at(2, tag)));
+    l2.read_latency = 160;
+    quiet("lbfull_retire_drain");
     checkpoint("lbfull_end");
   endtask
 
   // FULL-LINE STORES
   task test_stores();
+    logic [31:0] words [8];
+    logic [63:0] be;
+    int resp;
     int tags [$];
     int tag;
     int run;
@@ -1514,6 +1604,72 @@ class spm_tb_tests;
       tags.push_back(store(0, 25, bank_page(0, i % 8), i % 4, random_line(), 64'h00F0_0000_0000_0F00));
     quiet("stores_partial");
     $display("NOTE 16 partial stores accepted over %0d cycles", accepted_at(0, tags[15]) - accepted_at(0, tags[0]) + 1);
+
+    // One byte enable clear
+    // Every core stores to bank 1 at once so that the bank's input queue fills, and byte 60 is the clear
+    // byte in every other round of four stores.
+    for (int i = 0; i < 32; i++) begin
+      be = '1;
+      be[(i / 4) % 2 == 0 ? 60 : int'(random_below(64))] = 1'b0;
+      tag = store(i % 4, 25, bank_page(1, 8 + i % 8), (i / 8) % 4, random_line(), be);
+    end
+    quiet("stores_one_byte_clear");
+    for (int i = 0; i < 32; i++)
+      tag = load(i % 4, 25, bank_page(1, 8 + i % 8), (i / 8) % 4);
+    quiet("stores_one_byte_clear_loads");
+
+    // Whole-line stores to a Registered line
+    install_linear("stores_single", 26, 100, 1, 64'hF8000, 64'hF9000, 1);
+    for (int i = 0; i < 4; i++)
+      tag = store(i, 26, 100, i, random_line());
+    quiet("stores_single_lines");
+    registers_before = l2.registers;
+    for (int i = 0; i < 4; i++)
+      tag = store(i, 26, 100, i, random_line());
+    quiet("stores_single_again");
+    check(l2.registers == registers_before, "stores_registered_line_no_register",
+          $sformatf("%0d REGISTER for whole-line stores to a Registered line", l2.registers - registers_before));
+
+    // Loads of one Registered line
+    tags.delete();
+    for (int i = 0; i < 32; i++)
+      tags.push_back(load(0, 26, 100, 0));
+    quiet("stores_registered_loads");
+    run = consecutive_run(0, tags);
+    check(run == 32, "stores_registered_loads_one_a_cycle", $sformatf("only %0d consecutive", run));
+
+    // Page installed afresh
+    unmap("stores_single_unmap", 26);
+    install_linear("stores_single_reinstall", 27, 100, 1, 64'hF8000, 64'hF9000, 1);
+    registers_before = l2.registers;
+    tag = store(0, 27, 100, 0, random_line());
+    quiet("stores_reinstalled");
+    check(l2.registers - registers_before == 1, "stores_reinstalled_page_registers",
+          $sformatf("%0d REGISTER for a whole-line store after a new install", l2.registers - registers_before));
+
+    // Retire behind queued REGISTERs
+    // Partial stores miss in 16 fresh lines of bank 0, and their fills, which arrive while the credits are
+    // withheld, fill the bank's REGISTER queue. The WRITEBACKs of the retired page leave after the REGISTERs
+    // queued before them.
+    install_linear("stores_retire_install", 28, 104, 1, 64'hF8010, 64'hF9010, 1);
+    install_linear("stores_retire_miss_pages", 29, 112, 16, 64'hF8020, 64'hF9020, 1);
+    for (int l = 0; l < 4; l++)
+      tag = store(l, 28, 104, l, random_line());
+    quiet("stores_retire_lines");
+    reads_before = l2.reads;
+    for (int i = 0; i < 16; i++)
+      tag = store(i % 4, 29, bank_page(0, 28 + i / 4), i % 4, random_line(), 64'h1);
+    start = cycle;
+    while (l2.reads - reads_before < 16 && cycle < start + 500)
+      tick();
+    l2.withhold_req_credits = 1;
+    tick(250);
+    commit(28, words, 0, resp);
+    check(resp == int'(OKAY), "stores_retire_command", $sformatf("unmap answered %0d", resp));
+    tick(100);
+    l2.release_credits();
+    finish_install("stores_retire_behind_registers");
+    quiet("stores_retire_end");
     checkpoint("stores_end");
   endtask
 

@@ -25,7 +25,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Top outline | about 2.3:1, channels at most 12 um | core 1085.56 x 469.53 um (2.31:1), channels 11.88 um | floorplan stage |
 | Static IR drop | 3% a rail (1.0% partition, 2.0% top) | not measured yet | |
 | Equivalence, placed netlist against RTL | equal | equal at every level | `make LEVEL-equiv` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | spm_map 28 and 14; spm_bank and spm_top not measured yet | sign-off mutant check |
+| Mutants caught | 26 of 30, and 14 of 20 in control | spm_map 28 and 14; spm_bank 24 and 16 (open); spm_top 23 and 11 (open) | sign-off mutant check, runs/09 |
 | Routing, DRC, LVS | clean | not routed yet | |
 
 The layout figures come from the runs named, whose RTL differs from this commit only by the later fixes that those records and the commit log describe; the bench figures come from this commit. runs/ holds the run table and a record of each run that decided something. The RTL is not frozen yet.
