@@ -34,9 +34,9 @@ The layout figures come from the runs named, whose RTL differs from this commit 
 
 The test command, which CI runs, is
 
-    make ci
+    make -j3 ci THREADS=4
 
-It runs the sign-off command's lock, design and bench checks at every level, the flow at full size through placement at every level, the project's own floorplan, scan and SLVT checks (each seen to fail on its case in tests/cases), and the sign-off command's early constraint and tap checks on each placed database. Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks at every level, the flow at full size through placement at every level, the project's own floorplan, scan and SLVT checks (each seen to fail on its case in tests/cases), and the sign-off command's early constraint and tap checks on each placed database. Other targets:
 
 | Target | What it does |
 |---|---|
