@@ -371,3 +371,129 @@ Not covered
 - The crossbar-drain delay of a phase end started two cycles early, and the phase epoch never flipping,
   which would show only when a DMA write's REGISTER, sent after a bank's sweep, is still unacknowledged
   through the next phase end. Neither scenario is in the runs.
+
+Scan shift simulation
+---------------------
+
+We flush every scan chain of each level's last netlist in shift mode, with ``scan_en`` and ``test_mode``
+high and ``clk`` and ``ctrl_clk`` rising together every 10 ns, as the shift-mode constraints have them.
+The netlist runs with the kit's cell models and the behavioural models of the macros. At the top the
+netlist of ``spm_top`` runs together with those of ``spm_bank`` and ``spm_map``, so chains 0 to 17 are
+flushed end to end, from the top's ``scan_in`` through the partitions to the top's ``scan_out``.
+``make LEVEL-scan`` runs one level and ``make scan`` all three. The netlist is the routed one when the
+flow has written it, otherwise one written from the placed database.
+
+The check has two parts.
+
+- ``scripts/scan_chains.py`` traces each chain in the netlist, from ``scan_in[k]`` through buffers,
+  inverters, scan flops (SI to QN) and the partitions' scan ports, to the port that ends it. Each chain
+  must end at ``scan_out[k]``, every scan flop must lie on exactly one chain, every clock gate must take
+  its test enable from ``scan_en``, and each partition's ``scan_en`` and ``test_mode`` must come from the
+  top's ports. Each level's chains must also have the length and the first and last flops that the
+  scan stitching printed in that level's placement log.
+- The testbench ``tb/scan/scan_flush_tb.sv`` expects each chain to be as long as the logs say. It shifts
+  64 ones, 64 zeros and then a 32-bit LFSR sequence seeded differently for each chain, for twice the
+  longest chain plus 384 cycles, so more pattern bits than its own length pass through every chain.
+  Outputs are sampled and inputs changed at the falling edge. Every flop starts unknown, so the first
+  known bit at ``scan_out[k]`` gives the chain's length as the simulation sees it. From then on each bit
+  must equal the bit shifted in as many cycles earlier as the chain is long. The scan flops have a QN
+  output only, so a chain of odd length inverts.
+
+A chain fails on another first arrival, a wrong or unknown bit, a fault in the trace, or a difference
+from the log. The script exits with 1 on any failure and with 2 when it cannot run (no netlist, no log,
+a simulator error or an unfinished run).
+
+Flop outputs get a 100 ps delay in the run-time copy of the cell models, because the simulation has no
+other delays: a flop whose clock passes more buffers or a clock gate than its neighbour's would
+otherwise take the neighbour's new value. The functional inputs are left unknown, since in shift every
+flop takes its scan input alone.
+
+.. list-table:: Scan flush of the placed netlists (``make scan``)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths (flops)
+     - Flops on chains
+     - Clock gates on scan_en
+     - Result
+     - Time
+   * - spm_bank
+     - 4
+     - 6,195, 6,196, 6,195, 6,196
+     - 24,782
+     - 3,408
+     - pass
+     - 20 s
+   * - spm_map
+     - 2
+     - 7,495, 7,496
+     - 14,991
+     - 1,936
+     - pass
+     - 10 s
+   * - spm_top
+     - 22
+     - 0 to 15 as the bank's (through u_bank0 to u_bank3), 16 and 17 as the map's, 18 to 20 8,740 each,
+       21 (ctrl_clk) 445
+     - 140,784 (26,665 of the top's own)
+     - 2,123 at the top, and the partitions'
+     - pass
+     - 82 s
+
+Every chain ended at its own ``scan_out``, every scan flop of each level lay on exactly one chain, and
+every bit arrived after exactly the logged length with the expected polarity (odd chains inverted),
+with no unknown bit. The times include writing the netlists and tracing (17 s at the top). Nothing in
+the netlists reads ``test_mode`` below the top, which only passes it to the partitions.
+
+The case ``tests/cases/scan_fault.v`` with its stitching lines ``tests/cases/scan_fault.chains`` must
+fail (``make check-cases``): chain 0 is sound and passes; chain 1 has the scan inputs of two flops
+swapped, so it is 3 flops long where the log says 5 and two flops form a loop on no chain; chain 2 is
+clocked through a clock gate whose test enable is tied low, so nothing known comes out of it. The
+script reports chains 1 and 2 as failures, with the loop and the clock gate, and exits with 1.
+
+Four-state reset simulation
+---------------------------
+
+``tb/four_state/spm_reset_tb.sv`` shows that no control output of ``spm_top`` is unknown after reset.
+Every register, memory and macro word starts unknown, with no start value. Both resets are held low for
+16 ``clk`` cycles with every input idle (no valid, no credit, zero payload, the masters' ``bready`` and
+``rready`` high, ``scan_en`` and ``test_mode`` low), then released together on an edge where ``ctrl_clk``
+rises. The control outputs are sampled at every falling edge of ``clk`` from the first cycle after that
+edge for 400 cycles, which covers the clearing sweep (at most 300 cycles), the rise of the core ports'
+``req_ready`` and the initial credit grants. ``make four-state`` runs it on the RTL and
+``make four-state-netlist`` on the netlists of the three levels.
+
+A control output is one that the other end reads in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Control outputs
+   * - core ports
+     - ``coreN_req_ready``, ``coreN_rsp_valid`` (N = 0 to 3)
+   * - L2 channels
+     - ``l2_req_valid``, ``l2_rsp_credit``, ``l2_snp_credit``, ``l2_snprsp_valid``
+   * - DMA slave
+     - ``dma_awready``, ``dma_wready``, ``dma_bvalid``, ``dma_arready``, ``dma_rvalid``
+   * - control port
+     - ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``, ``csr_rvalid``, ``csr_irq``
+
+Ids, headers, data, ``err``, ``resp`` and ``rlast`` are read only with their valid, and only control state
+is reset, so they may stay unknown while the valid is low. ``scan_out`` carries test data.
+
+Results (``make four-state``, ``make four-state-netlist``): every one of the 23 control outputs was 0 or
+1 in every cycle from 1 to 400 after the release, on the RTL and on the placed netlists. The core ports'
+``req_ready`` rose in cycle 265 and ``l2_rsp_credit`` and ``l2_snp_credit`` in cycle 266 in both runs.
+Payload outputs of the core responses, ``l2_req``, ``l2_snprsp`` and the DMA B and R channels were still
+unknown in cycle 400, as allowed. The RTL run took 2 s and the netlist run 16 s.
+
+The design's concurrent assertions are disabled by the units' registered resets, which are still unknown
+at the first clock edge of a run from an unknown start, so 86 of them fail at that edge (407 ps). The
+script counts failures before the release and fails the check on any other error.
+
+The case ``tests/cases/four_state_fault.patch`` removes the reset of the credit counter in
+``spm_credit_grant`` from a copy of the RTL. The check must fail on it (``make check-cases``), and it
+does: ``l2_rsp_credit`` and ``l2_snp_credit`` are unknown from cycle 4 after the release (in 397 of the
+400 cycles), and the script exits with 1.
