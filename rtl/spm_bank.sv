@@ -3,7 +3,7 @@ module spm_bank
   import spm_pkg::*;
   import spm_bank_pkg::*;
 #(
-  parameter int LB_ENTRIES = 17
+  parameter int LB_ENTRIES = 16
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -285,6 +285,15 @@ module spm_bank
   logic sweeping;
   logic sweep_grant;
 
+  // RESET REGISTER
+  // rst_n reaches the bank from a register of the top, and fans out to every unit from this one, which
+  // gives the reset tree a whole cycle.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // SCAN
   // The scan outputs stay tied low until the chains are stitched after placement.
   logic scan_unused;
@@ -295,7 +304,7 @@ module spm_bank
   // CORE INPUT QUEUE
   spm_bank_input_queue u_input_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .open            (open),
     .xb_req_valid    (xb_req_valid),
@@ -331,7 +340,7 @@ module spm_bank
   // LOOKUPS
   spm_bank_lookup u_lookup (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_q),
     .scan_en            (scan_en),
     .open               (open),
     .fb_lk_valid        (fb_lk_valid),
@@ -386,7 +395,7 @@ module spm_bank
   // PAGE FLAGS
   spm_bank_pages u_pages (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_q),
     .mu_coherent        (mu_coherent),
     .install            (install),
     .install_page       (command_page),
@@ -419,7 +428,7 @@ module spm_bank
     .ENTRIES (MISS_ENTRIES)
   ) u_line_buffers (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_n_q),
     .scan_en              (scan_en),
     .fb_fill_valid        (fb_fill_valid),
     .fb_fill_tag          (fb_fill_tag),
@@ -479,7 +488,7 @@ module spm_bank
   // ISSUE STAGE
   spm_bank_issue u_issue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_q),
     .mu_map_busy        (mu_map_busy),
     .b_valid            (b_valid),
     .b_line             (b_line),
@@ -618,7 +627,7 @@ module spm_bank
   // ACCESS STAGE
   spm_bank_access u_access (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_n_q),
     .s4_valid             (s4_valid),
     .s4_op                (s4_op),
     .s4_line              (s4_line),
@@ -708,7 +717,7 @@ module spm_bank
   // CORE RESPONSES
   spm_bank_response u_response (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .scan_en       (scan_en),
     .prepare       (response_prepare),
     .push          (response_push),
@@ -730,7 +739,7 @@ module spm_bank
     .WRITEBACK_TAG (LB_ENTRIES - 1)
   ) u_requests (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
     .register_prepare  (register_prepare),
     .register_push     (register_push),
     .register_pa       (register_pa),
@@ -763,7 +772,7 @@ module spm_bank
   // COMMANDS
   spm_bank_command u_command (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
     .mu_cmd_valid      (mu_cmd_valid),
     .mu_cmd_op         (mu_cmd_op),
     .mu_cmd_page       (mu_cmd_page),

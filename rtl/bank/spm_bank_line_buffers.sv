@@ -113,7 +113,6 @@ module spm_bank_line_buffers
   logic [LB_INDEX_BITS-1:0] beat_tag;
   logic beat_number;
   logic [BEAT_BITS-1:0] beat_data;
-  logic beat_clk;
 
   logic [BANK_LINE_BITS-1:0] entry_line [ENTRIES];
   logic [PA_LINE_BITS-1:0] entry_pa [ENTRIES];
@@ -129,7 +128,9 @@ module spm_bank_line_buffers
   logic [LINE_BITS-1:0] entry_data [ENTRIES];
 
   // FILL BEAT REGISTER
-  // Fill beats are registered on entry and written into their line buffer in the next cycle.
+  // Fill beats are registered on entry and written into their line buffer in the next cycle. The beat
+  // register takes the port in every cycle: a clock gate opened by fb_fill_valid gets its clock a
+  // subtree's depth ahead of the registers, and the port's budget leaves no room for that.
   always_ff @(posedge clk) begin
     if (!rst_n)
       beat_valid <= 1'b0;
@@ -137,14 +138,7 @@ module spm_bank_line_buffers
       beat_valid <= fb_fill_valid;
   end
 
-  spm_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (fb_fill_valid),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     beat_tag <= fb_fill_tag;
     beat_number <= fb_fill_beat;
     beat_data <= fb_fill_data;
