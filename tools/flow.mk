@@ -22,7 +22,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE) $($(1)_REPAIR_DONT_USE)' \
   SDC_FILE=$(PROJECT_ROOT)/$($(1)_SDC) \
-  PARTITION_VIEWS=$(BUILD)/views \
+  LEVEL_SDC=$(PROJECT_ROOT)/$($(1)_SDC) \
+  PARTITION_VIEWS=$(BUILD) \
   $(2)
 
 # SYNTHESIS
@@ -56,18 +57,41 @@ endef
 define run_place
 	$(call logged,$(BUILD)/$(1)/place.log,$(call orfs,$(1),do-place))
 	grep -h "^Scan chain\|^Design area" $(BUILD)/$(1)/place.log | tail -8
-	grep -h -A2 "report_wns\|report_tns" $(BUILD)/$(1)/reports/asap7/$(1)/base/3_detailed_place.rpt | grep max
+	grep -h "^wns max\|^tns max" $(BUILD)/$(1)/place.log | tail -2
 	$(call logged,$(BUILD)/$(1)/write_def.log,ODB_FILE=$(call results_dir,$(1))/3_place.odb \
 	  DEF_FILE=$(BUILD)/$(1)/$(1).place.def $(LAYOUT_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl)
 endef
 
-# Views of a placed partition, for the top to start before the partition is routed. They are estimates.
-# The LEF gets the symmetry that lets the top mirror the banks about the vertical axis.
-define run_abstract
-	$(call logged,$(BUILD)/$(1)/abstract.log,$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_place))
-	mkdir -p $(BUILD)/views
-	sed 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(call results_dir,$(1))/$(1).lef > $(BUILD)/views/$(1).lef
-	cp $(call results_dir,$(1))/$(1)_typ.lib $(BUILD)/views/$(1).slow.lib
+# CLOCK TREE, ROUTING AND FINISH
+define run_cts
+	$(call logged,$(BUILD)/$(1)/cts.log,$(call orfs,$(1),do-cts))
+	grep -h "CTS-0901\|^tns max\|^wns max\|^worst slack min" $(BUILD)/$(1)/cts.log
+endef
+
+define run_grt
+	$(call logged,$(BUILD)/$(1)/grt.log,$(call orfs,$(1),do-grt))
+	grep -h "GRT-0096\|overflow\|^tns max\|^wns max" $(BUILD)/$(1)/grt.log | tail -6
+endef
+
+define run_route
+	$(call logged,$(BUILD)/$(1)/route.log,$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+	grep -h "DRT-0267\|Number of violations\|Total wire length" $(BUILD)/$(1)/route.log | tail -4
+endef
+
+define run_final
+	$(call logged,$(BUILD)/$(1)/final.log,$(call orfs,$(1),do-finish do-gds))
+	cp $(call results_dir,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call results_dir,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call results_dir,$(1))/6_final.v $(BUILD)/$(1)/final.v
+endef
+
+# A partition's timing view for each corner, each in a session of its own, and its abstract. The LEF
+# gets the symmetry that lets the top mirror the banks about the vertical axis.
+define run_views
+	$(foreach corner,slow fast typical,$(call logged,$(BUILD)/$(1)/views_$(corner).log,$(call orfs,$(1),run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  CORNERS=$(corner) VIEW_DIR=$(BUILD)/$(1) VIEW_LEF=$(if $(filter slow,$(corner)),1,0))) &&) true
+	sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(BUILD)/$(1)/$(1).lef
 endef
 
 include tools/equiv.mk
