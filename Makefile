@@ -34,6 +34,8 @@ $(foreach level,$(LEVELS),$(eval $(level)_REPAIR_DONT_USE := $(call setting,$(le
 
 # The layout scripts that a level's settings name, and those that these source.
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
+CTS_SCRIPTS := flow/common.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+FINAL_SCRIPTS := flow/scripts/parasitics_upper.tcl
 scripts_in = $(shell grep -ho 'flow/scripts/[a-z_]*\.tcl' $(1))
 level_scripts = $(sort $(foreach script,$(call scripts_in,flow/$(1)/config.mk),$(script) $(call scripts_in,$(script))))
 
@@ -44,62 +46,91 @@ stage_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
 define LEVEL_RULES
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
-$(1)_SYNTH_HASH := $$(call stage_hash,$$($(1)_RTL) tools/synth.tcl tools/flow.mk $$($(1)_SDC),$(1) $$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_MACROS) $$(foreach part,$$($(1)_PARTITIONS),$$($$(part)_PLACE_HASH)))
-$(1)_FLOORPLAN_HASH := $$(call stage_hash,flow/$(1)/config.mk $$(filter-out $(PLACE_SCRIPTS),$$(call level_scripts,$(1))),$$($(1)_SYNTH_HASH))
+$(1)_SYNTH_HASH := $$(call stage_hash,$$($(1)_RTL) tools/synth.tcl tools/flow.mk $$($(1)_SDC),$(1) $$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_MACROS) $$(foreach part,$$($(1)_PARTITIONS),$$($$(part)_VIEWS_HASH)))
+$(1)_FLOORPLAN_HASH := $$(call stage_hash,flow/$(1)/config.mk flow/common.mk $$(filter-out $(PLACE_SCRIPTS),$$(call level_scripts,$(1))),$$($(1)_SYNTH_HASH))
 $(1)_PLACE_HASH := $$(call stage_hash,flow/$(1)/config.mk $(PLACE_SCRIPTS),$$($(1)_FLOORPLAN_HASH))
+$(1)_CTS_HASH := $$(call stage_hash,$(CTS_SCRIPTS),$$($(1)_PLACE_HASH))
+$(1)_GRT_HASH := $$(call stage_hash,flow/common.mk flow/scripts/fastroute.tcl,$$($(1)_CTS_HASH))
+$(1)_ROUTE_HASH := $$(call stage_hash,flow/common.mk,$$($(1)_GRT_HASH))
+$(1)_FINAL_HASH := $$(call stage_hash,flow/common.mk $(FINAL_SCRIPTS),$$($(1)_ROUTE_HASH))
+$(1)_VIEWS_HASH := $$(call stage_hash,flow/scripts/write_views.tcl,$$($(1)_FINAL_HASH))
 
 $(1)-synth: $$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH)
 $(1)-floorplan: $$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH)
 $(1)-place: $$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH)
-$(1)-abstract: $$($(1)_STAMPS)/abstract-$$($(1)_PLACE_HASH)
+$(1)-cts: $$($(1)_STAMPS)/cts-$$($(1)_CTS_HASH)
+$(1)-grt: $$($(1)_STAMPS)/grt-$$($(1)_GRT_HASH)
+$(1)-route: $$($(1)_STAMPS)/route-$$($(1)_ROUTE_HASH)
+$(1)-final: $$($(1)_STAMPS)/final-$$($(1)_FINAL_HASH)
+$(1)-views: $$($(1)_STAMPS)/views-$$($(1)_VIEWS_HASH)
 
 # The top reads its partitions' views as soon as its netlist enters the layout database.
-$$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH): | $$(foreach part,$$($(1)_PARTITIONS),$$(part)-abstract)
+$$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH): | $$(foreach part,$$($(1)_PARTITIONS),$$(part)-views)
 	@mkdir -p $$(@D) && rm -f $$(@D)/synth-*
 	$$(call run_synth,$(1))
 	@touch $$@
 
-$$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH): | $$($(1)_STAMPS)/synth-$$($(1)_SYNTH_HASH)
-	@rm -f $$(@D)/floorplan-*
-	$$(call run_floorplan,$(1))
-	@touch $$@
-
-$$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH): | $$($(1)_STAMPS)/floorplan-$$($(1)_FLOORPLAN_HASH)
-	@rm -f $$(@D)/place-*
-	$$(call run_place,$(1))
-	@touch $$@
-
-$$($(1)_STAMPS)/abstract-$$($(1)_PLACE_HASH): | $$($(1)_STAMPS)/place-$$($(1)_PLACE_HASH)
-	@rm -f $$(@D)/abstract-*
-	$$(call run_abstract,$(1))
-	@touch $$@
+$(call stage_rule,$(1),floorplan,synth,run_floorplan)
+$(call stage_rule,$(1),place,floorplan,run_place)
+$(call stage_rule,$(1),cts,place,run_cts)
+$(call stage_rule,$(1),grt,cts,run_grt)
+$(call stage_rule,$(1),route,grt,run_route)
+$(call stage_rule,$(1),final,route,run_final)
+$(call stage_rule,$(1),views,final,run_views)
 
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(1).place.def \
-	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/views/$$(part).lef)
+	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/$$(part)/$$(part).lef)
 	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
 
 # The last netlist that the flow writes, against the RTL.
 $(1)-equiv: $(1)-place
 	$$(call run_equiv,$(1))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-check $(1)-equiv
+# Every chain of the level's last netlist flushed in shift mode; at the top through the partitions' netlists.
+$(1)-scan: $(1)-final
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/scan_flush.sh $(1)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-check $(1)-equiv $(1)-scan
 endef
+
+# One stage of a level after synthesis: $(1) level, $(2) stage, $(3) stage before, $(4) recipe.
+define stage_rule
+$$($(1)_STAMPS)/$(2)-$$($(1)_$(call upper,$(2))_HASH): | $$($(1)_STAMPS)/$(3)-$$($(1)_$(call upper,$(3))_HASH)
+	@rm -f $$(@D)/$(2)-*
+	$$(call $(4),$(1))
+	@touch $$@
+endef
+upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
-# TARGETS FOR ONE LEVEL
-synth floorplan place abstract check equiv: %: $(LEVEL)-%
+# SCAN AND RESET SIMULATIONS
+scan: $(foreach level,$(LEVELS),$(level)-scan)
 
-all: $(foreach level,$(LEVELS),$(level)-check)
+# No control output of the top is unknown after reset, in four states from an unknown start.
+four-state:
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/four_state_reset.sh
+
+four-state-netlist: spm_top-final
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/four_state_reset.sh --netlist
+
+.PHONY: scan four-state four-state-netlist
+
+# TARGETS FOR ONE LEVEL
+synth floorplan place cts grt route final views check equiv: %: $(LEVEL)-%
+
+all: $(foreach level,$(LEVELS),$(level)-check $(level)-final)
 
 # Each check is seen to fail on a faulty input of its own.
 check-cases:
 	! $(PYTHON) scripts/check_floorplan.py --level spm_bank --def tests/cases/bank_floorplan_faults.def
 	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_over_limit.v
 	$(call run_equiv_fault_case,tests/cases/equiv_fault)
+	status=0; BUILD=$(BUILD) tools/scan_flush.sh --case tests/cases/scan_fault || status=$$?; test $$status -eq 1
+	status=0; BUILD=$(BUILD) tools/four_state_reset.sh --patch tests/cases/four_state_fault.patch || status=$$?; test $$status -eq 1
 
-.PHONY: synth floorplan place abstract check equiv all check-cases
+.PHONY: synth floorplan place cts grt route final views check equiv all check-cases
 .DEFAULT_GOAL := all
 
 # CONTINUOUS INTEGRATION

@@ -25,9 +25,9 @@ TARGETS = {
         "least_width_to_height": 2.0,
         "max_layer": "M6",
         "max_supply_layer": "M6",
-        "sides": [("b0_", "W"), ("b1_", "S"), ("b2_", "S"), ("b3_", "E"), ("bank_", "S"), ("xb_", "S"),
-                  ("cfg_", "S"), ("fab_", "W"), ("clk", "W"), ("rst_n", "W"), ("scan_", "W"),
-                  ("test_mode", "W")],
+        "sides": [("b0_", "S"), ("b1_", "S"), ("b2_", "S"), ("b3_", "S"), ("bank_", "S"), ("xb_", "S"),
+                  ("cfg_", "S"), ("fab_", "S"), ("clk", "S"), ("rst_n", "S"), ("scan_", "S"),
+                  ("test_mode", "S")],
         "chains": {"clk": 2},
     },
     "spm_top": {
@@ -239,6 +239,20 @@ def check_pairs(pairs, masters, channel, failures):
                        "%s and %s do not stand side by side" % (west_name, east_name))
 
 
+def check_ends(ends, masters, core, failures):
+    """A mirrored macro at the core's west end and an upright one at its east end, pins facing inward."""
+    (west_name, west), (east_name, east) = ends
+    west_box = box_of(west, masters)
+    east_box = box_of(east, masters)
+    failures.check(west["orient"] == "FN" and east["orient"] == "N",
+                   "%s and %s are %s and %s, not pins inward" %
+                   (west_name, east_name, west["orient"], east["orient"]))
+    failures.check(abs(west_box[0] - core[0]) < 0.5, "%s is %.2f um from the core's west edge" %
+                   (west_name, west_box[0] - core[0]))
+    failures.check(abs(core[2] - east_box[2]) < 0.5, "%s is %.2f um from the core's east edge" %
+                   (east_name, core[2] - east_box[2]))
+
+
 def pair_up(found):
     """Pairs macros of one row from west to east."""
     by_row = defaultdict(list)
@@ -295,7 +309,7 @@ def check_macros(level, target, settings, design, masters, core, failures):
     elif level == "spm_map":
         tables = macros_of(design, masters, "fakeram7_64x256")
         if failures.check(len(tables) == 2, "%d descriptor and TLB macros, not 2" % len(tables)):
-            check_pairs(pair_up(tables), masters, float(settings["MACRO_PIN_CHANNEL"]), failures)
+            check_ends(sorted(tables, key=lambda item: item[1]["location"][0]), masters, core, failures)
     elif level == "spm_top":
         banks = sorted(macros_of(design, masters, "spm_bank"), key=lambda item: item[1]["location"][0])
         maps = macros_of(design, masters, "spm_map")

@@ -34,9 +34,10 @@ foreach {west east} $data row {0 0 1 1} column {west east west east} {
 }
 
 # TAG AND STATE MACROS
-# They stand as one group in the middle, a fifth of the height up from the south edge, near the issue stage.
-# Each word-state macro faces its twin across one channel, the forward tag stands on the west one
-# and the reverse tag on the east one.
+# They stand in one row against the south edge, between the two data columns, near the issue stage:
+# the word-state macros face each other across one channel, and the forward tag faces the reverse tag
+# across another. As a group in the middle of the bank they split the logic, and a global route of the
+# placed bank found 40% of it over what detailed routing can fill, against 31% with them here.
 set state [macros_of fakeram7_256x32]
 set forward_tag [macros_of fakeram7_128x64]
 set reverse_tag [macros_of fakeram7_64x256]
@@ -45,15 +46,13 @@ if {[llength $state] != 2 || [llength $forward_tag] != 1 || [llength $reverse_ta
 }
 lassign [size_of [lindex $state 0]] state_width state_height
 lassign [size_of $forward_tag] forward_width forward_height
-set tag_bottom [expr {$core_bottom + round(0.2 * ($core_top - $core_bottom) / $row_height) * $row_height}]
 lassign [size_of $reverse_tag] reverse_width reverse_height
-set west_column [expr {max($state_width, $forward_width)}]
-set cluster_width [expr {$west_column + $channel + max($state_width, $reverse_width)}]
-set cluster_left [expr {($core_left + $core_right - $cluster_width) / 2}]
-set state_left [expr {round(($cluster_left + $west_column - $state_width - $core_left) / $site_width) * $site_width + $core_left}]
-place_pair {*}$state $state_left $tag_bottom $channel
-set forward_left [expr {$state_left + $state_width - $forward_width}]
-place_pair $forward_tag $reverse_tag $forward_left [expr {$tag_bottom + $state_height}] $channel
+set row_width [expr {2 * $state_width + $forward_width + $reverse_width + 2 * $channel + $::env(MACRO_STACK_GAP)}]
+set state_left [expr {$core_left + round(($core_right - $core_left - $row_width) / 2 / $site_width) * $site_width}]
+place_pair {*}$state $state_left $core_bottom $channel
+set forward_left [expr {$state_left + 2 * $state_width + $channel + $::env(MACRO_STACK_GAP)}]
+set forward_left [expr {$core_left + round(($forward_left - $core_left) / $site_width) * $site_width}]
+place_pair $forward_tag $reverse_tag $forward_left $core_bottom $channel
 
 foreach inst [concat $data $state $forward_tag $reverse_tag] {
   report_macro $inst

@@ -90,18 +90,19 @@ hold_at_pins lookup_inputs [registers_of [get_fanout -from $inputs -endpoints_on
 # The core head's map index is kept one-hot, and the issue stage ANDs it with the registered busy
 # flags of the map indices early in its cycle. Left free, the one-hot copy follows the busy flags'
 # registers to their pins on the north edge, away from the crossbar ports that load it a third of a
-# cycle before the edge. It is held between the south strip and the word-state macros, under the
-# issue stage, and the busy flags cross the bank from their registers instead, with most of a cycle.
+# cycle before the edge. It is held in a strip just north of the tag and word-state macros, beside
+# the issue stage, and the busy flags cross the bank from their registers instead, with most of a cycle.
 set tag_left [$core xMax]
 set tag_right [$core xMin]
-set tag_bottom [$core yMax]
+set tag_top [$core yMin]
 foreach master {fakeram7_256x32 fakeram7_128x64} {
   foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
     set box [[sta::sta_to_db_inst $cell] getBBox]
     set tag_left [expr {min($tag_left, [$box xMin])}]
     set tag_right [expr {max($tag_right, [$box xMax])}]
-    set tag_bottom [expr {min($tag_bottom, [$box yMin])}]
+    set tag_top [expr {max($tag_top, [$box yMax])}]
   }
 }
+set head_bottom [expr {$tag_top + 2 * $row_height}]
 hold_in_box head_map [registers_of [get_cells u_input_queue.head_map_select*]] \
-  $tag_left $south_strip_top $tag_right [expr {$tag_bottom - 2 * $row_height}]
+  $tag_left $head_bottom $tag_right [expr {$head_bottom + 20 * $row_height}]

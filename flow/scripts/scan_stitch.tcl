@@ -44,14 +44,15 @@ proc clock_root {net} {
   return ""
 }
 
-# The net that the logic reads behind a port's input buffer, if the flow gave it one.
+# The net that the logic reads behind a port's input buffer. A port that the RTL left unread has no
+# buffer yet, so it gets one at its pin.
 proc inner_net {port_name} {
-  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [regsub -all {[^A-Za-z0-9_]} $port_name _]]
+    set net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_]} $port_name _]]
     $bterm connect $net
-    return $net
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -60,7 +61,21 @@ proc inner_net {port_name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  foreach load $loads {
+    $load disconnect
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} $port_name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+  [$buffer findITerm A] connect $net
+  set inner [odb::dbNet_create $block ${name}_inner]
+  [$buffer findITerm Y] connect $inner
+  foreach load $loads {
+    $load connect $inner
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # A free chain's output port is still driven from the tie cell that the RTL's constant gave it.
@@ -130,20 +145,48 @@ if {[dict size $flops_of] != [llength $::env(SCAN_CHAINS)]} {
 }
 
 # ORDER BY LOCATION
-# Each clock's flops are cut by height into bands of equal count, one a chain, and each band is
-# walked in rows 10 um high that turn at the ends, starting at the west edge where the scan ports are.
-proc band_order {flops} {
+# Each clock's flops are cut by height into bands of equal count, one a chain. A band is walked in rows
+# 10 um high that turn at the ends, starting at the west edge where the scan ports are. The flops of one
+# clock net stay together, since a link between two branches of the tree takes their skew as hold time:
+# the band walks the nets by the mean place of their flops, and each net's flops in the same rows.
+proc serpentine {keyed} {
   set row_pitch [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  set rows {}
+  foreach item $keyed {
+    lassign $item x y value
     set row [expr {$y / $row_pitch}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend rows [list $row $along $value]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc band_order {flops} {
+  set members {}
+  foreach inst $flops {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set groups {}
+  dict for {net insts} $members {
+    set x 0
+    set y 0
+    set keyed {}
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend keyed [list $inst_x $inst_y $inst]
+    }
+    set count [llength $insts]
+    lappend groups [list [expr {$x / $count}] [expr {$y / $count}] [serpentine $keyed]]
+  }
+  set ordered {}
+  foreach group [serpentine $groups] {
+    lappend ordered {*}$group
   }
   return $ordered
 }

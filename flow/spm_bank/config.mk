@@ -43,3 +43,13 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# With a quarter of every layer kept back, the bank's global route overflowed by 52,000 tracks, while
+# the router's own estimate of what detailed routing can fill gave it a fair chance to close; 15% is
+# kept back instead, and detailed routing takes the rest.
+export ROUTING_LAYER_RESERVE = 0.15
+
+# VIEWS AND SHARED SETTINGS
+export SLOW_VIEW_LIBS = $(ADDITIONAL_LIBS)
+export FAST_VIEW_LIBS = $(ADDITIONAL_LIBS)
+export TYPICAL_VIEW_LIBS = $(ADDITIONAL_LIBS)
+include $(PROJECT_ROOT)/flow/common.mk

@@ -22,9 +22,6 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros_map.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
-# The channel between the pin edges of a mirrored pair carries the macros' pins out and leaves
-# room for the hold buffers that the macros' inputs need.
-export MACRO_PIN_CHANNEL = 10
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_map.tcl
 
 # TAPS AND GRID
@@ -42,3 +39,9 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# VIEWS AND SHARED SETTINGS
+export SLOW_VIEW_LIBS = $(ADDITIONAL_LIBS)
+export FAST_VIEW_LIBS = $(ADDITIONAL_LIBS)
+export TYPICAL_VIEW_LIBS = $(ADDITIONAL_LIBS)
+include $(PROJECT_ROOT)/flow/common.mk

@@ -6,8 +6,9 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export PARTITION_NAMES = spm_bank spm_map
-export ADDITIONAL_LEFS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part).lef)
-export ADDITIONAL_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part).slow.lib)
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part).lef)
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
+export ADDITIONAL_GDS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/final.gds)
 
 # FLOORPLAN
 # The die is the south strip, the row of banks and the north strip, 2.3 times as wide as high. The
@@ -58,3 +59,13 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/parasitics_upper.tcl
+
+# VIEWS AND SHARED SETTINGS
+export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
+export FAST_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_fast.lib)
+export TYPICAL_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_typical.lib)
+include $(PROJECT_ROOT)/flow/common.mk
