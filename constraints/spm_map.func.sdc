@@ -26,7 +26,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
 # A mid-size buffer of the top drives each input, and each output sees about 25 um of wire and a buffer input (5 fF) before the top's repeaters.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without the driver, which the top's own cells replace.
+if {![info exists ::partition_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 # Slews are held to about a fifth of the clock period, so that cell delays stay near the planning figures.
 set_max_transition 160 [current_design]
@@ -34,26 +37,28 @@ set_max_transition 160 [current_design]
 # PORT BUDGETS
 # Budget version 1, set for the banks farthest from the map unit (u_bank0 and u_bank3).
 source /opt/signoff/sdc.tcl
+# Every input comes from a register of the top, whose clock-to-output alone is over 20 ps at the fast
+# corner, so the hold side of each input budget is 20 ps.
 set core_clock [at_mean_arrival clk]
 
 # RESET
 # rst_n comes from a reset register of the top at the centre of the bank row, about 280 um from the pin, and is registered again on entry inside the partition.
 set_input_delay {*}$core_clock -max 380 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 20 [get_ports rst_n]
 
 # BANKS
 # These paths cross the top between two partitions, so each side keeps its own share and the top's wires take the rest.
 set bank_inputs [get_ports -filter "direction == input" {b0_* b1_* b2_* b3_*}]
 set bank_outputs [get_ports -filter "direction == output" {b0_* b1_* b2_* b3_* bank_*}]
 set_input_delay {*}$core_clock -max 530 $bank_inputs
-set_input_delay {*}$core_clock -min 0 $bank_inputs
+set_input_delay {*}$core_clock -min 20 $bank_inputs
 set_output_delay {*}$core_clock -max 475 $bank_outputs
 set_output_delay {*}$core_clock -min 0 $bank_outputs
 
 # CROSSBAR HOLD
 # The crossbar is at the centre of the south strip, about 300 um away across the bank row.
 set_input_delay {*}$core_clock -max 470 [get_ports xb_drained]
-set_input_delay {*}$core_clock -min 0 [get_ports xb_drained]
+set_input_delay {*}$core_clock -min 20 [get_ports xb_drained]
 set_output_delay {*}$core_clock -max 415 [get_ports xb_hold]
 set_output_delay {*}$core_clock -min 0 [get_ports xb_hold]
 
@@ -61,7 +66,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports xb_hold]
 set control_inputs [get_ports -filter "direction == input" cfg_*]
 set control_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$core_clock -max 455 $control_inputs
-set_input_delay {*}$core_clock -min 0 $control_inputs
+set_input_delay {*}$core_clock -min 20 $control_inputs
 set_output_delay {*}$core_clock -max 445 $control_outputs
 set_output_delay {*}$core_clock -min 0 $control_outputs
 
@@ -69,7 +74,7 @@ set_output_delay {*}$core_clock -min 0 $control_outputs
 set fabric_inputs [get_ports -filter "direction == input" fab_*]
 set fabric_outputs [get_ports -filter "direction == output" fab_*]
 set_input_delay {*}$core_clock -max 435 $fabric_inputs
-set_input_delay {*}$core_clock -min 0 $fabric_inputs
+set_input_delay {*}$core_clock -min 20 $fabric_inputs
 set_output_delay {*}$core_clock -max 365 $fabric_outputs
 set_output_delay {*}$core_clock -min 0 $fabric_outputs
 
@@ -80,7 +85,9 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
-# With scan_en held low a scan flop's next state is its D input alone, so scan_in reaches no register state and is timed in the shift mode alone.
-set_false_path -from [get_ports scan_in*]
-# scan_out is read only while the chains shift with scan_en and test_mode high, so the paths from each chain's last register are timed in the shift mode alone.
-set_false_path -to [get_ports scan_out*]
+# With scan_en held low a scan flop's next state is its D input alone, so scan_in reaches no register state and its setup is timed in the shift mode alone.
+# Its hold stays, since the layout repairs hold in this mode only and the shift mode needs it.
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out is read only while the chains shift with scan_en and test_mode high, so the setup of the paths from each chain's last register is timed in the shift mode alone.
+# Their hold stays for the same reason.
+set_false_path -setup -to [get_ports scan_out*]

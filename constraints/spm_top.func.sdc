@@ -91,7 +91,9 @@ set_input_delay {*}$control_clock -min 0 [get_ports {scan_in[21]}]
 set_output_delay {*}$control_clock -max 3000 [get_ports {scan_out[21]}]
 set_output_delay {*}$control_clock -min 0 [get_ports {scan_out[21]}]
 
-# With scan_en held low a scan flop's next state is its D input alone, so scan_in reaches no register state and is timed in the shift mode alone.
-set_false_path -from [get_ports scan_in*]
-# scan_out is read only while the chains shift with scan_en and test_mode high, so the paths from each chain's last register are timed in the shift mode alone.
-set_false_path -to [get_ports scan_out*]
+# With scan_en held low a scan flop's next state is its D input alone, so scan_in reaches no register state and its setup is timed in the shift mode alone.
+# Its hold stays, since the layout repairs hold in this mode only and the shift mode needs it.
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out is read only while the chains shift with scan_en and test_mode high, so the setup of the paths from each chain's last register is timed in the shift mode alone.
+# Their hold stays for the same reason.
+set_false_path -setup -to [get_ports scan_out*]

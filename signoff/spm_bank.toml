@@ -19,24 +19,24 @@ sdc = ["constraints/spm_bank.shift.sdc"]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.400]
 
 [[timing.port]]
 name = ["xb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.020, 0.440]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["mu_*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.020, 0.530]
 output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = ["fb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.020, 0.540]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
@@ -81,3 +81,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["if (command_grant) begin"]
+reason = "during the clearing sweep no lookup, fill, core request or write half can reach the bank, because the top grants the bank no credit before the sweep ends, so the sweep's command always takes the slot"
+
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["default: state <= IDLE;"]
+reason = "the map unit sends only the probe, install, retire and phase codes"
+
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["if (!finish)"]
+reason = "the map unit installs one page at a time and only after its probe of the same set in this bank found a free way, and nothing else fills a way, so the set is never full here"

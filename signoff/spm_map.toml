@@ -19,30 +19,30 @@ sdc = ["constraints/spm_map.shift.sdc"]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = ["b0_*", "b1_*", "b2_*", "b3_*", "bank_*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.020, 0.530]
 output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = ["xb_hold", "xb_drained"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.020, 0.470]
 output_ns = [0.0, 0.415]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [0.020, 0.455]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func"]
-input_ns = [0.0, 0.435]
+input_ns = [0.020, 0.435]
 output_ns = [0.0, 0.365]
 
 [[timing.port]]
@@ -88,3 +88,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into chains after global placement"
+
+# PORTS READ BY NOTHING
+[[allow]]
+what = "unread_input"
+names = ["fab_ack_tid[7]"]
+reason = "bit 7 of an L2 tid tells a REGISTER's tid from a READ's or WRITEBACK's; the acknowledgement's kind (fab_ack_kind) already says which, so the map unit matches the low seven bits alone"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a port of the scan interface, held low in functional mode; the map unit has no test-only logic beyond its scan chains, whose clock gates open on scan_en"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "spm_map_commit"
+text = ["default: begin"]
+reason = "no input leads to one of the unused state codes"
+
+[[coverage.exclude]]
+module = "spm_map_phase"
+text = ["default: begin"]
+reason = "no input leads to one of the unused state codes"
+
+[[coverage.exclude]]
+module = "spm_map_install"
+text = ["default: begin"]
+reason = "the refusal that enters HALT also clears enable at the same edge, so the unit is back in IDLE before this arm runs, and no input leads to the unused state code"
