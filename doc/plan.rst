@@ -629,11 +629,20 @@ Inside the bank, the core side is south and the map side north.
   pairs stacked north to south, and the two macros of a pair face each other across a 6 um channel
   that carries their M4 pins. A column is 2 x 16.72 + 6 = 39.44 um wide and 2 x 84 + 2 = 170 um
   tall, centred on the bank's height, which leaves 32.7 um above and below it.
-- Tag and state macros sit in the middle, near the issue stage. The line buffers stand between the
-  north ports and the data macros, and the input register and response buffer beside the south pins.
+- Tag and state macros stand in one row against the south edge, between the data columns, near the
+  issue stage. The word-state macros face each other across one channel, and the forward tag faces
+  the reverse tag across another. The line buffers stand between the north ports and the data
+  macros, and the input register and response buffer beside the south pins.
 - The xb\_ pins lie within 50 um of the east edge on the south side, on M5 and M3 at every other
   track. That is 1,121 pins at 24.3 a micron, 46 um of edge.
-- The mu\_ and fb\_ pins lie within 70 um of the east edge on the north side, 1,679 pins in 69 um.
+- The mu\_ and fb\_ pins stand in the middle of the north edge, between the two data columns, 1,679
+  pins in 69 um.
+
+The first layout had the tag and state macros as a group in the middle of the bank and the north pins
+at its east end. Global routing of the placed bank then found 40% of it over what detailed routing can
+fill, around the group and in the north-east corner, where 3,900 nets had to leave the corner over the
+data macros on 3,800 tracks. With the macros in a row on the south edge and the north pins in the
+middle, global routing after the clock tree finished with 1,961 tracks of overflow (runs/10).
 - clk, rst_n and the scan ports are on the west edge.
 
 u_bank0 and u_bank1 are placed R0 and u_bank2 and u_bank3 MY, so every bank's pin clusters face the
@@ -650,10 +659,13 @@ u_map is placed at 64% starting utilization, wide and low to fit the north strip
 - At a height of 51.30 um the width is 13,713 / 51.30 = 267.3 um.
 
 The map outline is 267.30 x 51.30 um (4,950 sites, 190 rows), 13,712 um², at 64.0% (estimate).
-b0\_ and fab\_ pins are on its west edge, b3\_ on its east edge, and b1\_ and b2\_ on its south
-edge above the north pin clusters of u_bank1 and u_bank2, with cfg\_ at the west end of the south
-edge. Side pins are on M4 and M6 at every other track, 18.2 a micron, so the west edge's 51.30 um
-holds about 930 pins against the 503 of b0\_ and about 340 of fab\_ (estimate).
+Its two macros fill the core's height, so they stand at its two ends, pins facing inward, and the
+logic keeps one unbroken stretch between them. All pins are on the south edge, on M3 and M5 at every
+other track, 24.3 a micron: clock, reset and scan, cfg\_, fab\_ and b0\_ in that order just east of
+the west macro, b1\_ and b2\_ either side of the centre line above u_bank1 and u_bank2, and b3\_ just
+west of the east macro. The first layout had the macros side by side in the middle; the logic then lay
+in two halves, 2,700 nets crossed the 5 um of rows under the pair, and global routing overflowed
+(runs/10).
 
 Top die
 ~~~~~~~
