@@ -25,13 +25,13 @@ equiv_check = cd $(PROJECT_ROOT) && \
   EQUIV_DIR=$(8) \
   tools/equiv.sh
 
-# The last netlist of a level, written from its placed database, against the level's RTL with the
+# The last netlist of a level, written from its routed database, against the level's RTL with the
 # partitions as black boxes.
 define run_equiv
-	$(call logged,$(BUILD)/$(1)/write_netlist.log,ODB_FILE=$(call results_dir,$(1))/3_place.odb \
-	  NETLIST_FILE=$(BUILD)/$(1)/$(1).place.v EQUIV_NETLIST_FILE=$(BUILD)/$(1)/$(1).place.noscan.v \
+	$(call logged,$(BUILD)/$(1)/write_netlist.log,ODB_FILE=$(call results_dir,$(1))/6_final.odb \
+	  NETLIST_FILE=$(BUILD)/$(1)/$(1).final.v EQUIV_NETLIST_FILE=$(BUILD)/$(1)/$(1).final.noscan.v \
 	  $(LAYOUT_EXE) -exit $(PROJECT_ROOT)/tools/write_netlist.tcl)
-	$(call equiv_check,$(1),$($(1)_RTL),$(BUILD)/$(1)/$(1).place.noscan.v,$(BUILD)/$(1)/synth/stages,$(call design_clocks,$($(1)_DESIGN)),$($(1)_BLACKBOXES),$($(1)_MACROS),$(BUILD)/$(1)/equiv)
+	$(call equiv_check,$(1),$($(1)_RTL),$(BUILD)/$(1)/$(1).final.noscan.v,$(BUILD)/$(1)/synth/stages,$(call design_clocks,$($(1)_DESIGN)),$($(1)_BLACKBOXES),$($(1)_MACROS),$(BUILD)/$(1)/equiv)
 endef
 
 # A case whose netlist differs from its RTL, which the check must find as a difference (exit 1).

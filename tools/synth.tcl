@@ -41,7 +41,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_L
+# A gate drives at most 32 registers, so that layout builds no tree behind it and its clock arrives
+# with its registers' own; a gate with a tree behind it stood that tree's depth ahead of them, which
+# cost its enable, often a port, up to 190 ps. Barring gates behind the RTL's own gates
+# (-not_behind_gates) kept the multiplexers of 12,000 registers.
+set_clock_gating -auto -max_bits 32 -cells ICGx1_ASAP7_75t_L
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

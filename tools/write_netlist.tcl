@@ -1,5 +1,15 @@
 read_db $::env(ODB_FILE)
-write_verilog $::env(NETLIST_FILE)
+
+# Fill, tap and decap cells have no function and stay out of the netlists.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(NETLIST_FILE)
 
 # EQUIVALENCE COPY
 # The RTL ties the scan outputs low and the chains are stitched in layout, so the copy for the
@@ -9,5 +19,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $::env(EQUIV_NETLIST_FILE)
+write_verilog -remove_cells $physical_only $::env(EQUIV_NETLIST_FILE)
 exit
