@@ -305,7 +305,6 @@ module spm_bank
   spm_bank_input_queue u_input_queue (
     .clk             (clk),
     .rst_n           (rst_n_q),
-    .scan_en         (scan_en),
     .open            (open),
     .xb_req_valid    (xb_req_valid),
     .xb_req_write    (xb_req_write),
@@ -341,7 +340,6 @@ module spm_bank
   spm_bank_lookup u_lookup (
     .clk                (clk),
     .rst_n              (rst_n_q),
-    .scan_en            (scan_en),
     .open               (open),
     .fb_lk_valid        (fb_lk_valid),
     .fb_lk_op           (fb_lk_op),

@@ -5,7 +5,6 @@ module spm_bank_input_queue
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic open,
 
   // CROSSBAR REQUESTS
@@ -52,7 +51,6 @@ module spm_bank_input_queue
   logic [1:0] after_pointer;
   logic stay_arrives;
   logic advance_arrives;
-  logic [SLOTS-1:0] slot_clk;
 
   logic slot_write [SLOTS];
   logic [BANK_LINE_BITS-1:0] slot_line [SLOTS];
@@ -84,14 +82,10 @@ module spm_bank_input_queue
   logic [LINE_BITS-1:0] slot_wdata [SLOTS];
 
   // SLOT STORAGE
+  // The slots load on an enable, which synthesis turns into clock gates of a few registers each. One
+  // gate for a whole slot, opened by xb_req_valid, stood a subtree's depth ahead of the registers,
+  // and the port's budget left no room for that.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    spm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (xb_req_valid && write_pointer == 2'(s)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[s])
-    );
-
     logic write_q;
     logic [BANK_LINE_BITS-1:0] line_q;
     logic [MAP_BITS-1:0] map_q;
@@ -103,17 +97,19 @@ module spm_bank_input_queue
     logic [WORDS-1:0] touched_q;
     logic [WORDS-1:0] partial_q;
 
-    always_ff @(posedge slot_clk[s]) begin
-      write_q <= xb_req_write;
-      line_q <= xb_req_line;
-      map_q <= xb_req_map;
-      core_q <= xb_req_core;
-      id_q <= xb_req_id;
-      be_q <= xb_req_be;
-      wdata_q <= xb_req_wdata;
-      full_q <= words_full(xb_req_be);
-      touched_q <= words_touched(xb_req_be);
-      partial_q <= words_partial(xb_req_be);
+    always_ff @(posedge clk) begin
+      if (xb_req_valid && write_pointer == 2'(s)) begin
+        write_q <= xb_req_write;
+        line_q <= xb_req_line;
+        map_q <= xb_req_map;
+        core_q <= xb_req_core;
+        id_q <= xb_req_id;
+        be_q <= xb_req_be;
+        wdata_q <= xb_req_wdata;
+        full_q <= words_full(xb_req_be);
+        touched_q <= words_touched(xb_req_be);
+        partial_q <= words_partial(xb_req_be);
+      end
     end
 
     assign slot_write[s] = write_q;

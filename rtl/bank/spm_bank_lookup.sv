@@ -5,7 +5,6 @@ module spm_bank_lookup
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic open,
 
   // LOOKUPS
@@ -72,7 +71,6 @@ module spm_bank_lookup
 
   logic [LOOKUPS-1:0] used;
   logic [LOOKUPS-1:0] resolved;
-  logic [LOOKUPS-1:0] entry_clk;
   logic [BANK_PAGE_BITS-1:0] entry_page [LOOKUPS];
   logic [1:0] entry_op [LOOKUPS];
   logic [PA_LINE_BITS-1:0] entry_addr [LOOKUPS];
@@ -138,14 +136,10 @@ module spm_bank_lookup
   end
 
   // ENTRY STORAGE
+  // The entries load on an enable, which synthesis turns into clock gates of a few registers each. One
+  // gate for a whole entry, opened by fb_lk_valid, stood a subtree's depth ahead of the registers,
+  // and the port's budget left no room for that.
   for (genvar e = 0; e < LOOKUPS; e++) begin : g_entry
-    spm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (fb_lk_valid && free_entry == 2'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[e])
-    );
-
     logic [1:0] op_q;
     logic [PA_LINE_BITS-1:0] addr_q;
     logic [WORDS-1:0] mask_q;
@@ -160,13 +154,15 @@ module spm_bank_lookup
     logic [WORDS-1:0] touched_words_q;
     logic [WORDS-1:0] partial_words_q;
 
-    always_ff @(posedge entry_clk[e]) begin
-      op_q <= fb_lk_op;
-      addr_q <= fb_lk_addr;
-      mask_q <= fb_lk_mask;
-      tag_q <= fb_lk_tag;
-      wdata_q <= fb_lk_wdata;
-      be_q <= fb_lk_be;
+    always_ff @(posedge clk) begin
+      if (fb_lk_valid && free_entry == 2'(e)) begin
+        op_q <= fb_lk_op;
+        addr_q <= fb_lk_addr;
+        mask_q <= fb_lk_mask;
+        tag_q <= fb_lk_tag;
+        wdata_q <= fb_lk_wdata;
+        be_q <= fb_lk_be;
+      end
     end
 
     // The flags that the queue heads read are formed from the entry in the cycle after it is written,
