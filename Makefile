@@ -84,7 +84,7 @@ $(1)-check: $(1)-place
 	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
 
 # The last netlist that the flow writes, against the RTL.
-$(1)-equiv: $(1)-place
+$(1)-equiv: $(1)-final
 	$$(call run_equiv,$(1))
 
 # Every chain of the level's last netlist flushed in shift mode; at the top through the partitions' netlists.
@@ -117,6 +117,21 @@ four-state-netlist: spm_top-final
 
 .PHONY: scan four-state four-state-netlist
 
+# FLAT TIMING AND MEASUREMENTS
+# Timing across the levels with each level's parasitics, against the partitions' port budgets.
+flat-timing: $(foreach level,$(LEVELS),$(level)-final)
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh
+
+# Clock latency and skew of each level at the slow and fast corners.
+clock-tree: $(foreach level,$(LEVELS),$(level)-final)
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh
+
+# Die, core and utilization of each level from its final DEF.
+outline: $(foreach level,$(LEVELS),$(level)-final)
+	$(PYTHON) scripts/outline.py --build $(BUILD) --rst $(BUILD)/outline.rst
+
+.PHONY: flat-timing clock-tree outline
+
 # TARGETS FOR ONE LEVEL
 synth floorplan place cts grt route final views check equiv: %: $(LEVEL)-%
 
@@ -129,6 +144,12 @@ check-cases:
 	$(call run_equiv_fault_case,tests/cases/equiv_fault)
 	status=0; BUILD=$(BUILD) tools/scan_flush.sh --case tests/cases/scan_fault || status=$$?; test $$status -eq 1
 	status=0; BUILD=$(BUILD) tools/four_state_reset.sh --patch tests/cases/four_state_fault.patch || status=$$?; test $$status -eq 1
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/pass.levels --out $(BUILD)/cases/flat_pass
+	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/renamed_port.levels --out $(BUILD)/cases/flat_renamed_port || status=$$?; test $$status -eq 2
+	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/unannotated.levels --out $(BUILD)/cases/flat_unannotated || status=$$?; test $$status -eq 2
+	BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/pass.levels --out $(BUILD)/cases/clock_pass
+	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/unannotated.levels --out $(BUILD)/cases/clock_unannotated || status=$$?; test $$status -eq 2
+	status=0; $(PYTHON) scripts/outline.py spm_bank --def tests/cases/outline_unknown_master.def || status=$$?; test $$status -eq 2
 
 .PHONY: synth floorplan place cts grt route final views check equiv all check-cases
 .DEFAULT_GOAL := all
@@ -149,9 +170,12 @@ ci-early: all
 ci-equiv: all
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-equiv &&) true
 
-ci: ci-function check-cases ci-early ci-equiv
+ci-scan: all
+	$(MAKE) --no-print-directory scan four-state
 
-.PHONY: ci ci-function ci-early ci-equiv
+ci: ci-function check-cases ci-early ci-equiv ci-scan
+
+.PHONY: ci ci-function ci-early ci-equiv ci-scan
 
 # LAYOUT PICTURES
 # Committed under doc/images; each is made from the level's placed database.
