@@ -2,7 +2,6 @@
   "top": "spm_bank",
   "files": [
     "rtl/spm_pkg.sv",
-    "rtl/mem/spm_clock_gate.sv",
     "rtl/mem/spm_sram_256x128.sv",
     "rtl/mem/spm_sram_256x32.sv",
     "rtl/mem/spm_sram_128x64.sv",

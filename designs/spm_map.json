@@ -35,7 +35,6 @@
   "bench": {
     "top": "spm_tb",
     "files": [
-      "rtl/mem/spm_clock_gate.sv",
       "rtl/mem/spm_sram_256x128.sv",
       "rtl/mem/spm_sram_256x32.sv",
       "rtl/mem/spm_sram_128x64.sv",

@@ -299,7 +299,7 @@ module spm_bank
   logic scan_unused;
 
   assign scan_out = '0;
-  assign scan_unused = ^{scan_in, test_mode};
+  assign scan_unused = ^{scan_in, scan_en, test_mode};
 
   // CORE INPUT QUEUE
   spm_bank_input_queue u_input_queue (
@@ -427,7 +427,6 @@ module spm_bank
   ) u_line_buffers (
     .clk                  (clk),
     .rst_n                (rst_n_q),
-    .scan_en              (scan_en),
     .fb_fill_valid        (fb_fill_valid),
     .fb_fill_tag          (fb_fill_tag),
     .fb_fill_beat         (fb_fill_beat),
@@ -716,7 +715,6 @@ module spm_bank
   spm_bank_response u_response (
     .clk           (clk),
     .rst_n         (rst_n_q),
-    .scan_en       (scan_en),
     .prepare       (response_prepare),
     .push          (response_push),
     .push_core     (response_core),

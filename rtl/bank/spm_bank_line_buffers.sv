@@ -7,7 +7,6 @@ module spm_bank_line_buffers
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   // FILL BEATS
   input  logic fb_fill_valid,
@@ -94,8 +93,6 @@ module spm_bank_line_buffers
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] fill_entry;
   logic [ENTRIES-1:0] fill_select;
-  logic [ENTRIES-1:0] entry_clk;
-  logic fill_data_clk;
   logic [LINE_BITS-1:0] picked_data;
   logic [BE_BITS-1:0] picked_write_be;
   logic [WORDS-1:0] picked_written;
@@ -156,13 +153,6 @@ module spm_bank_line_buffers
     assign alloc_here[i] = alloc_prepare && free_pick[i];
     assign fill_here[i] = beat_valid && beat_tag == LB_INDEX_BITS'(i);
 
-    spm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (alloc_here[i] || fill_here[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk[i])
-    );
-
     logic [BANK_LINE_BITS-1:0] line_q;
     logic [PA_LINE_BITS-1:0] pa_q;
     logic [WORDS-1:0] fill_mask_q;
@@ -176,8 +166,8 @@ module spm_bank_line_buffers
     logic [WORDS-1:0] written_q;
     logic [LINE_BITS-1:0] data_q;
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (!fill_here[i]) begin
+    always_ff @(posedge clk) begin
+      if (alloc_here[i] && !fill_here[i]) begin
         line_q <= alloc_line;
         pa_q <= alloc_pa;
         fill_mask_q <= alloc_fill_mask;
@@ -190,7 +180,7 @@ module spm_bank_line_buffers
         write_be_q <= alloc_write_be;
         written_q <= words_touched(alloc_write_be);
         data_q <= alloc_data;
-      end else begin
+      end else if (fill_here[i]) begin
         // Both beats are spelled out, so no part-select on the left has a variable start. Yosys writes
         // such a select back out with a negative offset, which Verilator places at bit 0.
         for (int beat = 0; beat < 2; beat++) begin
@@ -353,26 +343,21 @@ module spm_bank_line_buffers
     end
   end
 
-  spm_clock_gate u_fill_data_gate (
-    .clk       (clk),
-    .enable    (fill_valid),
-    .scan_en   (scan_en),
-    .gated_clk (fill_data_clk)
-  );
-
-  always_ff @(posedge fill_data_clk) begin
-    buffer_data <= picked_data;
-    buffer_write_be <= picked_write_be;
-    buffer_written <= picked_written;
-    buffer_fill_mask <= picked_fill_mask;
-    buffer_response_mask <= picked_response_mask;
-    buffer_load_words <= picked_owner == OWNER_LOAD ? picked_response_mask : '0;
-    buffer_owner <= picked_owner;
-    buffer_core <= picked_core;
-    buffer_id <= picked_id;
-    buffer_tag <= picked_tag;
-    buffer_map <= picked_map;
-    buffer_pa <= picked_pa;
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      buffer_data <= picked_data;
+      buffer_write_be <= picked_write_be;
+      buffer_written <= picked_written;
+      buffer_fill_mask <= picked_fill_mask;
+      buffer_response_mask <= picked_response_mask;
+      buffer_load_words <= picked_owner == OWNER_LOAD ? picked_response_mask : '0;
+      buffer_owner <= picked_owner;
+      buffer_core <= picked_core;
+      buffer_id <= picked_id;
+      buffer_tag <= picked_tag;
+      buffer_map <= picked_map;
+      buffer_pa <= picked_pa;
+    end
   end
 
   assign buffer_phase = |(fill_select & phase);

@@ -5,7 +5,6 @@ module spm_bank_response
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
 
   // ACCESS STAGE
   input  logic prepare,
@@ -43,8 +42,6 @@ module spm_bank_response
   logic head_from_push;
   logic head_full_next;
   logic to_queue;
-  logic head_clk;
-  logic [QUEUED-1:0] slot_clk;
   logic [1:0] slot_core [QUEUED];
   logic [ID_BITS-1:0] slot_id [QUEUED];
   logic slot_err [QUEUED];
@@ -65,13 +62,6 @@ module spm_bank_response
   assign head_full_next = (head_full && !sending) || queued != '0 || push;
   assign to_queue = push && !(head_free && queued == '0);
 
-  spm_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_from_queue || head_from_push),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
   always_comb begin
     queue_core = '0;
     queue_id = '0;
@@ -85,13 +75,13 @@ module spm_bank_response
     end
   end
 
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     if (head_from_queue) begin
       xb_rsp_core <= queue_core;
       xb_rsp_id <= queue_id;
       xb_rsp_err <= queue_err;
       xb_rsp_rdata <= queue_data;
-    end else begin
+    end else if (head_from_push) begin
       xb_rsp_core <= push_core;
       xb_rsp_id <= push_id;
       xb_rsp_err <= push_err;
@@ -112,23 +102,18 @@ module spm_bank_response
   end
 
   for (genvar s = 0; s < QUEUED; s++) begin : g_slot
-    spm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (prepare && !(head_free && queued == '0) && write_select[s]),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk[s])
-    );
-
     logic [1:0] core_q;
     logic [ID_BITS-1:0] id_q;
     logic err_q;
     logic [LINE_BITS-1:0] data_q;
 
-    always_ff @(posedge slot_clk[s]) begin
-      core_q <= push_core;
-      id_q <= push_id;
-      err_q <= push_err;
-      data_q <= push_data;
+    always_ff @(posedge clk) begin
+      if (prepare && !(head_free && queued == '0) && write_select[s]) begin
+        core_q <= push_core;
+        id_q <= push_id;
+        err_q <= push_err;
+        data_q <= push_data;
+      end
     end
 
     assign slot_core[s] = core_q;
