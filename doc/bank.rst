@@ -68,7 +68,7 @@ Units
    * - ``spm_bank_command``
      - PROBE, INSTALL, RETIRE and PHASE, the clearing sweep and the phase-end sweep
 
-The wide registers (input slots, lookup entries, line buffers, the fill beat register, response slots and the response output register) are clocked through ``spm_clock_gate`` cells, one for each entry, enabled only when the entry is written.
+The wide registers (input slots, lookup entries, line buffers, response slots and the response output register) load on an enable, only when the entry is written, and synthesis turns each enable into clock gates of at most 32 registers. The fill beat register loads in every cycle. The first layout had one clock gate for each entry in the RTL: its tree stood up to 190 ps ahead of the registers, which took that time from enables that come from a port, and the gates that synthesis added behind it left the line buffers 130 ps later than the other registers (runs/10).
 
 Pipeline
 --------

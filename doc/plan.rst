@@ -46,8 +46,9 @@ The design has three levels. Each partition is hardened once and placed as a mac
      - 2 fakeram7_64x256
 
 That is about 334,000 cells (estimate) and 50 macros as placed. One bank netlist, one bank
-constraint set and one routed bank database serve all four bank instances. Every SRAM and clock gate
-sits behind a wrapper module.
+constraint set and one routed bank database serve all four bank instances. Every SRAM sits behind a
+wrapper module. The RTL instantiates no clock gate: synthesis gates registers that load on an enable,
+at most 32 behind one gate (see Scan below and the bank document).
 
 Of the top's 35,000 cells we expect about 25,000 in the crossbar and its core port registers, and
 the rest in the L2 and DMA logic, the control registers and the reset registers (estimate).
@@ -903,8 +904,8 @@ DFT
 - One clock domain a chain, so no chain crosses between clk and ctrl_clk.
 - Scan ports are declared in the RTL of every level, with the outputs tied low there until the
   chains are stitched.
-- Clock gates are ICG cells behind a wrapper, with their test enable on scan_en, so every gate is
-  open in shift.
+- Clock gates are ICG cells that synthesis infers, with their test enable on scan_en, so every gate
+  is open in shift.
 - There are 22 chains, numbered in the Interface specification: 4 in each bank, 2 in u_map, 3 on clk
   and 1 on ctrl_clk at the top. With about 19,000 flops a bank, 10,000 in u_map, 11,500 on clk and
   1,000 on ctrl_clk at the top (estimates), the longest chains hold about 5,000 flops and load in
