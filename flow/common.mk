@@ -27,4 +27,5 @@ export SETUP_SLACK_MARGIN = 0
 # The platform's reserve is a quarter of every layer's tracks; a level may set its own.
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export ROUTING_LAYER_RESERVE ?= 0.25
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_again.tcl
 export SKIP_REPORT_METRICS = 1
