@@ -40,9 +40,15 @@ input_ns = [0.020, 0.540]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["rst_n", "xb_*", "mu_*", "fb_*"]
+modes = ["shift"]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

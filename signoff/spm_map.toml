@@ -46,9 +46,15 @@ input_ns = [0.020, 0.435]
 output_ns = [0.0, 0.365]
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["rst_n", "b0_*", "b1_*", "b2_*", "b3_*", "bank_*", "xb_*", "cfg_*", "fab_*"]
+modes = ["shift"]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
