@@ -35,7 +35,7 @@ $(foreach level,$(LEVELS),$(eval $(level)_REPAIR_DONT_USE := $(call setting,$(le
 # The layout scripts that a level's settings name, and those that these source.
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 CTS_SCRIPTS := flow/common.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
-FINAL_SCRIPTS := flow/scripts/parasitics_upper.tcl
+FINAL_SCRIPTS := flow/scripts/final_pre.tcl
 scripts_in = $(shell grep -ho 'flow/scripts/[a-z_]*\.tcl' $(1))
 level_scripts = $(sort $(foreach script,$(call scripts_in,flow/$(1)/config.mk),$(script) $(call scripts_in,$(script))))
 
@@ -178,15 +178,22 @@ ci: ci-function check-cases ci-early ci-equiv ci-scan
 .PHONY: ci ci-function ci-early ci-equiv ci-scan
 
 # LAYOUT PICTURES
-# Committed under doc/images; each is made from the level's placed database.
-image_lefs = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
-  $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef \
-  $(wildcard $(BUILD)/views/*.lef)
+# Committed under doc/images; each is made from the level's final DEF. The congestion picture shows the
+# global route's guides against the tracks of each gcell.
+macro_lefs = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef \
+  $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+image_lefs = $(macro_lefs) $(wildcard $(foreach part,spm_bank spm_map,$(BUILD)/$(part)/$(part).lef))
+routing_layers = $(if $(filter spm_top,$(1)),M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6$(comma)M7,M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6)
+comma := ,
 
-%-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs)' IMAGE_DEF=$(BUILD)/$*/$*.place.def \
+%-image: %-final
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs)' IMAGE_DEF=$(BUILD)/$*/final.def \
 	  IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$*.png IMAGE_WIDTH=$(if $(filter spm_top,$*),1200,600) \
 	  openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+	$(PYTHON) scripts/congestion_image.py --def $(BUILD)/$*/final.def \
+	  --guide $(call results_dir,$*)/route.guide $(foreach lef,$(image_lefs),--lef $(lef)) \
+	  --layers $(call routing_layers,$*) --tile $(if $(filter spm_top,$*),2.28,1.14) \
+	  --scale $(if $(filter spm_top,$*),1,3) --out $(PROJECT_ROOT)/doc/images/$*_congestion.png
 
 images: $(foreach level,$(LEVELS),$(level)-image)
 

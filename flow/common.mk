@@ -28,4 +28,5 @@ export SETUP_SLACK_MARGIN = 0
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export ROUTING_LAYER_RESERVE ?= 0.25
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_again.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

@@ -60,10 +60,6 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# FINISH
-# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/parasitics_upper.tcl
-
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
 export FAST_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_fast.lib)

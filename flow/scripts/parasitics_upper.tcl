@@ -1,4 +1,0 @@
-# M8 AND M9
-# Values of the extraction rules, in ohms per square.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
