@@ -274,7 +274,9 @@ module spm_bank_access
     end
   end
 
-  // The second beat waits in a register of its own, so both beats leave from the output register.
+  // The second beat waits in a register of its own, so both beats leave from the output register. A DMA
+  // read is answered in two beats whatever its status, since the top's DMA unit takes two for every
+  // line: a read held until its page was retired gets NACK in both, with no data.
   // The beat's words are registered beside its data, a byte at a time, and clear the unanswered words
   // after the register, because a snoop's words follow from the word-state read and would otherwise
   // reach the 256 data bits by the north edge last.
@@ -285,7 +287,7 @@ module spm_bank_access
       fb_rsp_tag <= from_fill ? buffer_tag : s4_tag;
       fb_rsp_status <= answer_status;
       fb_rsp_mask <= answer_mask;
-      answer_two_beats <= answer_status == LKR_DATA;
+      answer_two_beats <= answer_status == LKR_DATA || s4_op == OP_DMA_READ;
       beat_data <= read_line[BEAT_BITS-1:0];
       beat_bytes <= answer_bytes[BEAT_BITS/8-1:0];
       answer_high <= read_line[LINE_BITS-1:BEAT_BITS];
