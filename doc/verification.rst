@@ -52,6 +52,9 @@ Clocks and timing conventions:
 - The L2 model presents DATA in the 160th cycle after the edge that took the READ.
 - A watchdog fails any run after 150,000 cycles (``+watchdog_cycles`` changes it).
 - ``+seed=N`` seeds the bench's own random numbers, so a run repeats whatever the simulator does with its seed.
+- The design's assertions are switched off at time zero and on again once ``rst_n`` has been low for eight
+  cycles, when the port checks are armed. Until then the registered copies of ``rst_n`` that disable them hold
+  a random or unknown value, as do the flops they check. They stay on through every later reset.
 
 Port models
 ~~~~~~~~~~~
@@ -70,7 +73,8 @@ Port models
   backpressure, high in a set share of cycles at random. Bursts are applied to the reference model at their
   address handshake and checked beat by beat.
 - **Control master.** Separate queues for writes and reads, which may run together. It checks the AXI4-Lite
-  ordering of B and R after their address and data.
+  ordering of B and R after their address and data. Addresses and write data carry other values while their
+  valid is low. They come from a generator of the master's own, so the runs' random data do not change.
 
 Reset contract of the models (Interface specification, section Reset): on ``rst_n`` the cores, the router and the DMA master drop
 everything in flight, the router drops its credits and the directory releases the cluster's words, and the
@@ -136,10 +140,11 @@ Runs
    * - ``refuse``
      - five pages of bank 0 in one reverse-tag set: the fifth refused with cause 2 (set, bank, map in
        REFUSE_INFO), the other four served and hit by FWD_READ; one global page at two stash pages refused
-       with cause 1; a refused descriptor retires the page it had installed; cause 3 for range, zero count and
-       rows; REFUSE_INFO cleared by the next commit; the five pages differ in PA bit 14 and in the other
-       bits of the set; a page in the even set 32 beside the full set 33 is installed and served by DMA and
-       REVOKE
+       with cause 1; a refused descriptor retires the page it had installed; a descriptor of eight pages
+       refused at its sixth page, after pages of every bank were installed, leaves all seven retired (DMA gets
+       DECERR) while the page's owner keeps it; cause 3 for range, zero count and rows; REFUSE_INFO cleared by
+       the next commit; the five pages differ in PA bit 14 and in the other bits of the set; a page in the
+       even set 32 beside the full set 33 is installed and served by DMA and REVOKE
      - DR-02, case (a)
    * - ``dma``
      - DMA write into a buffer no core has touched, read back by loads; partial words fetched first; wrong map
@@ -147,46 +152,63 @@ Runs
        another agent writes it, and after a phase end; SLVERR for FIXED, WRAP and narrow bursts; DECERR for
        unmapped and partly mapped bursts; unaligned address; bursts under ``bready`` and ``rready``
        backpressure; DMA write to a page being retired; two whole-page bursts back to back into one bank,
-       each line with word 3 written in part and word 14 not at all, and REVOKE of word 14 answered SNP_NACK
+       each line with word 3 written in part and word 14 not at all, and REVOKE of word 14 answered SNP_NACK;
+       the same kind of burst queued in all four lookup entries of bank 0 behind a line whose fill takes 300,
+       then 301 cycles; two bursts from a line of bank 1 that waits for its fill into a page of bank 2, each
+       taking every lookup entry of bank 1, and an unmap of those pages after them; a DMA read of a page being
+       retired gets DECERR with zero data (failed on the RTL before its fix, see Results)
      - DR-03, DR-04, case (b)
    * - ``phase``
      - fill in flight across the command answers its load and leaves its words Invalid; word states after a
        phase end (coherent Valid, non-coherent Valid, Registered), the non-coherent map committed over a dirty
        copy of itself with its staged coherent bit set after the commit is answered; phase end in a stream at
-       one access a bank a cycle within 1024 cycles; two phase ends in a row while the L2 withholds ``l2_req``
-       credits for 700 cycles, neither ending before every REGISTER of the stores accepted before its command
-       is acknowledged
+       one access a bank a cycle within 1024 cycles; one-word DMA writes into the first two rows of bank 0
+       while the sweep passes them, every word Registered afterwards (FWD_READ and loads); two phase ends in a
+       row while the L2 withholds ``l2_req`` credits for 700 cycles, neither ending before every REGISTER of
+       the stores accepted before its command is acknowledged, the second with three rounds of stores, so that
+       the banks' own REGISTER queues still hold entries when the drain ends
      - DR-06, DR-07, case (c)
    * - ``snoop``
      - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
        three snoops to one line answered in order, snoop and DMA hit latency limit of 10 uncontended and while
        a core streams partial writes into the same bank, answers held while ``l2_snprsp`` credits are withheld
        (4 SNP_DATA on 8 credits, three snoops waiting), a DMA write to another line of that bank meanwhile
-       with word 14 left out, whose REVOKE gets SNP_NACK, FWD_READ against a fill of the same line
+       with word 14 left out, whose REVOKE gets SNP_NACK, FWD_READ against a fill of the same line; a commit
+       that retires eight dirty pages and installs eight new ones while 96 FWD_READs, 12 DMA reads and 1,000
+       partial stores go to other lines, the snoops answered while INSTALL_BUSY is high; on 16 lines of bank
+       0, a store of one word and a REVOKE of another sent 8 cycles before to 7 cycles after it, every line
+       answering FWD_READ with the stored word alone
      - DR-15
    * - ``lbfull``
      - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:
-       its WRITEBACKs leave and the install ends before any DATA returns; a phase end and an unmap each
-       started while a miss waits 800 cycles for its DATA, PHASE_BUSY and INSTALL_BUSY falling only after
-       the load is answered
+       its WRITEBACKs leave and the install ends before any DATA returns; 16 loads with random byte enables
+       miss in each bank while the L2 holds DATA for 400 cycles, and a whole-line load of each line then sends
+       one READ for the words left out; in each bank, loads holding 0, 4, 8 and 12 line buffers and a DMA read
+       of a fresh page missing into the next ones, so that DMA fills come from every line buffer; a phase end
+       and an unmap each started while a miss waits 800 cycles for its DATA, PHASE_BUSY and INSTALL_BUSY
+       falling only after the load is answered
      - DR-05
    * - ``stores``
      - back-to-back full-line stores to Valid lines one a cycle, one REGISTER each and no READ; stores to
        Registered lines one a cycle with no REGISTER while credits are withheld; stores that register held back
-       by the REGISTER queue, none lost; partial stores; stores with one byte enable clear (byte 60 in half
-       of them) from four cores into one bank, read back; whole-line stores to Registered lines of a
-       single-page map send no REGISTER, and 32 loads of one of them are taken one a cycle; after an unmap and
+       by the REGISTER queue, none lost, and those lines then take whole-line stores with no REGISTER; partial
+       stores; stores with one byte enable clear (byte 60 in half of them) from four cores into one bank, read
+       back; each of the 64 byte enables clear in turn, in eight stores of one core into bank 1 and so in each
+       of its four input queue slots, read back; whole-line stores to Registered lines of a single-page map
+       (stash page 352) send no REGISTER, and 32 loads of one of them are taken one a cycle; after an unmap and
        an install of that page in another map a whole-line store sends REGISTER again; an unmap of four dirty
        lines ends once withheld credits return, while the fills of 16 partial-store misses of that bank fill
        its REGISTER queue
      - DR-08
    * - ``reset_core``
-     - ``rst_n`` alone with misses, stores, DMA bursts, a snoop and control writes in flight; staging writes
-       served during reset; STATUS read during reset; nothing taken and no credit granted before the sweep
-       ends (judged against STATUS.READY reads); first core request taken within 264 cycles; an access in the
-       first cycle after reset on every core and on DMA; a TLB_WRITE held through the reset acts once; DIRTY
-       reads zero after the reset; TLB entries written in sets 48 to 63 before the reset are gone after it, so a
-       descriptor with one page in each of those sets misses 16 times, each page named once in TLB_MISS_VPN
+     - eight resets, each 0 to 7 cycles after a TLB_WRITE was sent: every write answered (SLVERR where its
+       address was taken as the reset arrived) and no entry of it left after the sweep; ``rst_n`` alone with
+       misses, stores, DMA bursts, a snoop and control writes in flight; staging writes served during reset;
+       STATUS read during reset; nothing taken and no credit granted before the sweep ends (judged against
+       STATUS.READY reads); first core request taken within 300 cycles; an access in the first cycle after
+       reset on every core and on DMA; a TLB_WRITE held through the reset acts once; DIRTY reads zero after the
+       reset; TLB entries written in sets 48 to 63 before the reset are gone after it, so a descriptor with one
+       page in each of those sets misses 16 times, each page named once in TLB_MISS_VPN
      - DR-09
    * - ``reset_ctrl``
      - ``ctrl_rst_n`` alone with a control write, core traffic, misses and DMA bursts in flight and an install
@@ -196,9 +218,11 @@ Runs
    * - ``control``
      - commit answered at once while two TLB misses hold the install; ``csr_irq`` and TLB_MISS_VPN; commit and
        phase end refused with SLVERR while an install or phase end runs; each miss answered over the control
-       port; DIRTY counts the REGISTER messages of its map; phase end and commit act once; a TLB entry written
-       invalid, and one replaced in its way, miss until written again; CTRL without PHASE_END does nothing;
-       ``wstrb`` ignored
+       port; DIRTY counts the REGISTER messages of its map, also when read 0 to 3 cycles after a write of the
+       same index to DIRTY_SELECT; phase end and commit act once; a TLB entry written invalid, and one
+       replaced in its way, miss until written again; CTRL without PHASE_END does nothing; one descriptor
+       committed at each of the 64 map indexes in turn, each commit retiring the index before, with DIRTY 1
+       after one REGISTER at every index; ``wstrb`` ignored
      - DR-12, DR-14
 
 Every run ends with a checkpoint (directory, credits, writebacks, DIRTY, STATUS). DIRTY is read for every
@@ -207,25 +231,26 @@ since its commit. Each check prints ``CHECK name ok``
 or ``CHECK name FAIL reason``; a mismatch prints ``BENCH FAIL`` with the reason and calls ``$error``, at once
 unless ``+keep_going`` is given, in which case the run continues and calls it at the end. The last line is
 ``BENCH PASS`` only when nothing failed. Under the four-state simulator the top also fails when a control output
-of the design is unknown more than two cycles after ``rst_n`` rises.
+of the design is unknown more than four cycles (``RESET_ENTRY_CYCLES``) after ``rst_n`` rises.
 
 Bounds the specification does not state, and which the bench chooses:
 
 - a phase end in a stream must end within 1024 cycles of the CTRL write (the plan's sweep of about 512 cycles,
   with room for draining and acknowledgements),
-- the first core request after ``rst_n`` must be taken within 256 + 8 cycles (the sweep bound plus the reset and
-  ready registers),
+- the first core request after ``rst_n`` must be taken within 300 cycles, the bound of the Interface
+  specification (section Reset) on the clearing sweep,
 - after a reset falls, the ports must be quiet within 4 cycles (``RESET_ENTRY_CYCLES``), since the specification
   registers the resets on entry without bounding the rest.
 
 Results
 -------
 
-RTL as committed at 17:06 UTC, all twelve runs of the bench with the checks added for the bank's mutants, in
-Verilator 5.046 (``--binary --timing``). All twelve pass and take 3.7 s of simulation together; the build takes
-about a minute on four threads. The four-state
-simulator (``tools/bench_four_state.sh``) was not run on this version of the bench. The check counts are those
-of a run with ``+keep_going``; without it a failing run stops at its first mismatch.
+The runs below are of the bench as it is now, on the RTL as committed at 21:03 UTC (the bank without clock
+gates in its RTL, ``LB_ENTRIES`` 16, ``rst_n`` registered on entry to the bank), in Verilator 5.046 as the
+sign-off builds it. Eleven runs pass. The ``dma`` run fails at its step "DMA read during retire" on a fault of
+the RTL, described below, and passes with that step left out. The fault is fixed in the next commit of the
+bank's RTL, with which all twelve runs pass in the same Verilator build. The check counts are those of a run
+with ``+keep_going``; without it a failing run stops at its first mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -243,34 +268,42 @@ of a run with ``+keep_going``; without it a failing run stops at its first misma
      - 23
      - pass
    * - refuse
-     - 34
+     - 39
      - pass
    * - dma
-     - 38
-     - pass
+     - 50
+     - fail (``dma_retire_read``) before the fix, pass after it
    * - phase
-     - 24
+     - 26
      - pass
    * - snoop
-     - 18
-     - pass
-   * - lbfull
-     - 17
-     - pass
-   * - stores
      - 23
      - pass
+   * - lbfull
+     - 20
+     - pass
+   * - stores
+     - 24
+     - pass
    * - reset_core
-     - 25
+     - 28
      - pass
    * - reset_ctrl
      - 18
      - pass
    * - control
-     - 34
+     - 100
      - pass
 
-Figures from the ``workload`` run of the same build:
+``signoff run signoff/LEVEL.toml --only lock,design,bench -j 4`` for ``spm_bank``, ``spm_map`` and ``spm_top``
+(output in ``build/cov/bench_LEVEL``) fails at every level on ``test=dma`` alone. With the failing step left
+out (``build/cov/bench_LEVEL_nostep``) all twelve runs pass at every level, and the sign-off reports 5.43 s
+(``spm_bank``), 4.99 s (``spm_map``) and 4.92 s (``spm_top``) of simulation for the twelve together, against
+the 40 s it allows. The four-state simulator (``tools/bench_four_state.sh``, run as a copy that writes to
+``build/cov/four_state``) gives the same verdicts, the ``dma`` run failing at the same step (cycle 9374 against
+9380 in Verilator).
+
+Figures from the ``workload`` run:
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +315,7 @@ Figures from the ``workload`` run of the same build:
      - 1.000
      - at least 1.0
    * - ``fill_interval_cycles``
-     - 10.92
+     - 11.83
      - at most 8.0
    * - ``load_hit_latency_cycles``
      - 7
@@ -294,45 +327,196 @@ Figures from the ``workload`` run of the same build:
      - 8
      - at most 10
 
-Other measurements of the same build: the ``snoop`` run saw 10 cycles for both snoop and DMA hits under a
-contending partial-write stream; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 16
-misses held open in one bank; ``reset_core`` saw the first core request taken 264 cycles after ``rst_n`` rose,
-at the bench's bound.
+Other measurements of the same runs: the ``snoop`` run saw 10 cycles for both snoop and DMA hits under a
+contending partial-write stream, and all 96 snoops of its commit step were answered while INSTALL_BUSY was
+high; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 15 misses held open in one
+bank; ``reset_core`` saw the first core request taken 265 cycles after ``rst_n`` rose, against the bound of
+300, and the TLB_WRITEs sent 0 to 3 cycles before ``rst_n`` fell were answered SLVERR and those sent 4 to 7
+cycles before were answered OKAY.
 
-The RTL changed while these runs were written. An intermediate version (15:35 UTC) held 15 misses open a bank
-and gave a fill interval of 11.79 cycles, with the other figures as above.
+Fault found: DMA read of a page being retired
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``dma`` run unmaps a single-page map with four dirty lines and, as the first WRITEBACK reaches the L2,
+sends a two-beat DMA read of one of its lines. The Interface specification (sections Commands and DMA port)
+makes the read wait until the page is retired and then answers it DECERR with zero data. Seen: the read's
+lookup hits the page's reverse tag while the WRITEBACKs leave and waits in its bank. Once the page is retired
+the bank answers it NACK, in one beat, and the DMA port drives one R beat with DECERR and no ``rlast``. The
+port then waits for the line's second beat, which never comes, and no later DMA burst is served. The bank
+sends two answer beats only for DATA, while the top's DMA unit takes two for every read line. A DMA write to a
+retiring page (one step earlier in the same run) is answered DECERR as it should be, because a write takes
+one answer beat.
+
+Fix: the bank now answers a DMA read in two beats whatever its status, so a read held until its page is retired
+gets NACK in both beats with no data, and the DMA port answers both R beats DECERR with ``rlast`` on the
+second. The partition interfaces document (section Fills and lookups from the top) says so. All twelve runs, ``dma`` included, pass
+on the fixed RTL.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only coverage -j 4 --out build/cov/LEVEL``, all twelve runs with the failing
+step of ``dma`` left out, since the check runs only on a bench whose runs all pass. Before is the bench as
+committed at 18:05 UTC on the RTL of 19:10 UTC; after is the bench as it is now on the RTL named above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Lines after
+     - Branches after
+   * - ``spm_bank``
+     - 99.49 % (985 of 990)
+     - 97.62 % (492 of 504)
+     - 100 % (987 of 987)
+     - 99.61 % (507 of 509)
+   * - ``spm_map``
+     - 99.17 % (714 of 720)
+     - 98.15 % (318 of 324)
+     - 100 % (714 of 714)
+     - 99.38 % (319 of 321)
+   * - ``spm_top`` (whole hierarchy)
+     - 99.46 % (2,396 of 2,409)
+     - 98.37 % (1,144 of 1,163)
+     - 100 % (2,400 of 2,400)
+     - 99.66 % (1,161 of 1,165)
+
+New stimulus reaches every point that the design can reach with specified traffic: lookups while an install,
+probe or retire waits for the reverse tag, a write half in the cycle an install wants the bank, REGISTERs
+still queued in a bank when a phase end drains, a refusal after installs in several banks, a command taken
+as ``rst_n`` falls, and the bank's NACK answer to a DMA read of a retiring page (only in the failing step).
+The exclusions below stand in the levels' sign-off configurations, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module, point
+     - Reason
+   * - ``spm_bank_command``, the clearing sweep waiting for its slot
+     - no lookup, fill, core request or write half reaches the bank before the sweep ends, because the top
+       grants the bank no credit until then
+   * - ``spm_bank_command``, a command code other than the four
+     - the map unit sends only the probe, install, retire and phase codes
+   * - ``spm_bank_command``, an install finding its set full
+     - the map unit installs one page at a time, and only after its probe of the same set found a free way
+   * - ``spm_map_commit``, ``spm_map_phase``, default arms
+     - no input leads to an unused state code
+   * - ``spm_map_install``, default arm
+     - the refusal that enters HALT also clears the unit's enable at the same edge, so the arm never runs
+
+Four branches stay uncovered at ``spm_top``: the bank's NACK answer to a DMA read whose page was retired (two
+branches, reached only by the failing step), a refusal that waits for WRITEBACKs (only a DMA write into a page
+that is being installed, which the specification leaves undefined, can leave Registered words there), and
+DIRTY held at 65,535 (it needs 65,535 REGISTER messages of one map, more than 65,535 cycles against 16,000 for
+the longest run).
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/LEVEL.toml --only mutants -j 4 --out build/mutest_LEVEL/LEVEL``, with the failing step of
+``dma`` left out. Before is the bench as committed at 18:05 UTC on the RTL of 19:08 UTC (for ``spm_bank`` the
+pending list's figures, which a run at 19:19 UTC repeated); after is the bench as it is now on the RTL named
+above. The map unit's run after (20:56 UTC) had the same map RTL and an earlier bank RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - Control logic, before
+     - All modules, after
+     - Control logic, after
+   * - ``spm_bank``
+     - 24 of 30
+     - 16 of 20
+     - 27 of 30
+     - 17 of 20
+   * - ``spm_top``
+     - 23 of 30
+     - 11 of 20
+     - 26 of 30
+     - 14 of 20
+   * - ``spm_map``
+     - 28 of 30
+     - 14 of 20
+     - 28 of 30
+     - 14 of 20
+
+The bars are 26 of 30 and 14 of 20, so ``spm_top`` meets both with no mutant to spare. Its run notes that
+survivors were not tried for differences that no output uses, because the design is too large; on the RTL of
+20:32 UTC that analysis still ran and set two of the control survivors below aside as changing nothing.
+
+Survivors killed by the new checks, with the check that kills each (the mutant names the RTL of the run that
+drew it):
+
+- the fully-Registered flags of one page cleared in every cycle, at ``spm_bank`` (page 88) and ``spm_top``
+  (page 14): whole-line stores to Registered lines of stash page 352, and the lines registered under
+  backpressure stored again, send no REGISTER (``stores``),
+- the touched-word flag of word 14 in the fourth lookup entry, and the partial flag of the second: the bursts
+  queued behind a waiting line (``dma``),
+- a lookup entry of bank 1 never freed after a miss: the bursts across two banks and the unmap after them
+  (``dma``),
+- the phase-end sweep ignoring its hazard against the access stage: one-word DMA writes across the sweep
+  (``phase``),
+- a snoop ignoring its hazard against the access stage: the REVOKE beside a store to another word (``snoop``),
+- the retire choice that names map 33 for map 35, which loops for ever, and the DIRTY count of map 24 cleared
+  in every cycle: the descriptor committed at all 64 indexes (``control``),
+- the full-line flag of one input queue slot taking byte 25 as written: each byte enable clear in turn
+  (``stores``),
+- the read address of the control port loaded in every cycle: the DIRTY reads beside their select and the
+  control master's idle payload (``control``),
+- the response mask of line buffer 9 and the fill mask of line buffer 3 never loaded, and bit 11 of line
+  buffer 14's physical address held at 0: the partial misses in every bank, their READ count and their
+  physical pages (``lbfull``),
+- the lookup tag of line buffer 12 changing while it waits, and that of line buffer 6 loaded in the wrong
+  cycles: the DMA read misses in every line buffer (``lbfull``).
+
+Survivors left, and why:
+
+- ``spm_bank``: the map index in the forward-tag macro, which only an assertion reads (the page flags decide
+  the map check), so no output changes; a filled line buffer picked again after its issue and a retire that
+  waits for every busy lookup of its bank, which only delay an access by cycles that the specification does
+  not bound; the clearing sweep's row held while it waits for its slot, which never happens (the point of the
+  first coverage exclusion); a retire that does not wait for a fill in line buffer 13 and a phase end
+  that does not wait for a core fill in line buffer 8. The runs start retires and phase ends behind slow
+  fills in lower line buffers only; these two remain open.
+- ``spm_top``: the map index of a retire command to bank 3, which the bank does not read (it takes the map
+  from install commands alone); bit 2 of a bank's response credit count, which never passes 3 because the
+  crossbar grants 3 credits; the control port's phase-end strobe not cleared by ``ctrl_rst_n``, which differs
+  only when a CTRL write has been taken and not yet performed at the edge where the reset arrives, an outcome
+  the specification does not fix; the response arbiter of core 0 always preferring bank 0, which changes only
+  the order of responses from different banks, which the specification leaves free; the phase command's code
+  towards bank 2 loaded in idle cycles, which differs only when a phase end follows another command in the
+  next cycle, and no commit can be running then; the DMA head's blocked flag of entry 2 in bank 2, which only
+  reorders or delays DMA against other traffic of its line, an order the specification leaves free; the
+  second beat of a lookup answer and the answer's beat count, which the earlier run set aside as changing
+  nothing; the touched words of a lookup entry loaded again while the entry waits, and a request tag loaded in
+  idle cycles, which no output reads until they are loaded right.
+
+``build/mutest_LEVEL/LEVEL/mutants/mutants.csv`` lists every mutant of these runs with its verdict.
 
 Checking the checks
 -------------------
 
-The checks were seen to fail on bad input in four ways:
+The checks were seen to fail on bad input in these ways:
 
 - on earlier RTL versions, which failed ``dma``, ``stores``, ``reset_core`` and the directory checkpoint of
-  ``dma`` for faults since fixed,
+  ``dma`` for faults since fixed, and on the RTL as it is now, which fails ``dma`` at the DMA read of a
+  retiring page,
 - on 60 copies of the RTL each with one operator changed at a random place (``&`` and ``|``, ``==`` and ``!=``,
   a constant bit, ``+ 1``, ``<``), run in the four-state simulator: 18 of 30 were caught by the runs of the time,
-  and 23 of 30 by the runs as they are now (short of the last cleanup), on another draw of places (the two draws
-  differ because the RTL had changed),
-- in the sign-off's mutant check of the map unit, run with the bench as it is now (output in
-  ``build/mutest/sig_mut``): 28 of 30 mutants over all modules and 14 of 20 in control logic were caught,
-  where the bench without the checks below caught 23 and 13. These checks were seen to fail
-  there: the TLB after reset (a clearing sweep that skips sets 49 to 62 in eight places), the
-  DIRTY checkpoint (a count cleared in every cycle, and one that counts in every cycle), the descriptor
-  taken over by another (its valid flag left set after the retire, in two ways) and the second
-  withheld-credit phase end (REG_ACKs counted in the wrong epoch). The DIRTY read after reset and the
-  staged coherent bit changed after the commit were not seen to fail,
-- in the sign-off's mutant check of the bank, run with the bench as it is now (output in
-  ``build/mutest_bank/sig_mut``): 24 of 30 mutants over all modules and 16 of 20 in control logic were caught,
-  short of the 26 that the bar asks for over all modules. The bench without the checks below caught 20 and 16
-  (``build/lead/sig_mut_bank``). These checks were seen to fail there: the five pages of one set that now
-  differ in PA bit 14 (a set index that drops that bit), the page in the even set beside the full odd set
-  (the reverse-tag address bit 0 held at 1), the loads after stores with one byte enable clear (byte 60 taken
-  as written in one input queue slot) and the unmap behind queued REGISTERs (the writeback counter's borrow
-  bit held at 1, which never lets the WRITEBACK leave). The phase end and the unmap behind a slow fill, the
-  loads of one Registered line, the REVOKE of the word that DMA writes left out (in ``dma`` and ``snoop``),
-  the REGISTER counts of whole-line stores and the partial-word DMA writes were not seen to fail,
-- from random and all-ones starting states of the RTL in Verilator (``--x-initial unique``), which gave the same
-  verdicts as a start from zeros.
+  and 23 of 30 by the runs as they stood before the sign-off's mutant checks, on another draw of places,
+- in the sign-off's mutant checks above: each check added for a survivor was run against that mutant alone,
+  with the sign-off's mutant bench rebuilt with the new runs, and failed on it while passing without it,
+- with an assertion that fails after reset added to a copy of the RTL: it fired in ``dma``, ``snoop`` and
+  ``workload`` from a random start, so the design's assertions are on after reset,
+- from random starting states in Verilator (``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1 to 3)
+  and in the four-state simulator (a random two-state start of ``spm_top``): before the assertions were held
+  off, the bank's access-stage assertion failed at time zero in Verilator and the same assertion and the map
+  queue's at the first three edges in the four-state simulator; now every run gives the same verdict as from
+  a start of zeros.
 
 ``+trace`` prints every accepted request, response and L2 message, and ``+keep_going`` lets a run go on after a
 mismatch, for looking into a failure.
@@ -342,7 +526,7 @@ Not covered
 
 - Scan shift and test mode: ``scan_en`` and ``test_mode`` are held low in every run.
 - Conflicts whose order the specification leaves free: two cores, or a core and DMA, on one line at once, and a
-  REVOKE against a core store of the same line. A snoop against a retire writeback is accepted either way.
+  REVOKE against a core store of the same words. A snoop against a retire writeback is accepted either way.
 - DMA to a page while it is being installed, a DMA write of a partial word into a Valid word racing a fill, and
   DMA bursts that cross a 4 KB boundary (illegal in AXI4).
 - Read and write channel interleaving of the DMA slave (AW and AR in turn) is not checked, only the answers.
@@ -350,22 +534,13 @@ Not covered
   disjoint lines); everything else is directed, with random data and addresses inside each step.
 - The rate of partial stores, of the REGISTER queue under backpressure and of the snoop channel is printed,
   not checked against a number.
-- Gate-level runs and coverage are the sign-off's; the bench has been run on RTL only.
+- Gate-level runs are the sign-off's; the bench has been run on RTL only.
+- DIRTY saturating at 65,535, which no run reaches.
 - Mutants of the map unit that change nothing at the block's ports, so no check at the ports can catch them:
   the fields of the phase-end command towards a bank (unused by the bank for that command), an unused bit of
   a TLB row, the descriptor's object size loaded again while the descriptor macro holds the same row, and the
   coherent flag and TLB entry sampled again while the control bridge holds the committed values.
-- Mutants of the bank that change nothing at the ports, or only a delay that the specification does not
-  bound: the map index kept in the forward-tag macro, which only an assertion reads (the page flags decide the
-  map check), a filled line buffer that is picked again after its issue, which the access stage's hazard holds
-  back until the entry is released, so that another fill waits one cycle, and a retire that waits for every
-  busy lookup of its bank rather than those of its page.
-- A phase-end sweep and a DMA write or REVOKE on the same row of one bank in one cycle. No run places the
-  two there together, so the sweep's hazard against the access stage is not checked.
-- Bank mutants that survive runs aimed at them: the fully-Registered flags of the page last commanded
-  cleared in every cycle, the touched words of the fourth lookup entry, the partial flag of the second, a
-  retire that does not wait for fills of its own lines and a phase end that does not wait for core fills.
-  The runs do not reach the state that these need at the ports, or the design covers the fault another way.
+- The surviving mutants listed under Mutants above.
 - Loads of one Valid line in consecutive cycles are taken at less than one a cycle (a run of 7 in a test
   build), and only those of a Registered line one a cycle. The bench checks the latter alone.
 - The crossbar-drain delay of a phase end started two cycles early, and the phase epoch never flipping,

@@ -132,3 +132,34 @@ sources.VSS = [
   ["M9", 950, 25], ["M9", 950, 75], ["M9", 950, 125], ["M9", 950, 175], ["M9", 950, 225], ["M9", 950, 275], ["M9", 950, 325], ["M9", 950, 375], ["M9", 950, 425],
   ["M9", 1000, 25], ["M9", 1000, 75], ["M9", 1000, 125], ["M9", 1000, 175], ["M9", 1000, 225], ["M9", 1000, 275], ["M9", 1000, 325], ["M9", 1000, 375], ["M9", 1000, 425],
 ]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["if (command_grant) begin"]
+reason = "during the clearing sweep no lookup, fill, core request or write half can reach the bank, because the top grants the bank no credit before the sweep ends, so the sweep's command always takes the slot"
+
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["default: state <= IDLE;"]
+reason = "the map unit sends only the probe, install, retire and phase codes"
+
+[[coverage.exclude]]
+module = "spm_bank_command"
+text = ["if (!finish)"]
+reason = "the map unit installs one page at a time and only after its probe of the same set in this bank found a free way, and nothing else fills a way, so the set is never full here"
+
+[[coverage.exclude]]
+module = "spm_map_commit"
+text = ["default: begin"]
+reason = "no input leads to one of the unused state codes"
+
+[[coverage.exclude]]
+module = "spm_map_phase"
+text = ["default: begin"]
+reason = "no input leads to one of the unused state codes"
+
+[[coverage.exclude]]
+module = "spm_map_install"
+text = ["default: begin"]
+reason = "the refusal that enters HALT also clears enable at the same edge, so the unit is back in IDLE before this arm runs, and no input leads to the unused state code"

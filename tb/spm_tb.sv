@@ -326,6 +326,16 @@ module spm_tb;
     .irq (csr_irq)
   );
 
+  // DESIGN ASSERTIONS
+  // The design's flops start unknown or random, and its assertions are disabled by registered copies of
+  // rst_n that are themselves random until rst_n has been low for a few edges. They are switched on once
+  // reset has been applied, when the port checks are armed, and stay on through later resets.
+  initial begin
+    $assertoff;
+    wait (armed);
+    $asserton;
+  end
+
   // UNKNOWN CONTROL OUTPUTS
   // Only a four-state simulator can see these; a register that reset never reaches shows up here first.
   always @(tick_event) begin

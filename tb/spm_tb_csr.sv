@@ -35,6 +35,7 @@ class spm_tb_csr;
   int read_waited;
   int next_tag;
   int reset_cycles;
+  logic [63:0] idle_state;
 
   // RESULTS
   // A response of -1 means that ctrl_rst_n ended the transfer, since the master resets with the port.
@@ -59,6 +60,7 @@ class spm_tb_csr;
     read_active = 0;
     next_tag = 1;
     reset_cycles = 0;
+    idle_state = 64'h2545_F491_4F6C_DD1D;
     last_aw_cycle = -1;
     last_w_cycle = -1;
     last_b_cycle = -1;
@@ -90,6 +92,14 @@ class spm_tb_csr;
 
   function logic [31:0] read_data(int tag);
     return data_of.exists(tag) ? data_of[tag] : '0;
+  endfunction
+
+  // IDLE PAYLOAD
+  // Addresses and data take other values while their valid is low, as AXI4-Lite allows. They come from a
+  // generator of their own, so the runs' random data stay as they are.
+  function logic [31:0] idle_value();
+    idle_state = idle_state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
+    return idle_state[63:32];
   endfunction
 
   // ONE RISING EDGE OF CTRL_CLK
@@ -211,6 +221,15 @@ class spm_tb_csr;
         araddr = reads[0].addr;
       end
     end
+
+    if (!awvalid)
+      awaddr = 12'(idle_value());
+    if (!wvalid) begin
+      wdata = idle_value();
+      wstrb = 4'(idle_value());
+    end
+    if (!arvalid)
+      araddr = 12'(idle_value());
   endfunction
 
 endclass

@@ -8,7 +8,7 @@ package spm_tb_tests_pkg;
 
   // BOUNDS AND CONSTANTS OF THE RUNS
   localparam int PHASE_BOUND = 1024;
-  localparam int SWEEP_BOUND = 256 + 8;
+  localparam int SWEEP_BOUND = 300;
   localparam int REFUSE_SET = 33;
 
 class spm_tb_tests;
@@ -282,8 +282,8 @@ class spm_tb_tests;
     words[7] = 32'd0;
   endfunction
 
-  task commit(int map, logic [31:0] words [8], bit enable, output int resp);
-    if (enable)
+  task commit(int map, logic [31:0] words [8], bit enable, output int resp, input bit stage = 1);
+    if (enable && stage)
       for (int i = 0; i < 8; i++)
         csr_write(REG_DESC_STAGE + 12'(4 * i), words[i]);
     csr_write_resp(REG_DESC_COMMIT, 32'(map) | (32'(enable) << 8), resp);
@@ -890,6 +890,9 @@ class spm_tb_tests;
     longint va [5];
     longint fresh;
     longint even;
+    longint spread [8];
+    bit spread_ok;
+    int decerr;
     int tag;
     bit same_set;
 
@@ -963,6 +966,36 @@ class spm_tb_tests;
     wait_dma(tag, "refuse_partial_dma");
     check(dma.response(tag) == DECERR, "refuse_partial_page_retired", $sformatf("rresp %0d", dma.response(tag)));
 
+    // Refusal after installs in every bank
+    // Page 5 of eight translates to the physical page of stash page 68, so the refusal comes after pages
+    // of every bank are installed, and all of them are retired again.
+    spread_ok = 1;
+    for (int k = 0; k < 8; k++) begin
+      spread[k] = k == 5 ? pa[1] : ((64'hC100 + k) << 4) | (pa[1] & 15);
+      if (k != 5 && (model.set_of(spread[k]) == REFUSE_SET || model.line_hit(spread[k] * 4)))
+        spread_ok = 0;
+      tlb_entry(64'hA100 + k, spread[k] >> 4);
+    end
+    check(spread_ok, "refuse_bench_spread_pages", "a fresh page is in the full set or already installed");
+    strided_words(104, 8, 64'hA1000 | (pa[1] & 15), 1, 0, 0, 1, 16, 8, words);
+    install("refuse_after_installs", 23, words);
+    check(model.refused && model.refuse_cause == 1, "refuse_after_installs_cause",
+          $sformatf("model refused %0b cause %0d", model.refused, model.refuse_cause));
+    decerr = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (k == 5)
+        continue;
+      tag = dma.read(40'(spread[k] << 8), 2);
+      wait_dma(tag, "refuse_after_installs_dma");
+      if (dma.response(tag) == DECERR)
+        decerr++;
+      tag = load(k % 4, 23, 104 + k, 0);
+    end
+    check(decerr == 7, "refuse_after_installs_retired", $sformatf("%0d of 7 pages answer DECERR", decerr));
+    tag = l2.send_snoop(FWD_READ, 34'(pa[1] * 4 + 1), 16'hFFFF);
+    wait_snoop(tag, "refuse_after_installs_snoop");
+    check(l2.snoop_kind(tag) == SNP_DATA, "refuse_after_installs_owner_kept", $sformatf("answer kind %0d", l2.snoop_kind(tag)));
+
     // Range errors
     tlb_range(64'hA8000, 64'hA8000, 16);
     linear_words(510, 4, 64'hA8000, 1, words);
@@ -986,6 +1019,9 @@ class spm_tb_tests;
     logic [31:0] strobes [$];
     logic [511:0] line_data;
     longint registers_before;
+    longint writebacks_before;
+    int load_tag;
+    int page;
     longint line;
     longint pa_page;
     logic [39:0] target;
@@ -1158,13 +1194,106 @@ class spm_tb_tests;
               $sformatf("REVOKE of word 14 of page %0d line %0d answered %0d", p, l, l2.snoop_kind(tag)));
         tag = load(l, 9, p, l);
       end
+    quiet("dma_page_bursts_loads");
+
+    // Bursts behind a waiting line
+    // Line 0 of a fresh page waits for a slow fill and the burst writes no byte of it, so the other three
+    // lines queue behind it in the bank's lookup entries. Word 14 of each is not written at all, and word 3
+    // of lines 1 and 2 only in part, so that those two are fetched first and line 3 is written at once.
+    // Two fill latencies one cycle apart make the entries wait an odd and an even number of cycles.
+    install_linear("dma_behind_fill", 10, 168, 8, 64'hB8000, 64'hB9000, 1);
+    for (int round = 0; round < 2; round++) begin
+      page = 168 + 4 * round;
+      l2.read_latency = 300 + round;
+      load_tag = load(0, 10, page, 0);
+      while (reads_of(line_of(page, 0)) == 0)
+        tick();
+      beats.delete();
+      strobes.delete();
+      for (int b = 0; b < 8; b++) begin
+        line_data = random_line();
+        beats.push_back(line_data[255:0]);
+        if (b < 2)
+          strobes.push_back(32'h0000_0000);
+        else if (b % 2 == 1)
+          strobes.push_back(32'hF0FF_FFFF);
+        else
+          strobes.push_back(b < 6 ? 32'hFFFF_3FFF : 32'hFFFF_FFFF);
+      end
+      tag = dma.write(address_of(page, 0), beats, strobes);
+      wait_dma(tag, "dma_behind_fill");
+      check(dma.response(tag) == OKAY && responded_at(0, load_tag) >= 0, "dma_behind_fill_okay",
+            $sformatf("bresp %0d, load answered %0b", dma.response(tag), responded_at(0, load_tag) >= 0));
+      l2.read_latency = 160;
+      quiet("dma_behind_fill_done");
+      for (int l = 1; l < 4; l++) begin
+        tag = l2.send_snoop(REVOKE, 34'(line_of(page, l)), 16'h4000);
+        wait_snoop(tag, "dma_behind_fill_revoke");
+        check(l2.snoop_kind(tag) == SNP_NACK, "dma_behind_fill_unwritten_word",
+              $sformatf("REVOKE of word 14 of page %0d line %0d answered %0d", page, l, l2.snoop_kind(tag)));
+        tag = load(l, 10, page, l);
+      end
+      quiet("dma_behind_fill_loads");
+    end
+
+    // Bursts across two banks behind a waiting line
+    // Each burst starts at line 1 of a page of bank 1 whose line 1 waits for a slow fill, so its three lines
+    // there queue in three lookup entries of bank 1, and its last line, in a page of bank 2, takes the
+    // fourth entry of bank 1 and misses there. The second burst finds every entry free again, and the unmap
+    // that follows retires pages of bank 1.
+    for (int round = 0; round < 2; round++) begin
+      page = 169 + 4 * round;
+      l2.read_latency = 300;
+      load_tag = load(1, 10, page, 1);
+      while (reads_of(line_of(page, 1)) == 0)
+        tick();
+      beats.delete();
+      strobes.delete();
+      for (int b = 0; b < 8; b++) begin
+        line_data = random_line();
+        beats.push_back(line_data[255:0]);
+        if (b < 2)
+          strobes.push_back(32'h0000_0000);
+        else
+          strobes.push_back(b % 2 == 0 ? 32'hFFFF_FFFF : 32'hF0FF_FFFF);
+      end
+      tag = dma.write(address_of(page, 1), beats, strobes);
+      wait_dma(tag, "dma_across_banks");
+      check(dma.response(tag) == OKAY, "dma_across_banks_okay", $sformatf("bresp %0d", dma.response(tag)));
+      l2.read_latency = 160;
+      quiet("dma_across_banks_done");
+    end
+    unmap("dma_across_banks_unmap", 10);
+
+    // DMA read during retire
+    // The read's lookup can still find the page's reverse tag while the WRITEBACKs leave. It waits for the
+    // retire and then finds the page installed nowhere.
+    for (int l = 0; l < 4; l++)
+      tag = store(l, 8, 154, l, random_line());
+    quiet("dma_retire_read_dirty");
+    pa_page = model.page_pa[154];
+    target = address_of(154, 2);
+    writebacks_before = l2.writebacks_to(pa_page);
+    foreach (words[i])
+      words[i] = 0;
+    commit(8, words, 0, resp);
+    check(resp == int'(OKAY), "dma_retire_read_unmap_okay", $sformatf("unmap answered %0d", resp));
+    while (l2.writebacks_to(pa_page) == writebacks_before && cycle < csr.last_b_cycle + 2000)
+      tick();
+    tag = dma.read(target, 2);
+    wait_dma(tag, "dma_retire_read", 2000);
+    $display("NOTE DMA read of retiring page %0h taken %0d, answered %0d", pa_page, dma.issue_cycle[tag], dma.done_at(tag));
+    check(dma.response(tag) == DECERR, "dma_read_of_retiring_page_decerr", $sformatf("rresp %0d", dma.response(tag)));
+    finish_install("dma_retire_read_unmap");
+
     checkpoint("dma_end");
   endtask
 
   // PHASE END
   // A phase end while the L2 withholds the l2_req credits for 700 cycles must wait for the REG_ACK of every
-  // store accepted before the command.
-  task phase_withheld(string name, int first_page);
+  // store accepted before the command. With more than one round of stores the banks' own REGISTER queues
+  // still hold entries when the accepted requests have drained.
+  task phase_withheld(string name, int first_page, int rounds);
     longint command;
     longint hold_start;
     longint release_cycle;
@@ -1187,12 +1316,13 @@ class spm_tb_tests;
     tags.delete();
     store_cores.delete();
     lines.delete();
-    for (int c = 1; c < 4; c++)
-      for (int l = 0; l < 4; l++) begin
-        tags.push_back(store(c, 29, first_page + c, l, random_line()));
-        store_cores.push_back(c);
-        lines.push_back(line_of(first_page + c, l));
-      end
+    for (int r = 0; r < rounds; r++)
+      for (int c = 1; c < 4; c++)
+        for (int l = 0; l < 4; l++) begin
+          tags.push_back(store(c, 29, first_page + c + 4 * r, l, random_line()));
+          store_cores.push_back(c);
+          lines.push_back(line_of(first_page + c + 4 * r, l));
+        end
     while ((cores[1].queued() > 0 || cores[2].queued() > 0 || cores[3].queued() > 0) && cycle < hold_start + 300)
       tick();
     csr_write_resp(REG_CTRL, 32'd1, resp);
@@ -1237,6 +1367,8 @@ class spm_tb_tests;
 
   task test_phase();
     logic [31:0] words [8];
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
     longint x;
     longint y;
     longint z;
@@ -1258,7 +1390,7 @@ class spm_tb_tests;
     csr_write(REG_DESC_STAGE, words[0] | 32'h8000_0000);
     l2.ack_latency = 16;
     finish_install("phase_install_noncoherent");
-    install_linear("phase_install_stores", 29, 224, 8, 64'hC4000, 64'hC5000, 1);
+    install_linear("phase_install_stores", 29, 224, 16, 64'hC4000, 64'hC5000, 1);
 
     // Fill across the command
     tag = load(1, 9, 193, 0);
@@ -1305,9 +1437,39 @@ class spm_tb_tests;
     check(phase_cycles <= PHASE_BOUND, "phase_mid_stream_bound", $sformatf("%0d cycles, bound %0d", phase_cycles, PHASE_BOUND));
     quiet("phase_stream");
 
+    // DMA writes across the sweep
+    // The first two rows of bank 0 hold Valid lines, and one-word DMA writes into them run from the phase-end
+    // command until after the sweep has passed those rows, so that the writes' read-modify-writes of the
+    // state rows meet the sweep. Each word is written once, and every one stays Registered.
+    install_linear("phase_dma_install", 11, 0, 4, 64'hC8000, 64'hC9000, 1);
+    for (int l = 0; l < 4; l++)
+      tag = load(l, 11, 0, l);
+    quiet("phase_dma_valid");
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(OKAY), "phase_dma_command", $sformatf("CTRL answered %0d", resp));
+    model.phase_command(cycle);
+    for (int w = 0; w < WORDS; w++)
+      for (int l = 0; l < 4; l++) begin
+        beats.delete();
+        strobes.delete();
+        beats.push_back({8{random32()}});
+        strobes.push_back(32'hF << (4 * (w % 8)));
+        tag = dma.write(address_of(0, l) + 40'(32 * (w / 8)), beats, strobes);
+      end
+    wait_status_low(STATUS_PHASE_BUSY, "phase_dma_end");
+    model.phase_apply();
+    wait_dma(tag, "phase_dma_writes");
+    quiet("phase_dma_writes_done");
+    for (int l = 0; l < 4; l++) begin
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(0, l)), 16'hFFFF);
+      wait_snoop(tag, "phase_dma_fwd_read");
+      tag = load(l, 11, 0, l);
+    end
+    quiet("phase_dma_loads");
+
     // Credits withheld 700 cycles, in both phase epochs
-    phase_withheld("phase_withheld", 224);
-    phase_withheld("phase_withheld_again", 228);
+    phase_withheld("phase_withheld", 224, 1);
+    phase_withheld("phase_withheld_again", 228, 3);
     checkpoint("phase_end");
   endtask
 
@@ -1322,6 +1484,11 @@ class spm_tb_tests;
     int tag;
     int load_tag;
     int snoops [3];
+    int resp;
+    logic [31:0] words [8];
+    logic [31:0] status;
+    longint busy_until;
+    longint start;
     int worst_snoop;
     int worst_dma;
     longint line;
@@ -1451,6 +1618,75 @@ class spm_tb_tests;
           $sformatf("snoop answered in %0d cycles, load answered %0b", l2.snoop_latency_of(tag), responded_at(0, load_tag) >= 0));
     wait_core(0, load_tag, "snoop_against_fill_load");
     l2.read_latency = 160;
+
+    // Snoops and DMA during a commit
+    // The commit retires the dirty pages of map 40 and installs its new region while snoops and DMA reads
+    // of map 22 keep the reverse tags busy and partial stores to other lines of map 22 keep the banks'
+    // write halves busy. Snoops are served throughout, and DMA and core requests to other pages go on.
+    install_linear("snoop_commit_setup", 40, 280, 8, 64'hD2000, 64'hD3000, 1);
+    for (int p = 280; p < 288; p++)
+      for (int l = 0; l < 4; l++)
+        tag = store((p + l) % 4, 40, p, l, random_line());
+    for (int i = 0; i < 8; i++)
+      tag = store(i % 4, 22, 256 + i % 4, 2 + i / 4, random_line());
+    quiet("snoop_commit_dirty");
+    tlb_range(64'hD4000, 64'hD5000, 8);
+    linear_words(280, 8, 64'hD4000, 1, words);
+    commit(40, words, 1, resp);
+    check(resp == int'(OKAY), "snoop_commit_command", $sformatf("commit answered %0d", resp));
+    snoop_tags.delete();
+    for (int i = 0; i < 96; i++)
+      snoop_tags.push_back(l2.send_snoop(FWD_READ, 34'(line_of(262 + 4 * (i % 3), i % 4)), 16'hFFFF));
+    for (int i = 0; i < 12; i++)
+      dma_tag = dma.read(address_of(262 + 4 * (i % 3), 0), 8);
+    for (int i = 0; i < 1000; i++)
+      tag = store(i % 4, 22, 256 + i % 4, 2 + (i / 4) % 2, random_line(), {random32(), random32()});
+    busy_until = -1;
+    start = cycle;
+    forever begin
+      csr_read(REG_STATUS, status);
+      if (!status[STATUS_INSTALL_BUSY] || cycle > start + 5000)
+        break;
+      busy_until = csr.last_ar_cycle;
+    end
+    finish_install("snoop_commit_install");
+    answered = 0;
+    foreach (snoop_tags[i])
+      if (l2.snoop_done(snoop_tags[i]) && l2.snoop_answered_at(snoop_tags[i]) < busy_until)
+        answered++;
+    $display("NOTE %0d of 96 snoops answered while INSTALL_BUSY was high, until cycle %0d", answered, busy_until);
+    check(answered >= 8, "snoop_served_during_commit", $sformatf("%0d snoops answered while INSTALL_BUSY was high", answered));
+    quiet("snoop_commit_traffic");
+    for (int p = 280; p < 288; p++)
+      tag = load(p % 4, 40, p, p % 4);
+
+    // REVOKE beside a store to another word
+    // Sixteen Valid lines of bank 0 have word 3 Registered. A store of word 5 and a REVOKE of word 3 meet on
+    // each line, the REVOKE sent from 8 cycles before to 7 cycles after the store, so that in some line both
+    // reach the bank together. Either order leaves word 5 Registered and word 3 Invalid.
+    install_linear("snoop_beside_store", 41, 288, 16, 64'hD6000, 64'hD7000, 1);
+    for (int i = 0; i < 16; i++) begin
+      tag = load(0, 41, 288 + 4 * (i / 4), i % 4);
+      tag = store(0, 41, 288 + 4 * (i / 4), i % 4, random_line(), word_enables(16'h0008));
+    end
+    quiet("snoop_beside_store_setup");
+    for (int i = 0; i < 16; i++) begin
+      if (i < 8) begin
+        tag = l2.send_snoop(REVOKE, 34'(line_of(288 + 4 * (i / 4), i % 4)), 16'h0008);
+        tick(8 - i);
+        tag = store(0, 41, 288 + 4 * (i / 4), i % 4, random_line(), word_enables(16'h0020));
+      end
+      else begin
+        tag = store(0, 41, 288 + 4 * (i / 4), i % 4, random_line(), word_enables(16'h0020));
+        tick(i - 8);
+        tag = l2.send_snoop(REVOKE, 34'(line_of(288 + 4 * (i / 4), i % 4)), 16'h0008);
+      end
+      quiet("snoop_beside_store");
+    end
+    for (int i = 0; i < 16; i++) begin
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(288 + 4 * (i / 4), i % 4)), 16'hFFFF);
+      wait_snoop(tag, "snoop_beside_store_fwd_read");
+    end
     checkpoint("snoop_end");
   endtask
 
@@ -1462,6 +1698,11 @@ class spm_tb_tests;
     longint last_change;
     longint in_flight;
     longint duration;
+    logic [63:0] partial_be [64];
+    int partial_reads [64];
+    bit covered;
+    int wrong;
+    int fresh;
     int tag;
     int resp;
 
@@ -1506,6 +1747,59 @@ class spm_tb_tests;
     for (int l = 0; l < 4; l++)
       tag = load(l, 23, 300, l);
     quiet("lbfull_loads");
+
+    // Partial misses in every bank
+    // Sixteen loads with random byte enables miss in fresh lines of each bank while the L2 holds DATA for
+    // 400 cycles, so every line buffer but the last is in use in all four banks. The physical pages start
+    // at page 0xEAA00, so that alternate high bits of their addresses are set. Whole-line loads follow.
+    // The words that the first loads leave out are still Invalid, so each second load of a line that
+    // they did not cover whole sends one READ.
+    install_linear("lbfull_partial", 25, 360, 16, 64'hE6A00, 64'hEAA00, 1);
+    l2.read_latency = 400;
+    for (int i = 0; i < 64; i++) begin
+      partial_be[i] = {random32(), random32()} | 64'h1;
+      tag = load(i % 4, 25, 360 + i % 16, i / 16, partial_be[i]);
+    end
+    quiet("lbfull_partial_misses");
+    l2.read_latency = 160;
+    for (int i = 0; i < 64; i++) begin
+      partial_reads[i] = reads_of(line_of(360 + i % 16, i / 16));
+      tag = load(i % 4, 25, 360 + i % 16, i / 16);
+    end
+    quiet("lbfull_partial_lines");
+    wrong = 0;
+    for (int i = 0; i < 64; i++) begin
+      covered = 1;
+      for (int w = 0; w < WORDS; w++)
+        if (partial_be[i][4 * w +: 4] == 4'd0)
+          covered = 0;
+      if (reads_of(line_of(360 + i % 16, i / 16)) - partial_reads[i] != (covered ? 0 : 1))
+        wrong++;
+    end
+    check(wrong == 0, "lbfull_partial_words_left_invalid", $sformatf("%0d of 64 lines without one READ for the words left out", wrong));
+
+    // DMA read misses in every line buffer
+    // In each bank in turn, loads of fresh lines hold the first 0, 4, 8 or 12 line buffers with slow fills,
+    // and a DMA read of the four lines of a fresh page of that bank then misses into the next ones, so that
+    // DMA fills are answered from every line buffer. The L2 takes 400 or 401 cycles, so that the entries
+    // wait an even number of cycles in some rounds and an odd number in others.
+    install_linear("lbfull_dma_misses", 26, 400, 48, 64'hE8000, 64'hF5500, 1);
+    for (int b = 0; b < 4; b++) begin
+      fresh = 0;
+      for (int k = 0; k < 16; k += 4) begin
+        l2.read_latency = 400 + (k / 4) % 2;
+        for (int i = 0; i < k; i++)
+          tag = load(b, 26, 400 + b + 4 * ((fresh + i) / 4), (fresh + i) % 4);
+        fresh += k;
+        while (k > 0 && reads_of(line_of(400 + b + 4 * ((fresh - 1) / 4), (fresh - 1) % 4)) == 0)
+          tick();
+        tag = dma.read(address_of(400 + b + 4 * (fresh / 4), 0), 8);
+        fresh += 4;
+        wait_dma(tag, "lbfull_dma_misses", 3000);
+        quiet("lbfull_dma_misses_done");
+      end
+    end
+    l2.read_latency = 160;
 
     // Phase end behind a slow fill
     // The load is accepted before the command, so it is answered before PHASE_BUSY falls.
@@ -1598,6 +1892,15 @@ class spm_tb_tests;
     check(l2.registers - registers_before == 32, "stores_backpressure_no_loss",
           $sformatf("%0d REGISTER for 32 stores", l2.registers - registers_before));
 
+    // Lines registered under backpressure
+    registers_before = l2.registers;
+    for (int j = 8; j < 16; j++)
+      for (int l = 0; l < 4; l++)
+        tag = store(0, 25, bank_page(0, j), l, random_line());
+    quiet("stores_backpressure_again");
+    check(l2.registers == registers_before, "stores_backpressure_lines_registered",
+          $sformatf("%0d REGISTER for whole-line stores to lines registered under backpressure", l2.registers - registers_before));
+
     // Partial stores
     tags.delete();
     for (int i = 0; i < 16; i++)
@@ -1618,14 +1921,27 @@ class spm_tb_tests;
       tag = load(i % 4, 25, bank_page(1, 8 + i % 8), (i / 8) % 4);
     quiet("stores_one_byte_clear_loads");
 
+    // Every byte enable clear in turn
+    // One core stores to eight lines of bank 1 with the same byte clear and loads them back, for each of
+    // the 64 bytes, so that every byte is seen clear in each of the bank's four input queue slots.
+    for (int b = 0; b < 64; b++) begin
+      be = '1;
+      be[b] = 1'b0;
+      for (int i = 0; i < 8; i++)
+        tag = store(0, 25, bank_page(1, 8 + 2 * (b % 4) + i / 4), i % 4, random_line(), be);
+      for (int i = 0; i < 8; i++)
+        tag = load(0, 25, bank_page(1, 8 + 2 * (b % 4) + i / 4), i % 4);
+    end
+    quiet("stores_each_byte_clear");
+
     // Whole-line stores to a Registered line
-    install_linear("stores_single", 26, 100, 1, 64'hF8000, 64'hF9000, 1);
+    install_linear("stores_single", 26, 352, 1, 64'hF8000, 64'hF9000, 1);
     for (int i = 0; i < 4; i++)
-      tag = store(i, 26, 100, i, random_line());
+      tag = store(i, 26, 352, i, random_line());
     quiet("stores_single_lines");
     registers_before = l2.registers;
     for (int i = 0; i < 4; i++)
-      tag = store(i, 26, 100, i, random_line());
+      tag = store(i, 26, 352, i, random_line());
     quiet("stores_single_again");
     check(l2.registers == registers_before, "stores_registered_line_no_register",
           $sformatf("%0d REGISTER for whole-line stores to a Registered line", l2.registers - registers_before));
@@ -1633,16 +1949,16 @@ class spm_tb_tests;
     // Loads of one Registered line
     tags.delete();
     for (int i = 0; i < 32; i++)
-      tags.push_back(load(0, 26, 100, 0));
+      tags.push_back(load(0, 26, 352, 0));
     quiet("stores_registered_loads");
     run = consecutive_run(0, tags);
     check(run == 32, "stores_registered_loads_one_a_cycle", $sformatf("only %0d consecutive", run));
 
     // Page installed afresh
     unmap("stores_single_unmap", 26);
-    install_linear("stores_single_reinstall", 27, 100, 1, 64'hF8000, 64'hF9000, 1);
+    install_linear("stores_single_reinstall", 27, 352, 1, 64'hF8000, 64'hF9000, 1);
     registers_before = l2.registers;
-    tag = store(0, 27, 100, 0, random_line());
+    tag = store(0, 27, 352, 0, random_line());
     quiet("stores_reinstalled");
     check(l2.registers - registers_before == 1, "stores_reinstalled_page_registers",
           $sformatf("%0d REGISTER for a whole-line store after a new install", l2.registers - registers_before));
@@ -1698,6 +2014,43 @@ class spm_tb_tests;
     logic [31:0] low;
     logic [31:0] high;
     longint vpn;
+    int wrong;
+    int write_tag;
+    string answers;
+
+    // Command taken as rst_n falls
+    // A TLB_WRITE goes out 0 to 7 cycles before rst_n falls, so that in some of the eight resets its address
+    // is taken just before the reset reaches the control port. Every one is answered, and the clearing
+    // sweep leaves no entry of it.
+    csr_write(REG_TLB_STAGE_LO, 32'h17000);
+    csr_write(REG_TLB_STAGE_HI, 32'h8000_0000);
+    csr_write(REG_TLB_STAGE_PA, 32'h1717);
+    wrong = 0;
+    answers = "";
+    for (int d = 0; d < 8; d++) begin
+      write_tag = csr.push(1, REG_TLB_WRITE, 32'd2);
+      tick(d);
+      rst_n_request = 0;
+      tick(3);
+      model.reset_cluster();
+      tick(5);
+      rst_n_request = 1;
+      while (!csr.done(write_tag))
+        tick();
+      resp = csr.response(write_tag);
+      answers = {answers, $sformatf(" %0d", resp)};
+      if (resp != int'(OKAY) && resp != int'(SLVERR))
+        wrong++;
+      wait_ready("reset_core_command_at_reset");
+    end
+    $display("NOTE answers to the TLB_WRITEs taken as rst_n falls:%s", answers);
+    check(wrong == 0, "reset_core_command_at_reset_answered", $sformatf("%0d of 8 TLB_WRITEs without OKAY or SLVERR", wrong));
+    linear_words(400, 1, 64'h170000, 1, words);
+    commit(50, words, 1, resp);
+    wait_tlb_miss("reset_core_command_at_reset_no_entry", 64'h17000);
+    tlb_entry(64'h17000, 64'h1717);
+    install_waits_tlb = model.resolve();
+    finish_install("reset_core_command_at_reset_install");
 
     install_linear("reset_core_install", 26, 0, 32, 64'h100000, 64'h101000, 1);
     for (int c = 0; c < 4; c++) begin
@@ -2001,6 +2354,9 @@ class spm_tb_tests;
     longint answered;
     int tag;
     int resp;
+    int wrong;
+    int write_tag;
+    int read_tag;
     bit known;
 
     // Commit answered at once
@@ -2062,6 +2418,23 @@ class spm_tb_tests;
     csr_read(REG_DIRTY, value);
     check(value[15:0] == 16'(l2.register_per_map[30]) && l2.register_per_map[30] > 0, "control_dirty_count",
           $sformatf("DIRTY %0d, REGISTER messages %0d", value[15:0], l2.register_per_map[30]));
+
+    // DIRTY read beside its select
+    // Each read of DIRTY goes out 0 to 3 ctrl_clk cycles after a write of the same index to DIRTY_SELECT,
+    // so that some are taken while the index settles.
+    wrong = 0;
+    for (int d = 0; d < 4; d++) begin
+      write_tag = csr.push(1, REG_DIRTY_SELECT, 32'd30);
+      repeat (d)
+        @(ctrl_tick_event);
+      read_tag = csr.push(0, REG_DIRTY, 32'd0);
+      while (!csr.done(write_tag) || !csr.done(read_tag))
+        tick();
+      value = csr.read_data(read_tag);
+      if (value[15:0] != 16'(l2.register_per_map[30]))
+        wrong++;
+    end
+    check(wrong == 0, "control_dirty_read_beside_select", $sformatf("%0d of 4 reads of DIRTY wrong", wrong));
 
     // Phase end once
     line = line_of(6, 2);
@@ -2129,6 +2502,33 @@ class spm_tb_tests;
     tag = load(2, 30, 6, 2);
     quiet("control_ctrl_zero");
     check(reads_of(line) == 3, "control_ctrl_zero_no_phase", $sformatf("%0d READ of the line (3)", reads_of(line)));
+
+    // Every map index
+    // One staged descriptor of one page is committed at each of the 64 map indexes in turn, so that each
+    // commit retires the index before it. DIRTY counts the one REGISTER of a whole-line store at every index.
+    tlb_range(64'h16000, 64'h36000, 1);
+    linear_words(200, 1, 64'h16000, 1, words);
+    for (int i = 0; i < 8; i++)
+      csr_write(REG_DESC_STAGE + 12'(4 * i), words[i]);
+    wrong = 0;
+    for (int m = 0; m < 64; m++) begin
+      commit(m, words, 1, resp, 0);
+      if (resp != int'(OKAY)) begin
+        wrong++;
+        continue;
+      end
+      finish_install("control_every_index_install");
+      tag = store(m % 4, m, 200, m % 4, random_line());
+      quiet("control_every_index_store");
+      csr_write(REG_DIRTY_SELECT, 32'(m));
+      csr_read(REG_DIRTY, value);
+      if (value[15:0] != 16'd1 || l2.register_per_map[m] != 1) begin
+        if (wrong == 0)
+          $display("NOTE map %0d DIRTY %0d, %0d REGISTER messages since its commit", m, value[15:0], l2.register_per_map[m]);
+        wrong++;
+      end
+    end
+    check(wrong == 0, "control_every_index_dirty", $sformatf("%0d of 64 map indexes without DIRTY 1 after one REGISTER", wrong));
 
     // Registers
     csr_read(REG_ID, value);
