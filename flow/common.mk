@@ -28,5 +28,6 @@ export SETUP_SLACK_MARGIN = 0
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export ROUTING_LAYER_RESERVE ?= 0.25
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_again.tcl
+export ROUTE_FURTHER_CALLS ?= 3
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

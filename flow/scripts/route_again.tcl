@@ -1,6 +1,7 @@
 # FURTHER CALLS OF THE DETAILED ROUTER
 # A call ends when its count of violations stops falling, and a further call goes on from the wires
-# that it left. Up to three more calls are made while the report of the last one lists violations.
+# that it left. Up to ROUTE_FURTHER_CALLS more calls are made while the report of the last one lists
+# violations.
 proc route_violations {} {
   set count 0
   set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
@@ -13,7 +14,7 @@ proc route_violations {} {
   return $count
 }
 
-for {set call 1} {$call <= 3} {incr call} {
+for {set call 1} {$call <= $::env(ROUTE_FURTHER_CALLS)} {incr call} {
   set count [route_violations]
   puts "Detailed routing: $count violations before further call $call"
   if {$count == 0} {
