@@ -14,8 +14,9 @@ results_dir = $(BUILD)/$(1)/results/asap7/$(1)/base
 logged = $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
 # One stage of the layout flow for a level. The do- targets run unconditionally, since this
-# project's own stamps decide what is redone.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# project's own stamps decide what is redone, and one at a time: under the caller's -j, the
+# fill step read the previous route while detailed routing was still writing the new one.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
