@@ -146,3 +146,33 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      -
      - not kept
      - 08
+   * - bank, final
+     - spm_bank, LB 16
+     - routed, 0 violations
+     - -133 (placed), -99 (tree), -117 (global route)
+     - -12.7, -11.6, -17.3
+     - met at the 6 ps margin
+     - 471 tracks
+     - 0
+     - see runs/10
+     - 10
+   * - map, final
+     - spm_map
+     - routed, 0 violations
+     - 0 (placed and tree), -8 (global route)
+     - 0, 0, -0.008
+     - met at the 6 ps margin
+     - 2,219 tracks
+     - 0
+     - see runs/10
+     - 10
+   * - top, first route
+     - spm_top
+     - global routing, overflow
+     - -1,456 (placed, ideal clocks), -323 (tree)
+     - -113, -494
+     - met
+     - 534,102 tracks
+     - not routed
+     - see runs/11
+     - 11

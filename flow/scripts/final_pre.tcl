@@ -5,10 +5,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # EXTRACTION
-# The final report extracts the routed layout once, for its SPEF. The extraction stops where a net's
-# metal touches another net's, which it found at 92 nets of the bank that detailed routing reported
-# clean. Sign-off's routing check traces opens and shorts on the written layout, so here the result is
-# kept and the faults stay in the log.
+# The final report extracts the routed layout once, for its SPEF, and stops where a net's metal touches
+# another net's. The top's route is let through with its overflow, so its layout has shorts; the
+# extraction keeps its result, so that the layout reaches GDS, and sign-off's routing check finds them.
 rename extract_parasitics extract_parasitics_strict
 proc extract_parasitics {args} {
   extract_parasitics_strict -allow_connection_faults {*}$args
