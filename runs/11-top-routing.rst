@@ -32,6 +32,7 @@ fab\_ on the map's west and east edges. The next floorplan has to give those bus
 other than that channel (side pins above the end macros on M6, or the macros against the south edge
 with the pins on the north edge), and global routing of the top judges it.
 
-So that the top reaches GDS and a whole sign-off run, its global route keeps its overflow and detailed
-routing stops after its first pass (``flow/spm_top/config.mk``). The layout that sign-off judges therefore
-has open and shorted nets; doc/signoff.rst gives its figures.
+So that the top reaches GDS and a whole sign-off run, its global route keeps its overflow. Detailed routing
+of that route took ten minutes for its first pass and left 666,790 violations, and the second pass had not
+ended after another twelve, so it is left out (``flow/spm_top/config.mk``): the layout that sign-off judges
+has cells, partitions, pins and the power grid, and no signal wire. doc/signoff.rst gives its figures.

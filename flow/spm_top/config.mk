@@ -61,10 +61,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The top's global route overflows in the north strip, where u_map's south pins, the banks' north pins
 # and the buses to banks 0 and 3 share the 10 um channel above the bank row (runs/11). Until the
-# floorplan gives them room, global routing keeps its overflow and detailed routing stops after its first
-# pass, so that the layout reaches GDS and sign-off judges it as it is.
+# floorplan gives them room, global routing keeps its overflow and detailed routing is left out: its
+# first pass over that route took ten minutes and left 666,790 violations. The layout reaches GDS
+# without signal wires, and sign-off judges it as it is.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_DETAILED_ROUTE = 1
 export ROUTE_FURTHER_CALLS = 0
 
 # VIEWS AND SHARED SETTINGS
