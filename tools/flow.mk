@@ -76,7 +76,7 @@ endef
 
 define run_route
 	$(call logged,$(BUILD)/$(1)/route.log,$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-	grep -h "^Detailed routing:" $(BUILD)/$(1)/route.log | tail -4
+	grep -h "^Detailed routing:" $(BUILD)/$(1)/route.log | tail -4 || echo "Detailed routing: left out by the level's settings"
 endef
 
 define run_final
