@@ -373,11 +373,17 @@ def check_pins(level, target, design, boxes, failures):
     failures.check(not wrong, "%d pins on the wrong side: %s" % (len(wrong), wrong[:5]))
     mean = {group: sum(xs) / len(xs) for group, xs in means.items()}
     if level == "spm_bank":
-        # Each cluster takes one M5 track a pin, with a tenth to spare, from the east edge.
-        for group, name in (("xb_", "crossbar"), ("mu_fb", "map-side")):
-            reach = len(means.get(group, [])) * 0.048 * 1.1 + 0.5
-            failures.check(min(means.get(group, [0])) >= die[2] - reach,
-                           "%s pins reach farther than %.1f um from the east edge" % (name, reach))
+        # The crossbar cluster takes one M5 track a pin, with a tenth to spare, from the east edge. The
+        # map-side pins take every other M5 track, centred on the north edge.
+        reach = len(means.get("xb_", [])) * 0.048 * 1.1 + 0.5
+        failures.check(min(means.get("xb_", [0])) >= die[2] - reach,
+                       "crossbar pins reach farther than %.1f um from the east edge" % reach)
+        north = sorted(means.get("mu_fb", []))
+        if failures.check(len(north) > 1, "no map-side pins"):
+            failures.check(min(b - a for a, b in zip(north, north[1:])) >= 0.095,
+                           "map-side pins closer than every other M5 track")
+            failures.check(abs(sum(north) / len(north) - (die[0] + die[2]) / 2) < 2.0,
+                           "map-side pins are not centred on the north edge")
     elif level == "spm_map":
         failures.check(mean.get("b1_", 0) < mean.get("b2_", 0), "bank 1 ports are not west of bank 2 ports")
         failures.check(max(means.get("cfg_", [0])) < min(means.get("b1_", [1e9])),

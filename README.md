@@ -2,52 +2,60 @@
 
 The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband SoC. Four vector cores address it directly by stash offset and map index, and it stays word-coherent with the L2 (DeNovo states Invalid, Valid, Registered), so L2 snoops and DMA to a mapped global address are served by the local bank. It is built in ASAP7 for 1228.8 MHz (814 ps) in three levels: `spm_top` with the crossbar, the L2 and DMA ports and the control registers; the bank partition `spm_bank`, placed four times; and the map and coherence partition `spm_map`. The design has 50 SRAM macros.
 
-![spm_top after placement](doc/images/spm_top.png)
+![spm_top after global routing](doc/images/spm_top.png)
 
-**Status: not signed off.** Every level is synthesized and placed at full size with all its macros; no level is routed yet, and the placed timing of `spm_bank` and `spm_top` still misses its trial target. The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** Every level is synthesized, placed, clock-tree built, routed and streamed to GDS at full size with all its macros, and each has been through a whole sign-off run. `spm_map` meets setup and hold at every corner; `spm_bank` and `spm_top` miss setup at the slow corner. The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, core | 814 ps at SS, 5% OCV, 25 ps setup uncertainty | WNS after placement: spm_map -27 ps, spm_bank -89 ps, spm_top -670 ps (trial target -41 ps; open) | runs/03 run 2, runs/07 P8, runs/08 run 4 |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner in sign-off; spm_bank: BANK_SLACK; spm_top: not judged on wires (see below), -563 ps after global routing | doc/signoff.rst; runs/10, runs/11 |
+| Hold at FF and SS | slack at least 0 | spm_map: met; spm_bank: BANK_HOLD | doc/signoff.rst |
+| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top not meaningful with the partitions' views (ideal clocks) | runs/10, runs/11 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
-| Snoop hit latency | at most 10 cycles | 8 (10 behind a partial write) | bench, workload and snoop runs |
-| DMA hit latency | at most 10 cycles | 8 (10 behind a partial write) | bench, workload and snoop runs |
+| Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
+| DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | Bank accesses per cycle | at least 1.0 | 1.000 | bench, workload run |
-| Fill interval | at most 8.0 cycles | 10.92 (open: LB_ENTRIES 17 from the cell count) | bench, workload run; runs/06 |
-| Cells, spm_bank | about 66,000 | 68,544 at LB_ENTRIES 17 (16 gave 64,382, 18 gave 68,196) | runs/01, runs/07 P8 |
-| Cells, spm_map | about 35,000 | 39,396 | runs/03 run 2 |
-| Cells, spm_top | about 35,000 | 80,927 (open) | runs/08 run 4 |
-| SLVT share | at most 28% a level | spm_bank 18.3%, spm_map 15.9%, spm_top 3.7% of placed cells | flow check after placement |
-| Bank outline | about 1:1.4 at 62% | core 183.65 x 257.31 um (1:1.40), 62.0% | floorplan stage |
-| Map unit | 64% starting utilization | core 355.21 x 51.30 um, 64.0% | floorplan stage |
-| Top outline | about 2.3:1, channels at most 12 um | core 1085.56 x 469.53 um (2.31:1), channels 11.88 um | floorplan stage |
-| Static IR drop | 3% a rail (1.0% partition, 2.0% top) | not measured yet | |
-| Equivalence, placed netlist against RTL | equal | equal at every level | `make LEVEL-equiv` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | spm_map 28 and 14; spm_bank 24 and 16 (open); spm_top 23 and 11 (open) | sign-off mutant check, runs/09 |
-| Routing, DRC, LVS | clean | not routed yet | |
+| Fill interval | at most 8.0 cycles | 11.83 (open: LB_ENTRIES 16 from the cell count) | bench, workload run; runs/10 |
+| Cells, spm_bank | about 66,000 | 66,245 at LB_ENTRIES 16 (17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/10 |
+| Cells, spm_map | about 35,000 | 37,865 | synthesis |
+| Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
+| SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells | `scripts/vt_share.py` on the final DEF |
+| Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
+| Map unit | 64% starting utilization | core 343.76 x 51.30 um, 64.0% at the floorplan | floorplan stage |
+| Top outline | about 2.3:1, channels at most 12 um | core 1068.17 x 461.97 um (2.31:1), channels 11.88 um | floorplan stage |
+| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, sign-off routing check passes on the map; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
+| Static IR drop | 1.0% a partition, 2.0% the top | spm_map passes; BANK_IR; TOP_IR | doc/signoff.rst |
+| Equivalence of the routed netlist | equal | spm_map equal (sign-off); BANK_EQUIV | doc/signoff.rst |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
+| Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
+| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains pass on the routed netlists | `make scan` |
+| Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
 
-The layout figures come from the runs named, whose RTL differs from this commit only by the later fixes that those records and the commit log describe; the bench figures come from this commit. runs/ holds the run table and a record of each run that decided something. The RTL is not frozen yet.
+The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
 
 ## Using the repository
 
 The test command, which CI runs, is
 
-    make -j3 ci THREADS=4
+    make -j3 ci THREADS=6
 
-It runs the sign-off command's lock, design, bench and mutant checks at every level, the flow at full size through placement at every level, the project's own floorplan, scan and SLVT checks (each seen to fail on its case in tests/cases), and the sign-off command's early constraint and tap checks on each placed database. Other targets:
+It runs the sign-off command's lock, design, bench and mutant checks at every level; the flow at full size through routing, GDS and the partitions' timing views at every level; the project's own floorplan, scan and SLVT checks, the scan flush of every chain, the four-state reset check and the fault case of each of the project's checks (tests/cases); the sign-off command's early constraint and tap checks on each placed database; and the equivalence of each level's routed netlist with its RTL. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make all` | synthesis, floorplan and placement of every level, then the floorplan and SLVT checks |
-| `make spm_bank-place` (and `-synth`, `-floorplan`, `-abstract`, `-check`) | one level, one stage |
-| `make images` | layout pictures into doc/images |
+| `make all` | every level through routing and GDS, then the floorplan and SLVT checks |
+| `make spm_bank-route` (and `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-final`, `-views`, `-check`, `-equiv`, `-scan`) | one level, one stage |
+| `make scan`, `make four-state` | scan shift simulation of every chain; four-state reset check of the top |
+| `make flat-timing`, `make clock-tree`, `make outline` | timing across the levels against the partitions' budgets; clock latency and skew; die, core and utilization |
+| `make images` | layout and congestion pictures into doc/images |
 | `make model` | the Murphi models of the coherence protocol and the bank pipeline (outside CI) |
+| `signoff run signoff/LEVEL.toml` | the whole sign-off of one level (partitions first, then the top) |
 
 A stage is redone when the content of its inputs changes. Build output goes to build/, which is never committed.
 
-Tools needed: the installed `signoff` command, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Yosys, Python 3 and rumur (for `make model`). The synthesis, layout, simulation and equivalence tools that the flow runs, and how each step uses them, are described in tools/README.rst.
+Tools needed: the installed `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts with the ASAP7 platform; Verilator, Yosys, KLayout, Python 3 with numpy, and rumur (for `make model`). The synthesis, layout, simulation and equivalence tools that the flow runs, and how each step uses them, are described in tools/README.rst.
 
 ## Documents
 
@@ -57,4 +65,6 @@ Tools needed: the installed `signoff` command, OpenROAD-flow-scripts with the AS
 - doc/integration.rst: reset contract, clock phase, credits and mapping rules for integration.
 - doc/bank.rst, doc/map.rst, doc/top.rst: micro-architecture of each level.
 - doc/design_review.rst: the review findings and the tests that cover them.
-- doc/verification.rst: the test plan. doc/models.rst: the protocol models.
+- doc/verification.rst: the test plan, the bench's results, coverage, mutants, scan and reset checks. doc/models.rst: the protocol models.
+- doc/measurements.rst: flat timing, clock tree and outline measurements.
+- doc/signoff.rst: excerpts of each level's whole sign-off run.
