@@ -103,3 +103,9 @@ reason = "the map unit sends only the probe, install, retire and phase codes"
 module = "spm_bank_command"
 text = ["if (!finish)"]
 reason = "the map unit installs one page at a time and only after its probe of the same set in this bank found a free way, and nothing else fills a way, so the set is never full here"
+
+# PORTS READ BY NOTHING
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a port of the scan interface, held low in functional mode; the bank has no test-only logic beyond its scan chains, whose clock gates open on scan_en"
