@@ -93,6 +93,6 @@ From ``scripts/outline.py`` on each level's final DEF, fill and decap cells left
      - 46.6%
      - 10.7%
 
-The bank grew from 62.0% at its floorplan to 68.6%, mostly by the 6,500 hold buffers after the tree and the
-1,200 after global routing, and the repair of setup; the map from 64.0% to 70.8%. The cell counts include
+The bank grew from 62.0% at its floorplan to 68.6%: after the tree its repair added 4,821 buffers for setup
+and 3,766 for hold, and after global routing 1,215 more for hold. The map grew from 64.0% to 70.8%. The cell counts include
 the tap cells, the clock tree and every buffer that the flow added.
