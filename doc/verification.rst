@@ -621,6 +621,10 @@ every bit arrived after exactly the logged length with the expected polarity (od
 with no unknown bit. The times include writing the netlists and tracing (17 s at the top). Nothing in
 the netlists reads ``test_mode`` below the top, which only passes it to the partitions.
 
+The same check on the routed netlists of runs/10 and runs/11 (``make scan``): ``spm_bank`` 4 chains with
+23,179 flops, ``spm_map`` 2 chains with 14,991 flops and ``spm_top`` 22 chains with 140,805 flops through the
+partitions, all pass.
+
 The case ``tests/cases/scan_fault.v`` with its stitching lines ``tests/cases/scan_fault.chains`` must
 fail (``make check-cases``): chain 0 is sound and passes; chain 1 has the scan inputs of two flops
 swapped, so it is 3 flops long where the log says 5 and two flops form a loop on no chain; chain 2 is
