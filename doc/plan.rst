@@ -850,6 +850,10 @@ has clk alone.
 For the nearest instances (u_bank1 and u_bank2) the outside parts are shorter (90 um instead of
 300 um on xb\_), so the same budgets hold with more margin.
 
+The hold side of every partition input budget is 20 ps, in func and in shift: each input comes from a
+register of the top, whose clock-to-output alone is over 20 ps at the fast corner (about 29 ps for
+SDFHx1 in LVT). With 0 ps, the first routed bank needed hold buffers on most of its input paths.
+
 Version 1 is checked once against flat timing with extracted parasitics across both levels, then
 revised once into version 2 and closed. The record gives each bank port's slack in every instance
 before and after the revision, and both versions are handed over. The measured slacks are confirmed
