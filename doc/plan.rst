@@ -852,7 +852,8 @@ For the nearest instances (u_bank1 and u_bank2) the outside parts are shorter (9
 
 The hold side of every partition input budget is 20 ps, in func and in shift: each input comes from a
 register of the top, whose clock-to-output alone is over 20 ps at the fast corner (about 29 ps for
-SDFHx1 in LVT). With 0 ps, the first routed bank needed hold buffers on most of its input paths.
+SDFHx1 in LVT). With 0 ps, the first bank after its clock tree had up to seven hold buffers in series
+between an input pin and its register (``fb_lk_wdata`` into a lookup entry).
 
 Version 1 is checked once against flat timing with extracted parasitics across both levels, then
 revised once into version 2 and closed. The record gives each bank port's slack in every instance
