@@ -158,7 +158,7 @@ check-cases:
 # The sign-off command judges the bench, the early constraints and taps; the project's own checks
 # hold the placed design to the floorplan and scan targets.
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	$(SIGNOFF) lock
