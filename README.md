@@ -10,8 +10,8 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner in sign-off; spm_bank: BANK_SLACK; spm_top: not judged on wires (see below), -563 ps after global routing | doc/signoff.rst; runs/10, runs/11 |
-| Hold at FF and SS | slack at least 0 | spm_map: met; spm_bank: BANK_HOLD | doc/signoff.rst |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner in sign-off; spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (see below), -563 ps after global routing | doc/signoff.rst; runs/10, runs/11 |
+| Hold at FF and SS | slack at least 0 | spm_map: met; spm_bank: met at every corner and mode | doc/signoff.rst |
 | Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top not meaningful with the partitions' views (ideal clocks) | runs/10, runs/11 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
@@ -27,7 +27,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Top outline | about 2.3:1, channels at most 12 um | core 1068.17 x 461.97 um (2.31:1), channels 11.88 um | floorplan stage |
 | Routing | no violation | spm_bank and spm_map: 0 after detailed routing, sign-off routing check passes on the map; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map passes; BANK_IR; TOP_IR | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | spm_map equal (sign-off); BANK_EQUIV | doc/signoff.rst |
+| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top not judged yet | doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
 | Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains pass on the routed netlists | `make scan` |
