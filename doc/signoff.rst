@@ -43,7 +43,28 @@ at synthesis.
 spm_bank
 --------
 
-BANK_SECTION
+Run ``build/signoff/bank_whole2``, started 23:33 UTC on the routed bank of runs/10 (66,245 cells at
+synthesis, 65,286 in the routed netlist without fill and taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+   * - lock, design, size, structure, equiv, placement, crossings, lvs, grid, rtl, parasitics, corners,
+       bench, coverage, power, ir
+     - pass (structure with test_mode listed as read by nothing; antenna: the kit has no antenna rules)
+   * - slack
+     - open: setup at func SS misses by 88.8 ps at 360 of 49,380 endpoints (TNS -9.6 ns), worst from
+       ``fb_lk_valid`` to the enable of a clock gate that synthesis added; setup at TT and FF, and hold at
+       every corner and in shift, met
+   * - electrical
+     - open: slew up to 0.308 ns against 0.16 at SS (1,233 pins, the SE pins of flops and clock gates on
+       the scan_en tree), and up to 0.26 ns at TT and FF (222 and 56 pins, inputs of buffer chains on long
+       nets)
+BANK_TAIL
+
+Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0%.
 
 spm_top
 -------
