@@ -4,7 +4,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top after global routing](doc/images/spm_top.png)
 
-**Status: not signed off.** Every level is synthesized, placed, clock-tree built, routed and streamed to GDS at full size with all its macros, and each has been through a whole sign-off run. `spm_map` meets setup and hold at every corner; `spm_bank` and `spm_top` miss setup at the slow corner. The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
+**Status: not signed off.** `spm_bank` and `spm_map` are synthesized, placed, clock-tree built, routed with no violation and streamed to GDS at full size with all their macros, and each has been through a whole sign-off run: `spm_map` meets setup and hold at every corner; `spm_bank` misses setup at the slow corner by 88.8 ps. `spm_top` is placed, clock-tree built and globally routed on the partitions' routed views and streamed to GDS, but not detail-routed: its global route overflows in the 10 um channel between the bank row and `u_map` (runs/11). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
 
 ## Targets and results
 
