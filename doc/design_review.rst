@@ -66,12 +66,14 @@ First review
      - The south strip could not carry the crossbar: 3,400 to 4,500 wires cross its worst cut with only M7 over the banks.
      - serious
      - Strips sized from their wire counts; the plan derives the outline.
-     - top global route, congestion map in runs/
+     - top global route (runs/11, doc/images/spm_top_congestion.png): the south strip still overflows
+       under the crossbar; open
    * - DR-11
      - The north strip was too thin beside the map unit's upright macros for the broadcast buses and the L2 and DMA pins.
      - serious
      - L2 and DMA pins above their own logic beside the map unit; north strip sized from its wires.
-     - top global route
+     - top global route (runs/11): the channel between the bank row and u_map overflows up to 30 times,
+       since all of u_map's pins now face it; open
    * - DR-12
      - A one-cycle TLB-miss event vanished before the next ``ctrl_clk`` edge, and a two-cycle ``ctrl_clk`` strobe acted twice.
      - moderate
