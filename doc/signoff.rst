@@ -62,11 +62,21 @@ synthesis, 65,286 in the routed netlist without fill and taps).
      - open: slew up to 0.308 ns against 0.16 at SS (1,233 pins, the SE pins of flops and clock gates on
        the scan_en tree), and up to 0.26 ns at TT and FF (222 and 56 pins, inputs of buffer chains on long
        nets)
-BANK_TAIL
+   * - mutants
+     - pass in a run of that check alone on the same RTL (build/signoff/bank_mutants)
+   * - routing, drc, gatesim, sdc, exceptions, clocks, constrained, record
+     - not reached when this was written
 
 Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0%.
 
 spm_top
 -------
 
-TOP_SECTION
+The top's first whole run (``build/signoff/top_whole1``) stopped when the machine ran out of memory (a
+process of 31 GB). The second (``build/signoff/top_whole2``, one tool at a time) had passed lock, design,
+size, structure (with its listed ports), placement and equiv when this was written. Runs of single checks on
+the same RTL passed coverage (``build/signoff/top_coverage``) and mutants (``build/signoff/top_mutants``).
+
+The top is not detail-routed (runs/11), so extraction finds no routed net, and the timing, electrical,
+clock and constraint checks cannot judge it. Its first whole run also found 18 crossings from the scan
+inputs into the partitions' chains unlisted; they are now listed with their reason.
