@@ -164,8 +164,11 @@ ci-function:
 	$(SIGNOFF) lock
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(level).function &&) true
 
-ci-early: all
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/$(level).place.def -j $(THREADS) --out $(BUILD)/signoff/$(level).early &&) true
+# The levels' early runs go side by side, since each one's constraints audit can take up to its time-out.
+ci-early: $(foreach level,$(LEVELS),$(level)-early)
+
+$(foreach level,$(LEVELS),$(level)-early): %-early: all
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/$*.place.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
 ci-equiv: all
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory $(level)-equiv &&) true
@@ -175,7 +178,7 @@ ci-scan: all
 
 ci: ci-function check-cases ci-early ci-equiv ci-scan
 
-.PHONY: ci ci-function ci-early ci-equiv ci-scan
+.PHONY: ci ci-function ci-early ci-equiv ci-scan $(foreach level,$(LEVELS),$(level)-early)
 
 # LAYOUT PICTURES
 # Committed under doc/images; each is made from the level's final DEF. The congestion picture shows the

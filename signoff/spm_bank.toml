@@ -1,7 +1,5 @@
 include = "signoff/spm_bank.limits.toml"
 design = "designs/spm_bank.json"
-# The constraints audit of the routed map did not end within the default time-out of 60 minutes.
-patience = 3
 
 [files]
 synth = "build/spm_bank/synth.v"
