@@ -64,8 +64,11 @@ synthesis, 65,286 in the routed netlist without fill and taps).
        nets)
    * - mutants
      - pass in a run of that check alone on the same RTL (build/signoff/bank_mutants)
-   * - routing, drc, gatesim, sdc, exceptions, clocks, constrained, record
-     - not reached when this was written
+   * - routing
+     - pass: no marker of the router's checker, no open or short
+   * - drc, gatesim, sdc, exceptions, clocks, constrained, record
+     - not reached when this was written; on the placed bank, the early run (build/signoff/spm_bank.early_check)
+       passed sdc, constrained and exceptions
 
 Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0%.
 
