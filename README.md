@@ -25,7 +25,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
 | Map unit | 64% starting utilization | core 343.76 x 51.30 um, 64.0% at the floorplan | floorplan stage |
 | Top outline | about 2.3:1, channels at most 12 um | core 1068.17 x 461.97 um (2.31:1), channels 11.88 um | floorplan stage |
-| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, sign-off routing check passes on the map; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
+| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.36%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top not judged yet | doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
