@@ -25,6 +25,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(PROJECT_ROOT)/$($(1)_SDC) \
   LEVEL_SDC=$(PROJECT_ROOT)/$($(1)_SDC) \
   PARTITION_VIEWS=$(BUILD) \
+  SCAN_ENABLE_REPAIR_TCL=$(PROJECT_ROOT)/tools/hooks/scan_enable.tcl \
   $(2)
 
 # SYNTHESIS
