@@ -34,7 +34,7 @@ $(foreach level,$(LEVELS),$(eval $(level)_REPAIR_DONT_USE := $(call setting,$(le
 
 # The layout scripts that a level's settings name, and those that these source.
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
-CTS_SCRIPTS := flow/common.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_SCRIPTS := flow/common.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl tools/hooks/scan_enable.tcl
 FINAL_SCRIPTS := flow/scripts/final_pre.tcl
 scripts_in = $(shell grep -ho 'flow/scripts/[a-z_]*\.tcl' $(1))
 level_scripts = $(sort $(foreach script,$(call scripts_in,flow/$(1)/config.mk),$(script) $(call scripts_in,$(script))))

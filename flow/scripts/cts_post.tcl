@@ -5,11 +5,8 @@
 estimate_parasitics -placement
 
 # SCAN ENABLE
-# The constraints hold scan_en at 0, so repair leaves its net as the stitching left it, one driver for
-# every scan flop and clock gate. This repair buffers the nets of ports under case analysis too, which
-# gives scan_en its tree. Its slews and loads keep a quarter of their limits in hand: sized on these
-# placement wires alone, the tree's slew reached 0.26 ns against 0.16 once routed.
-repair_design -case_ports -slew_margin 25 -cap_margin 25
+# scan_en is held by case analysis, so its tree needs a repair of the layout tool's own.
+source $::env(SCAN_ENABLE_REPAIR_TCL)
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
