@@ -9,11 +9,11 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # FLOORPLAN
-# The core is just taller than the upright 64x256 macros, so that the map unit leaves most of the
-# top's north strip to the buses that pass it.
+# The core is 12 um taller than the upright 64x256 macros, so that the side edges hold the 375 pins
+# of bank 0's and bank 3's buses on every other free M6 track, and the logic runs under the macros.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
 export OUTLINE_UTILIZATION = 0.64
-export OUTLINE_CORE_HEIGHT = 51.3
+export OUTLINE_CORE_HEIGHT = 59.4
 export OUTLINE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 
