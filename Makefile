@@ -35,7 +35,7 @@ $(foreach level,$(LEVELS),$(eval $(level)_REPAIR_DONT_USE := $(call setting,$(le
 # The layout scripts that a level's settings name, and those that these source.
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl
 CTS_SCRIPTS := flow/common.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl tools/hooks/scan_enable.tcl
-FINAL_SCRIPTS := flow/scripts/final_pre.tcl
+FINAL_SCRIPTS := flow/scripts/final_pre.tcl flow/scripts/final_post.tcl
 scripts_in = $(shell grep -ho 'flow/scripts/[a-z_]*\.tcl' $(1))
 level_scripts = $(sort $(foreach script,$(call scripts_in,flow/$(1)/config.mk),$(script) $(call scripts_in,$(script))))
 
@@ -83,6 +83,10 @@ $(1)-check: $(1)-place
 	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/$$(part)/$$(part).lef)
 	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
 
+# No router violation and no negative slack at the end of the flow that the pending list does not name.
+$(1)-gate: $(1)-final
+	$(PYTHON) scripts/flow_gate.py --level $(1) --route-log $(BUILD)/$(1)/route.log --final-log $(BUILD)/$(1)/final.log
+
 # The last netlist that the flow writes, against the RTL.
 $(1)-equiv: $(1)-final
 	$$(call run_equiv,$(1))
@@ -91,7 +95,7 @@ $(1)-equiv: $(1)-final
 $(1)-scan: $(1)-final
 	BUILD=$(BUILD) THREADS=$(THREADS) tools/scan_flush.sh $(1)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-check $(1)-equiv $(1)-scan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-check $(1)-gate $(1)-equiv $(1)-scan
 endef
 
 # One stage of a level after synthesis: $(1) level, $(2) stage, $(3) stage before, $(4) recipe.
@@ -150,6 +154,8 @@ check-cases:
 	BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/pass.levels --out $(BUILD)/cases/clock_pass
 	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/unannotated.levels --out $(BUILD)/cases/clock_unannotated || status=$$?; test $$status -eq 2
 	status=0; $(PYTHON) scripts/outline.py spm_bank --def tests/cases/outline_unknown_master.def || status=$$?; test $$status -eq 2
+	status=0; $(PYTHON) scripts/flow_gate.py --level spm_map --route-log tests/cases/flow_gate/route.log \
+	  --final-log tests/cases/flow_gate/final.log --pending tests/cases/flow_gate/pending || status=$$?; test $$status -eq 1
 
 .PHONY: synth floorplan place cts grt route final views check equiv all check-cases
 .DEFAULT_GOAL := all
@@ -176,9 +182,11 @@ ci-equiv: all
 ci-scan: all
 	$(MAKE) --no-print-directory scan four-state
 
-ci: ci-function check-cases ci-early ci-equiv ci-scan
+ci-gate: $(foreach level,$(LEVELS),$(level)-gate)
 
-.PHONY: ci ci-function ci-early ci-equiv ci-scan $(foreach level,$(LEVELS),$(level)-early)
+ci: ci-function check-cases ci-gate ci-early ci-equiv ci-scan
+
+.PHONY: ci ci-function ci-gate ci-early ci-equiv ci-scan $(foreach level,$(LEVELS),$(level)-early)
 
 # LAYOUT PICTURES
 # Committed under doc/images; each is made from the level's final DEF. The congestion picture shows the

@@ -30,4 +30,5 @@ export ROUTING_LAYER_RESERVE ?= 0.25
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_again.tcl
 export ROUTE_FURTHER_CALLS ?= 3
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_post.tcl
 export SKIP_REPORT_METRICS = 1
