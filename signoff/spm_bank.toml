@@ -1,4 +1,5 @@
 include = "signoff/spm_bank.limits.toml"
+patience = 3
 design = "designs/spm_bank.json"
 
 [files]

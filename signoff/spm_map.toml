@@ -1,4 +1,5 @@
 include = "signoff/spm_map.limits.toml"
+patience = 3
 design = "designs/spm_map.json"
 
 [files]
