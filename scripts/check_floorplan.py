@@ -25,8 +25,8 @@ TARGETS = {
         "least_width_to_height": 2.0,
         "max_layer": "M6",
         "max_supply_layer": "M6",
-        "sides": [("b0_", "S"), ("b1_", "S"), ("b2_", "S"), ("b3_", "S"), ("bank_", "S"), ("xb_", "S"),
-                  ("cfg_", "S"), ("fab_", "S"), ("clk", "S"), ("rst_n", "S"), ("scan_", "S"),
+        "sides": [("b0_", "W"), ("b1_", "S"), ("b2_", "S"), ("b3_", "E"), ("bank_", "S"), ("xb_", "S"),
+                  ("cfg_", "N"), ("fab_", "N"), ("clk", "S"), ("rst_n", "S"), ("scan_", "S"),
                   ("test_mode", "S")],
         "chains": {"clk": 2},
     },
@@ -365,7 +365,7 @@ def check_pins(level, target, design, boxes, failures):
                 break
         else:
             wrong.append("%s has no rule" % name)
-        group = re.match(r"(core\d|b\d_|xb_|dma_|l2_|cfg_)", name)
+        group = re.match(r"(core\d|b\d_|xb_|dma_|l2_|cfg_|fab_)", name)
         if group:
             means[group.group(1)].append(pin["location"][0])
         if name.startswith(("mu_", "fb_")):
@@ -386,15 +386,18 @@ def check_pins(level, target, design, boxes, failures):
                            "map-side pins are not centred on the north edge")
     elif level == "spm_map":
         failures.check(mean.get("b1_", 0) < mean.get("b2_", 0), "bank 1 ports are not west of bank 2 ports")
-        failures.check(max(means.get("cfg_", [0])) < min(means.get("b1_", [1e9])),
-                       "control ports are not at the west end of the south edge")
+        centre = (die[0] + die[2]) / 2
+        failures.check(abs(sum(means.get("cfg_", [0]) + means.get("fab_", [0])) /
+                           max(1, len(means.get("cfg_", []) + means.get("fab_", []))) - centre) < 25.0,
+                       "control and fabric ports are not at the middle of the north edge")
     elif level == "spm_top":
         order = [mean.get("core%d" % core, 0) for core in range(4)]
         failures.check(order == sorted(order), "core ports are not in core order west to east")
         maps = [box for name, box in boxes.items() if design["components"][name]["master"] == "spm_map"]
         if maps:
-            failures.check(max(means.get("dma_", [0]) + means.get("l2_", [0])) < maps[0][0],
-                           "L2 and DMA pins are not west of the map unit")
+            fabric = means.get("dma_", []) + means.get("l2_", [])
+            failures.check(bool(fabric) and maps[0][0] <= min(fabric) and max(fabric) <= maps[0][2],
+                           "L2 and DMA pins are not above the map unit")
 
 
 def check_layers(level, target, settings, design, failures):
