@@ -85,7 +85,8 @@ $(1)-check: $(1)-place
 
 # No router violation and no negative slack at the end of the flow that the pending list does not name.
 $(1)-gate: $(1)-final
-	$(PYTHON) scripts/flow_gate.py --level $(1) --route-log $(BUILD)/$(1)/route.log --final-log $(BUILD)/$(1)/final.log
+	$(PYTHON) scripts/flow_gate.py --level $(1) --route-log $(BUILD)/$(1)/route.log --final-log $(BUILD)/$(1)/final.log \
+	  --config flow/$(1)/config.mk
 
 # The last netlist that the flow writes, against the RTL.
 $(1)-equiv: $(1)-final

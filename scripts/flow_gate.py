@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--final-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--config", help="the level's flow settings, which may leave detailed routing out")
     args = parser.parse_args()
 
     keys = pending_keys(args.pending)
@@ -36,8 +37,13 @@ def main():
     unread = []
 
     # ROUTER VIOLATIONS
+    skipped = args.config and last_match(r"^export SKIP_DETAILED_ROUTE = 1", args.config)
     violations = last_match(r"^Detailed routing: (\d+) violations left", args.route_log)
-    if violations is None:
+    if skipped:
+        print("%s: detailed routing left out by the level's settings" % args.level)
+        if args.level + ":routing" not in keys:
+            failures.append("detailed routing is left out, and the pending list has no %s:routing row" % args.level)
+    elif violations is None:
         unread.append("no count of router violations in %s" % args.route_log)
     else:
         count = int(violations.group(1))
