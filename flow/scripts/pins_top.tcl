@@ -31,15 +31,20 @@ for {set core 0} {$core < 4} {incr core} {
 }
 
 # FABRIC PORTS
-# The L2 router's and the DMA port's pins stand on the north edge just west of the map unit, above
-# their own logic and beside u_map rather than above it, the L2 router's nearer to u_map.
+# The L2 router's and the DMA port's pins stand on the north edge above u_map, with their logic in the
+# band between u_map and the edge. u_map's control and fabric pins face them from its north edge, the
+# buses to u_bank1 and u_bank2 drop over u_map on M7, and those to u_bank0 and u_bank3 run along the
+# band to either side. Beside u_map, with the buses to every bank on one side, the channel below u_map
+# overflowed thirty times over (runs/11).
 set map_box [[sta::sta_to_db_inst [lindex [get_cells -filter "ref_name == spm_map"] 0]] getBBox]
-set right [expr {double([$map_box xMin]) / $dbu - 2.0}]
-foreach prefix {l2_ dma_} {
+set map_centre [expr {double([$map_box xMin] + [$map_box xMax]) / 2 / $dbu}]
+set fabric [concat [get_ports dma_*] [get_ports l2_*]]
+set left [expr {$map_centre - [span_of $fabric] / 2}]
+foreach prefix {dma_ l2_} {
   set ports [get_ports ${prefix}*]
-  set left [expr {$right - [span_of $ports]}]
+  set right [expr {$left + [span_of $ports]}]
   set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" $left $right]
-  set right $left
+  set left $right
 }
 
 # CONTROL, CLOCKS, RESETS AND SCAN

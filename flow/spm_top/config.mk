@@ -12,10 +12,10 @@ export ADDITIONAL_GDS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(p
 
 # FLOORPLAN
 # The die is the south strip, the row of banks and the north strip, 2.3 times as wide as high. The
-# strips are sized from their wire counts in the plan's floorplan section.
+# strips are sized from their wire counts and from the global route, in the plan's floorplan section.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
-export OUTLINE_SOUTH_STRIP = 120.15
-export OUTLINE_NORTH_STRIP = 94.23
+export OUTLINE_SOUTH_STRIP = 140.13
+export OUTLINE_NORTH_STRIP = 150.12
 export OUTLINE_WIDTH_RATIO = 2.3
 export OUTLINE_HEIGHT_RATIO = 1
 export OUTLINE_MARGIN = 2.16
@@ -24,15 +24,17 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 # PARTITIONS AND PINS
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros_top.tcl
 # The bank row ends 10.80 um from the east edge, with channels within the specification's 12 um,
-# and u_map stands 9.99 um above it; the west strip takes the rest of the width.
+# and u_map stands 11.88 um above it; the west strip takes the rest of the width.
 export PARTITION_CHANNEL = 11.88
 export PARTITION_EAST_MARGIN = 10.80
-export MAP_ROW_GAP = 9.99
-# Rows stop 6 um short of the partitions' sides, so the channels between the banks hold no rows and no
-# cell. The top's wires cross the banks on M7 and run along the strips, and repair buffers that stood in a
-# channel drew long wires through it.
+export MAP_ROW_GAP = 11.88
+# Rows stop 6 um short of the partitions' sides, so the channels between the banks and the channel
+# below u_map hold no rows and no cell. The top's wires cross the banks on M7 and run along the strips,
+# and repair buffers that stood in a channel drew long wires through it. After global routing, repair
+# put buffers into the rows of the channel below u_map, and its overflow rose from 24,802 to 96,803
+# tracks (runs/13).
 export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 6
 export MACRO_PLACE_HALO = 1 1
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
 
@@ -42,10 +44,10 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn_top.tcl
 
 # PLACEMENT
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics_top.tcl
-# Cells take about a twentieth of the free area. At a target density of 0.26 the registers beside the
-# partitions' pins found too little room in the channel below u_map and spilled across the banks into the
-# south strip, so cells may gather to about 0.4 where they belong.
-export PLACE_DENSITY_LB_ADDON = 0.35
+# Cells take about a twentieth of the free area. A target density of 0.6, in place of about 0.4, keeps
+# each unit closer to its pins and partition ports: the placed top read -508 ps against -673 ps
+# (runs/13).
+export PLACE_DENSITY = 0.60
 # The top's repairs buffer long wires across the strips. Taking those buffers and inverters in LVT
 # keeps the SLVT share within the specification's 28%, which SLVT repair buffers broke (29.5%).
 export REPAIR_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
@@ -59,13 +61,13 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The top's global route overflows in the north strip, where u_map's south pins, the banks' north pins
-# and the buses to banks 0 and 3 share the 10 um channel above the bank row (runs/11). Until the
-# floorplan gives them room, global routing keeps its overflow and detailed routing is left out: its
-# first pass over that route took ten minutes and left 666,790 violations. The layout reaches GDS
-# without signal wires, and sign-off judges it as it is.
+# Global routing keeps what overflow is left, and detailed routing judges it. The reserve is the
+# bank's, since the top's crowded places are channels without cells.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_DETAILED_ROUTE = 1
+export ROUTING_LAYER_RESERVE = 0.15
+# Detailed routing stops after ten iterations, about half an hour on eight cores, so that the flow and
+# CI end in their time; the first pass left 120,786 violations and the third 33,263 (runs/13).
+export DETAILED_ROUTE_END_ITERATION = 10
 export ROUTE_FURTHER_CALLS = 0
 
 # VIEWS AND SHARED SETTINGS
