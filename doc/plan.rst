@@ -562,50 +562,48 @@ confirms it with no overflow, as recorded in runs/.
 North strip
 ~~~~~~~~~~~
 
-u_map sits at the centre of the north strip, its two 64x256 macros upright and side by side. Its
-height is the macro's 46.80 um plus a 2.25 um halo above and below, 51.30 um (190 rows). It stands
-9.99 um (37 rows) above the bank row, within the 12 um channel limit. The L2 and DMA logic stand
-together just west of u_map, under their pins on the north edge, with the lookup arbiter and the
-answer registers for both. Placing them on one side keeps the answers of u_bank0 out of u_map's
-span, where two sides would make every bank's answer bus cross it.
+u_map sits at the centre of the north strip, 9.99 um (37 rows) above the bank row, within the 12 um
+channel limit. The L2 and DMA pins are centred above it on the north edge, and their logic, with the
+lookup arbiter and the answer registers, stands in the band between u_map and the edge. u_map blocks
+M2 to M6 over its span, and the top's M7 crosses it north to south. The buses leave u_map by the edge
+that faces their other end:
 
-u_map blocks M2 to M6 over its span, so the buses that pass it run in the channel below it and in a
-band between u_map and the north edge. The worst cut lies inside the span, just west of u_bank1's
-north pins. Bus widths are those of the Partition interfaces.
+- cfg\_ (434 wires) and fab\_ (337) rise from u_map's north edge into the band.
+- b1\_ and b2\_ (375 each) drop from its south edge into the north pins of u_bank1 and u_bank2.
+- b0\_ and b3\_ (375 each) leave its west and east edges on M6 into the open strip on either side.
+- The fill, lookup and answer buses of u_bank1 and u_bank2 drop from the band to the banks over
+  u_map on M7, which offers about 4,600 tracks across its span.
+- Those of u_bank0 and u_bank3 run along the band to either side of u_map.
 
-.. list-table:: Wires crossing the worst cut of the north strip
+The worst cut of the band is at either end of u_map. Bus widths are those of the Partition
+interfaces.
+
+.. list-table:: Wires crossing the band at the west end of u_map
    :header-rows: 1
 
    * - bus
      - wires
-     - reaches
-   * - fill data, tag and beat, with a valid for each of the three banks
-     - 262 + 3 = 265
-     - u_bank1 to u_bank3
+   * - fill data, tag and beat, with its valid
+     - 263
    * - lookup (address, mask, operation, slot, DMA write data and byte enables)
      - 632
-     - u_bank1 to u_bank3
-   * - answers (fb_rsp), 3 x 279
-     - 837
-     - from u_bank1 to u_bank3
-   * - lookup hit and credit, 3 x 2
-     - 6
-     - from u_bank1 to u_bank3
+   * - answers (fb_rsp) and lookup hit and credit
+     - 281
+   * - control bus, if the control registers stand west of u_map
+     - 434
    * - total
-     - 1,740
-     -
+     - 1,610
 
-The mu\_ buses of u_bank0 and u_bank3 end at u_map's west and east edges, and those of u_bank1 and
-u_bank2 rise straight into its south edge, so none of them crosses the span. The fb\_ wires of
-u_bank1 and u_bank2 reach the band on M7 over u_map.
+- Band: 1,610 / 46.8 = 34.4 um of tracks. The band also holds the registers of the L2, DMA and
+  snoop ports and the copies for u_bank1 and u_bank2, about 10,600 scan flops (4,100 um²) with their
+  logic, which global placement keeps there (flow/scripts/regions_top.tcl). The band is taken as
+  50.49 um (187 rows), where these registers fill about 29% of the 14,150 um² of rows above u_map.
+- North strip: 9.99 + 61.56 + 50.49 = 122.04 um (452 rows), estimate.
 
-- The channel below u_map gives half its tracks to the crossing buses:
-  0.5 x 9.99 x 46.8 = 234 wires.
-- The band carries the rest: (1,740 - 234) / 46.8 = 32.2 um, taken as 32.94 um (122 rows).
-- North strip: 9.99 + 51.30 + 32.94 = 94.23 um (349 rows), estimate. It is above the 49 um that
-  u_map's upright macros need.
-
-The same global route run confirms it.
+The first top had the L2 and DMA logic west of u_map and every u_map pin on its south edge. Its
+global route overflowed by 534,102 tracks, up to thirty times the capacity in the channel below
+u_map, where the buses to u_bank0, u_bank3, the control registers and the L2 logic all ran
+(runs/11). runs/13 records the global route of this plan.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -654,35 +652,41 @@ Map outline
 
 u_map is placed at 64% starting utilization, wide and low to fit the north strip.
 
-- Macros: 3,112.2 um². Cells: 35,000 x 0.16 = 5,600 um² (estimate). Taps: about 64 um²
-  (estimate).
-- Core: (3,112.2 + 5,600 + 64) / 0.64 = 13,713 um².
-- At a height of 51.30 um the width is 13,713 / 51.30 = 267.3 um.
+- Macros: 3,112.2 um². Cells after synthesis, with scan flops: 8,076.4 um². Taps: 101.9 um²
+  (the floorplan's log).
+- Core: (3,112.2 + 8,076.4 + 101.9) / 0.64 = 17,641 um².
+- The core's height is set by the side pins. Each side edge holds the 375 pins of b0\_ or b3\_ on
+  every other free M6 track. The grid's M6 straps take 12 tracks of every 84, so a 61.56 um die edge
+  (59.40 um of core, 220 rows) has about 410 such tracks.
+- At that height the width is 17,641 / 59.40 = 297.0 um.
 
-The map outline is 267.30 x 51.30 um (4,950 sites, 190 rows), 13,712 um², at 64.0% (estimate).
-Its two macros fill the core's height, so they stand at its two ends, pins facing inward, and the
-logic keeps one unbroken stretch between them. All pins are on the south edge, on M3 and M5 at every
-other track, 24.3 a micron: clock, reset and scan, cfg\_, fab\_ and b0\_ in that order just east of
-the west macro, b1\_ and b2\_ either side of the centre line above u_bank1 and u_bank2, and b3\_ just
-west of the east macro. The first layout had the macros side by side in the middle; the logic then lay
-in two halves, 2,700 nets crossed the 5 um of rows under the pair, and global routing overflowed
-(runs/10).
+The map's core is 297.00 x 59.40 um. Its two macros stand at its two ends against the north edge,
+pins facing inward, and the logic keeps one unbroken stretch between them and 12.4 um of rows under
+them. The side pins reach the logic over the macros on M6. cfg\_ and fab\_ stand at the middle of
+the north edge, and clock, reset and scan, b1\_, b2\_ and the broadcasts to all banks on the south
+edge, on M3 and M5 at every other track, 24.3 a micron. b1\_ and b2\_ stand either side of the
+centre line above the map pins of u_bank1 and u_bank2. The first layout had the macros side by side
+in the middle; the logic then lay in two halves, 2,700 nets crossed the 5 um of rows under the pair,
+and global routing overflowed (runs/10).
 
 Top die
 ~~~~~~~
 
-The die height is the sum of the strips and the bank:
-120.15 + 235.44 + 94.23 = 449.82 um (1,666 rows). The outline is about 2.3:1, so the width is
-2.3 x 449.82 = 1,034.6 um, taken as 1,034.64 um (19,160 sites). The die is 1,034.64 x 449.82 um,
-465,402 um².
+The die height is the sum of the strips and the bank as built (runs/10):
+140.13 + 251.91 + 150.12 = 542.16 um (2,008 rows). The outline is about 2.3:1, so the width is
+2.3 x 542.16 = 1,246.97 um. The die is 1,246.97 x 542.16 um, 676,056 um².
 
-The bank row needs 4 x 168.48 + 3 x 11.88 = 709.56 um with its three 11.88 um channels. u_bank3
-stands 10.80 um from the east edge. The west strip takes the rest,
-1,034.64 - 10.80 - 709.56 = 314.28 um. It holds the control registers near its north-east corner,
-the reset registers and the clock, reset, control and scan pins. Its width is set by the outline's
-ratio, not by its logic.
+The strips are taller than the wire counts above first gave (120.15 and 94.23 um). The global route of
+that die overflowed around the crossbar and in the channel below u_map, and the north strip had no room
+for the logic that the L2 and DMA pins draw above u_map, so the placer spread it over u_bank0 (runs/11,
+runs/13). The south strip gained 20 um and the north strip 56 um, and u_map stands 11.90 um above the
+bank row, near the 12 um limit, so that the channel below it carries 19% more.
 
-.. list-table:: Placement at the top (um, lower-left corner of each outline)
+The bank row needs 4 x 180.58 + 3 x 11.86 = 757.87 um. u_bank3 stands 10.80 um from the east edge,
+and the west strip takes the rest, 478.32 um. It holds the control registers, the reset registers and
+the clock, reset, control and scan pins. Its width is set by the outline's ratio, not by its logic.
+
+.. list-table:: Placement at the top (um, lower-left corner of each outline, from the placed DEF)
    :header-rows: 1
 
    * - instance
@@ -692,37 +696,37 @@ ratio, not by its logic.
      - size
    * - u_bank0
      - R0
-     - 314.28
-     - 120.15
-     - 168.48 x 235.44
+     - 478.32
+     - 140.16
+     - 180.58 x 251.91
    * - u_bank1
      - R0
-     - 494.64
-     - 120.15
-     - 168.48 x 235.44
+     - 670.75
+     - 140.16
+     - 180.58 x 251.91
    * - u_bank2
      - MY
-     - 675.00
-     - 120.15
-     - 168.48 x 235.44
+     - 863.21
+     - 140.16
+     - 180.58 x 251.91
    * - u_bank3
      - MY
-     - 855.36
-     - 120.15
-     - 168.48 x 235.44
+     - 1,055.59
+     - 140.16
+     - 180.58 x 251.91
    * - u_map
      - R0
-     - 535.41
-     - 365.58
-     - 267.30 x 51.30
+     - 707.76
+     - 403.97
+     - 299.16 x 61.56
 
-The centre line between u_bank1 and u_bank2 is at x = 669.06 um, and the crossbar and u_map are
-centred on it. Partitions take 4 x 39,667 + 13,712 = 172,380 um², 37% of the die.
+The centre line between u_bank1 and u_bank2 is at x = 857.3 um, and the crossbar and u_map are
+centred on it. Partitions take 4 x 45,489 + 18,416 = 200,372 um², 30% of the die.
 
 Top pins are on M5 and M7 at every other track, 18.2 a micron. Each core has about 1,120 pins, so
 its group takes about 62 um and the four groups about 246 um of the south edge around the crossbar
-(estimate). The L2 pins (1,044) and the DMA pins (about 680) take about 95 um of the north edge
-just west of u_map, above their own logic and beside u_map rather than above it.
+(estimate). The L2 pins (1,044) and the DMA pins (682) take about 104 um of the north edge, centred
+above u_map, over their own logic.
 
 Distances used by the budgets, all estimates:
 

@@ -10,35 +10,30 @@ of signoff/pending had nothing left to hold is not listed; those rows were remov
 spm_map
 -------
 
-Run ``build/signoff/map_whole3``, started 22:37 UTC on the routed map of commit 1a59b09's flow
-(37,865 cells at synthesis).
+Run ``build/signoff/map_whole4``, started 02:49 UTC on the routed map with its pins by direction
+(runs/13), 37,863 cells at synthesis, recorded in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Verdict
-   * - lock, design, size, structure, equiv, placement, crossings, grid, lvs, bench, parasitics, corners,
-       macros, rtl, routing, power, ir, drc, mutants
-     - pass (antenna: the kit has no antenna rules)
-   * - slack
-     - pass: setup and hold in func and shift at SS, TT and FF; worst setup slack +14.5 ps, worst hold
-       slack +6.0 ps
-   * - coverage
-     - pass (exclusions with their reasons in signoff/spm_map.toml)
-   * - gatesim
-     - pass (the twelve runs on the synthesized and the routed netlist)
+   * - lock, design, size, structure, crossings, lvs, placement, equiv, grid, rtl, parasitics, slack,
+       corners, power, routing, bench, ir, coverage, macros, drc, gatesim, mutants, exceptions,
+       constrained, clocks, sdc
+     - pass (antenna: the kit has no antenna rules). The constraints audit ended within its time-out
+       with patience 3.
    * - electrical
-     - open: slew on the scan_en tree up to 0.298 ns against 0.16 at SS, 314 pins (SE of flops and
-       clock gates); 50 pins at TT and 9 at FF
-   * - sdc, exceptions, clocks, constrained
-     - not judged: the constraints audit had not ended after its 60-minute time-out
+     - open: slew on the scan_en tree up to 0.273 ns against 0.16 at SS, 746 pins (the inputs of the
+       tree's own buffers and SE pins of flops), 92 at TT and 1 at FF, in func and shift
    * - record
-     - not judged: no run recorded in runs/signoff.csv
+     - the rows of sdc, exceptions, clocks, constrained and record in signoff/pending held nothing and
+       were removed after the run
 
-Figures of the run: worst setup slack +14.5 ps (func, SS), worst hold slack +6.1 ps (func, FF); static IR
-drop 0.36% (2.6 mV) against the partition's 1.0%; power 25.4 mW; die 18,493 um2; wire 537 mm; 37,863 cells
-at synthesis.
+Figures of the run: worst setup slack +25.5 ps (func, SS), worst hold slack +4.6 ps (func, SS); clock
+latency 255 ps and skew 35 ps at SS; static IR drop 0.58% (4.1 mV) against the partition's 1.0%; power
+25.5 mW, of which 14.9 mW in the two macros (estimates, from the macros' stated power); die 299.16 x
+61.56 um; wire 496 mm; 0 DRC violations.
 
 spm_bank
 --------

@@ -176,3 +176,33 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - not routed
      - see runs/11
      - 11
+   * - bank, clock gates kept off port enables
+     - spm_bank, LB 16
+     - routed, 0 violations
+     - -148 (placed), -82 (tree), -92 (global route)
+     - -124.8, -191.1, -218.6
+     - +2.0 ps
+     - 122 tracks
+     - 0
+     - not kept
+     - 14
+   * - top, pins by direction, first strips
+     - spm_top
+     - global routing, overflow
+     - -673 (placed, ideal clocks)
+     -
+     -
+     - 489,532 tracks
+     - not routed
+     -
+     - 13
+   * - top, taller strips
+     - spm_top
+     - global routing, overflow
+     - -597 (placed), -104 (tree)
+     - -5.2, -470
+     - -52 ps after the tree
+     - 58,613 tracks
+     - not routed
+     -
+     - 13
