@@ -65,8 +65,9 @@ export MAX_ROUTING_LAYER = M7
 # bank's, since the top's crowded places are channels without cells.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTING_LAYER_RESERVE = 0.15
-# Detailed routing stops after ten iterations, about half an hour on eight cores, so that the flow and
-# CI end in their time; the first pass left 120,786 violations and the third 33,263 (runs/13).
+# Detailed routing stops after ten iterations, about three quarters of an hour on eleven cores, so that
+# the flow and CI end in their time; the first iteration left 120,786 violations and the fourth 23,930
+# (runs/13).
 export DETAILED_ROUTE_END_ITERATION = 10
 export ROUTE_FURTHER_CALLS = 0
 

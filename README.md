@@ -4,7 +4,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top after global routing](doc/images/spm_top.png)
 
-**Status: not signed off.** `spm_bank` and `spm_map` are synthesized, placed, clock-tree built, routed with no violation and streamed to GDS at full size with all their macros, and each has been through a whole sign-off run: `spm_map` meets setup and hold at every corner; `spm_bank` misses setup at the slow corner by 88.8 ps. `spm_top` is placed, clock-tree built and globally routed on the partitions' routed views and streamed to GDS, but not detail-routed: its global route overflows in the 10 um channel between the bank row and `u_map` (runs/11). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
+**Status: not signed off.** `spm_bank` and `spm_map` are synthesized, placed, clock-tree built, routed with no violation and streamed to GDS at full size with all their macros, and each has been through a whole sign-off run: `spm_map` passes every check but one (slew on its scan-enable tree); `spm_bank` misses setup at the slow corner by 88.8 ps and has the same slew miss. `spm_top` is placed, clock-tree built, globally and detail-routed on the partitions' routed views and streamed to GDS; its detailed routing, stopped after ten iterations, leaves violations, and its timing misses (runs/13). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
 
 ## Targets and results
 
@@ -23,8 +23,8 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
 | SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells | `scripts/vt_share.py` on the final DEF |
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
-| Map unit | 64% starting utilization | core 343.76 x 51.30 um, 64.0% at the floorplan | floorplan stage |
-| Top outline | about 2.3:1, channels at most 12 um | core 1068.17 x 461.97 um (2.31:1), channels 11.88 um | floorplan stage |
+| Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4 |
+| Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
 | Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.36%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top not judged yet | doc/signoff.rst |
@@ -39,7 +39,7 @@ The figures come from the runs named, on the RTL and scripts of the commit that 
 
 The test command, which CI runs, is
 
-    make -j3 ci THREADS=8
+    make -j3 ci THREADS=12
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level; the flow at full size through routing, GDS and the partitions' timing views at every level; the project's own floorplan, scan and SLVT checks, the scan flush of every chain, the four-state reset check and the fault case of each of the project's checks (tests/cases); the sign-off command's early constraint and tap checks on each placed database; and the equivalence of each level's routed netlist with its RTL. Other targets:
 
