@@ -66,14 +66,18 @@ First review
      - The south strip could not carry the crossbar: 3,400 to 4,500 wires cross its worst cut with only M7 over the banks.
      - serious
      - Strips sized from their wire counts; the plan derives the outline.
-     - top global route (runs/11, doc/images/spm_top_congestion.png): the south strip still overflows
-       under the crossbar; open
+     - top global route (runs/11, runs/13, doc/images/spm_top_congestion.png): at 120 um the south
+       strip overflowed around the crossbar; at 140 um it holds about a seventh of the first global
+       route's 5,755 tracks of overflow, under the crossbar's core pins; detailed routing of the top
+       leaves violations (runs/13); open
    * - DR-11
      - The north strip was too thin beside the map unit's upright macros for the broadcast buses and the L2 and DMA pins.
      - serious
      - L2 and DMA pins above their own logic beside the map unit; north strip sized from its wires.
-     - top global route (runs/11): the channel between the bank row and u_map overflows up to 30 times,
-       since all of u_map's pins now face it; open
+     - top global route (runs/11, runs/13): with every u_map pin facing the channel below it, the
+       channel overflowed up to 30 times; with u_map's pins by direction, the L2 and DMA pins above it
+       and a north strip of 150 um, the first global route overflowed by 5,755 tracks; open until the
+       top routes clean
    * - DR-12
      - A one-cycle TLB-miss event vanished before the next ``ctrl_clk`` edge, and a two-cycle ``ctrl_clk`` strobe acted twice.
      - moderate

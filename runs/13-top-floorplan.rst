@@ -60,6 +60,12 @@ Runs
      - -211 ps, hold met
      - 24,802, up to 139%, then 96,803
      - repair after global routing put 10,811 buffers in, many into the rows of the channel below u_map, and the rerouted overflow stopped the flow (GRT-0232)
+   * - H, 05:00
+     - rows 6 um clear of every partition, so the channels hold no cells; routing reserve 0.15; global routing keeps its overflow
+     - 847 to 1,211
+     - -173 ps after the tree, -321 ps after global routing's repair (TNS -285 ns)
+     - 5,755, up to 136%
+     - detailed routing (05:52): 120,786 violations after the first iteration, 141,090, 33,263, 23,930 and 18,667 after the next four, about 13,000 during the sixth; stopped after 47 minutes
 
 Findings
 --------
@@ -71,5 +77,14 @@ Findings
 - Holding the fabric logic in a region over u_map (runs C to E) worked against timing and the tree: the
   answer paths from the banks' copies reach it from 400 um away, and the tree builder skewed the packed
   registers by 553 ps. The placer without regions found better places once the strip was tall enough.
+- Run H left 5,755 tracks of overflow at its first global route: about a seventh in the south strip
+  under the crossbar's core pins, and the rest in the band over the middle of u_map, where the L2 and
+  DMA logic stands, and at both ends of u_map. Its detailed routing fell to about 13,000 violations in
+  47 minutes but slowed to sixteen minutes an iteration, which neither the flow nor CI can spend, so
+  the top's settings leave detailed routing out again and the layout is judged without signal wires.
+- The clk tree of every run but D and E (554 ps) skews its registers by 355 to 400 ps, by the tree
+  builder's report: its latency runs from 680 to 850 ps at the earliest registers to 1,040 to 1,280 ps
+  at the latest, over 28 to 31 levels. That skew is close to half the period, and it is not yet
+  addressed.
 - In run F the placed design read -597 ps with TNS -5.2 ns (ideal clocks, against -792 ps and -699 ns
   with a 122 um strip and regions), and the tree stage's repair ended at -104 ps.

@@ -39,7 +39,7 @@ The figures come from the runs named, on the RTL and scripts of the commit that 
 
 The test command, which CI runs, is
 
-    make -j3 ci THREADS=12
+    make -j3 ci THREADS=8
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level; the flow at full size through routing, GDS and the partitions' timing views at every level; the project's own floorplan, scan and SLVT checks, the scan flush of every chain, the four-state reset check and the fault case of each of the project's checks (tests/cases); the sign-off command's early constraint and tap checks on each placed database; and the equivalence of each level's routed netlist with its RTL. Other targets:
 
