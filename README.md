@@ -10,9 +10,9 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner in sign-off; spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (see below), -563 ps after global routing | doc/signoff.rst; runs/10, runs/11 |
-| Hold at FF and SS | slack at least 0 | spm_map: met; spm_bank: met at every corner and mode | doc/signoff.rst |
-| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top not meaningful with the partitions' views (ideal clocks) | runs/10, runs/11 |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: +25.5 ps, met at every corner and mode in sign-off; spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (not detail-routed), -316 ps on global-route wires at the flow's final report | doc/signoff.rst (map_whole4, bank_whole3); runs/13 |
+| Hold at FF and SS | slack at least 0 | spm_map: +4.6 ps; spm_bank: met at every corner and mode; spm_top: -162 ps on global-route wires at the flow's final report | doc/signoff.rst; runs/13 |
+| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top -594 ps with ideal clocks, on the partitions' views whose outputs carry their own trees | runs/10, runs/13 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
@@ -21,12 +21,12 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Cells, spm_bank | about 66,000 | 66,245 at LB_ENTRIES 16 (17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/10 |
 | Cells, spm_map | about 35,000 | 37,865 | synthesis |
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
-| SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells | `scripts/vt_share.py` on the final DEF |
+| SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells, spm_top 0.8% of placed cells | `scripts/vt_share.py` on the final or placed DEF |
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4 |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route overflows (534,102 tracks), not detail-routed | runs/10, runs/11 |
-| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.36%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
+| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 5,755 tracks of overflow (534,102 before the new floorplan); detailed routing left out after a trial took it to about 13,000 violations in 47 minutes | runs/10, runs/13 |
+| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.58%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top not judged yet | doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
