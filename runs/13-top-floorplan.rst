@@ -88,3 +88,57 @@ Findings
   addressed.
 - In run F the placed design read -597 ps with TNS -5.2 ns (ideal clocks, against -792 ps and -699 ns
   with a 122 um strip and regions), and the tree stage's repair ended at -104 ps.
+
+Outlines
+--------
+
+``scripts/outline.py`` on the final DEFs of the bank (runs/10), the map with its new pins and the top of run H
+(the top has no signal wires), fill and decap cells left out:
+
+.. list-table:: Outline and utilization
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+     - Standard cells
+     - Cell area (um2)
+     - Macros
+     - Macro area (um2)
+     - Cells and macros over core
+     - Cells over core
+     - Cells over rows
+   * - spm_bank
+     - 180.58 x 251.91
+     - 178.42 x 249.75
+     - 44,559
+     - 103,302
+     - 16,699
+     - 12
+     - 13,855
+     - 68.6%
+     - 37.5%
+     - 61.0%
+   * - spm_map
+     - 299.16 x 61.56
+     - 297.00 x 59.40
+     - 17,642
+     - 49,870
+     - 9,216
+     - 2
+     - 3,112
+     - 69.9%
+     - 52.2%
+     - 65.0%
+   * - spm_top
+     - 1246.97 x 542.16
+     - 1242.65 x 537.84
+     - 668,346
+     - 215,774
+     - 28,232
+     - 5
+     - 200,372
+     - 34.2%
+     - 4.2%
+     - 6.4%
