@@ -30,7 +30,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top not judged yet | doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
-| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains pass on the routed netlists | `make scan` |
+| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the last netlists | `make scan`, `make spm_top-scan` (runs/13 top) |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
