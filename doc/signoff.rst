@@ -38,17 +38,18 @@ latency 255 ps and skew 35 ps at SS; static IR drop 0.58% (4.1 mV) against the p
 spm_bank
 --------
 
-Run ``build/signoff/bank_whole2``, started 23:33 UTC on the routed bank of runs/10 (66,245 cells at
-synthesis, 65,286 in the routed netlist without fill and taps).
+Run ``build/signoff/bank_whole3``, started 04:27 UTC with patience 3 on the routed bank of runs/10 (66,245
+cells at synthesis). The same bank's earlier run (bank_whole2) gave the same figures where both ran.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Verdict
-   * - lock, design, size, structure, equiv, placement, crossings, lvs, grid, rtl, parasitics, corners,
-       bench, coverage, power, ir
-     - pass (structure with test_mode listed as read by nothing; antenna: the kit has no antenna rules)
+   * - lock, design, size, structure, placement, lvs, crossings, grid, rtl, bench, equiv, parasitics,
+       corners, coverage, routing, power, ir, macros, gatesim
+     - pass (structure with test_mode listed as read by nothing; antenna: the kit has no antenna rules).
+       gatesim passed all its runs; its pending row held nothing and was removed.
    * - slack
      - open: setup at func SS misses by 88.8 ps at 360 of 49,380 endpoints (TNS -9.6 ns), worst from
        ``fb_lk_valid`` to the enable of a clock gate that synthesis added; setup at TT and FF, and hold at
@@ -57,24 +58,21 @@ synthesis, 65,286 in the routed netlist without fill and taps).
      - open: slew up to 0.308 ns against 0.16 at SS (1,233 pins, the SE pins of flops and clock gates on
        the scan_en tree), and up to 0.26 ns at TT and FF (222 and 56 pins, inputs of buffer chains on long
        nets)
-   * - mutants
-     - pass in a run of that check alone on the same RTL (build/signoff/bank_mutants)
-   * - routing
-     - pass: no marker of the router's checker, no open or short
-   * - drc, gatesim, sdc, exceptions, clocks, constrained, record
-     - not reached when this was written; on the placed bank, the early run (build/signoff/spm_bank.early_check)
-       passed sdc, constrained and exceptions
+   * - mutants, drc, sdc, exceptions, clocks, constrained, record
+     - not reached when this was written (mutants passed in a run of that check alone, bank_mutants; the
+       early run on the placed bank passed sdc, constrained and exceptions)
 
-Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0%.
+Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0% (bank_whole2).
 
 spm_top
 -------
 
-The top's first whole run (``build/signoff/top_whole1``) stopped when the machine ran out of memory (a
-process of 31 GB). The second (``build/signoff/top_whole2``, one tool at a time) had passed lock, design,
-size, structure (with its listed ports), placement and equiv when this was written. Runs of single checks on
-the same RTL passed coverage (``build/signoff/top_coverage``) and mutants (``build/signoff/top_mutants``).
+Run ``build/signoff/top_whole3``, started 06:42 UTC with patience 3 on the top of runs/13 (run H: global
+route with 5,755 tracks of overflow, no signal wires). When this was written it had passed lock, design,
+bench, size and structure. The top is not detail-routed, so extraction finds no routed net, and the
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions checks report that they cannot judge
+it; corners passed 5 of its 6 items. The rest had not been reached.
 
-The top is not detail-routed (runs/11), so extraction finds no routed net, and the timing, electrical,
-clock and constraint checks cannot judge it. Its first whole run also found 18 crossings from the scan
-inputs into the partitions' chains unlisted; they are now listed with their reason.
+The top's earlier runs on the first floorplan: top_whole1 stopped when the machine ran out of memory (a
+process of 31 GB); top_whole2 passed lock, design, size, structure, placement and equiv, and single-check
+runs passed coverage (top_coverage) and mutants (top_mutants).
