@@ -562,7 +562,7 @@ confirms it with no overflow, as recorded in runs/.
 North strip
 ~~~~~~~~~~~
 
-u_map sits at the centre of the north strip, 9.99 um (37 rows) above the bank row, within the 12 um
+u_map sits at the centre of the north strip, 11.88 um (44 rows) above the bank row, within the 12 um
 channel limit. The L2 and DMA pins are centred above it on the north edge, and their logic, with the
 lookup arbiter and the answer registers, stands in the band between u_map and the edge. u_map blocks
 M2 to M6 over its span, and the top's M7 crosses it north to south. The buses leave u_map by the edge
@@ -594,11 +594,13 @@ interfaces.
    * - total
      - 1,610
 
-- Band: 1,610 / 46.8 = 34.4 um of tracks. The band also holds the registers of the L2, DMA and
-  snoop ports and the copies for u_bank1 and u_bank2, about 10,600 scan flops (4,100 um²) with their
-  logic, which global placement keeps there (flow/scripts/regions_top.tcl). The band is taken as
-  50.49 um (187 rows), where these registers fill about 29% of the 14,150 um² of rows above u_map.
-- North strip: 9.99 + 61.56 + 50.49 = 122.04 um (452 rows), estimate.
+- Band: 1,610 / 46.8 = 34.4 um of tracks. The band must also hold the L2, DMA and snoop ports and the
+  lookup and fill copies for u_bank1 and u_bank2, about 10,600 scan flops (4,100 um²) with their logic.
+- At 40.50 and 50.49 um (north strips of 112.05 and 122.04 um) global placement pushed that logic west
+  over u_bank0, or, held over u_map by a region, skewed the tree to it by 553 ps, and global routing
+  overflowed by half a million tracks and more (runs/13). The band is taken as 76.68 um (284 rows).
+- North strip: 11.88 + 61.56 + 76.68 = 150.12 um (556 rows). Its first global route left 5,755 tracks
+  of overflow (runs/13).
 
 The first top had the L2 and DMA logic west of u_map and every u_map pin on its south edge. Its
 global route overflowed by 534,102 tracks, up to thirty times the capacity in the channel below
