@@ -47,9 +47,9 @@ cells at synthesis). The same bank's earlier run (bank_whole2) gave the same fig
    * - Group
      - Verdict
    * - lock, design, size, structure, placement, lvs, crossings, grid, rtl, bench, equiv, parasitics,
-       corners, coverage, routing, power, ir, macros, gatesim
+       corners, coverage, routing, power, ir, macros, gatesim, drc
      - pass (structure with test_mode listed as read by nothing; antenna: the kit has no antenna rules).
-       gatesim passed all its runs; its pending row held nothing and was removed.
+       gatesim and drc passed all their items; their pending rows held nothing and were removed.
    * - slack
      - open: setup at func SS misses by 88.8 ps at 360 of 49,380 endpoints (TNS -9.6 ns), worst from
        ``fb_lk_valid`` to the enable of a clock gate that synthesis added; setup at TT and FF, and hold at
@@ -58,7 +58,7 @@ cells at synthesis). The same bank's earlier run (bank_whole2) gave the same fig
      - open: slew up to 0.308 ns against 0.16 at SS (1,233 pins, the SE pins of flops and clock gates on
        the scan_en tree), and up to 0.26 ns at TT and FF (222 and 56 pins, inputs of buffer chains on long
        nets)
-   * - mutants, drc, sdc, exceptions, clocks, constrained, record
+   * - mutants, sdc, exceptions, clocks, constrained, record
      - not reached when this was written (mutants passed in a run of that check alone, bank_mutants; the
        early run on the placed bank passed sdc, constrained and exceptions)
 
