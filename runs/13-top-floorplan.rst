@@ -82,10 +82,14 @@ Findings
   DMA logic stands, and at both ends of u_map. Its detailed routing fell to about 13,000 violations in
   47 minutes but slowed to sixteen minutes an iteration, which neither the flow nor CI can spend, so
   the top's settings leave detailed routing out again and the layout is judged without signal wires.
-- The clk tree of every run but D and E (554 ps) skews its registers by 355 to 400 ps, by the tree
-  builder's report: its latency runs from 680 to 850 ps at the earliest registers to 1,040 to 1,280 ps
-  at the latest, over 28 to 31 levels. That skew is close to half the period, and it is not yet
-  addressed.
+- The tree builder's summary (CTS-0901) gives every run but D and E a clk latency spread of 355 to
+  400 ps (554 ps in D and E), from 680 to 850 ps at the earliest sinks to 1,040 to 1,280 ps at the
+  latest, over 28 to 31 levels. A trial of run H's top with the tree builder's skew limit at 60 ps
+  (07:00, not kept in the settings) read the same spread (875 to 1,222 ps) while the builder put the
+  tree's own skew at 33 ps and named clock gates reached 101 ps before their last register (CTS-0912,
+  CTS-0927); setup after the tree's repair read -134 ps against -173 ps. So the spread counts more
+  than register to register skew, and the registers' own skew is to be measured on a routed top
+  (make clock-tree).
 - In run F the placed design read -597 ps with TNS -5.2 ns (ideal clocks, against -792 ps and -699 ns
   with a 122 um strip and regions), and the tree stage's repair ended at -104 ps.
 
