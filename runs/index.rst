@@ -206,3 +206,13 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - not routed
      -
      - 13
+   * - top, rows out of the channels
+     - spm_top
+     - global routing with 5,755 tracks of overflow; detailed routing trial stopped
+     - -1,608 (placed), -173 (tree), -321 (global route), -316 (final report on global-route wires)
+     - -29.3, -437, -285
+     - -162 ps at the final report
+     - 5,755 tracks
+     - about 13,000 after 47 minutes of detailed routing (trial)
+     - 215,774 cells, 28,232
+     - 13
