@@ -214,5 +214,5 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - -162 ps at the final report
      - 5,755 tracks
      - about 13,000 after 47 minutes of detailed routing (trial)
-     - 215,774 cells, 28,232
+     - 28,232
      - 13
