@@ -47,9 +47,11 @@ cells at synthesis). The same bank's earlier run (bank_whole2) gave the same fig
    * - Group
      - Verdict
    * - lock, design, size, structure, placement, lvs, crossings, grid, rtl, bench, equiv, parasitics,
-       corners, coverage, routing, power, ir, macros, gatesim, drc
+       corners, coverage, routing, power, ir, macros, gatesim, drc, mutants, exceptions, clocks,
+       constrained, sdc
      - pass (structure with test_mode listed as read by nothing; antenna: the kit has no antenna rules).
-       gatesim and drc passed all their items; their pending rows held nothing and were removed.
+       The constraints audit ended within its time-out with patience 3. The pending rows of gatesim,
+       drc, the audit's checks and record held nothing and were removed after the run.
    * - slack
      - open: setup at func SS misses by 88.8 ps at 360 of 49,380 endpoints (TNS -9.6 ns), worst from
        ``fb_lk_valid`` to the enable of a clock gate that synthesis added; setup at TT and FF, and hold at
@@ -58,9 +60,8 @@ cells at synthesis). The same bank's earlier run (bank_whole2) gave the same fig
      - open: slew up to 0.308 ns against 0.16 at SS (1,233 pins, the SE pins of flops and clock gates on
        the scan_en tree), and up to 0.26 ns at TT and FF (222 and 56 pins, inputs of buffer chains on long
        nets)
-   * - mutants, sdc, exceptions, clocks, constrained, record
-     - not reached when this was written (mutants passed in a run of that check alone, bank_mutants; the
-       early run on the placed bank passed sdc, constrained and exceptions)
+   * - record
+     - the run's figures were written to runs/signoff.csv (setup -88.8 ps, hold +6.5 ps, power 97.9 mW)
 
 Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the partition's 1.0% (bank_whole2).
 
@@ -69,7 +70,8 @@ spm_top
 
 Run ``build/signoff/top_whole3``, started 06:42 UTC with patience 3 on the top of runs/13 (run H: global
 route with 5,755 tracks of overflow, no signal wires). When this was written it had passed lock, design,
-bench, size and structure. The top is not detail-routed, so extraction finds no routed net, and the
+bench, size, structure, coverage, equiv, rtl and gatesim (the rows of rtl and gatesim in signoff/pending
+held nothing and were removed). The top is not detail-routed, so extraction finds no routed net, and the
 parasitics, slack, clocks, electrical, sdc, constrained and exceptions checks report that they cannot judge
 it; corners passed 5 of its 6 items. The rest had not been reached.
 
