@@ -216,3 +216,13 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - about 13,000 after 47 minutes of detailed routing (trial)
      - 28,232
      - 13
+   * - top rebuilt, channel trials (fence; rows in the channels)
+     - spm_top
+     - placement and a global route without repair
+     - -1,608 (base), -1,721 (fence), -502 (rows in the channels)
+     - -29.3, -230.2, -9.0
+     -
+     - 4,481, 20,018, 38,672 tracks
+     - not routed
+     -
+     - 15
