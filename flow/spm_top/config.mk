@@ -51,7 +51,11 @@ export PLACE_DENSITY = 0.60
 # The top's repairs buffer long wires across the strips. Taking those buffers and inverters in LVT
 # keeps the SLVT share within the specification's 28%, which SLVT repair buffers broke (29.5%).
 export REPAIR_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+# The top's cells on u_bank1's and u_bank2's pins under u_map are held in the rows above u_map during
+# global placement, so that their wires drop over u_map on M7, and nets from partition to partition
+# take no buffer (flow/scripts/under_map.tcl, runs/16).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_pre_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_top.tcl
 # The top's own chains take the scan ports that the RTL does not pass to a partition, in order:
 # TOP_CLK_CHAINS on clk, then one on ctrl_clk.
 export SCAN_CHAINS = clk:3 ctrl_clk:1
@@ -61,15 +65,11 @@ export SCAN_SYNCHRONIZER_PATTERN = *sync*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Global routing keeps what overflow is left. Detailed routing of that route fell from 120,786
-# violations after its first iteration to about 13,000 during its sixth, at six to sixteen minutes an
-# iteration, and had not converged after 47 minutes (runs/13). Until the floorplan leaves less for it
-# to clear, it is left out, so that the flow and CI end in their time: the layout reaches GDS without
-# signal wires, and sign-off judges it as it is. The reserve is the bank's, since the top's crowded
-# places are channels without cells.
+# Global routing keeps what overflow is left, so that its map can be read. With the cells on the pins
+# under u_map held above u_map, a global route of the placed top without repair overflows by 283
+# tracks, against 4,481 before (runs/16), and the top is routed in detail. The reserve is the bank's.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTING_LAYER_RESERVE = 0.15
-export SKIP_DETAILED_ROUTE = 1
 export ROUTE_FURTHER_CALLS = 0
 
 # VIEWS AND SHARED SETTINGS
