@@ -569,10 +569,15 @@ M2 to M6 over its span, and the top's M7 crosses it north to south. The buses le
 that faces their other end:
 
 - cfg\_ (434 wires) and fab\_ (337) rise from u_map's north edge into the band.
-- b1\_ and b2\_ (375 each) drop from its south edge into the north pins of u_bank1 and u_bank2.
+- bank\_ (128) and xb\_ (2), the broadcasts to all four banks, rise from its north edge beside them,
+  so that their buffers stand next to the pins (runs/16).
+- b1\_ and b2\_ (375 each) drop from its south edge into the north pins of u_bank1 and u_bank2, and
+  take no buffer of the top's.
 - b0\_ and b3\_ (375 each) leave its west and east edges on M6 into the open strip on either side.
 - The fill, lookup and answer buses of u_bank1 and u_bank2 drop from the band to the banks over
-  u_map on M7, which offers about 4,600 tracks across its span.
+  u_map on M7, which offers about 4,600 tracks across its span. The top's cells on those pins are
+  held in the rows just above u_map during global placement, each over its pin; left to the placer
+  they stood at u_map's ends and their wires filled the channel below it (runs/15, runs/16).
 - Those of u_bank0 and u_bank3 run along the band to either side of u_map.
 
 The worst cut of the band is at either end of u_map. Bus widths are those of the Partition

@@ -25,7 +25,7 @@ TARGETS = {
         "least_width_to_height": 2.0,
         "max_layer": "M6",
         "max_supply_layer": "M6",
-        "sides": [("b0_", "W"), ("b1_", "S"), ("b2_", "S"), ("b3_", "E"), ("bank_", "S"), ("xb_", "S"),
+        "sides": [("b0_", "W"), ("b1_", "S"), ("b2_", "S"), ("b3_", "E"), ("bank_", "N"), ("xb_", "N"),
                   ("cfg_", "N"), ("fab_", "N"), ("clk", "S"), ("rst_n", "S"), ("scan_", "S"),
                   ("test_mode", "S")],
         "chains": {"clk": 2},

@@ -65,25 +65,30 @@ proc edge_span {ports edge from} {
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $from $to]
   return $to
 }
+# The broadcasts to all four banks and the crossbar handshake follow them. At the south edge's middle,
+# in the top's channel where no row stands, their first buffers could stand no nearer than u_map's
+# ends or the rows above it, and the broadcasts missed setup by up to 434 ps at the top's placement
+# (runs/16); from the north edge their buffers stand beside the pins and drive u_bank1 and u_bank2
+# over u_map on M7 and u_bank0 and u_bank3 along the band.
 set middle [expr {$die_width / 2}]
-set north [concat [get_ports cfg_*] [get_ports fab_*]]
-set next [expr {$middle - ([llength $north] / 24.3 * 1.1 + 1.0) / 2}]
+set broadcast [concat [get_ports bank_*] [get_ports xb_*]]
+set north [concat [get_ports cfg_*] [get_ports fab_*] $broadcast]
+set next [expr {$middle - ([llength $north] / 24.3 * 1.1 + 1.5) / 2}]
 set next [edge_span [get_ports cfg_*] top $next]
-edge_span [get_ports fab_*] top $next
+set next [edge_span [get_ports fab_*] top $next]
+edge_span $broadcast top $next
 
 # CLOCK, RESET AND SCAN
 edge_span [get_ports {clk rst_n scan_en test_mode scan_in* scan_out*}] bottom [expr {$west_macro + 2.0}]
 
 # BANKS 1 AND 2
 # Banks 1 and 2 rise straight into the south edge, where their ports stand above the two banks' north
-# clusters, either side of the centre line, with the broadcasts to all banks and the crossbar handshake
-# between them. The map unit is centred on the line between the two banks, which stand 11.88 um apart.
+# clusters, either side of the centre line. The map unit is centred on the line between the two banks,
+# which stand 11.88 um apart.
 set_io_pin_constraint -pin_names [get_ports b1_*] \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - 76.0}] [expr {$middle - 6.0}]]
 set_io_pin_constraint -pin_names [get_ports b2_*] \
   -region [format "bottom:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$middle + 76.0}]]
-set_io_pin_constraint -pin_names [concat [get_ports bank_*] [get_ports xb_*]] \
-  -region [format "bottom:%.3f-%.3f" [expr {$middle - 5.5}] [expr {$middle + 5.5}]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 0.5
 

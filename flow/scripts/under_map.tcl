@@ -6,8 +6,9 @@
 # u_map and at its end (runs/15). u_map blocks M1 to M6 only, so a wire can drop over it on M7.
 #
 # Before global placement this script
-# - keeps every net whose pins are all partition pins free of the top's buffers (dont_touch): such a
-#   net runs across the 11.88 um channel, and a buffer could only stand 70 um away;
+# - keeps a net whose pins are all partition pins within 20 um of u_map's ends free of the top's
+#   buffers (dont_touch): such a net runs across the 11.88 um channel, and a buffer could only stand
+#   70 um away;
 # - places the top's cells on the pins under u_map in the rows just above u_map, each over its pin in
 #   the order of the pins, and holds them there while global placement puts their logic round them;
 # - keeps a net from one such cell to one such pin free of buffers, so that it drops straight over
@@ -32,6 +33,7 @@ proc under_map_setup {} {
     error "under_map: expected u_map and four banks, found '$map' and [llength $banks]"
   }
   set map_box [$map getBBox]
+  set reach [expr {20 * $dbu}]
 
   # The pins under u_map: bank pins on the bank's north edge within u_map's width.
   set pins {}
@@ -69,7 +71,16 @@ proc under_map_setup {} {
     }
     set ports [llength [$net getBTerms]]
     if {[llength $cells] == 0 && $ports == 0} {
-      if {![$net isDoNotTouch]} {
+      # A net that reaches a bank beyond u_map's ends, such as a broadcast to all four banks, is left
+      # to repair.
+      set near 1
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] ok px py
+        if {!$ok || $px < [$map_box xMin] - $reach || $px > [$map_box xMax] + $reach} {
+          set near 0
+        }
+      }
+      if {$near && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         incr partition_nets
       }
