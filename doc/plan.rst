@@ -691,7 +691,17 @@ bank row, near the 12 um limit, so that the channel below it carries 19% more.
 
 The bank row needs 4 x 180.58 + 3 x 11.86 = 757.87 um. u_bank3 stands 10.80 um from the east edge,
 and the west strip takes the rest, 478.32 um. It holds the control registers, the reset registers and
-the clock, reset, control and scan pins. Its width is set by the outline's ratio, not by its logic.
+the control clock, reset, control and scan pins. Its width is set by the outline's ratio, not by its
+logic.
+
+clk enters at the middle of the south edge, between the pins of cores 1 and 2. From there every sink
+of its tree lies within about 650 um: the crossbar's and cores' registers beside it, the four banks'
+clock pins, and, up the channel between u_bank1 and u_bank2, u_map and the north strip's logic. With
+clk on the west edge, the tree had to reach u_bank3's clock pin on its mirrored east side, 1,240 um
+away; the registers balanced to it sat 1,240 ps after the port at SS, and the 5% derates, early on one
+side of a port path and late on the other, cost each port path about 124 ps against the mean arrival.
+At the middle of the south edge the registers sit about 1,050 ps after the port, and hold before
+repair at the tree's stage went from -599 to -172 ps (runs/16).
 
 .. list-table:: Placement at the top (um, lower-left corner of each outline, from the placed DEF)
    :header-rows: 1

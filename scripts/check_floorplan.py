@@ -37,7 +37,7 @@ TARGETS = {
         "power_only_layers": ["M8", "M9"],
         "channel": 12.0,
         "east_margin": 10.80,
-        "sides": [("core", "S"), ("l2_", "N"), ("dma_", "N"), ("csr_", "W"), ("clk", "W"),
+        "sides": [("core", "S"), ("l2_", "N"), ("dma_", "N"), ("csr_", "W"), ("clk", "S"),
                   ("ctrl_clk", "W"), ("rst_n", "W"), ("ctrl_rst_n", "W"), ("scan_", "W"),
                   ("test_mode", "W")],
         "chains": {"clk": 3, "ctrl_clk": 1},

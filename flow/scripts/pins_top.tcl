@@ -22,13 +22,29 @@ set total 0.0
 for {set core 0} {$core < 4} {incr core} {
   set total [expr {$total + [span_of [get_ports core${core}_*]]}]
 }
-set left [expr {$centre - $total / 2}]
+# clk enters between cores 1 and 2, on the centre line (CLOCK PORT below).
+set clock_gap 1.0
+set left [expr {$centre - ($total + $clock_gap) / 2}]
 for {set core 0} {$core < 4} {incr core} {
   set span [span_of [get_ports core${core}_*]]
   set_io_pin_constraint -pin_names [get_ports core${core}_*] \
     -region [format "bottom:%.3f-%.3f" $left [expr {$left + $span}]]
   set left [expr {$left + $span}]
+  if {$core == 1} {
+    set clock_left $left
+    set left [expr {$left + $clock_gap}]
+  }
 }
+
+# CLOCK PORT
+# clk enters at the middle of the south edge, between the core port groups. Every sink of its tree
+# then lies within about 650 um: the crossbar's and cores' registers beside it, u_bank1 and u_bank2
+# and, up the channel between them, u_map and the north strip's logic. From the west edge, the tree
+# reached u_bank3's clock pin, 1,240 um away on its mirrored east side, and the registers balanced to
+# it sat 1,240 ps from the port, so that 5% derates on either side cost each port path about 124 ps
+# against the mean arrival (runs/16).
+set_io_pin_constraint -pin_names [get_ports clk] \
+  -region [format "bottom:%.3f-%.3f" $clock_left [expr {$clock_left + $clock_gap}]]
 
 # FABRIC PORTS
 # The L2 router's and the DMA port's pins stand on the north edge above u_map, with their logic in the
@@ -37,19 +53,55 @@ for {set core 0} {$core < 4} {incr core} {
 # band to either side. Beside u_map, with the buses to every bank on one side, the channel below u_map
 # overflowed thirty times over (runs/11).
 set map_box [[sta::sta_to_db_inst [lindex [get_cells -filter "ref_name == spm_map"] 0]] getBBox]
-set map_centre [expr {double([$map_box xMin] + [$map_box xMax]) / 2 / $dbu}]
-set fabric [concat [get_ports dma_*] [get_ports l2_*]]
-set left [expr {$map_centre - [span_of $fabric] / 2}]
+set map_left [expr {double([$map_box xMin]) / $dbu}]
+set map_right [expr {double([$map_box xMax]) / $dbu}]
+# The pins spread over u_map's width less 5 um at each end, one by one in the order of their names so
+# that each bus keeps its bits together, on M5 and M7 in turn. Packed into 104 um at the middle, they
+# drew the L2, snoop and DMA logic and its hold buffers into one place above u_map's middle, and
+# detailed routing left 71,000 of its 90,000 violations in the 100 um square there (runs/16).
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set fabric {}
 foreach prefix {dma_ l2_} {
-  set ports [get_ports ${prefix}*]
-  set right [expr {$left + [span_of $ports]}]
-  set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" $left $right]
-  set left $right
+  set names {}
+  foreach port [get_ports ${prefix}*] {
+    lappend names [get_full_name $port]
+  }
+  set fabric [concat $fabric [lsort -dictionary $names]]
+}
+set tracks {}
+foreach layer {M5 M7} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set xs {}
+  foreach x [$grid getGridX] {
+    lappend xs [expr {double($x) / $dbu}]
+  }
+  dict set tracks $layer $xs
+}
+proc nearest_track {xs x} {
+  set low 0
+  set high [expr {[llength $xs] - 1}]
+  while {$high - $low > 1} {
+    set mid [expr {($low + $high) / 2}]
+    if {[lindex $xs $mid] < $x} { set low $mid } else { set high $mid }
+  }
+  if {abs([lindex $xs $low] - $x) <= abs([lindex $xs $high] - $x)} {
+    return [lindex $xs $low]
+  }
+  return [lindex $xs $high]
+}
+set first [expr {$map_left + 5.0}]
+set pitch [expr {($map_right - $map_left - 10.0) / ([llength $fabric] - 1)}]
+set index 0
+foreach name $fabric {
+  set layer [expr {$index % 2 ? "M7" : "M5"}]
+  set x [nearest_track [dict get $tracks $layer] [expr {$first + $index * $pitch}]]
+  place_pin -pin_name $name -layer $layer -location [list $x $die_top] -force_to_die_boundary
+  incr index
 }
 
-# CONTROL, CLOCKS, RESETS AND SCAN
+# CONTROL, CONTROL CLOCK, RESETS AND SCAN
 set_io_pin_constraint -pin_names [concat [get_ports csr_*] \
-  [get_ports {clk ctrl_clk rst_n ctrl_rst_n scan_en test_mode scan_in* scan_out*}]] -region left:*
+  [get_ports {ctrl_clk rst_n ctrl_rst_n scan_en test_mode scan_in* scan_out*}]] -region left:*
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 
