@@ -7,9 +7,58 @@ proc span_of {ports} {
   return [expr {[llength $ports] / 18.2 * 1.1}]
 }
 
+# Places the named ports one by one, evenly from left to right on one edge, on M5 and M7 in turn, each
+# on its layer's nearest track (the fabric ports below).
+proc nearest_track {xs x} {
+  set low 0
+  set high [expr {[llength $xs] - 1}]
+  while {$high - $low > 1} {
+    set mid [expr {($low + $high) / 2}]
+    if {[lindex $xs $mid] < $x} { set low $mid } else { set high $mid }
+  }
+  if {abs([lindex $xs $low] - $x) <= abs([lindex $xs $high] - $x)} {
+    return [lindex $xs $low]
+  }
+  return [lindex $xs $high]
+}
+proc spread_pins {names left right edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set y [expr {double($edge eq "top" ? [$die yMax] : [$die yMin]) / $dbu}]
+  set tracks {}
+  foreach layer {M5 M7} {
+    set xs {}
+    foreach x [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX] {
+      lappend xs [expr {double($x) / $dbu}]
+    }
+    dict set tracks $layer $xs
+  }
+  set pitch [expr {($right - $left) / max(1, [llength $names] - 1)}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "M7" : "M5"}]
+    set x [nearest_track [dict get $tracks $layer] [expr {$left + $index * $pitch}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+proc names_of {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+proc fabric_names {} {
+  return [concat [names_of dma_*] [names_of l2_*]]
+}
+
 # CORE PORTS
 # The four cores line up on the south edge in core order, packed around the centre line under the
-# crossbar, so that requests and responses cross as little of the south strip as they can.
+# crossbar, so that requests and responses cross as little of the south strip as they can. Spread
+# one by one over twice that edge, they drew the crossbar's wires along the edge: a global route of the
+# placed top without repair overflowed by 1,079 tracks there, against none (runs/16).
 set banks [get_cells -filter "ref_name == spm_bank"]
 set bank_edges {}
 foreach bank $banks {
@@ -59,45 +108,7 @@ set map_right [expr {double([$map_box xMax]) / $dbu}]
 # that each bus keeps its bits together, on M5 and M7 in turn. Packed into 104 um at the middle, they
 # drew the L2, snoop and DMA logic and its hold buffers into one place above u_map's middle, and
 # detailed routing left 71,000 of its 90,000 violations in the 100 um square there (runs/16).
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set fabric {}
-foreach prefix {dma_ l2_} {
-  set names {}
-  foreach port [get_ports ${prefix}*] {
-    lappend names [get_full_name $port]
-  }
-  set fabric [concat $fabric [lsort -dictionary $names]]
-}
-set tracks {}
-foreach layer {M5 M7} {
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set xs {}
-  foreach x [$grid getGridX] {
-    lappend xs [expr {double($x) / $dbu}]
-  }
-  dict set tracks $layer $xs
-}
-proc nearest_track {xs x} {
-  set low 0
-  set high [expr {[llength $xs] - 1}]
-  while {$high - $low > 1} {
-    set mid [expr {($low + $high) / 2}]
-    if {[lindex $xs $mid] < $x} { set low $mid } else { set high $mid }
-  }
-  if {abs([lindex $xs $low] - $x) <= abs([lindex $xs $high] - $x)} {
-    return [lindex $xs $low]
-  }
-  return [lindex $xs $high]
-}
-set first [expr {$map_left + 5.0}]
-set pitch [expr {($map_right - $map_left - 10.0) / ([llength $fabric] - 1)}]
-set index 0
-foreach name $fabric {
-  set layer [expr {$index % 2 ? "M7" : "M5"}]
-  set x [nearest_track [dict get $tracks $layer] [expr {$first + $index * $pitch}]]
-  place_pin -pin_name $name -layer $layer -location [list $x $die_top] -force_to_die_boundary
-  incr index
-}
+spread_pins [fabric_names] [expr {$map_left + 5.0}] [expr {$map_right - 5.0}] top
 
 # CONTROL, CONTROL CLOCK, RESETS AND SCAN
 set_io_pin_constraint -pin_names [concat [get_ports csr_*] \
