@@ -226,3 +226,43 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - not routed
      -
      - 15
+   * - A: cells on the pins under u_map held above u_map
+     - spm_top
+     - placement and a global route without repair
+     - -362
+     - -22.4
+     -
+     - 283 tracks
+     - not routed
+     -
+     - 16
+   * - B: broadcasts from u_map's north edge
+     - spm_top
+     - detailed routing, stopped by the router
+     - -702 (global route, after repair)
+     -
+     - -144 (global route)
+     - 11,348 tracks before repair
+     - 90,499
+     -
+     - 16
+   * - D: clk at the middle of the south edge, L2 and DMA pins spread
+     - spm_top
+     - detailed routing, stopped at 38 minutes
+     - -432 (global route, after repair)
+     -
+     - -80 (global route)
+     - 2,968 tracks before repair, 5,106 after
+     - 2,233
+     -
+     - 16
+   * - C and E: clock port trial; core ports spread
+     - spm_top
+     - clock tree (C); placement (E)
+     - -72 (C, after the tree); -400 (E, placed)
+     - -6.0 (C, placed), -10.5 (E, placed)
+     - -20 (C)
+     - 1,287 tracks without repair (E)
+     - not routed
+     -
+     - 16

@@ -4,15 +4,15 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top after global routing](doc/images/spm_top.png)
 
-**Status: not signed off.** `spm_bank` and `spm_map` are synthesized, placed, clock-tree built, routed with no violation and streamed to GDS at full size with all their macros, and each has been through a whole sign-off run: `spm_map` passes every check but one (slew on its scan-enable tree); `spm_bank` misses setup at the slow corner by 88.8 ps and has the same slew miss. `spm_top` is placed, clock-tree built, globally and detail-routed on the partitions' routed views and streamed to GDS; its detailed routing, stopped after ten iterations, leaves violations, and its timing misses (runs/13). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
+**Status: not signed off.** `spm_bank` and `spm_map` are synthesized, placed, clock-tree built, routed with no violation and streamed to GDS at full size with all their macros, and each has been through a whole sign-off run: `spm_map` passes every check but one (slew on 23 pins of its scan-enable tree, map_whole5); `spm_bank` misses setup at the slow corner by 88.8 ps and has a slew miss on the same tree. `spm_top` is placed, clock-tree built and globally routed on the partitions' routed views and streamed to GDS without signal wires: the flow leaves its detailed routing out, since a routed trial came down to 2,233 violations and no lower (runs/16), and its timing misses after the clock tree. The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: +25.5 ps, met at every corner and mode in sign-off; spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (not detail-routed), -316 ps on global-route wires at the flow's final report | doc/signoff.rst (map_whole4, bank_whole3); runs/13 |
-| Hold at FF and SS | slack at least 0 | spm_map: +4.6 ps; spm_bank: met at every corner and mode; spm_top: -162 ps on global-route wires at the flow's final report | doc/signoff.rst; runs/13 |
-| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top -594 ps with ideal clocks, on the partitions' views whose outputs carry their own trees | runs/10, runs/13 |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner and mode in sign-off (map_whole5); spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (not routed in detail); on global-route wires after repair -432 ps at crossings into ctrl_clk, and -121 ps at the core ports after the tree | doc/signoff.rst (map_whole5, bank_whole3); runs/16 run D |
+| Hold at FF and SS | slack at least 0 | spm_map: met (map_whole5); spm_bank: met at every corner and mode; spm_top: -80 ps on global-route wires after repair, with 52,249 hold buffers | doc/signoff.rst; runs/16 run D |
+| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top -391 ps (TNS -8.2 ns) with ideal clocks, from -1,608 ps once the cells on the pins under u_map stand above it | runs/10, runs/16 run D |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
@@ -25,7 +25,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4 |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 5,755 tracks of overflow (534,102 before the new floorplan); detailed routing left out after a trial took it to about 13,000 violations in 47 minutes | runs/10, runs/13 |
+| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 5,106 tracks of overflow after repair (2,968 before); detailed routing, left out of the flow, came down to 2,233 violations in a routed trial | runs/10, runs/16 run D |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.58%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/13) equal to its RTL | doc/signoff.rst; `make spm_top-equiv` |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
@@ -47,6 +47,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 |---|---|
 | `make all` | every level through routing and GDS, then the floorplan and SLVT checks |
 | `make spm_bank-route` (and `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-final`, `-views`, `-check`, `-equiv`, `-scan`) | one level, one stage |
+| `make spm_top-final SKIP_DETAILED_ROUTE=0` | the top with detailed routing, which its settings leave out until it closes |
 | `make scan`, `make four-state` | scan shift simulation of every chain; four-state reset check of the top |
 | `make flat-timing`, `make clock-tree`, `make outline` | timing across the levels against the partitions' budgets; clock latency and skew; die, core and utilization |
 | `make images` | layout and congestion pictures into doc/images |
