@@ -10,30 +10,30 @@ of signoff/pending had nothing left to hold is not listed; those rows were remov
 spm_map
 -------
 
-Run ``build/signoff/map_whole4``, started 02:49 UTC on the routed map with its pins by direction
-(runs/13), 37,863 cells at synthesis, recorded in runs/signoff.csv.
+Run ``build/signoff/map_whole5``, started 18:45 UTC with patience 3 on the routed map whose broadcasts
+to all banks leave by its north edge (runs/16), 37,863 cells at synthesis, recorded in
+runs/signoff.csv. It ran 10,296 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Verdict
-   * - lock, design, size, structure, crossings, lvs, placement, equiv, grid, rtl, parasitics, slack,
-       corners, power, routing, bench, ir, coverage, macros, drc, gatesim, mutants, exceptions,
-       constrained, clocks, sdc
+   * - lock, design, size, structure, placement, crossings, lvs, equiv, grid, macros, bench, coverage,
+       power, routing, ir, parasitics, slack, corners, rtl, gatesim, drc, mutants, exceptions, clocks,
+       constrained, sdc
      - pass (antenna: the kit has no antenna rules). The constraints audit ended within its time-out
        with patience 3.
    * - electrical
-     - open: slew on the scan_en tree up to 0.273 ns against 0.16 at SS, 746 pins (the inputs of the
-       tree's own buffers and SE pins of flops), 92 at TT and 1 at FF, in func and shift
+     - open: slew on the scan_en tree up to 0.182 ns against 0.16 at SS, 23 SE pins of clock gates
+       (worst clockgate$_267/SE), in func and shift
    * - record
-     - the rows of sdc, exceptions, clocks, constrained and record in signoff/pending held nothing and
-       were removed after the run
+     - 17 figures written to runs/signoff.csv
 
-Figures of the run: worst setup slack +25.5 ps (func, SS), worst hold slack +4.6 ps (func, SS); clock
-latency 255 ps and skew 35 ps at SS; static IR drop 0.58% (4.1 mV) against the partition's 1.0%; power
-25.5 mW, of which 14.9 mW in the two macros (estimates, from the macros' stated power); die 299.16 x
-61.56 um; wire 496 mm; 0 DRC violations.
+Figures of the run: worst setup slack +33.7 ps, worst hold slack +7.6 ps; static IR drop 0.39% on
+VDD against the partition's 1.0%; power 25.8 mW (estimate, from the macros' stated power); wire
+521 mm; 0 DRC violations. The map's earlier run, map_whole4 (pins of the broadcasts on the south
+edge), read +25.5 ps and +4.6 ps and 746 pins over the slew limit.
 
 spm_bank
 --------

@@ -23,11 +23,11 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
 | SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells, spm_top 0.8% of placed cells | `scripts/vt_share.py` on the final or placed DEF |
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
-| Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4 |
+| Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
 | Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 5,106 tracks of overflow after repair (2,968 before); detailed routing, left out of the flow, came down to 2,233 violations in a routed trial | runs/10, runs/16 run D |
-| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.58%, spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/13) equal to its RTL | doc/signoff.rst; `make spm_top-equiv` |
+| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole5), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
+| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/13) equal to its RTL; the top of runs/16 not yet compared | doc/signoff.rst; `make spm_top-equiv` |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
 | Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the last netlists | `make scan`, `make spm_top-scan` (runs/13 top) |
