@@ -156,7 +156,9 @@ Clocks and modes
 - A crossing between the two clocks is therefore a single-cycle path of 814 ps (the nearest pair of
   edges), with hold checked on the shared edge. There is no synchronizer in the design.
 - The ctrl_clk tree is balanced to the clk tree at the crossing registers, so a crossing sees the
-  same skew as a path inside clk.
+  same skew as a path inside clk. The tree builder builds each clock alone; at the top, buffers are
+  then put in series at ctrl_clk's root until the mean arrival at its registers is within half a
+  buffer's delay of clk's (flow/scripts/balance_clocks.tcl, runs/16).
 - The clk domain knows which of its edges is also a ctrl_clk edge from a ctrl_clk toggle flop that
   it samples. A clk event meant for the control domain is held until a ctrl_clk edge, and a control
   strobe acts exactly once in clk.

@@ -52,6 +52,24 @@ laypnr session), as in runs/15.
        ctrl_clk), hold -80 ps after 18,489 more hold buffers
      - 107,794 violations after the first iteration, 2,233 after 38 min, no lower over its last
        seven iterations (2,233 to 2,511); stopped there
+   * - F
+     - as D (identical placement, tree and global route), detailed routing held to 14 iterations
+     - -391, -8.2
+     -
+     - as D
+     - as D
+     - 2,184 violations after the 13th iteration, 3,389 after the 14th (37 min); the flow's check
+       then found unrouted nets and wrote no routed database. 2,707 of the violations lie within
+       60 um of the south edge at x 800 to 900 um, and 667 above u_map's middle
+   * - G (the flow's settings as committed)
+     - as D, with ctrl_clk balanced to clk before the repair after the tree; detailed routing left out
+     - -391, -8.2
+     -
+     - ctrl_clk's registers from 710 to 1,119 ps against clk's 1,123 ps (16 buffers at its root);
+       after repair setup -90 ps, hold -17 ps, 33,079 hold buffers
+     - 6,908 tracks after repair, 24,566 more hold buffers; the final report on global-route wires
+       reads setup -446 ps and hold -156 ps, the worst at the core ports
+     - left out
    * - E (trial)
      - as D, with the core ports spread one by one over twice their edge
      - -400, -10.5
@@ -97,4 +115,10 @@ What follows
 - Detailed routing of the top stays out of the flow and CI (SKIP_DETAILED_ROUTE) until it closes.
 - The port paths need a shorter clk tree: a trunk of the project's own from the port to the
   partitions' clock pins, so that the derates cost less and the hold repair inserts fewer buffers.
-- ctrl_clk's tree is to be delayed to clk's mean register arrival at the crossing registers.
+- ctrl_clk's tree is now delayed to clk's mean register arrival (flow/scripts/balance_clocks.tcl,
+  run before the repair after the tree). On trial C's placement it put 5 buffers at ctrl_clk's root
+  and took its registers from 925 to 1,053 ps against clk's 1,050 ps; after the repair, setup read
+  -60 ps and hold -27 ps (26,935 hold buffers), against -72 ps and -20 ps without it. In run G it
+  took ctrl_clk's registers from 710 to 1,119 ps with 16 buffers, and the crossings into the control
+  registers left the worst paths; the core ports remain the worst, at -266 ps setup and -127 ps hold on
+  placement wires after the final stage.

@@ -266,3 +266,23 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - not routed
      -
      - 16
+   * - F: run D with detailed routing held to 14 iterations
+     - spm_top
+     - detailed routing, 14 iterations; unrouted nets left
+     - -432 (global route, after repair)
+     -
+     - -80 (global route)
+     - 5,106 tracks after repair
+     - 3,389
+     -
+     - 16
+   * - G: ctrl_clk balanced to clk; the committed settings
+     - spm_top
+     - final, without detailed routing
+     - -446 (final report, global-route wires)
+     -
+     - -156 (final report)
+     - 6,908 tracks after repair
+     - not routed
+     -
+     - 16

@@ -62,6 +62,13 @@ export SCAN_CHAINS = clk:3 ctrl_clk:1
 # Names of synchronizer first stages, on which no chain may end.
 export SCAN_SYNCHRONIZER_PATTERN = *sync*
 
+# CLOCK TREE
+# ctrl_clk's tree is balanced to clk's at the registers before the repair after the tree
+# (flow/scripts/balance_clocks.tcl): built alone, it reached its registers 370 ps before clk's, and the
+# crossings into the control registers missed setup by 432 ps (runs/16). The hook that does it is set
+# after the shared settings, below.
+export CLOCK_BALANCE = ctrl_clk:clk
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -83,3 +90,6 @@ export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(p
 export FAST_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_fast.lib)
 export TYPICAL_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_typical.lib)
 include $(PROJECT_ROOT)/flow/common.mk
+
+# The top's repair after the tree first balances its clocks (CLOCK TREE above).
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post_top.tcl

@@ -10,8 +10,8 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner and mode in sign-off (map_whole5); spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (not routed in detail); on global-route wires after repair -432 ps at crossings into ctrl_clk, and -121 ps at the core ports after the tree | doc/signoff.rst (map_whole5, bank_whole3); runs/16 run D |
-| Hold at FF and SS | slack at least 0 | spm_map: met (map_whole5); spm_bank: met at every corner and mode; spm_top: -80 ps on global-route wires after repair, with 52,249 hold buffers | doc/signoff.rst; runs/16 run D |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner and mode in sign-off (map_whole5); spm_bank: -88.8 ps at SS in func (360 endpoints, TNS -9.6 ns), every other corner and mode met; spm_top: not judged on wires (not routed in detail); -446 ps at the flow's final report on global-route wires, worst at the core ports | doc/signoff.rst (map_whole5, bank_whole3); runs/16 run G |
+| Hold at FF and SS | slack at least 0 | spm_map: met (map_whole5); spm_bank: met at every corner and mode; spm_top: -156 ps at the flow's final report on global-route wires, with 57,645 hold buffers | doc/signoff.rst; runs/16 run G |
 | Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top -391 ps (TNS -8.2 ns) with ideal clocks, from -1,608 ps once the cells on the pins under u_map stand above it | runs/10, runs/16 run D |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
@@ -25,7 +25,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 5,106 tracks of overflow after repair (2,968 before); detailed routing, left out of the flow, came down to 2,233 violations in a routed trial | runs/10, runs/16 run D |
+| Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 6,908 tracks of overflow after repair (run G); detailed routing, left out of the flow, came down to 2,233 violations in a routed trial (run D) and ended at 3,389 with unrouted nets when held to 14 iterations (run F) | runs/10, runs/16 run D |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole5), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/13) equal to its RTL; the top of runs/16 not yet compared | doc/signoff.rst; `make spm_top-equiv` |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
