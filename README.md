@@ -27,10 +27,10 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
 | Routing | no violation | spm_bank and spm_map: 0 after detailed routing, and sign-off's routing check passes on both; spm_top: global route keeps 6,908 tracks of overflow after repair (run G); detailed routing, left out of the flow, came down to 2,233 violations in a routed trial (run D) and ended at 3,389 with unrouted nets when held to 14 iterations (run F) | runs/10, runs/16 run D |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole5), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/13) equal to its RTL; the top of runs/16 not yet compared | doc/signoff.rst; `make spm_top-equiv` |
+| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's last netlist (global route, runs/16 run G) equal to its RTL | doc/signoff.rst; `make spm_top-equiv` |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
-| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the last netlists | `make scan`, `make spm_top-scan` (runs/13 top) |
+| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the last netlists | `make scan`, `make spm_top-scan` (runs/16 run G top) |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
