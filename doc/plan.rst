@@ -167,8 +167,18 @@ Clocks and modes
   registers on port paths within 30 ps of the mean clock arrival. SRAM clock pins are on the
   register tree.
 - Port budgets count from the mean clock arrival at the registers. At the top, each partition's clk
-  pin is a sink whose insertion delay is the partition's own, so that registers at both levels see
-  the same mean arrival. The budgets below assume it.
+  pin is fed so that the partition's registers, its own insertion delay (the midpoint of its view's
+  min_clock_tree_path and max_clock_tree_path) after the pin, see the same mean arrival as the top's
+  registers. The budgets below assume it.
+- clk's tree at the top hangs from a trunk of the project's own (flow/scripts/clock_trunk.tcl, runs/17):
+  a root for the top's registers in the south strip and one in the north strip, fed from the port by
+  chains of BUFx12 at most 150 um apart, and a chain from the port to each partition's clock pin. A
+  chain follows the shortest way through rows and may cross a channel that has none in a straight
+  line of up to 300 um. The tree builder builds below the two roots and balances them through their
+  chains; the partitions' chains and the two groups are then brought to the latest of them by
+  buffers at the heads of the earlier chains. Left to itself the builder rooted clk's tree near the
+  middle of its sinks, in the west strip 400 um from the port, and the top's registers came at about
+  1,075 ps, each port path losing about a tenth of that to the derates on its two sides.
 
 .. list-table:: Modes
    :header-rows: 1

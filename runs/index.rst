@@ -286,3 +286,13 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - not routed
      -
      - 16
+   * - H: clk's trunk of the project's own (two register roots, chains to the partitions' pins)
+     - spm_top
+     - final, routed in detail
+     - -86.7 (final report, extracted)
+     -
+     - -101.3 (final report)
+     - 1,200 tracks after repair
+     - 0
+     -
+     - 17

@@ -63,6 +63,22 @@ export SCAN_CHAINS = clk:3 ctrl_clk:1
 export SCAN_SYNCHRONIZER_PATTERN = *sync*
 
 # CLOCK TREE
+# clk's tree hangs from a trunk of the project's own (flow/scripts/clock_trunk.tcl): a root in the south
+# strip and one in the north strip, fed from the port by chains of BUFx12 at most 150 um apart, which
+# may cross a channel without rows of up to 300 um, and a chain to each partition's clock pin ending
+# within 200 um of it. Left to itself the tree builder rooted clk's tree in the west strip, 400 um from
+# the port, and its registers came at about 1,075 ps (runs/17).
+export CLOCK_TRUNK_CLOCK = clk
+export CLOCK_TRUNK_PIN = clk
+export CLOCK_TRUNK_GRID = 10
+export CLOCK_TRUNK_STEP = 150
+export CLOCK_TRUNK_BRIDGE = 300
+export CLOCK_TRUNK_REACH = 200
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_PAD = BUFx4_ASAP7_75t_L
+# The trunk pads every tree to the latest, so no tree is delayed further for the hold of paths into
+# another (the builder delayed clk's by up to 119 ps for that).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_tree_balance -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # ctrl_clk's tree is balanced to clk's at the registers before the repair after the tree
 # (flow/scripts/balance_clocks.tcl): built alone, it reached its registers 370 ps before clk's, and the
 # crossings into the control registers missed setup by 432 ps (runs/16). The hook that does it is set
@@ -77,13 +93,10 @@ export MAX_ROUTING_LAYER = M7
 # tracks, against 4,481 before (runs/16). The reserve is the bank's.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTING_LAYER_RESERVE = 0.15
-# After the tree and the hold repair at the port registers, detailed routing of the top came down to
-# about 2,200 violations in 40 minutes and no further, most of them within 40 um of the south edge by
-# the ports of cores 1 and 2, and the final report's extraction refuses a layout with shorts (runs/16).
-# Until the route closes, the flow and CI leave detailed routing out, so that they end in their time;
-# 'make spm_top-final SKIP_DETAILED_ROUTE=0' routes the top in detail.
-export SKIP_DETAILED_ROUTE = 1
-export ROUTE_FURTHER_CALLS = 0
+# With clk's trunk (CLOCK TREE above) the hold repair put in 25,526 buffers against 57,645, global
+# routing after repair overflowed by 1,200 tracks against 6,908, and detailed routing ended with no
+# violation in 8 minutes (runs/17). The shared settings make up to three more calls while violations
+# are left.
 
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
@@ -91,5 +104,6 @@ export FAST_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(p
 export TYPICAL_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_typical.lib)
 include $(PROJECT_ROOT)/flow/common.mk
 
-# The top's repair after the tree first balances its clocks (CLOCK TREE above).
+# The top's hooks around the tree build the trunk and balance its clocks (CLOCK TREE above).
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_pre_top.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_post_top.tcl

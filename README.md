@@ -47,7 +47,6 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 |---|---|
 | `make all` | every level through routing and GDS, then the floorplan and SLVT checks |
 | `make spm_bank-route` (and `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-final`, `-views`, `-check`, `-equiv`, `-scan`) | one level, one stage |
-| `make spm_top-final SKIP_DETAILED_ROUTE=0` | the top with detailed routing, which its settings leave out until it closes |
 | `make scan`, `make four-state` | scan shift simulation of every chain; four-state reset check of the top |
 | `make flat-timing`, `make clock-tree`, `make outline` | timing across the levels against the partitions' budgets; clock latency and skew; die, core and utilization |
 | `make images` | layout and congestion pictures into doc/images |
