@@ -79,6 +79,52 @@ Hold from u_bank1's and u_bank2's fb_rsp outputs into u_lookup.per_bank_answer m
 133.8 ps. The repair at global route added no hold buffer: each would have cost setup on the same
 ends.
 
+Trials I to K
+-------------
+
+Three trials on run H's flow, each from placement in a build folder of its own with 5 or 6 threads,
+while run H's sign-off ran. None was kept: the flow stays as in run H, whose sign-off run is the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against run H
+     - Placed WNS (ps)
+     - After the tree and its repair
+     - Global route after repair
+     - Detailed routing; final report (extracted)
+   * - I
+     - the registers behind the core, L2 and DMA ports (inputs and outputs, 8,914 registers) held in
+       the 20 um of rows by their pins during global placement; the drivers of the nets that drop
+       over u_map sized from INVxp33 to INVx4 (1,152); the kit's HB delay cells allowed in the hold
+       repair after the tree
+     - -487
+     - setup -106.6 ps, hold +0.6 ps with 13,019 hold cells
+     - 8,544 tracks of overflow
+     - 88,057 violations after the first iteration, 19,814 in the third; stopped
+   * - J
+     - as I, with the core ports' input registers alone held (4,784)
+     - -1,107
+     - setup -99.4 ps, hold -7.8 ps with 11,727 hold cells
+     - 306 tracks; 26,762 more hold cells
+     - 0 violations; setup -138.1 ps, hold -24.4 ps
+   * - K
+     - as I, with no register held (drivers over u_map sized, delay cells allowed)
+     - -276
+     - setup -81.6 ps, hold -10.6 ps with 12,500 hold cells
+     - 1,708 tracks; 7,730 more hold cells
+     - 0 violations; setup -61.3 ps, hold -150.6 ps
+
+Holding the port registers by their pins took the core ports out of the worst setup paths, but the
+L2 and DMA registers spread along 290 um of pins stretched the enables of their valids and readies
+(dma_rready into u_dma.r_data_q and its clock gates, -111 to -116 ps in J), and hold at the core ports
+stayed short by 40 to 51 ps on about 4,000 ends after global routing. Each port path at the slow
+corner needs a least delay of about 98 ps for hold and at most about 160 ps for setup (5% derates on a
+latency of about 740 ps on both its sides), so the window is narrow wherever a register's distance from
+its pin varies. Sizing the drivers over u_map is the cure for the worst slews of run H's sign-off
+(INVxp33 at 0.89 ns), and is to be taken up with the next layout of the top.
+
 What follows
 ------------
 
