@@ -95,10 +95,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export ROUTING_LAYER_RESERVE = 0.15
 # With clk's trunk (CLOCK TREE above) the hold repair put in 25,526 buffers against 57,645, global
 # routing after repair overflowed by 1,200 tracks against 6,908, and detailed routing ended with no
-# violation in 8 minutes (runs/17). On the bank of runs/19 the same flow's router still left about
-# 1,000 violations after 30 minutes; one call of the router is made, so that the flow ends in its time,
-# and what it leaves is counted against the pending list.
-export ROUTE_FURTHER_CALLS = 0
+# violation in 8 minutes (runs/17). The shared settings make up to three more calls while violations
+# are left.
 
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
