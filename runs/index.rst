@@ -296,3 +296,23 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      -
      - 17
+   * - bank, enables from registers
+     - spm_bank, LB 16
+     - routed, 0 violations; not kept
+     - -146 (placed), 0 (tree), -20 (global route)
+     - -7.2, 0, -
+     - +7.6 ps (sign-off)
+     - 609 tracks
+     - 0
+     - 16,543
+     - 19
+   * - bank, enables from registers and the scan enable repair
+     - spm_bank, LB 16
+     - routed, 0 violations; not kept
+     - -146 (placed), 0 (tree), -18 (global route); +0.5 in sign-off
+     - -7.2, 0, -
+     - +8.3 ps (sign-off)
+     - 712 tracks
+     - 0
+     - 16,551
+     - 19
