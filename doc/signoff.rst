@@ -68,13 +68,32 @@ Static IR drop 0.45% on VDD (3.1 mV) and 0.49% on VSS (3.5 mV), against the part
 spm_top
 -------
 
-Run ``build/signoff/top_whole3``, started 06:42 UTC with patience 3 on the top of runs/13 (run H: global
-route with 5,755 tracks of overflow, no signal wires). When this was written it had passed lock, design,
-bench, size, structure, coverage, equiv, rtl and gatesim (the rows of rtl and gatesim in signoff/pending
-held nothing and were removed). The top is not detail-routed, so extraction finds no routed net, and the
-parasitics, slack, clocks, electrical, sdc, constrained and exceptions checks report that they cannot judge
-it; corners passed 5 of its 6 items. The rest had not been reached.
+Run ``build/signoff/top_whole_H``, started 00:47 UTC with patience 3 on the routed top of run H
+(runs/17), on the partitions of runs/10 and map_whole5. It was stopped after 2 h 05 min in drc, whose
+deck had finished 20 of its 1,375 windows at about three minutes each with 4 jobs; the groups it had
+reported by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+   * - lock, design, bench, size, structure, coverage, equiv, placement, rtl, gatesim, mutants
+     - pass (antenna: the kit has no antenna rules)
+   * - crossings, power
+     - pass but for their pending rows, which held nothing and were removed after the run
+   * - drc
+     - stopped: about 17 hours of deck at this rate (signoff/pending, a ``tool:`` row)
+
+The timing, layout and project groups that follow drc were run on the same layout with ``--only``
+(build/signoff/top_H_rest, started 02:48 UTC); its report is to be read into this section. An
+earlier run of the slack and electrical checks alone (build/signoff/top_H_slack) had timed func SS
+before it was stopped: setup -122.7 ps, worst at core3_req_wdata into u_core3.entry_q, and hold
+-75.1 ps at core2's ports; 4,299 slew items, the worst 0.89 ns at the bank pins under u_map, driven
+by INVxp33; the banks' clock pins fail the banks' own minimum period (881.5 ps, the bank's setup miss
+seen from the top). lvs ran 58 minutes at 20 GB without an end and was stopped.
 
 The top's earlier runs on the first floorplan: top_whole1 stopped when the machine ran out of memory (a
-process of 31 GB); top_whole2 passed lock, design, size, structure, placement and equiv, and single-check
-runs passed coverage (top_coverage) and mutants (top_mutants).
+process of 31 GB); top_whole2 passed lock, design, size, structure, placement and equiv. top_whole3
+(runs/13, not routed in detail) passed lock, design, bench, size, structure, coverage, equiv, rtl and
+gatesim.
