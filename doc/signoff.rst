@@ -85,12 +85,37 @@ reported by then:
    * - drc
      - stopped: about 17 hours of deck at this rate (signoff/pending, a ``tool:`` row)
 
-The timing, layout and project groups that follow drc were run on the same layout with ``--only``
-(build/signoff/top_H_rest, started 02:48 UTC); its report is to be read into this section. An
-earlier run of the slack and electrical checks alone (build/signoff/top_H_slack) had timed func SS
-before it was stopped: setup -122.7 ps, worst at core3_req_wdata into u_core3.entry_q, and hold
--75.1 ps at core2's ports; 4,299 slew items, the worst 0.89 ns at the bank pins under u_map, driven
-by INVxp33; the banks' clock pins fail the banks' own minimum period (881.5 ps, the bank's setup miss
+The timing, layout and project groups that follow drc were then run on the same layout with ``--only``
+(build/signoff/top_H_rest, started 02:48 UTC). It was stopped at 04:28 UTC, before its verdicts, having
+timed five of the six mode and corner sessions; with the func SS session of an earlier run of the slack
+and electrical checks alone (build/signoff/top_H_slack), the worst slacks in the reports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Slew items over their limit
+   * - func SS
+     - -122.7 (core3_req_wdata into u_core3.entry_q)
+     - -75.1 (core2's ports into u_core2.entry_q)
+     - 4,299
+   * - func TT
+     - -52.1
+     - -39.0
+     - 1,936
+   * - func FF
+     - -20.1
+     - -42.9 (dma_awvalid into u_dma)
+     - 1,575
+   * - shift SS, TT, FF
+     - met (+5,362, +5,806, +6,017)
+     - -75.1, -39.0, -42.9
+     - 4,299, 1,936, 1,575
+
+The worst slews, 0.89 ns at SS, are at the bank pins under u_map, driven by INVxp33 over nets kept free
+of buffers; the banks' clock pins fail the banks' own minimum period (881.5 ps, the bank's setup miss
 seen from the top). lvs ran 58 minutes at 20 GB without an end and was stopped.
 
 The top's earlier runs on the first floorplan: top_whole1 stopped when the machine ran out of memory (a
