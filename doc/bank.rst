@@ -68,7 +68,7 @@ Units
    * - ``spm_bank_command``
      - PROBE, INSTALL, RETIRE and PHASE, the clearing sweep and the phase-end sweep
 
-The wide registers (input slots, lookup entries, line buffers, response slots and the response output register) load on an enable, only when the entry is written, and synthesis turns each enable into clock gates of at most 32 registers. The fill beat register loads in every cycle. The first layout had one clock gate for each entry in the RTL: its tree stood up to 190 ps ahead of the registers, which took that time from enables that come from a port, and the gates that synthesis added behind it left the line buffers 130 ps later than the other registers (runs/10).
+The wide registers (input slots, lookup entries, line buffers, response slots and the response output register) load on an enable, and synthesis turns each enable into clock gates of at most 32 registers. No such enable comes from a port's valid. The input slot under the write pointer loads the ``xb_req`` ports in every cycle while it is free, and the free lookup entry that the next lookup takes loads the ``fb_lk`` ports in the same way, so ``xb_req_valid`` only moves the write pointer and ``fb_lk_valid`` only marks the entry used. The command fields load the ``mu_cmd`` ports in every idle cycle. A slot or entry that a pop has just freed is read by the access stage in the next cycle, and is written over at the end of that cycle at the soonest. The fill beat register loads in every cycle. The first layout had one clock gate for each entry in the RTL: its tree stood up to 190 ps ahead of the registers, which took that time from enables that come from a port, and the gates that synthesis added behind it left the line buffers 130 ps later than the other registers (runs/10).
 
 Pipeline
 --------

@@ -102,6 +102,7 @@ module spm_bank_command
   logic [1:0] free_way;
   logic finish;
   logic [1:0] finish_status;
+  logic waiting;
 
   // REVERSE TAG WAYS
   assign set = pa_page[7:2] ^ pa_page[13:8];
@@ -211,7 +212,11 @@ module spm_bank_command
 
   // COMMAND REGISTER
   // A command is registered on entry and starts in the next cycle. Its fields go straight into the
-  // command's own registers, which no step reads while the bank is idle.
+  // command's own registers, which no step reads while the bank is idle. They load the ports in every
+  // idle cycle, so mu_cmd_valid sets request_valid alone and opens no clock gate. The map unit sends a
+  // command only while the bank is idle, since it waits for mu_cmd_done.
+  assign waiting = state == IDLE && !request_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_valid <= 1'b0;
@@ -220,7 +225,7 @@ module spm_bank_command
   end
 
   always_ff @(posedge clk) begin
-    if (mu_cmd_valid)
+    if (waiting)
       request_op <= mu_cmd_op;
   end
 
@@ -358,7 +363,7 @@ module spm_bank_command
 
   // COMMAND FIELDS
   always_ff @(posedge clk) begin
-    if (mu_cmd_valid) begin
+    if (waiting) begin
       page <= mu_cmd_page;
       retire_page <= mu_cmd_page;
       map <= mu_cmd_map;
@@ -387,6 +392,12 @@ module spm_bank_command
       finish_wait <= 2'd3;
     else if (finish_wait != '0)
       finish_wait <= finish_wait - 2'd1;
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && mu_cmd_valid)
+      assert (waiting);
   end
 
 endmodule

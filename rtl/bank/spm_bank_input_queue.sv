@@ -51,6 +51,7 @@ module spm_bank_input_queue
   logic [1:0] after_pointer;
   logic stay_arrives;
   logic advance_arrives;
+  logic slot_open;
 
   logic slot_write [SLOTS];
   logic [BANK_LINE_BITS-1:0] slot_line [SLOTS];
@@ -82,9 +83,13 @@ module spm_bank_input_queue
   logic [LINE_BITS-1:0] slot_wdata [SLOTS];
 
   // SLOT STORAGE
-  // The slots load on an enable, which synthesis turns into clock gates of a few registers each. One
-  // gate for a whole slot, opened by xb_req_valid, stood a subtree's depth ahead of the registers,
-  // and the port's budget left no room for that.
+  // The slot under the write pointer takes the ports in every cycle while it is free, whether or not
+  // a request arrives, and xb_req_valid only moves the pointer. The enable so comes from registers:
+  // from the port, it had to reach 2,600 registers through the clock gates that synthesis adds, and
+  // their setup and early clock left it no room in the port's budget. A slot that a pop has just freed
+  // is read by the access stage in the next cycle, before it can be written over.
+  assign slot_open = count != 3'(SLOTS);
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic write_q;
     logic [BANK_LINE_BITS-1:0] line_q;
@@ -98,7 +103,7 @@ module spm_bank_input_queue
     logic [WORDS-1:0] partial_q;
 
     always_ff @(posedge clk) begin
-      if (xb_req_valid && write_pointer == 2'(s)) begin
+      if (slot_open && write_pointer == 2'(s)) begin
         write_q <= xb_req_write;
         line_q <= xb_req_line;
         map_q <= xb_req_map;
@@ -167,13 +172,16 @@ module spm_bank_input_queue
   // The head's narrow fields are copied into registers of their own every cycle, so the issue stage
   // reads them without a multiplexer. The next head is the slot after the head when the head leaves,
   // else the head itself, and a request that becomes the head at once comes straight from the ports.
-  // The late pop picks last between the two candidates. The page has a copy of its own for the page
-  // flag lookups, and the full flag is kept a word at a time, so that the byte enables from the port
-  // pass one gate before the register. The words that the byte enables touch or write in part are kept
-  // the same way for the access stage, and the map index has a one-hot copy for the busy check.
+  // The count alone decides that, not xb_req_valid: the ports are taken for the head when the queue
+  // is empty and for the slot after it when the queue holds one request, and without a request the
+  // copy is not read. The late pop picks last between the two candidates. The page has a copy of its
+  // own for the page flag lookups, and the full flag is kept a word at a time, so that the byte
+  // enables from the port pass one gate before the register. The words that the byte enables touch or
+  // write in part are kept the same way for the access stage, and the map index has a one-hot copy for
+  // the busy check.
   assign after_pointer = read_pointer + 2'd1;
-  assign stay_arrives = xb_req_valid && write_pointer == read_pointer;
-  assign advance_arrives = xb_req_valid && write_pointer == after_pointer;
+  assign stay_arrives = count == 3'd0;
+  assign advance_arrives = count == 3'd1;
 
   always_comb begin
     if (stay_arrives) begin

@@ -136,9 +136,11 @@ module spm_bank_lookup
   end
 
   // ENTRY STORAGE
-  // The entries load on an enable, which synthesis turns into clock gates of a few registers each. One
-  // gate for a whole entry, opened by fb_lk_valid, stood a subtree's depth ahead of the registers,
-  // and the port's budget left no room for that.
+  // The free entry that the next lookup takes loads the ports in every cycle, whether or not a lookup
+  // arrives, and fb_lk_valid only marks it used. The enable so comes from the used bits: from the
+  // port, it had to reach 2,500 registers through the clock gates that synthesis adds, and their setup
+  // and early clock left it no room in the port's budget. An entry that a pop has just freed is read by
+  // the access stage in the next cycle, before it can be written over.
   for (genvar e = 0; e < LOOKUPS; e++) begin : g_entry
     logic [1:0] op_q;
     logic [PA_LINE_BITS-1:0] addr_q;
@@ -155,7 +157,7 @@ module spm_bank_lookup
     logic [WORDS-1:0] partial_words_q;
 
     always_ff @(posedge clk) begin
-      if (fb_lk_valid && free_entry == 2'(e)) begin
+      if (!used[e] && free_entry == 2'(e)) begin
         op_q <= fb_lk_op;
         addr_q <= fb_lk_addr;
         mask_q <= fb_lk_mask;
