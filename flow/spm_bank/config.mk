@@ -47,6 +47,8 @@ export MAX_ROUTING_LAYER = M6
 # the router's own estimate of what detailed routing can fill gave it a fair chance to close; 15% is
 # kept back instead, and detailed routing takes the rest.
 export ROUTING_LAYER_RESERVE = 0.15
+# Slew is repaired again after the timing repair at global route (flow/scripts/grt_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_post.tcl
 
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(ADDITIONAL_LIBS)
