@@ -2,9 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Pins take every other track of M5 and M7 on the south and north edges, 18.2 a micron, and of M4
-# and M6 on the west edge. Each group gets a tenth more edge than its pins need.
+# and M6 on the west edge. Each core's group gets CORE_PIN_SPAN times the edge that its pins need.
 proc span_of {ports} {
-  return [expr {[llength $ports] / 18.2 * 1.1}]
+  return [expr {[llength $ports] / 18.2 * $::env(CORE_PIN_SPAN)}]
 }
 
 # Places the named ports one by one, evenly from left to right on one edge, on M5 and M7 in turn, each
@@ -55,10 +55,11 @@ proc fabric_names {} {
 }
 
 # CORE PORTS
-# The four cores line up on the south edge in core order, packed around the centre line under the
-# crossbar, so that requests and responses cross as little of the south strip as they can. Spread
-# one by one over twice that edge, they drew the crossbar's wires along the edge: a global route of the
-# placed top without repair overflowed by 1,079 tracks there, against none (runs/16).
+# The four cores line up on the south edge in core order, around the centre line under the crossbar,
+# so that requests and responses cross as little of the south strip as they can. Each core keeps a
+# stretch of its own, in which the pins are placed against their cells. Spread one by one over twice
+# the edge, the pins drew the crossbar's wires along the edge: a global route of the placed top
+# without repair overflowed by 1,079 tracks there, against none (runs/16).
 set banks [get_cells -filter "ref_name == spm_bank"]
 set bank_edges {}
 foreach bank $banks {

@@ -37,6 +37,11 @@ export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
 export MACRO_PLACE_HALO = 1 1
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/pins_top.tcl
+# Each core's pins get twice the edge that they need. At 1.1 times, the rows by the middle of the
+# south edge, where cores 1 and 2 meet at the clock port, held the ports' buffers, registers and hold
+# buffers at about three quarters of their area, and detailed routing kept 865 to 2,212 violations
+# there; at 1.5 times it kept about 1,200 (runs/21).
+export CORE_PIN_SPAN = 2.0
 
 # TAPS AND GRID
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
@@ -93,6 +98,9 @@ export MAX_ROUTING_LAYER = M7
 # tracks, against 4,481 before (runs/16). The reserve is the bank's.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTING_LAYER_RESERVE = 0.15
+# Hold is not repaired at global route (flow/scripts/grt_pre_top.tcl): there it put 30,148 buffers by
+# the core ports, and detailed routing could not close that corner (runs/21).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre_top.tcl
 # With clk's trunk (CLOCK TREE above) the hold repair put in 25,526 buffers against 57,645, global
 # routing after repair overflowed by 1,200 tracks against 6,908, and detailed routing ended with no
 # violation in 8 minutes (runs/17). The shared settings make up to three more calls while violations
