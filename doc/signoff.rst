@@ -7,6 +7,44 @@ verdict of every check group and, for each that did not pass, the items that fai
 The full reports stay in the run's folder under build/signoff. An item that failed only because a row
 of signoff/pending had nothing left to hold is not listed; those rows were removed after the run.
 
+Runs on the layouts of runs/21
+------------------------------
+
+The bank and the map were rebuilt (the bank's enables from registers, the scan enable repair, and a
+second slew repair at the bank's global route), and the top was routed again on their views (run S).
+These layouts have been judged by the runs below; the older whole runs that follow are of the layouts
+before them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Groups run
+     - Verdicts
+   * - spm_bank, bank_s7c (``--only slack,electrical``)
+     - slack, electrical
+     - slack passes: setup +7.6 ps and hold +7.8 ps at func SS, every mode and corner met;
+       electrical open: slew at SS on _088138_/A1 at 0.164 ns and clockgate$_179/SE at 0.162 ns
+       against 0.16, in func and shift, and _088138_/A1 at 0.1602 ns at TT
+   * - spm_bank, spm_bank.function
+     - lock, design, bench, coverage, mutants
+     - pass: lines and branches 100%, mutants 27 of 30 and 17 of 20 in control
+   * - spm_bank, spm_bank.early (on the placed bank)
+     - the early checks, constraints audit included
+     - pass
+   * - spm_top, spm_top.function
+     - lock, design, bench, coverage, mutants
+     - pass: lines 100%, branches 99.83%, mutants 26 of 30 and 15 of 20 in control
+   * - spm_top, spm_top.early and spm_map.early
+     - the early checks, constraints audit included
+     - pass
+   * - spm_top, top_S_timing (``--only slack,electrical``)
+     - slack, electrical
+     - slack open: setup -217.6 ps (1,581 endpoints, core3_req_wdata into u_core3.entry_q) and hold -128.4 ps (3,059 endpoints, core2_req_wdata into u_core2.entry_q) at func SS; TT -87.8 and -94.7 ps; FF -20.0 and -75.3 ps; shift setup met, hold -128.4 ps. Electrical open: 2,709 pins over the slew limit at SS (worst 0.869 ns at u_bank2/fb_lk_wdata[246], under u_map), 1,861 at TT, 1,465 at FF, and 4 or 5 nets over their capacitance limit (24.99 fF against 23.04)
+   * - spm_map, map_whole7 (whole run)
+     - every group
+     - not ended when this was written: lock, design, size, structure, equiv, placement, grid, lvs, crossings, routing, rtl, bench, macros, coverage, parasitics, electrical, slack, corners, power, ir, gatesim, drc and mutants had passed; the clocks check and the constraints audit were still running
+
 spm_map
 -------
 

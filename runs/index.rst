@@ -316,3 +316,113 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - 16,551
      - 19
+   * - bank_s7a: enables from registers, scan enable repair with x4 buffers
+     - spm_bank, LB 16
+     - routed, 0 violations; sign-off slack passes
+     - +2.6 (final report)
+     - -
+     - +8.4 ps (final report)
+     - -
+     - 0
+     - -
+     - 21
+   * - bank_s7c: as bank_s7a, slew repaired again after the timing repair at global route
+     - spm_bank, LB 16
+     - routed, 0 violations; kept
+     - +2.8 (final report); +7.6 in sign-off
+     - -
+     - +7.8 ps (sign-off)
+     - -
+     - 0
+     - -
+     - 21
+   * - map_s7a: scan enable repair with x4 buffers
+     - spm_map
+     - routed, 0 violations; kept
+     - +10.7 (final report)
+     - -
+     - +7.5 ps (final report)
+     - -
+     - 0
+     - -
+     - 21
+   * - L: trunk chains out of the edge bands, pads at the chains' ends
+     - spm_top
+     - detailed routing stopped (12,713 violations after 3 iterations)
+     - -
+     - -
+     - -238.7 ps (global route)
+     - -
+     - 12,713
+     - -
+     - 21
+   * - M: as L, drivers over u_map x4, no hold repair at global route
+     - spm_top
+     - detailed routing stopped (2,212 violations)
+     - -125.2 (global route)
+     - -
+     - -
+     - -
+     - 2,212
+     - -
+     - 21
+   * - N: as M with run H's trunk
+     - spm_top
+     - detailed routing stopped (about 870 violations)
+     - -195.2 (global route)
+     - -
+     - -
+     - -
+     - 869
+     - -
+     - 21
+   * - O: as N, core pins over 1.5 times their edge
+     - spm_top
+     - detailed routing stopped (1,287 violations)
+     - -144.5 (global route)
+     - -
+     - -
+     - -
+     - 1,287
+     - -
+     - 21
+   * - P: as O, on the views of bank_s7c
+     - spm_top
+     - detailed routing stopped (18,152 violations)
+     - -237.2 (global route)
+     - -
+     - -
+     - -
+     - 18,152
+     - -
+     - 21
+   * - Q: as P, drivers over u_map not sized
+     - spm_top
+     - detailed routing stopped (1,346 violations)
+     - -145.7 (global route)
+     - -
+     - -
+     - -
+     - 1,346
+     - -
+     - 21
+   * - R: as Q, core pins over twice their edge
+     - spm_top
+     - routed, 0 violations in 5.5 minutes; final stage stopped by a full disk
+     - -282.6 (global route)
+     - -
+     - -
+     - 1,021 tracks
+     - 0
+     - -
+     - 21
+   * - S: run R's settings as committed, 8 threads, in the project's build
+     - spm_top
+     - final, routed in detail; kept
+     - -241.3 (final report); -217.6 in sign-off
+     - -
+     - -106.5 (final report); -128.4 in sign-off
+     - 1,021 tracks after repair
+     - 0
+     - -
+     - 21

@@ -2,37 +2,37 @@
 
 The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband SoC. Four vector cores address it directly by stash offset and map index, and it stays word-coherent with the L2 (DeNovo states Invalid, Valid, Registered), so L2 snoops and DMA to a mapped global address are served by the local bank. It is built in ASAP7 for 1228.8 MHz (814 ps) in three levels: `spm_top` with the crossbar, the L2 and DMA ports and the control registers; the bank partition `spm_bank`, placed four times; and the map and coherence partition `spm_map`. The design has 50 SRAM macros.
 
-![spm_top routed (runs/17, run H)](doc/images/spm_top.png)
+![spm_top routed (runs/21, run S)](doc/images/spm_top.png)
 
-**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_map` passes every check of its whole sign-off run but slew on 23 pins of its scan-enable tree (map_whole5). `spm_bank` misses setup at the slow corner by 88.8 ps and has a slew miss on its scan-enable tree (bank_whole3); a change that takes its wide enables from registers met setup (+0.5 ps, runs/19) but is not kept yet, since the top on the new bank's views did not route clean. `spm_top` hangs clk from a trunk of the project's own and routes in 8 minutes with no violation (runs/17, run H, on the bank of runs/10). Every sign-off group was run on it: function, logic, placement and power checks pass; timing misses at the core ports (setup -122.7 ps and hold -75.1 ps at func SS) and slew on the nets that drop over u_map; the drc deck, at about three minutes for each of its 1,375 windows, did not end within a session and stays open as a `tool:` item. The RTL is frozen at commit d6f09bb; from there an RTL change needs a reason from a report, a review or a failing test (runs/20). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 had passed every group it had reported when these figures were landed and had not yet ended. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, routes with no violation in 5.5 minutes once each core's pins are given twice the edge they need and hold is left out of the repair at global route (runs/21, run S). Its timing misses at the core ports, worse than before at core 3's write data: sign-off -217.6 ps setup and -128.4 ps hold at func SS, -87.8 and -94.7 ps at TT, -20.0 and -75.3 ps at FF (build/signoff/top_S_timing), and 2,709 pins over the slew limit at SS, up to 0.87 ns at the bank pins under u_map. Its other sign-off groups were judged on the earlier layout of run H (runs/17), where function, logic, placement and power checks passed; the drc deck needs about 3.3 hours at 14 jobs for the top's 1,375 windows and has not been run to its end. The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_map: met at every corner and mode in sign-off (map_whole5); spm_bank: -88.8 ps at func SS (360 endpoints, TNS -9.6 ns), every other corner and mode met; +0.5 ps with the change of runs/19, not kept; spm_top: -122.7 ps at func SS in sign-off, worst at core3_req_wdata into u_core3.entry_q (flow's final report -86.7 ps) | doc/signoff.rst; runs/19; runs/17 run H (build/signoff/top_H_slack) |
-| Hold at FF and SS | slack at least 0 | spm_map: met (map_whole5); spm_bank: met at every corner and mode; spm_top: -75.1 ps at func SS in sign-off, at core2's ports, with 25,526 hold buffers (flow's final report -101.3 ps) | doc/signoff.rst; runs/19; runs/17 run H |
-| Placed slack (trial target) | no worse than -41 ps | spm_map 0 ps; spm_bank -133 ps; spm_top -391 ps (TNS -8.2 ns) with ideal clocks, from -1,608 ps once the cells on the pins under u_map stand above it | runs/10, runs/16 run D |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_bank: +7.6 ps at func SS, every mode and corner met (bank_s7c; -88.8 ps in bank_whole3 before the RTL change); spm_map: met at every mode and corner (map_whole7); spm_top: -217.6 ps at func SS in sign-off (1,581 endpoints), -87.8 ps at TT, -20.0 ps at FF (flow's final report -241.3 ps, worst at core3_req_wdata into u_core3.entry_q) | doc/signoff.rst; runs/21 |
+| Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: -128.4 ps at func SS in sign-off (3,059 endpoints), -94.7 ps at TT, -75.3 ps at FF, -128.4 ps in shift (flow's final report -106.5 ps, at the requests of cores 0 to 2), with 17,461 hold buffers | doc/signoff.rst; runs/21 run S |
+| Placed slack (trial target) | no worse than -41 ps | not met after three or more attempts at each level: spm_bank -146 ps (0 ps after the repair that follows the tree), spm_top -1,148 ps (TNS -7.3 ns) with ideal clocks; spm_map 0 ps | runs/21; earlier attempts in runs/10, runs/14, runs/16, runs/19 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | Bank accesses per cycle | at least 1.0 | 1.000 | bench, workload run |
 | Fill interval | at most 8.0 cycles | 11.83 (open: LB_ENTRIES 16 from the cell count) | bench, workload run; runs/10 |
-| Cells, spm_bank | about 66,000 | 66,245 at LB_ENTRIES 16 (17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/10 |
+| Cells, spm_bank | about 66,000 | 65,860 at LB_ENTRIES 16 (66,245 before the enables from registers; 17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/21, runs/10 |
 | Cells, spm_map | about 35,000 | 37,865 | synthesis |
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
-| SLVT share | at most 28% a level | spm_bank 18.1%, spm_map 9.1% of routed cells, spm_top 3.1% of routed cells (run H) | `scripts/vt_share.py` on the final DEF |
-| Bank outline | about 1:1.4 at 62% | core 178.42 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage |
+| SLVT share | at most 28% a level | spm_bank 16.5%, spm_map 6.5%, spm_top 3.0% of routed cells | `scripts/vt_share.py` on the final DEF, runs/21 |
+| Bank outline | about 1:1.4 at 62% | core 178.36 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage, runs/21 |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | 0 router violations at every level; sign-off's routing check passes on spm_bank and spm_map; spm_top: global route after repair keeps 1,200 tracks of overflow at the ports of cores 1 and 2, and detailed routing ends with none in 8 minutes | runs/10, runs/17 run H |
+| Routing | no violation | 0 router violations at every level (runs/21); sign-off's routing check passes on spm_map (map_whole7); spm_top: 1,021 tracks of global-route overflow after repair, and detailed routing ends with none in 5.5 minutes; its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/21 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole5), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | spm_map and spm_bank equal (sign-off); spm_top's routed netlist equal to its RTL (eqcheck) and to its synthesized netlist (sign-off's equiv, whole run of run H) | doc/signoff.rst; `make spm_top-equiv` |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.61% (spm_bank), 99.38% (spm_map), 99.66% (spm_top) | sign-off coverage check, doc/verification.rst |
-| Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_map 28 and 14 (and in the map's whole run), spm_top 26 and 14 | sign-off mutant check, doc/verification.rst |
-| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists | `make scan`, `make spm_top-scan` (runs/17 run H) |
+| Equivalence of the routed netlist | equal | every level's routed netlist equal to its RTL (eqcheck, `make ci-equiv` on the layouts of runs/21); spm_map also in sign-off (map_whole7) | `make spm_top-equiv`; doc/signoff.rst |
+| Coverage | 90% of lines and branches | lines 100%; branches 100% (spm_bank), 99.83% (spm_top), passing (map_whole7; 99.38% in map_whole5) (spm_map) | sign-off coverage check (spm_bank.function, spm_top.function, map_whole7), doc/verification.rst |
+| Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_top 26 and 15, spm_map passing (map_whole7; 28 and 14 in map_whole5) | sign-off mutant check, doc/verification.rst |
+| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists of runs/21 | `make scan` |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
-| Flat timing across the levels | every bank port within budget version 1 | not met: setup -108.7 ps and hold -90.6 ps at the slow corner, hold -48.5 ps at the fast one; every bank's inputs exceed the bank's setup share by 94 to 140 ps (on the bank of runs/10) | `make flat-timing`, runs/18 |
+| Flat timing across the levels | every bank port within budget version 1 | not met on the layouts it was last run on (run H, bank of runs/10): setup -108.7 ps and hold -90.6 ps at the slow corner, hold -48.5 ps at the fast one; every bank's inputs exceed the bank's setup share by 94 to 140 ps; not run again on the layouts of runs/21 | `make flat-timing`, runs/18 |
 | Outlines at RTL freeze | reported | bank 180.58 x 251.91 um die, map 299.16 x 61.56 um, top 1246.97 x 542.16 um; utilization in runs/20 | `make outline`, runs/20 |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
