@@ -43,7 +43,7 @@ before them.
      - slack open: setup -217.6 ps (1,581 endpoints, core3_req_wdata into u_core3.entry_q) and hold -128.4 ps (3,059 endpoints, core2_req_wdata into u_core2.entry_q) at func SS; TT -87.8 and -94.7 ps; FF -20.0 and -75.3 ps; shift setup met, hold -128.4 ps. Electrical open: 2,709 pins over the slew limit at SS (worst 0.869 ns at u_bank2/fb_lk_wdata[246], under u_map), 1,861 at TT, 1,465 at FF, and 4 or 5 nets over their capacitance limit (24.99 fF against 23.04)
    * - spm_map, map_whole7 (whole run)
      - every group
-     - not ended when this was written: lock, design, size, structure, equiv, placement, grid, lvs, crossings, routing, rtl, bench, macros, coverage, parasitics, electrical, slack, corners, power, ir, gatesim, drc and mutants had passed; the clocks check and the constraints audit were still running
+     - SIGNOFF PASS, started 08:48 UTC with patience 3 and --record: 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); setup +16.1 ps and hold +7.4 ps, static IR drop 0.39% (2.7 mV), power 25.7 mW, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in control; figures in runs/signoff.csv
 
 spm_map
 -------

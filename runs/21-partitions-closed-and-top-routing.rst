@@ -192,5 +192,5 @@ What is left
 * Sign-off's timing groups on run S (build/signoff/top_S_timing): setup -217.6 ps at 1,581 endpoints
   and hold -128.4 ps at 3,059 at func SS, TT -87.8 and -94.7 ps, FF -20.0 and -75.3 ps, and 2,709
   pins over the slew limit at SS, up to 0.87 ns under u_map.
-* The partitions' whole sign-off runs: the map's (map_whole7) had not ended when this was written;
-  the bank's rests on the --only runs above.
+* The map's whole run on its rebuilt layout, map_whole7, gives SIGNOFF PASS. The bank's sign-off rests
+  on the --only runs above; no whole run of the rebuilt bank has been made.

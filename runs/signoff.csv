@@ -21,15 +21,15 @@ spm_map,bench_dma_hit_latency_cycles,8
 spm_map,bench_fill_interval_cycles,11.83
 spm_map,bench_load_hit_latency_cycles,7
 spm_map,bench_snoop_hit_latency_cycles,8
-spm_map,cell_area_um2,9213.57
+spm_map,cell_area_um2,9184.8
 spm_map,core_area_um2,17641.8
 spm_map,die_area_um2,18416.3
 spm_map,excepted_endpoints,4
 spm_map,exceptions,4
-spm_map,hold_slack_ns,0.007593
+spm_map,hold_slack_ns,0.007383
 spm_map,period_ns,0.814
-spm_map,power_mw,25.7529
-spm_map,setup_slack_ns,0.03374
+spm_map,power_mw,25.7324
+spm_map,setup_slack_ns,0.016082
 spm_map,synth_cells,37863
 spm_map,timed_endpoints,63486
-spm_map,wire_length_um,520997
+spm_map,wire_length_um,521975
