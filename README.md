@@ -32,7 +32,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_top 26 and 15, spm_map 28 and 14 (map_whole7) | sign-off mutant check, doc/verification.rst |
 | Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists of runs/21 | `make scan` |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
-| Flat timing across the levels | every bank port within budget version 1 | not met on the layouts it was last run on (run H, bank of runs/10): setup -108.7 ps and hold -90.6 ps at the slow corner, hold -48.5 ps at the fast one; every bank's inputs exceed the bank's setup share by 94 to 140 ps; not run again on the layouts of runs/21 | `make flat-timing`, runs/18 |
+| Flat timing across the levels | every bank port within budget version 1 | not met on the layouts of runs/21 (run S, bank_s7c, map_s7a): setup -245.7 ps and hold -115.9 ps at the slow corner, setup -35.9 ps and hold -60.2 ps at the fast one, worst at the top's core ports; setup fails at four port groups of u_bank0 and u_bank3 (down to -166.9 ps at u_bank3's fb_ outputs) and hold at four groups by up to 11.1 ps | `tools/flat_timing.sh --out build/flat_S` (`make flat-timing`), runs/22 |
 | Outlines at RTL freeze | reported | bank 180.58 x 251.91 um die, map 299.16 x 61.56 um, top 1246.97 x 542.16 um; utilization in runs/20 | `make outline`, runs/20 |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
