@@ -60,6 +60,14 @@ export REPAIR_DONT_USE = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 # global placement, so that their wires drop over u_map on M7, and nets from partition to partition
 # take no buffer (flow/scripts/under_map.tcl, runs/16).
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_pre_top.tcl
+# Core 3's port registers, and the DMA port's on the north edge, are held in regions under their pins,
+# deep enough for them to fill a quarter of each (flow/scripts/regions_top.tcl). Placed freely they
+# stood up to 200 um and 130 um from their pins. With core 3's held, global route read core 3's port
+# setup at -66 ps against -318 ps and its overflow fell from 1,068 to 305 tracks (runs/23, run T).
+# Holding all four cores' registers so put 2,712 tracks of overflow round the crossbar, since each
+# entry's outputs then cross to it.
+export TOP_PORT_REGION_GROUPS = core3_:bottom dma_:top
+export TOP_PORT_REGION_SHARE = 0.25
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_post_top.tcl
 # The top's own chains take the scan ports that the RTL does not pass to a partition, in order:
 # TOP_CLK_CHAINS on clk, then one on ctrl_clk.
