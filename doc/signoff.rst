@@ -45,6 +45,28 @@ before them.
      - every group
      - SIGNOFF PASS, started 08:48 UTC with patience 3 and --record: 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); setup +16.1 ps and hold +7.4 ps, static IR drop 0.39% (2.7 mV), power 25.7 mW, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in control; figures in runs/signoff.csv
 
+The top's whole run of run S, ``build/signoff/top_whole_S``, started 15:00 UTC with 14 jobs, patience 3
+and ``--record``, was ended after 2 h 7 min by the kernel's out-of-memory killer, which stopped its
+main process at 44.7 GB of resident memory; a placement trial of about 4 GB ran beside it at the time.
+The groups it had reported by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdict
+   * - lock, design, bench, coverage, size, structure, mutants, equiv, rtl, gatesim, placement
+     - pass (antenna: the kit has no antenna rules); mutants with 9 survivors listed in its report
+   * - grid
+     - 7 of 8 items passed; the eighth failed only because the row spm_top:grid had nothing left to
+       hold, and the row was removed (run U of runs/23 has run S's floorplan and grid)
+   * - routing, macros, power, drc and the timing groups
+     - had not reported; drc had finished 152 of its 1,375 windows in 38 minutes beside the other
+       groups
+
+Run U of runs/23 replaced run S before any further sign-off run of the top; no group of the sign-off
+command has reported on run U yet.
+
 spm_map
 -------
 

@@ -426,3 +426,33 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - -
      - 21
+   * - A: as S, the four cores' port registers held under their pins (trial, not kept)
+     - spm_top
+     - global route, stopped (overflow round the crossbar)
+     - -106.8 (global route)
+     - -
+     - -
+     - 2,712 tracks
+     - -
+     - -
+     - 23
+   * - T: as S, core 3's port registers held under its pins
+     - spm_top
+     - final, routed in detail
+     - -128.7 (final report); -66.7 at global route
+     - -
+     - -37.4 (final report)
+     - 305 tracks after repair
+     - 0
+     - -
+     - 23
+   * - U: as T, and the DMA port's registers held under its pins
+     - spm_top
+     - final, routed in detail; kept
+     - -24.1 (final report); -49.9 in flat timing
+     - -
+     - -31.6 (final report)
+     - 1,334 tracks after repair
+     - 0
+     - -
+     - 23

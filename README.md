@@ -2,17 +2,17 @@
 
 The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband SoC. Four vector cores address it directly by stash offset and map index, and it stays word-coherent with the L2 (DeNovo states Invalid, Valid, Registered), so L2 snoops and DMA to a mapped global address are served by the local bank. It is built in ASAP7 for 1228.8 MHz (814 ps) in three levels: `spm_top` with the crossbar, the L2 and DMA ports and the control registers; the bank partition `spm_bank`, placed four times; and the map and coherence partition `spm_map`. The design has 50 SRAM macros.
 
-![spm_top routed (runs/21, run S)](doc/images/spm_top.png)
+![spm_top routed (runs/23, run U)](doc/images/spm_top.png)
 
-**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, routes with no violation in 5.5 minutes once each core's pins are given twice the edge they need and hold is left out of the repair at global route (runs/21, run S). Its timing misses at the core ports, worse than before at core 3's write data: sign-off -217.6 ps setup and -128.4 ps hold at func SS, -87.8 and -94.7 ps at TT, -20.0 and -75.3 ps at FF (build/signoff/top_S_timing), and 2,709 pins over the slew limit at SS, up to 0.87 ns at the bank pins under u_map. Its other sign-off groups were judged on the earlier layout of run H (runs/17), where function, logic, placement and power checks passed; the drc deck needs about 3.3 hours at 14 jobs for the top's 1,375 windows and has not been run to its end. The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and its flow's final report reads setup -24.1 ps and hold -31.6 ps, against -241.3 and -106.5 ps in run S, where sign-off read -217.6 and -128.4 ps at func SS. Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_bank: +7.6 ps at func SS, every mode and corner met (bank_s7c; -88.8 ps in bank_whole3 before the RTL change); spm_map: met at every mode and corner (map_whole7); spm_top: -217.6 ps at func SS in sign-off (1,581 endpoints), -87.8 ps at TT, -20.0 ps at FF (flow's final report -241.3 ps, worst at core3_req_wdata into u_core3.entry_q) | doc/signoff.rst; runs/21 |
-| Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: -128.4 ps at func SS in sign-off (3,059 endpoints), -94.7 ps at TT, -75.3 ps at FF, -128.4 ps in shift (flow's final report -106.5 ps, at the requests of cores 0 to 2), with 17,461 hold buffers | doc/signoff.rst; runs/21 run S |
-| Placed slack (trial target) | no worse than -41 ps | not met after three or more attempts at each level: spm_bank -146 ps (0 ps after the repair that follows the tree), spm_top -1,148 ps (TNS -7.3 ns) with ideal clocks; spm_map 0 ps | runs/21; earlier attempts in runs/10, runs/14, runs/16, runs/19 |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_bank: +7.6 ps at func SS, every mode and corner met (bank_s7c; -88.8 ps in bank_whole3 before the RTL change); spm_map: met at every mode and corner (map_whole7); spm_top: -24.1 ps in the flow's final report of run U, worst at dma_rready into u_dma.r_data_q, and -49.9 ps in flat timing at the slow corner; sign-off's slack check has not reported on run U (on run S, before the port registers were held by their pins, -217.6 ps at func SS) | runs/23; doc/signoff.rst |
+| Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: -31.6 ps in the flow's final report of run U (u_csr into u_csr_bridge), with 23,069 hold buffers, and -26.4 ps and -32.9 ps in flat timing at the slow and fast corners; not yet judged by sign-off on run U (on run S -128.4 ps at func SS) | runs/23; doc/signoff.rst |
+| Placed slack (trial target) | no worse than -41 ps | not met after three or more attempts at each level: spm_bank -146 ps (0 ps after the repair that follows the tree), spm_top -355.6 ps (TNS -24.6 ns) with ideal clocks in run U (-1,148 ps in run S); spm_map 0 ps | runs/23, runs/21; earlier attempts in runs/10, runs/14, runs/16, runs/19 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
 | DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
@@ -21,18 +21,18 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Cells, spm_bank | about 66,000 | 65,860 at LB_ENTRIES 16 (66,245 before the enables from registers; 17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/21, runs/10 |
 | Cells, spm_map | about 35,000 | 37,865 | synthesis |
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
-| SLVT share | at most 28% a level | spm_bank 16.5%, spm_map 6.5%, spm_top 3.0% of routed cells | `scripts/vt_share.py` on the final DEF, runs/21 |
+| SLVT share | at most 28% a level | spm_bank 16.5%, spm_map 6.5%, spm_top 4.0% of routed cells (run U) | `scripts/vt_share.py` on the final DEF, runs/21, runs/23 |
 | Bank outline | about 1:1.4 at 62% | core 178.36 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage, runs/21 |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | 0 router violations at every level (runs/21); sign-off's routing check passes on spm_map (map_whole7); spm_top: 1,021 tracks of global-route overflow after repair, and detailed routing ends with none in 5.5 minutes; its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/21 |
+| Routing | no violation | 0 router violations at every level (runs/21, runs/23); sign-off's routing check passes on spm_map (map_whole7); spm_top (run U): 1,334 tracks of global-route overflow after repair, and detailed routing ends with none in 2.8 minutes; its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/21, runs/23 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole7), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | every level's routed netlist equal to its RTL (eqcheck, `make ci-equiv` on the layouts of runs/21); spm_map also in sign-off (map_whole7) | `make spm_top-equiv`; doc/signoff.rst |
+| Equivalence of the routed netlist | equal | every level's routed netlist equal to its RTL (`make ci-equiv` on the layouts of runs/21, and `make spm_top-equiv` on run U of runs/23); spm_map also in sign-off (map_whole7) | `make spm_top-equiv`; doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%; branches 100% (spm_bank), 99.83% (spm_top), 99.38% (spm_map) | sign-off coverage check (spm_bank.function, spm_top.function, map_whole7), doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_top 26 and 15, spm_map 28 and 14 (map_whole7) | sign-off mutant check, doc/verification.rst |
-| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists of runs/21 | `make scan` |
+| Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists of runs/21, and spm_top's again on run U of runs/23 | `make scan` |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
-| Flat timing across the levels | every bank port within budget version 1 | not met on the layouts of runs/21 (run S, bank_s7c, map_s7a): setup -245.7 ps and hold -115.9 ps at the slow corner, setup -35.9 ps and hold -60.2 ps at the fast one, worst at the top's core ports; setup fails at four port groups of u_bank0 and u_bank3 (down to -166.9 ps at u_bank3's fb_ outputs) and hold at four groups by up to 11.1 ps | `tools/flat_timing.sh --out build/flat_S` (`make flat-timing`), runs/22 |
+| Flat timing across the levels | every bank port within budget version 1 | not met on run U (bank_s7c, map_s7a): setup -49.9 ps and hold -26.4 ps at the slow corner, setup met and hold -32.9 ps at the fast one; every partition port group meets its setup budget, and hold fails at three groups at the fast corner by up to 5.2 ps (u_bank2's fb_ and mu_ outputs, u_map's b2_ inputs). On run S: -245.7 ps and -115.9 ps | `tools/flat_timing.sh --out build/flat_U` (`make flat-timing`), runs/23, runs/22 |
 | Outlines at RTL freeze | reported | bank 180.58 x 251.91 um die, map 299.16 x 61.56 um, top 1246.97 x 542.16 um; utilization in runs/20 | `make outline`, runs/20 |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
