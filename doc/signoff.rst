@@ -41,6 +41,15 @@ before them.
    * - spm_top, top_S_timing (``--only slack,electrical``)
      - slack, electrical
      - slack open: setup -217.6 ps (1,581 endpoints, core3_req_wdata into u_core3.entry_q) and hold -128.4 ps (3,059 endpoints, core2_req_wdata into u_core2.entry_q) at func SS; TT -87.8 and -94.7 ps; FF -20.0 and -75.3 ps; shift setup met, hold -128.4 ps. Electrical open: 2,709 pins over the slew limit at SS (worst 0.869 ns at u_bank2/fb_lk_wdata[246], under u_map), 1,861 at TT, 1,465 at FF, and 4 or 5 nets over their capacitance limit (24.99 fF against 23.04)
+   * - spm_bank, bank_whole8 (whole run on bank_s7c's layout)
+     - every group
+     - SIGNOFF FAIL, started 17:28 UTC with 12 jobs, patience 3 and --record, 6,126 s: 25 checks
+       passed, among them slack (setup +7.6 ps, hold +7.8 ps), lvs, drc, ir (0.46%, 3.2 mV), routing,
+       lines and branches 100%, mutants 27 of 30 and 17 of 20 in control. clocks fails on port skew:
+       46.8 ps at func SS against 40.7 ps, 95 of 6,891 port registers over, worst
+       u_lookup.g_entry[2].wdata_q[305] at 338.1 ps against a mean of 291.3 ps; 44.5 and 44.0 ps at TT
+       and FF. electrical open: the two slew pins of bank_s7c, unchanged. Power 100.9 mW (81.8 mW of it
+       the macros' stated power); figures in runs/signoff.csv
    * - spm_map, map_whole7 (whole run)
      - every group
      - SIGNOFF PASS, started 08:48 UTC with patience 3 and --record: 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); setup +16.1 ps and hold +7.4 ps, static IR drop 0.39% (2.7 mV), power 25.7 mW, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in control; figures in runs/signoff.csv

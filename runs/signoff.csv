@@ -4,18 +4,18 @@ spm_bank,bench_dma_hit_latency_cycles,8
 spm_bank,bench_fill_interval_cycles,11.83
 spm_bank,bench_load_hit_latency_cycles,7
 spm_bank,bench_snoop_hit_latency_cycles,8
-spm_bank,cell_area_um2,16494.4
-spm_bank,core_area_um2,44559.4
-spm_bank,die_area_um2,45488.9
+spm_bank,cell_area_um2,16500.9
+spm_bank,core_area_um2,44545.9
+spm_bank,die_area_um2,45475.3
 spm_bank,excepted_endpoints,8
 spm_bank,exceptions,4
-spm_bank,hold_slack_ns,0.006476
+spm_bank,hold_slack_ns,0.007766
 spm_bank,period_ns,0.814
-spm_bank,power_mw,97.8885
-spm_bank,setup_slack_ns,-0.088829
-spm_bank,synth_cells,66233
+spm_bank,power_mw,100.94
+spm_bank,setup_slack_ns,0.007605
+spm_bank,synth_cells,65848
 spm_bank,timed_endpoints,101022
-spm_bank,wire_length_um,1.4451e+06
+spm_bank,wire_length_um,1.45339e+06
 spm_map,bench_bank_accesses_per_cycle,1
 spm_map,bench_dma_hit_latency_cycles,8
 spm_map,bench_fill_interval_cycles,11.83

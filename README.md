@@ -4,7 +4,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top routed (runs/23, run U)](doc/images/spm_top.png)
 
-**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and its flow's final report reads setup -24.1 ps and hold -31.6 ps, against -241.3 and -106.5 ps in run S, where sign-off read -217.6 and -128.4 ps at func SS. Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). Its whole run on that layout, bank_whole8, passes 25 checks and fails clocks on port skew, 46.8 ps at func SS against 40.7 ps at 95 port registers. `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and its flow's final report reads setup -24.1 ps and hold -31.6 ps, against -241.3 and -106.5 ps in run S, where sign-off read -217.6 and -128.4 ps at func SS. Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Bank outline | about 1:1.4 at 62% | core 178.36 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage, runs/21 |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
-| Routing | no violation | 0 router violations at every level (runs/21, runs/23); sign-off's routing check passes on spm_map (map_whole7); spm_top (run U): 1,334 tracks of global-route overflow after repair, and detailed routing ends with none in 2.8 minutes; its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/21, runs/23 |
-| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole7), spm_bank 0.45% on VDD and 0.49% on VSS; spm_top not judged yet | doc/signoff.rst |
+| Routing | no violation | 0 router violations at every level (runs/21, runs/23); sign-off's routing check passes on spm_map (map_whole7) and spm_bank (bank_whole8); spm_top (run U): 1,334 tracks of global-route overflow after repair, and detailed routing ends with none in 2.8 minutes; its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/21, runs/23 |
+| Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.39% (map_whole7), spm_bank 0.46% (bank_whole8; 0.45% on VDD and 0.49% on VSS in bank_whole2); spm_top not judged yet | doc/signoff.rst |
 | Equivalence of the routed netlist | equal | every level's routed netlist equal to its RTL (`make ci-equiv` on the layouts of runs/21, and `make spm_top-equiv` on run U of runs/23); spm_map also in sign-off (map_whole7) | `make spm_top-equiv`; doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%; branches 100% (spm_bank), 99.83% (spm_top), 99.38% (spm_map) | sign-off coverage check (spm_bank.function, spm_top.function, map_whole7), doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_top 26 and 15, spm_map 28 and 14 (map_whole7) | sign-off mutant check, doc/verification.rst |
