@@ -50,6 +50,14 @@ before them.
        u_lookup.g_entry[2].wdata_q[305] at 338.1 ps against a mean of 291.3 ps; 44.5 and 44.0 ps at TT
        and FF. electrical open: the two slew pins of bank_s7c, unchanged. Power 100.9 mW (81.8 mW of it
        the macros' stated power); figures in runs/signoff.csv
+   * - spm_top, top_U_timing (``--only slack,electrical``, run U of runs/23)
+     - slack, electrical
+     - slack open: setup -48.1 ps at func SS (4,697 endpoints, core0_req_wdata into u_core0.entry_q),
+       met at TT (+29.5 ps) and FF (+59.2 ps); hold -13.7 ps at SS (3 endpoints), -46.7 ps at TT (568)
+       and -62.4 ps at FF (1,865), worst u_csr.descriptor_stage_q (ctrl_clk) into
+       u_csr_bridge.desc_data_q (clk); shift the same for hold. Electrical open: 1,702 pins over the
+       slew limit at SS (worst 0.817 ns at u_bank1/fb_lk_wdata[114], under u_map), 974 at TT, 728 at
+       FF, and 1 or 2 nets over their capacitance limit (24.29 fF against 23.04). 66 minutes with 3 jobs
    * - spm_map, map_whole7 (whole run)
      - every group
      - SIGNOFF PASS, started 08:48 UTC with patience 3 and --record: 27 checks passed (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); setup +16.1 ps and hold +7.4 ps, static IR drop 0.39% (2.7 mV), power 25.7 mW, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in control; figures in runs/signoff.csv
@@ -73,8 +81,8 @@ The groups it had reported by then:
      - had not reported; drc had finished 152 of its 1,375 windows in 38 minutes beside the other
        groups
 
-Run U of runs/23 replaced run S before any further sign-off run of the top; no group of the sign-off
-command has reported on run U yet.
+Run U of runs/23 replaced run S before any further sign-off run of the top; its slack and electrical
+checks are in the table above.
 
 spm_map
 -------

@@ -96,3 +96,18 @@ Checks on run U
   u_bank2's fb\_ outputs (-1.1 ps) and mu\_ outputs (-5.2 ps), and u_map's b2\_ inputs (-5.2 ps, the
   same paths from the map's side). The worst setup is dma_rready into u_dma.r_data_q; the worst hold
   at the slow corner is from u_core2.rsp_valid_q, and at the fast corner from u_csr into u_csr_bridge.
+
+Sign-off on run U
+-----------------
+
+``signoff run signoff/spm_top.toml -j 3 --only slack,electrical --out build/signoff/top_U_timing``,
+66 minutes (run S's took about 2 h 20 min):
+
+- setup -48.1 ps at func SS at 4,697 endpoints, worst core0_req_wdata[55] into u_core0.entry_q[715];
+  met at TT and FF (+29.5 and +59.2 ps). On run S: -217.6 ps at SS.
+- hold -13.7 ps at SS, -46.7 ps at TT and -62.4 ps at FF (1,865 endpoints), worst
+  u_csr.descriptor_stage_q[253] on ctrl_clk into u_csr_bridge.desc_data_q[253] on clk; the same in
+  shift. On run S: -128.4 ps at SS.
+- slew: 1,702 pins over the limit at SS, 974 at TT, 728 at FF, worst 0.817 ns at
+  u_bank1/fb_lk_wdata[114] under u_map; 1 or 2 nets over their capacitance limit (24.29 fF against
+  23.04). On run S: 2,709 pins at SS.

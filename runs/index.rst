@@ -449,9 +449,9 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
    * - U: as T, and the DMA port's registers held under its pins
      - spm_top
      - final, routed in detail; kept
-     - -24.1 (final report); -49.9 in flat timing
+     - -24.1 (final report); -48.1 in sign-off; -49.9 in flat timing
      - -
-     - -31.6 (final report)
+     - -31.6 (final report); -62.4 at FF in sign-off
      - 1,334 tracks after repair
      - 0
      - -

@@ -4,14 +4,14 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top routed (runs/23, run U)](doc/images/spm_top.png)
 
-**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). Its whole run on that layout, bank_whole8, passes 25 checks and fails clocks on port skew, 46.8 ps at func SS against 40.7 ps at 95 port registers. `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and its flow's final report reads setup -24.1 ps and hold -31.6 ps, against -241.3 and -106.5 ps in run S, where sign-off read -217.6 and -128.4 ps at func SS. Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). Its whole run on that layout, bank_whole8, passes 25 checks and fails clocks on port skew, 46.8 ps at func SS against 40.7 ps at 95 port registers. `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and sign-off's slack check reads setup -48.1 ps at func SS (met at TT and FF) and hold -62.4 ps at FF, against -217.6 and -128.4 ps on run S; 1,702 pins stay over the slew limit at SS, up to 0.82 ns at the bank pins under u_map (build/signoff/top_U_timing). Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_bank: +7.6 ps at func SS, every mode and corner met (bank_s7c; -88.8 ps in bank_whole3 before the RTL change); spm_map: met at every mode and corner (map_whole7); spm_top: -24.1 ps in the flow's final report of run U, worst at dma_rready into u_dma.r_data_q, and -49.9 ps in flat timing at the slow corner; sign-off's slack check has not reported on run U (on run S, before the port registers were held by their pins, -217.6 ps at func SS) | runs/23; doc/signoff.rst |
-| Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: -31.6 ps in the flow's final report of run U (u_csr into u_csr_bridge), with 23,069 hold buffers, and -26.4 ps and -32.9 ps in flat timing at the slow and fast corners; not yet judged by sign-off on run U (on run S -128.4 ps at func SS) | runs/23; doc/signoff.rst |
+| Setup, 814 ps at SS with 5% OCV and 25 ps uncertainty | slack at least 0 | spm_bank: +7.6 ps at func SS, every mode and corner met (bank_s7c; -88.8 ps in bank_whole3 before the RTL change); spm_map: met at every mode and corner (map_whole7); spm_top: -48.1 ps at func SS in sign-off on run U (4,697 endpoints, core0_req_wdata into u_core0.entry_q), met at TT and FF (build/signoff/top_U_timing); flow's final report -24.1 ps, flat timing -49.9 ps; on run S, before the port registers were held by their pins, -217.6 ps | runs/23; doc/signoff.rst |
+| Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: sign-off on run U -13.7 ps at SS, -46.7 ps at TT and -62.4 ps at FF (1,865 endpoints), worst from u_csr on ctrl_clk into u_csr_bridge on clk (build/signoff/top_U_timing); flow's final report -31.6 ps with 23,069 hold buffers; on run S -128.4 ps at SS | runs/23; doc/signoff.rst |
 | Placed slack (trial target) | no worse than -41 ps | not met after three or more attempts at each level: spm_bank -146 ps (0 ps after the repair that follows the tree), spm_top -355.6 ps (TNS -24.6 ns) with ideal clocks in run U (-1,148 ps in run S); spm_map 0 ps | runs/23, runs/21; earlier attempts in runs/10, runs/14, runs/16, runs/19 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
 | Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
