@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show, each with a failing case. A second reading of the plan against the requirements found three more cases. Every fault below holds for the plan as first written, and the specification (Interface specification, Partition interfaces, and the plan) carries each fix. No requirement was eased.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show, each with a failing case. A second reading of the plan against the requirements found four more cases. Every fault below holds for the plan as first written, and the specification (Interface specification, Partition interfaces, and the plan) carries each fix. No requirement was eased.
 
 The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the case. The Verification plan describes each run.
 
@@ -126,3 +126,8 @@ Second review
      - serious
      - The cut-off is taken after every accepted core request has finished, and the phase ends only when every REGISTER generated up to then, queued or sent, has been acknowledged.
      - ``phase``
+   * - DR-19
+     - After ``rst_n`` alone, the fabric or the L2 still holds the DATA of READs from before the reset. It reaches the block once credits are granted again and fills a new miss that reuses the READ's ``tid`` with another line's words. A stale REG_ACK or WB_ACK is likewise taken as the answer to a later message.
+     - serious
+     - The SoC discards every response and snoop for the cluster that the fabric or the L2 holds when ``rst_n`` is asserted (Integration notes, section Resets).
+     - ``reset_core`` (its L2 model drops every message in flight at the reset)

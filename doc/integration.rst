@@ -113,6 +113,10 @@ this cluster goes back to the L2, whose copy (the last one written back) becomes
 A directory transaction that waits for this cluster's answer, such as a FWD_READ or REVOKE sent to
 it, finishes without that answer.
 
+The SoC discards every response and snoop for this cluster that the fabric or the L2 holds when
+rst_n is asserted, so none reaches the block after the reset. A DATA from before the reset would
+otherwise fill a new miss that reuses its tid, with another line's words.
+
 A cluster reset loses the following, and software must expect it:
 
 - data in Registered words that were not yet written back

@@ -109,11 +109,11 @@ A request addresses one 64-byte line. The line's bank is ``offset[9:8]``, its ba
 
 * A load returns the words (32-bit, four bytes) of which at least one byte enable is set. ``rsp_rdata`` holds those words whole, and every other word reads as zero. A load with no byte enable set returns zero data.
 * A store writes the bytes whose enable is set. Its response has ``rsp_rdata`` zero.
-* Every request gets exactly one response. Responses carry the request's id and can return out of order. Two requests of one core to one line are served in order, so a load returns the data of every earlier store of that core to that line. Requests of different cores to one line are served in the order in which the crossbar passes them to the bank, and that order is free.
+* Every request gets exactly one response. Responses carry the request's id and can return out of order, and a core keeps at most one request of each id outstanding. Two requests of one core to one line are served in order, so a load returns the data of every earlier store of that core to that line. Requests of different cores to one line are served in the order in which the crossbar passes them to the bank, and that order is free.
 * A request whose page is not installed for its map index (the page has no valid forward tag, or the tag names another map index) gets ``rsp_err`` = 1 with zero data, and changes nothing.
 * A request whose map index is being installed or retired, or whose page is being retired, waits in the bank until that ends. It is then served or refused as above.
 * A load hit returns its response within 7 cycles of the request's acceptance when its bank and the crossbar are idle: the request is accepted on edge 0 and ``rsp_valid`` is high in cycle 7 (after edge 7).
-* Each bank serves one 64-byte access a cycle. A load and a store with all 64 byte enables set take one access. A store with any byte enable clear takes two (read, merge, write).
+* Each bank serves one 64-byte access a cycle, except that loads of one line whose words are not all Registered are taken at most one every two cycles. A load and a store with all 64 byte enables set take one access. A store with any byte enable clear takes two (read, merge, write).
 
 L2 router channels
 ~~~~~~~~~~~~~~~~~~
@@ -194,7 +194,7 @@ Beat 0 of a message holds words 0 to 7 of the line (bytes 0 to 31), beat 1 words
 
 Credits count beats. A sender holds one credit for each beat that the receiver can take, and a receiver returns a credit by holding its ``credit`` output high for one cycle per credit. After ``rst_n`` every sender holds no credit, and each receiver grants its credits afresh. The block grants 8 credits on ``l2_rsp_credit`` and 4 on ``l2_snp_credit`` once its clearing sweep has ended (see `Reset`_), and returns each credit when it has taken the beat. The router grants credits for ``l2_req`` and ``l2_snprsp`` in the same way; the block never sends a beat without a credit.
 
-The block chooses every ``tid`` on the request channel and the L2 returns it unchanged. On the snoop channel the L2 chooses the ``tid`` and the block returns it in the snoop response.
+The block chooses every ``tid`` on the request channel and the L2 returns it unchanged. Every WRITEBACK of bank b carries ``tid`` = {0, b[1:0], LB_ENTRIES - 1}, where ``LB_ENTRIES`` is the bank's number of line buffers (16 by default). A WRITEBACK leaves the bank before its WB_ACK, so several with one ``tid`` can be outstanding, and each gets its own WB_ACK. On the snoop channel the L2 chooses the ``tid`` and the block returns it in the snoop response.
 
 Messages and their answers:
 
@@ -243,7 +243,7 @@ DMA port
 Control port
 ~~~~~~~~~~~~
 
-``csr_`` is an AXI4-Lite slave with 12-bit addresses and 32-bit data on ``ctrl_clk``, and ``csr_irq`` is a level interrupt. Only full-word writes are defined; ``wstrb`` is ignored. Unmapped addresses read zero and ignore writes, with OKAY.
+``csr_`` is an AXI4-Lite slave with 12-bit addresses and 32-bit data on ``ctrl_clk``, and ``csr_irq`` is a level interrupt. Only full-word writes are defined; ``wstrb`` is ignored. Unmapped addresses read zero and ignore writes, with OKAY. Bits outside a field read as zero, except that DESC_STAGE0 to 7 read back all 32 bits as written. The WO registers read as zero, and writes to RO registers are ignored. These reads and writes get OKAY.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -267,11 +267,11 @@ Control port
    * - 0x00C
      - REFUSE_INFO
      - RO
-     - bits [5:0] map index, [11:6] reverse-tag set, [13:12] bank, [15:14] cause (1 present elsewhere, 2 set full, 3 range); cleared by the next commit
+     - bits [5:0] map index, [11:6] reverse-tag set, [13:12] bank, [15:14] cause (1 present elsewhere, 2 set full, 3 range); cleared with STATUS.REFUSED by every DESC_COMMIT write that gets OKAY (commit or unmap)
    * - 0x010
      - TLB_MISS_VPN_LO
      - RO
-     - VA[43:12] of the oldest pending TLB miss
+     - VA[43:12] of the install's first TLB miss since the last TLB_WRITE
    * - 0x014
      - TLB_MISS_VPN_HI
      - RO
@@ -348,7 +348,7 @@ The TLB holds 256 entries, 4 ways of 64 sets, of 4 KB pages; the set is VA[17:12
      -
      - zero
 
-Page k of a descriptor (k from 0 to count - 1) is stash page base + k. With f = k mod 2^F, o = k div 2^F, c = o mod 2^R and r = o div 2^R, it is backed by the 256-byte virtual page ``VA_base/256 + r * row_stride + c * object_size + f``, translated by the TLB. A descriptor whose pages run past stash page 511, whose page count is zero, or whose row r reaches the row count is refused with cause 3.
+Page k of a descriptor (k from 0 to count - 1) is stash page base + k. With f = k mod 2^F, o = k div 2^F, c = o mod 2^R and r = o div 2^R, it is backed by the 256-byte virtual page ``VA_base/256 + r * row_stride + c * object_size + f``, translated by the TLB. A descriptor whose pages run past stash page 511, whose page count is zero, or whose row r reaches the row count is refused with cause 3. The sum wraps modulo 2^40 pages, so a page past VA 2^48 is taken from the bottom of the virtual address space.
 
 Commands
 --------
@@ -356,11 +356,11 @@ Commands
 Writes to CTRL, DESC_COMMIT and TLB_WRITE are commands for the core domain. Each acts exactly once. While ``rst_n`` is low or the clearing sweep runs, the port does not accept them (``awready`` stays low for them); reads and other writes are served.
 
 * **Commit** (DESC_COMMIT with ENABLE). If an install, retire or phase end is in progress the write gets SLVERR and nothing happens. Otherwise the write gets OKAY at once and the map unit then retires every page of the map index if it is valid, and of every other valid descriptor whose stash pages overlap the new one (those descriptors become invalid), and then installs every page of the new descriptor. STATUS.INSTALL_BUSY is high until that ends. The new descriptor is valid when INSTALL_BUSY falls with REFUSED low.
-* **Install** of a page translates it, looks its physical page up in the reverse tags of all four banks, and writes its forward tag, its reverse tag and all its words Invalid. The descriptor is refused (REFUSED, REFUSE_INFO, and the pages installed so far are retired) if a page's physical page is already installed at any stash page (cause 1), or its reverse-tag set in its bank holds four pages (cause 2). The set of physical page P is P[15:10] xor P[21:16] (PA bits).
+* **Install** of a page translates it, looks its physical page up in the reverse tags of all four banks, and writes its forward tag, its reverse tag and all its words Invalid. The descriptor is refused (REFUSED, REFUSE_INFO, and the pages installed so far are retired) if a page's physical page is already installed at any stash page (cause 1), or its reverse-tag set in its bank holds four pages (cause 2). Pages are probed one at a time, in an order that is free, and REFUSE_INFO describes the first page refused. The set of physical page P is P[15:10] xor P[21:16] (PA bits).
 * **TLB miss** during install stops that bank's page generator. STATUS.TLB_MISS and ``csr_irq`` are high and TLB_MISS_VPN names the page until a TLB_WRITE; the generators then try again.
 * **Retire** of a page waits for the fills in flight to the page, writes back its Registered words (WRITEBACK), then clears its word state and both tags. Core requests with the map index, and core and DMA requests to the page whatever their map index, wait until the page is retired. Snoops are served throughout.
-* **Unmap** (DESC_COMMIT without ENABLE) retires every page of the map index and makes the descriptor invalid.
-* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. The core ports stop accepting requests, the accepted ones finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers its requests but leaves its words Invalid. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
+* **Unmap** (DESC_COMMIT without ENABLE) retires every page of the map index and makes the descriptor invalid. It gets SLVERR in the same cases as a commit.
+* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. No core port takes a request later than the second rising edge of ``clk`` after the write's B handshake. The accepted requests finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers the access that missed. Its words end Invalid in a coherent map and may stay Valid in another. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
 
 Coherence
 ---------
@@ -432,7 +432,7 @@ Requests that meet
    * - a store and a load of different cores to one line
      - served in the bank's order, which is free; each sees all or none of the other's bytes
    * - two misses to one line
-     - the second waits until the first's fill is written, then hits
+     - the second waits until the first's fill is written, then hits or fetches again what that fill left Invalid
    * - a snoop against a fill of that line
      - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid
    * - a snoop against a retire writeback of that line
@@ -449,7 +449,7 @@ Reset
 
 ``rst_n`` is the cluster reset. It is registered on entry, and the whole core domain restarts: every bank clears its word state and both tags, and the map unit its descriptors and TLB (the clearing sweep, which ends at most 300 cycles after ``rst_n`` rises). Until the sweep ends no core, L2, DMA or core-domain control transfer is accepted: ``coreN_req_ready``, ``dma_awready``, ``dma_wready`` and ``dma_arready`` stay low and no credit is granted. Registered data, accepted requests and requests in flight are lost. The far ends of the core, L2 and DMA ports are reset with ``rst_n``, and the SoC releases this cluster's registrations at the L2 directory.
 
-``ctrl_rst_n`` resets the control registers alone; staged words and the interrupt clear, and the core domain goes on. While it is low the control port accepts nothing.
+``ctrl_rst_n`` resets the control registers alone; staged words and the interrupt clear, and the core domain goes on. While it is low the control port accepts nothing. STATUS.REFUSED, REFUSE_INFO and the dirty counts keep the values that the core domain holds.
 
 Scan
 ----

@@ -127,7 +127,7 @@ The TLB macro holds one set in each row, four ways of 64 bits. We take the entry
 
 A lookup is issued from a round robin over the four generators, reads the row of set VA[17:12], compares the four tags in the next cycle and answers the generator one cycle later. A control write reads its row, merges the way and writes the row back in the next cycle, since the macro writes whole rows; lookups wait during those two cycles. One cycle after the write, every generator that waits on a miss retries. A miss that arrives no later than that cycle was read before the write, so no generator is left waiting on a write it has missed. Control writes come at least two cycles apart, so the held entry is never replaced between its read and its write.
 
-A miss stops its generator. ``cfg_tlb_miss`` rises and ``cfg_tlb_miss_vpn`` takes the VPN of the first miss since the last write. The flag falls with the retry after the next TLB write and when the install ends or is refused. If a generator misses again after the retry, the flag rises again within a few cycles with the new VPN, and otherwise the VPN register keeps its last value.
+A miss stops its generator. ``cfg_tlb_miss`` rises and ``cfg_tlb_miss_vpn`` takes the VPN of the install's first miss since the last write. The flag falls with the retry after the next TLB write and when the install ends or is refused. If a generator misses again after the retry, the flag rises again within a few cycles with the new VPN, and otherwise the VPN register keeps its last value.
 
 Probe and install
 -----------------

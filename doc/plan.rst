@@ -105,7 +105,7 @@ Sizing parameter
 ----------------
 
 ``LB_ENTRIES`` is the number of line-buffer entries in a bank. It is set by its default in the RTL
-(20) and is never overridden where the bank is instantiated. The accepted range is 8 to 22.
+(16) and is never overridden where the bank is instantiated. The accepted range is 8 to 22.
 
 - To sustain one fill per 8 cycles per bank over a 160-cycle fabric round trip, Little's law gives
   160 / 8 = 20 entries in flight.
