@@ -129,7 +129,7 @@ Each cycle the issue stage grants one of the following, in this order:
 
 Snoops and DMA rank above core requests, as the latency figures of the architecture need. Fills and core requests take turns because a fill costs two slots: ranked first, a burst of fills held back the misses that would reuse the freed line buffers, and the miss stream then ran in bursts. The sweep turn guarantees that the phase-end sweep progresses under any snoop and DMA load, while snoops and DMA still get at least two cycles in four.
 
-A core request issues only when all of these hold: its map index is not in ``mu_map_busy`` (registered), its page is not retiring, no busy line buffer holds its line, the hazard check passes, the response buffer has room for it, a miss entry is free when it may miss (loads and partial stores), the REGISTER queue has room when it is a store, and no phase-end sweep runs. A core request that waits blocks the queue head. A DMA access has the same conditions without the map index and the response buffer. A snoop waits only for the hazard check.
+A core request issues only when all of these hold: its map index is not in ``mu_map_busy`` (registered), its page is not retiring, no busy line buffer holds its line, the hazard check passes, the response buffer has room for it, a miss entry is free when it may miss (loads and partial stores), the REGISTER queue has room when it is a store, and no phase-end sweep runs. A core request that waits blocks the queue head. A DMA access has the same conditions without the map index and the response buffer. A snoop waits only for the hazard check. While the snoop head or the DMA head finds its line in the access stage, nothing ranked below it issues in that cycle: a read-modify-write issued there would put its write half right behind that of the held line, and the head would wait a third cycle.
 
 A lookup answer takes the ``fb_rsp`` register for two cycles, so the issue stage leaves one cycle between two accesses that answer on ``fb_rsp``.
 

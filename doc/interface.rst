@@ -228,6 +228,8 @@ Messages and their answers:
 
 SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed the snoop. The L2 takes them from the first WRITEBACK of them that it receives after sending the snoop, which can arrive before the SNP_NACK, and goes on taking requests meanwhile. Messages of one line keep their order on the request channel, and the L2 takes them in that order, so a WRITEBACK never overtakes a REGISTER of its line. The block answers snoops in the order that they arrive for one line; answers for different lines can return in any order. The block never waits on a snoop's answer to answer another snoop, so the L2 may hold a READ's DATA until its own snoops have been answered.
 
+A FWD_READ hit returns the last beat of its SNP_DATA within 10 cycles: ``l2_snp_valid`` is taken on edge 0 and the second beat is on ``l2_snprsp`` in cycle 10 at the latest. This holds whatever core accesses contend for the bank, as long as no other snoop or DMA access, command or phase end is in progress and the block holds two ``l2_snprsp`` credits.
+
 DMA port
 ~~~~~~~~
 
@@ -238,7 +240,7 @@ DMA port
 * A DMA write makes every word whose four bytes are all written Registered, and sends REGISTER as a store does. A word that is written in part and was Invalid is fetched first (READ), then merged.
 * A DMA read that covers Invalid words fetches them first (READ) and returns the L2's values.
 * The slave serves one burst at a time, in the order of acceptance, taking AW and AR in turn when both wait. A write's ``bvalid`` rises after every line of the burst has been written; a read issued after that sees the data. The order between a DMA access and core accesses to one line is free.
-* A DMA read hit of one line (two beats) returns its last beat within 10 cycles when the banks are idle: ``arvalid`` and ``arready`` high on edge 0 and the last beat with ``rvalid`` in cycle 10 at the latest.
+* A DMA read hit of one line (two beats) returns its last beat within 10 cycles: ``arvalid`` and ``arready`` high on edge 0 and the last beat with ``rvalid`` in cycle 10 at the latest. This holds while core accesses that hit contend for the bank, as long as no snoop, other burst, command or phase end is in progress and ``rready`` stays high. A core miss can hold the read back longer, because a DMA read waits for a free line buffer and for the fill of any line buffer that holds its line.
 
 Control port
 ~~~~~~~~~~~~

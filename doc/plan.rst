@@ -292,24 +292,30 @@ with its vias.
 Pipeline and stage budgets
 --------------------------
 
+We count latency as the Interface specification does. The port takes the request on edge 0, and a
+latency of N cycles means that the response, or the last beat of an answer, is driven at the port
+after edge N and taken by the receiver on edge N + 1. Each row of the tables below gives the worst
+path that ends on the edge in its first column.
+
 The tables below are the plan's first budget. The implementation moved some stages to close placed
-timing: load hits leave the crossbar through response slots (7 cycles at the port), and snoop and
-DMA answers are registered beside the L2 and DMA logic (8 cycles uncontended, 10 behind a partial
-write). The Top micro-architecture gives the cycles as built. A read-modify-write's write reaches
-the SRAM two cycles after its read, and the bank holds every other access to that line in between,
-so none sees the stale row (Bank micro-architecture, Hazards).
+timing: load hits leave the crossbar through response slots (7 cycles), and snoop and DMA answers
+are registered beside the L2 and DMA logic (8 cycles uncontended, 10 behind the write halves of two
+partial writes). The Top micro-architecture gives the cycles as built. A read-modify-write's write
+reaches the SRAM two cycles after its read, and the bank holds every other access to that line in
+between, so none sees the stale row (Bank micro-architecture, Hazards).
 
 Load hit
 ~~~~~~~~
 
-A load hit returns within 7 cycles of its request at the core port. Cycle 0 is the cycle in which
-the port accepts the request. The path for each cycle is the worst one, for the farthest bank
-(u_bank0 or u_bank3, 300 um from the crossbar). Every delay in the table is an estimate.
+A load hit returns within 7 cycles of its request at the core port. In this budget the output
+register is loaded on edge 6, so a load hit takes 6 cycles. The path for each edge is the worst
+one, for the farthest bank (u_bank0 or u_bank3, 300 um from the crossbar). Every delay in the table
+is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - stage, registered in
      - worst path (ps)
      - total
@@ -378,15 +384,20 @@ and ``xb_rsp_core`` straight from registers.
 Snoop and DMA hit
 ~~~~~~~~~~~~~~~~~
 
-A snoop or DMA hit returns within 10 cycles. The second 256-bit beat is at the port in cycle 9, so
-one cycle is left for contention, and snoop and DMA win bank arbitration over core requests. The
-farthest bank (u_bank3) is about 500 um from the L2 and DMA logic along the north strip. Every delay
-in the table is an estimate.
+A snoop or DMA hit returns within 10 cycles, also while core accesses contend for its bank, and
+snoop and DMA win bank arbitration over core requests. In this budget the second 256-bit beat
+leaves its output register on edge 8, so an uncontended hit takes 8 cycles. Core accesses that
+have already won arbitration can hold a hit back by two cycles, because the write half of a
+partial write owns the slot two cycles after its read. Two partial writes issued back to back take
+two slots in a row, and a hit whose line is in the access stage waits for that line's write half,
+with the slot before it left empty. A contended hit thus takes 10 cycles, the limit. The farthest
+bank (u_bank3) is about 500 um from the L2 and DMA logic along the north strip. Every delay in the
+table is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - stage, registered in
      - worst path (ps)
      - total
@@ -437,12 +448,12 @@ in the table is an estimate.
      - 548
      - 241
    * - 9
-     - second beat at the port, same paths one cycle later
+     - second beat at the port, same paths one edge later
      -
      -
      -
-   * - 10
-     - spare, taken by contention at bank arbitration
+   * - 10, 11
+     - taken by contention at bank arbitration, two write halves of partial writes
      -
      -
      -

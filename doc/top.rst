@@ -114,24 +114,27 @@ bank stages of the Plan. The top-level testbench measures them.
    * - 3
      - lookup register of the bank, ``fb_lk_hit`` (3 cycles after ``fb_lk_valid``)
      - bank
-   * - 4, 5
-     - bank arbitration and data read
+   * - 4
+     - SRAM inputs, after bank arbitration
+     - bank
+   * - 5, 6
+     - ``fb_rsp`` beat 0 from the data read, beat 1
      - bank
    * - 6, 7
-     - ``fb_rsp`` beat 0, beat 1
-     - bank
-   * - 7, 8
      - answer register of the bank, beat 0, beat 1
      - top
-   * - 8, 9
-     - l2_snprsp (or R) output register, beat 0, beat 1
+   * - 7, 8
+     - l2_snprsp (or R) output register, beat 0 with the header, beat 1
      - top
 
-The answer register adds one edge to the snoop and DMA paths and the response slot one edge to the
-load path. Both were added so that no path runs from a far partition pin through logic in the same
-cycle (see Timing of the long wires below). A snoop or an AR that finds the lookup bus free goes
-straight into the lookup register, and the first beat of an answer goes straight from the answer
-register into the output register while its slot is the oldest.
+An uncontended snoop or DMA hit thus has its last beat at the port in cycle 8. The answer register
+adds one edge to the snoop and DMA paths and the response slot one edge to the load path. Both were
+added so that no path runs from a far partition pin through logic in the same cycle (see Timing of
+the long wires below). A snoop or an AR that finds the lookup bus free goes straight into the
+lookup register, and the first beat of an answer goes straight from the answer register into the
+output register while its slot is the oldest.
+
+The testbench counts a snoop or DMA hit to the last beat of its answer.
 
 .. list-table:: Latency figures of the testbench (workload and snoop runs of this RTL)
    :header-rows: 1
@@ -152,14 +155,18 @@ register into the output register while its slot is the oldest.
      - 7
      - 8
      - 10
-   * - snoop and DMA hit against a core partial write (snoop run)
-     - 9, 9
+   * - snoop and DMA hit against core partial writes to its line and others (snoop run)
+     - 9, 9 (other lines)
      - 10, 10
      - 10
 
-A partial write holds bank arbitration for two cycles, so a contended snoop or DMA hit takes two
-cycles more than an uncontended one. The answer register therefore uses the last spare cycle of the
-snoop and DMA paths, and the lookup path keeps its single register between the pins and the banks.
+Snoops and DMA rank above core requests at bank arbitration, but the write half of a partial write
+owns the slot two cycles after its read. Two partial writes issued back to back thus hold two slots
+in a row, and a snoop or DMA hit that reaches arbitration in the first of them waits two cycles. A
+hit whose line is in the access stage also waits two cycles, for the access and its write half,
+because the bank grants nothing in the slot in which the hit waits (Bank micro-architecture,
+Arbitration). The answer register therefore uses the last spare cycle of the snoop and DMA paths,
+and the lookup path keeps its single register between the pins and the banks.
 
 Timing of the long wires
 ------------------------

@@ -171,7 +171,8 @@ Runs
    * - ``snoop``
      - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
        three snoops to one line answered in order, snoop and DMA hit latency limit of 10 uncontended and while
-       a core streams partial writes into the same bank, answers held while ``l2_snprsp`` credits are withheld
+       a core streams partial writes into the same bank, every other one to the line that is looked up, with
+       the hits started at eight phases in a row, answers held while ``l2_snprsp`` credits are withheld
        (4 SNP_DATA on 8 credits, three snoops waiting), a DMA write to another line of that bank meanwhile
        with word 14 left out, whose REVOKE gets SNP_NACK, FWD_READ against a fill of the same line; a commit
        that retires eight dirty pages and installs eight new ones while 96 FWD_READs, 12 DMA reads and 1,000
@@ -327,12 +328,12 @@ Figures from the ``workload`` run:
      - 8
      - at most 10
 
-Other measurements of the same runs: the ``snoop`` run saw 10 cycles for both snoop and DMA hits under a
-contending partial-write stream, and all 96 snoops of its commit step were answered while INSTALL_BUSY was
-high; the ``phase`` run's phase end in a stream took 545 cycles; ``lbfull`` saw 15 misses held open in one
-bank; ``reset_core`` saw the first core request taken 265 cycles after ``rst_n`` rose, against the bound of
-300, and the TLB_WRITEs sent 0 to 3 cycles before ``rst_n`` fell were answered SLVERR and those sent 4 to 7
-cycles before were answered OKAY.
+Other measurements of the same runs: the ``snoop`` run saw 8 cycles for both snoop and DMA hits uncontended
+and 10 under a contending partial-write stream, and prints the larger as its figures (the bench_max_ figures
+of sign-off). All 96 snoops of its commit step were answered while INSTALL_BUSY was high; the ``phase`` run's
+phase end in a stream took 545 cycles; ``lbfull`` saw 15 misses held open in one bank; ``reset_core`` saw the
+first core request taken 265 cycles after ``rst_n`` rose, against the bound of 300, and the TLB_WRITEs sent 0
+to 3 cycles before ``rst_n`` fell were answered SLVERR and those sent 4 to 7 cycles before were answered OKAY.
 
 Fault found: DMA read of a page being retired
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

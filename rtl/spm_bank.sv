@@ -198,6 +198,7 @@ module spm_bank
   logic [MAP_BITS-1:0] dma_page_map;
   logic retire_busy;
   logic dma_blocked;
+  logic dma_in_stage;
   logic [LOOKUPS-1:0][BANK_LINE_BITS-1:0] lookup_line;
   logic [LOOKUPS-1:0] lookup_match;
   logic dma_line_full;
@@ -386,6 +387,7 @@ module spm_bank
     .lookup_line        (lookup_line),
     .lookup_match       (lookup_match),
     .dma_blocked        (dma_blocked),
+    .dma_in_stage       (dma_in_stage),
     .drain_page         (command_page),
     .drain_pending      (drain_pending)
   );
@@ -532,6 +534,7 @@ module spm_bank
     .dma_page_valid     (dma_page_valid),
     .dma_page_map       (dma_page_map),
     .dma_blocked        (dma_blocked),
+    .dma_in_stage       (dma_in_stage),
     .dma_line_full      (dma_line_full),
     .dma_pop            (dma_pop),
     .fill_valid         (fill_valid),

@@ -385,6 +385,9 @@ class spm_tb_l2;
     end
     s = snoop_outstanding[index];
     snoop_outstanding.delete(index);
+
+    // An answer is taken here with its last beat, so a SNP_DATA counts to its second beat, as a DMA read
+    // counts to its last R beat.
     latency = int'(cycle - 1 - s.taken);
     snoop_answer[s.tag] = int'(h.kind);
     snoop_latency[s.tag] = latency;

@@ -1543,25 +1543,34 @@ class spm_tb_tests;
     wait_dma(tag, "snoop_dma_latency");
     check(l2.snoop_max_latency <= 10, "snoop_hit_latency", $sformatf("%0d cycles", l2.snoop_max_latency));
     check(dma.max_measured_latency <= 10, "dma_hit_latency", $sformatf("%0d cycles", dma.max_measured_latency));
-    $display("FIGURE snoop_hit_latency_cycles %0d", l2.snoop_max_latency);
-    $display("FIGURE dma_hit_latency_cycles %0d", dma.max_measured_latency);
+    $display("NOTE uncontended latencies: snoop %0d, DMA %0d", l2.snoop_max_latency, dma.max_measured_latency);
 
     // Hits against partial writes
+    // The write halves of two partial writes issued back to back hold bank arbitration for two cycles
+    // in every four. Every other write goes to the line that is looked up, always with the same word 15,
+    // so a hit can also find that line in the access stage. The hits start at eight phases in a row.
     for (int p = 262; p < 272; p += 4)
       for (int l = 0; l < 4; l++)
         tag = store(2, 22, p, l, random_line());
     quiet("snoop_contention_setup");
-    for (int i = 0; i < 480; i++)
-      tag = store(2, 22, 262 + 4 * (i % 3), (i / 3) % 4, random_line(), 64'h0000_0000_0000_0001 << (i % 64));
+    line_data = random_line();
+    for (int i = 0; i < 1000; i++)
+      if (i % 2 == 0)
+        tag = store(2, 22, 258, 0, line_data, word_enables(16'h8000));
+      else
+        tag = store(2, 22, 262 + 4 * (i % 3), (i / 3) % 4, random_line(), 64'h0000_0000_0000_0001 << (i % 64));
     worst_snoop = 0;
     worst_dma = 0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       tick(60 + i);
-      tag = l2.send_snoop(FWD_READ, 34'(line_of(258, 0)), 16'hFFFF);
+      tag = l2.send_snoop(FWD_READ, 34'(line_of(258, 0)), 16'hFFFF, 1);
       wait_snoop(tag, "snoop_contended");
       if (l2.snoop_latency_of(tag) > worst_snoop)
         worst_snoop = l2.snoop_latency_of(tag);
-      tag = dma.read(address_of(258, 0), 2);
+    end
+    for (int i = 0; i < 8; i++) begin
+      tick(60 + i);
+      tag = dma.read(address_of(258, 0), 2, 1);
       wait_dma(tag, "snoop_dma_contended");
       if (dma.latency(tag) > worst_dma)
         worst_dma = dma.latency(tag);
@@ -1570,6 +1579,8 @@ class spm_tb_tests;
     $display("NOTE contended latencies: snoop %0d, DMA %0d", worst_snoop, worst_dma);
     check(worst_snoop <= 10, "snoop_contended_latency", $sformatf("%0d cycles", worst_snoop));
     check(worst_dma <= 10, "dma_contended_latency", $sformatf("%0d cycles", worst_dma));
+    $display("FIGURE snoop_hit_latency_cycles %0d", l2.snoop_max_latency);
+    $display("FIGURE dma_hit_latency_cycles %0d", dma.max_measured_latency);
     quiet("snoop_contention");
 
     // Answers held by credits

@@ -59,6 +59,7 @@ module spm_bank_issue
   input  logic dma_page_valid,
   input  logic [MAP_BITS-1:0] dma_page_map,
   input  logic dma_blocked,
+  input  logic dma_in_stage,
   input  logic dma_line_full,
   output logic dma_pop,
 
@@ -156,9 +157,11 @@ module spm_bank_issue
   logic core_ready;
   bank_op_t snoop_op;
   logic snoop_ready;
+  logic snoop_claim;
   bank_op_t dma_op;
   logic dma_may_alloc;
   logic dma_ready;
+  logic dma_claim;
   logic fill_core;
   logic fill_writer;
   logic fill_ready;
@@ -250,6 +253,7 @@ module spm_bank_issue
   // SNOOP HEAD
   assign snoop_op = snoop_revoke ? OP_REVOKE : OP_FWD_READ;
   assign snoop_ready = snoop_valid && !hazard(snoop_line, block_line, s4_block, s4_block_row) && answer_room;
+  assign snoop_claim = snoop_valid && answer_room;
 
   // DMA HEAD
   always_comb begin
@@ -267,6 +271,7 @@ module spm_bank_issue
                   && answer_room
                   && (buffer_room || !dma_may_alloc)
                   && (register_room || !dma_write);
+  assign dma_claim = dma_valid && answer_room && dma_in_stage;
 
   // FILLED LINE
   assign fill_core = fill_owner == OWNER_LOAD || fill_owner == OWNER_STORE;
@@ -281,7 +286,9 @@ module spm_bank_issue
   assign sweep_ready = sweep_valid && !((s4_block || s4_block_row) && block_line[BANK_LINE_BITS-1:1] == sweep_row);
 
   // ARBITRATION
-  // The write half of a read-modify-write owns the slot two cycles after its read.
+  // The write half of a read-modify-write owns the slot two cycles after its read. A snoop or DMA head
+  // that waits only for the line in the access stage keeps the slot empty, because a read-modify-write
+  // granted there would put its write half right behind that line's and hold the head a third cycle.
   assign sweep_first_ready = sweep_ready && sweep_turn == 2'd0;
   assign fill_first = fill_ready && (fill_turn || !core_ready);
 
@@ -296,10 +303,10 @@ module spm_bank_issue
     if (!b_valid) begin
       if (sweep_first_ready)
         grant_sweep_first = 1'b1;
-      else if (snoop_ready)
-        grant_snoop = 1'b1;
-      else if (dma_ready)
-        grant_dma = 1'b1;
+      else if (snoop_claim)
+        grant_snoop = snoop_ready;
+      else if (dma_ready || dma_claim)
+        grant_dma = dma_ready;
       else if (command_ready)
         grant_command = 1'b1;
       else if (fill_first)
@@ -356,8 +363,12 @@ module spm_bank_issue
       op = OP_NONE;
     else if (upper_ready)
       op = upper_op;
+    else if (snoop_claim)
+      op = OP_NONE;
     else if (dma_ready)
       op = dma_op;
+    else if (dma_claim)
+      op = OP_NONE;
     else
       op = lower_op;
   end

@@ -63,6 +63,7 @@ module spm_bank_lookup
   output logic [LOOKUPS-1:0][BANK_LINE_BITS-1:0] lookup_line,
   input  logic [LOOKUPS-1:0] lookup_match,
   output logic dma_blocked,
+  output logic dma_in_stage,
 
   // RETIRE DRAIN
   input  logic [BANK_PAGE_BITS-1:0] drain_page,
@@ -86,6 +87,7 @@ module spm_bank_lookup
   logic [WORDS-1:0] entry_touched_words [LOOKUPS];
   logic [WORDS-1:0] entry_partial_words [LOOKUPS];
   logic [LOOKUPS-1:0] entry_retiring;
+  logic [LOOKUPS-1:0] entry_in_stage;
   logic [LOOKUPS-1:0] entry_blocked;
 
   logic [1:0] free_entry;
@@ -282,7 +284,8 @@ module spm_bank_lookup
   always_comb begin
     for (int e = 0; e < LOOKUPS; e++) begin
       entry_retiring[e] = retire_busy && entry_page[e] == drain_page;
-      entry_blocked[e] = entry_retiring[e] || lookup_match[e] || hazard(entry_line[e], block_line, block, block_row);
+      entry_in_stage[e] = hazard(entry_line[e], block_line, block, block_row);
+      entry_blocked[e] = entry_retiring[e] || lookup_match[e] || entry_in_stage[e];
     end
   end
 
@@ -412,6 +415,7 @@ module spm_bank_lookup
     dma_full = 1'b0;
     dma_partial = 1'b0;
     dma_blocked = 1'b0;
+    dma_in_stage = 1'b0;
     dma_line = '0;
     dma_mask = '0;
     dma_tag = '0;
@@ -424,6 +428,7 @@ module spm_bank_lookup
       dma_full = dma_full | (dma_head[e] && entry_full[e]);
       dma_partial = dma_partial | (dma_head[e] && entry_partial[e]);
       dma_blocked = dma_blocked | (dma_head[e] && entry_blocked[e]);
+      dma_in_stage = dma_in_stage | (dma_head[e] && entry_in_stage[e]);
       dma_line = dma_line | ({BANK_LINE_BITS{dma_head[e]}} & entry_line[e]);
       dma_mask = dma_mask | ({WORDS{dma_head[e]}} & entry_mask[e]);
       dma_tag = dma_tag | ({LK_TAG_BITS{dma_head[e]}} & entry_tag[e]);

@@ -14,8 +14,8 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Hold at FF and SS | slack at least 0 | spm_bank: +7.8 ps (bank_s7c); spm_map: met (map_whole7); spm_top: sign-off on run U -13.7 ps at SS, -46.7 ps at TT and -62.4 ps at FF (1,865 endpoints), worst from u_csr on ctrl_clk into u_csr_bridge on clk (build/signoff/top_U_timing); flow's final report -31.6 ps with 23,069 hold buffers; on run S -128.4 ps at SS | runs/23; doc/signoff.rst |
 | Placed slack (trial target) | no worse than -41 ps | not met after three or more attempts at each level: spm_bank -146 ps (0 ps after the repair that follows the tree), spm_top -355.6 ps (TNS -24.6 ns) with ideal clocks in run U (-1,148 ps in run S); spm_map 0 ps | runs/23, runs/21; earlier attempts in runs/10, runs/14, runs/16, runs/19 |
 | Load hit latency | at most 7 cycles | 7 | bench, workload run |
-| Snoop hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
-| DMA hit latency | at most 10 cycles | 8 | bench, workload and snoop runs |
+| Snoop hit latency | at most 10 cycles, also against core accesses | 8 uncontended, 10 against core partial writes to its line and others, to the second SNP_DATA beat | bench, workload and snoop runs |
+| DMA hit latency | at most 10 cycles, also against core accesses | 8 uncontended, 10 against core partial writes to its line and others, to the last R beat | bench, workload and snoop runs |
 | Bank accesses per cycle | at least 1.0 | 1.000 | bench, workload run |
 | Fill interval | at most 8.0 cycles | 11.83 (open: LB_ENTRIES 16 from the cell count) | bench, workload run; runs/10 |
 | Cells, spm_bank | about 66,000 | 65,860 at LB_ENTRIES 16 (66,245 before the enables from registers; 17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/21, runs/10 |
