@@ -129,7 +129,7 @@ Each cycle the issue stage grants one of the following, in this order:
 
 Snoops and DMA rank above core requests, as the latency figures of the architecture need. Fills and core requests take turns because a fill costs two slots: ranked first, a burst of fills held back the misses that would reuse the freed line buffers, and the miss stream then ran in bursts. The sweep turn guarantees that the phase-end sweep progresses under any snoop and DMA load, while snoops and DMA still get at least two cycles in four.
 
-A core request issues only when all of these hold: its map index is not in ``mu_map_busy`` (registered), its page is not retiring, no busy line buffer holds its line, the hazard check passes, the response buffer has room for it, a miss entry is free when it may miss (loads and partial stores), the REGISTER queue has room when it is a store, and no phase-end sweep runs. A core request that waits blocks the queue head. A DMA access has the same conditions without the map index and the response buffer. A snoop waits only for the hazard check.
+A core request issues only when all of these hold: its map index is not in ``mu_map_busy`` (registered), its page is not retiring, no busy line buffer holds its line, the hazard check passes, the response buffer has room for it, a miss entry is free when it may miss (loads and partial stores), the REGISTER queue has room when it is a store, and no phase-end sweep runs. A core request that waits blocks the queue head. A DMA access has the same conditions without the map index and the response buffer. A FWD_READ waits only for the hazard check. A REVOKE and a retire step also wait while the writeback buffer is busy or the access stage holds a REVOKE or retire step, which loads it at the end of that cycle.
 
 A lookup answer takes the ``fb_rsp`` register for two cycles, so the issue stage leaves one cycle between two accesses that answer on ``fb_rsp``.
 
@@ -165,7 +165,7 @@ A load, a partial store, a DMA read or a partial DMA write whose needed words ar
 
 The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are registered on entry and written in the next cycle into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when the entry's phase bit is set), the owner's written words become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
 
-Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, used only by RETIRE, so a retire always finds it.
+Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, shared by the retire steps of RETIRE and by REVOKE, so neither waits for a miss. It holds one WRITEBACK of two beats, with the line's PA, the mask and the data read in the access stage.
 
 Writes and REGISTER
 -------------------
@@ -173,7 +173,7 @@ Writes and REGISTER
 * A store with all 64 byte enables writes the data row and an all-Registered state row in its one slot. A DMA write with all of them writes the all-Registered state row in its issue slot and its data in the write half, two cycles later, and blocks its line in the cycle between. Both send REGISTER with the full mask when the line's fully Registered bit was clear, and set that bit from the issue cycle.
 * Any other store or DMA write is a read-modify-write. Its REGISTER names the touched words that were not Registered.
 * The REGISTER queue holds four messages. An access that may add one issues only with room for it, so stores stall while the queue is full.
-* A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered.
+* A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered. REGISTERs queued after it wait until it has left, and no READ leaves while the buffer is busy, because a REVOKE's WRITEBACK gives up words that a later REGISTER or READ of the line names again.
 
 Towards the map unit the bank sends one beat a cycle from a register. The second WRITEBACK beat always follows the first, and the first waits for two credits. READ and REGISTER take turns when both wait.
 
@@ -181,7 +181,7 @@ Snoops and DMA
 --------------
 
 * FWD_READ answers DATA with the mask of the asked words that are Registered and their data (other words zero), or NACK when there is none.
-* REVOKE makes the asked Registered words Invalid in a read-modify-write of the state row, clears the line's fully Registered bit and answers ACK with their mask, or NACK when there is none.
+* REVOKE makes the asked Registered words Invalid in a read-modify-write of the state row, clears the line's fully Registered bit and answers ACK with their mask, or NACK when there is none. It reads the data row and the forward tag as well, and after an ACK loads the writeback buffer with the revoked words, so a WRITEBACK of them follows on ``mu_req``. The L2 takes it only when a REGISTER of this cluster crossed the REVOKE (Interface specification, section L2 router channels). A REVOKE waits at the head of the snoop queue while the writeback buffer is taken, and the snoops behind it wait too.
 * DMA read answers DATA with the asked mask (unasked words zero) after fetching Invalid words.
 * DMA write answers ACK with the mask of the touched words once the line is written.
 * Snoop and DMA queues are separate FIFOs of lookup entries, so a DMA access that waits for a line buffer never holds a snoop back. Snoops to one line are answered in arrival order.

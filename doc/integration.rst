@@ -149,7 +149,9 @@ takes two cycles.
   because a DATA beat goes into the line buffer allocated when its READ left, and REG_ACK and WB_ACK
   are taken at once. It answers a snoop with l2_snprsp credits alone.
 - The router and the L2 must likewise take l2_snprsp without waiting on l2_req, and must deliver
-  l2_snp to the block while its l2_req is blocked.
+  l2_snp to the block while its l2_req is blocked. They must also take l2_req without waiting for a
+  snoop's answer, because the block answers a REVOKE that takes words only once an earlier WRITEBACK
+  has left its bank.
 - With every bank missing, four banks at one fill per 8 cycles need 4 x 2 / 8 = 1 beat a cycle on
   l2_rsp, the whole channel. The block's 8 credits keep that rate only while the whole credit loop
   (a beat from the router to the block, its credit back to the router, and the router's next beat)
@@ -173,6 +175,9 @@ in the Interface specification.
   another cluster from it by FWD_READ.
 - On WRITEBACK, write the words still registered to this cluster into the L2, clear their
   registration, and answer WB_ACK. Words registered to another cluster since then are dropped.
+- Expect a WRITEBACK with the revoked words after every SNP_ACK. Its words are dropped, as above,
+  unless a REGISTER of this cluster crossed the REVOKE and the directory names this cluster their
+  owner again. The block then no longer holds them, and the WRITEBACK hands their data to the L2.
 - Take SNP_DATA as the answer to FWD_READ and SNP_ACK as the answer to REVOKE. SNP_NACK means that the
   cluster no longer holds the words because its WRITEBACK crossed the snoop. The directory takes the
   data from the first WRITEBACK of those words that it receives after sending the snoop, which can

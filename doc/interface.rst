@@ -215,7 +215,7 @@ Messages and their answers:
      - REG_ACK(tid) once every previous owner has answered the L2's REVOKE and the directory names this cluster as their owner
    * - WRITEBACK(addr, mask, data)
      - block
-     - the block gives up the words in mask, with their data
+     - the block gives up the words in mask, with their data, after a retire or a REVOKE that took them
      - WB_ACK(tid) once the L2 has taken the data of the words that the directory still names this cluster as owner of, and cleared their owner; words that another cluster has registered since keep their new owner
    * - FWD_READ(addr, mask)
      - L2
@@ -224,9 +224,11 @@ Messages and their answers:
    * - REVOKE(addr, mask)
      - L2
      - another agent has registered the words
-     - SNP_ACK(mask') after the Registered words in mask' = mask have become Invalid here; SNP_NACK if none of them was Registered
+     - SNP_ACK(mask') after the Registered words in mask' = mask have become Invalid here, followed by WRITEBACK(mask') with their data on the request channel; SNP_NACK if none of them was Registered
 
 SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed the snoop. The L2 takes them from the first WRITEBACK of them that it receives after sending the snoop, which can arrive before the SNP_NACK, and goes on taking requests meanwhile. Messages of one line keep their order on the request channel, and the L2 takes them in that order, so a WRITEBACK never overtakes a REGISTER of its line. The block answers snoops in the order that they arrive for one line; answers for different lines can return in any order. The block never waits on a snoop's answer to answer another snoop, so the L2 may hold a READ's DATA until its own snoops have been answered.
+
+A REVOKE can cross a later REGISTER of the same words from this cluster, when the block stores them again (after a retire and install, or by a full-line store whose REGISTER waits for credits). Neither side can tell that REGISTER from the one the REVOKE was meant for. The WRITEBACK that follows every SNP_ACK resolves it: the L2 takes its words only where the directory names this cluster their owner again, which is exactly the crossing case, and drops the others. The WRITEBACK leaves after every message of its line that the block made before the REVOKE and ahead of every later one. A REVOKE that takes words can wait in the block until an earlier WRITEBACK has left, so the L2 must keep granting ``l2_req`` credits while it waits for a snoop's answer.
 
 DMA port
 ~~~~~~~~
@@ -401,7 +403,7 @@ Each 32-bit word of an installed page is Invalid, Valid or Registered.
    * - REVOKE
      - (NACK if no word Registered)
      - (NACK if no word Registered)
-     - Invalid, SNP_ACK
+     - Invalid, SNP_ACK, WRITEBACK
    * - phase end, coherent map
      - Invalid
      - Invalid
@@ -437,6 +439,8 @@ Requests that meet
      - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid
    * - a snoop against a retire writeback of that line
      - SNP_NACK once the line's state is cleared; SNP_DATA before
+   * - a REVOKE against a later REGISTER of the same word from this cluster
+     - SNP_ACK and a WRITEBACK of the word; the directory ends naming this cluster only for words that it holds Registered, and the value of the registration that the L2 took last is kept
    * - DMA against core traffic to one line
      - served in the bank's order, which is free
    * - install, retire or phase end against traffic

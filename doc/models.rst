@@ -114,6 +114,8 @@ Each finding was a counterexample of the model as first written from the Interfa
 
    Correction. Interface specification, section "L2 router channels" (REVOKE) and section "Coherence" (its table): after SNP_ACK(mask') the block sends WRITEBACK(mask') with the revoked words' data. The L2 drops it unless it again names the block as owner, which is exactly the crossing case. This costs one WRITEBACK for each REVOKE that takes words. Partition interfaces, section "Fills and lookups from the top", and the Bank note (sections "Line buffers and fills" and "Snoops and DMA"): the REVOKE's WRITEBACK goes through the writeback buffer, which is then no longer used by RETIRE alone, and a REVOKE waits for that buffer and for two beats towards the map unit. Sending it only when a REGISTER of the page's map index is unacknowledged would save the messages in most cases, but the models check only the unconditional rule.
 
+   The bank builds the unconditional rule, and the documents named above hold it. Its writeback buffer holds both beats of the WRITEBACK, so a REVOKE waits for the buffer alone. REGISTERs queued after the WRITEBACK and every READ wait until it has left, which keeps, for the words it gives up, the order of the model's single queue towards the map unit.
+
 8. No hold behind a read-modify-write (``pipeline-fault1``, "a line with no access in flight holds the latest values"). With the line lock as the only hazard check, a store to word 0 issues and a full-line store to the line issues in the next cycle. The blind write lands between the store's read and write, and the store's write then puts back word 0's old value and word 1's old state. The later full-line store is lost, though its REGISTER went out. Hand runs of the same fault with some core requests switched off found three more cases of the same gap:
 
    * A partial store issued in the cycle after a partial store of the same word merges into the old value.
@@ -157,7 +159,7 @@ Each counterexample becomes a scenario of a testbench run. The rules of findings
      - The bench's other agent reads a word that the block owns while a commit retires its page. The bench L2 takes the WRITEBACK before the SNP_NACK, a core then stores the word again, and the other agent's read completes with the written-back data.
    * - 7
      - ``snoop``
-     - Once correction 7 is taken: a core and the bench's other agent store one word in one phase, followed by a full-line store of the line. After the REVOKE the block sends a WRITEBACK of the revoked words, and the bench L2 ends with one owner holding the word. A later FWD_READ of it is answered with data.
+     - Words 0 to 14 of a line are Registered. With ``l2_req`` credits withheld, a full-line store's REGISTER waits in the bank while the bench's other agent registers word 0 and the block answers the REVOKE; a load of word 0 then waits too. The REGISTER, the WRITEBACK of word 0 and the load's READ reach the L2 in that order, and the load returns the stored value. In a second case the REVOKE is held in the network while the page is unmapped (the L2 drops word 0 of the retire's WRITEBACK), installed at the same PA and word 0 stored again; the WRITEBACK after the late SNP_ACK gives the L2 the new value. The bench L2 asserts that it never names the cluster owner of a word that the block holds Invalid after a REVOKE's answer, once 1,000 cycles with credits have passed without that word's WRITEBACK, and that no READ names a word that it names the cluster owner of. Two more steps check the order in the bank: a store after a REVOKE whose WRITEBACK waits sends its REGISTER after the WRITEBACK, and a REVOKE released 0 to 47 cycles after an unmap meets the retire steps on the writeback buffer without losing a WRITEBACK.
    * - 8
      - ``stores``, ``snoop``
      - Two cores send a store of word 0 and a full-line store of one line in consecutive cycles, then a load (returns the full-line store's data). A miss to word 1 whose DATA ends in the cycle that a REVOKE of word 0 of the same line arrives, swept over offsets of 0 to 3 cycles (word 0 ends Invalid, so a later load of it sends READ).

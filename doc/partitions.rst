@@ -198,7 +198,7 @@ Fill beats are broadcast on one data bus with a valid for each bank. The bank ta
      - slot, 0 DATA, 1 ACK, 2 NACK, word mask, data
 
 * The top sends a lookup only when it holds a credit from every bank, and takes one from each. A bank that misses returns its credit with the hit result. The bank that hits returns it when the lookup leaves its queue. Reverse-tag reads for lookups are never delayed, so ``fb_lk_hit`` has a fixed latency and the top knows three cycles after a lookup whether any bank holds the page.
-* The hitting bank answers on ``fb_rsp``: FWD_READ with DATA (two beats, mask of the Registered words asked for) or NACK (one beat); REVOKE with ACK or NACK (one beat); DMA_READ with DATA (two beats) after any fetch of Invalid words, or with NACK in two beats and no data when its page was retired while it waited; DMA_WRITE with ACK (one beat) once the line is written. The top reserves room for every answer before it sends the lookup, so ``fb_rsp`` has no flow control. Snoops are never held behind a DMA access that waits for a line buffer.
+* The hitting bank answers on ``fb_rsp``: FWD_READ with DATA (two beats, mask of the Registered words asked for) or NACK (one beat); REVOKE with ACK or NACK (one beat), an ACK followed by a WRITEBACK of the revoked words on ``mu_req``; DMA_READ with DATA (two beats) after any fetch of Invalid words, or with NACK in two beats and no data when its page was retired while it waited; DMA_WRITE with ACK (one beat) once the line is written. The top reserves room for every answer before it sends the lookup, so ``fb_rsp`` has no flow control. Snoops are never held behind a DMA access that waits for a line buffer.
 
 Map unit and top
 ----------------

@@ -66,9 +66,11 @@ Port models
 - **L2 router.** It holds memory and a word-granular directory of the words this cluster owns. It grants 8
   credits on ``l2_req`` and 8 on ``l2_snprsp`` two cycles after ``rst_n`` rises, returns one a cycle per beat
   taken, and fails any beat sent without a credit. It answers READ with DATA (the words' values when the READ
-  was taken), REGISTER with REG_ACK and WRITEBACK with WB_ACK, 16 cycles later. It sends FWD_READ and REVOKE
-  within the block's 4 snoop credits and checks each answer. Its read latency can be changed, and its
-  ``l2_req`` and ``l2_snprsp`` credits withheld.
+  was taken), REGISTER with REG_ACK and WRITEBACK with WB_ACK, 16 cycles later. A WRITEBACK writes the words
+  that the directory names the cluster owner of and drops the others. It sends FWD_READ and REVOKE
+  within the block's 4 snoop credits and checks each answer. A REVOKE stands for another agent's REGISTER, so
+  the directory stops naming the cluster for its words when the run sends it. Its read latency can be changed,
+  its ``l2_req`` and ``l2_snprsp`` credits withheld, and its snoops held, as the network may delay them.
 - **DMA master.** AXI4 bursts, W offered with AW, ``bready`` and ``rready`` high or, when a run asks for
   backpressure, high in a set share of cycles at random. Bursts are applied to the reference model at their
   address handshake and checked beat by beat.
@@ -96,14 +98,17 @@ page, the state and value of all 32,768 words of the stash, and the L2 contents 
 - **Core and DMA accesses.** Loads and DMA reads of Invalid words take the L2's values and make them Valid.
   Stores and DMA writes make written words Registered and merge partial words, fetching Invalid ones first.
   A core request whose page is not installed for its map index, or a DMA line that hits no page, changes nothing.
-- **Snoops.** FWD_READ answers the Registered words asked for, REVOKE makes them Invalid. Words of a retire in
-  progress may be answered either way.
+- **Snoops.** FWD_READ answers the Registered words asked for, REVOKE makes them Invalid and makes them due as a
+  WRITEBACK. Words of a retire in progress may be answered either way.
 - **Phase end.** Valid words of coherent maps, and words whose fill was in flight at the command, become
   Invalid. The design stops taking core requests a few cycles after the command, so the model applies the phase
   end at the first access more than 40 cycles after it, or when STATUS.PHASE_BUSY is seen low.
-- **Checks that use the model beyond single answers.** Every WRITEBACK must carry the retired value of each word
-  and only words the cluster owns. At each checkpoint the directory must hold exactly the words the model has
-  Registered, every word due for writeback must have arrived, and every credit must be back.
+- **Checks that use the model beyond single answers.** Every WRITEBACK must carry only words that a retire or a
+  REVOKE gave up, each with its value then. The directory must never name the cluster owner of a word that the
+  block holds Invalid after a REVOKE's answer, once 1,000 cycles with ``l2_req`` credits have passed without
+  that word's WRITEBACK, and no READ may name a word that it names the cluster owner of. At each checkpoint the
+  directory must hold exactly the words the model has Registered, every word due for writeback must have
+  arrived, and every credit must be back.
 
 The model orders operations in the order the bench sees them accepted. Where the specification leaves the order
 free (two cores, or a core and DMA, on one line at once, or a snoop against an access of that line), the runs
@@ -177,7 +182,12 @@ Runs
        that retires eight dirty pages and installs eight new ones while 96 FWD_READs, 12 DMA reads and 1,000
        partial stores go to other lines, the snoops answered while INSTALL_BUSY is high; on 16 lines of bank
        0, a store of one word and a REVOKE of another sent 8 cycles before to 7 cycles after it, every line
-       answering FWD_READ with the stored word alone
+       answering FWD_READ with the stored word alone; a REVOKE that crosses a later REGISTER of the same word,
+       once a full-line store whose REGISTER waits for ``l2_req`` credits (with a load of the word behind it)
+       and once a retire and reinstall while the REVOKE is held, each followed by a WRITEBACK that the L2
+       takes; a store after a REVOKE whose WRITEBACK waits in the bank, and a REVOKE that waits for the
+       writeback buffer; a REVOKE released 0 to 47 cycles after an unmap of four Registered lines of its
+       bank, every WRITEBACK arriving
      - DR-15
    * - ``lbfull``
      - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:

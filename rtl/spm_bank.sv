@@ -554,6 +554,7 @@ module spm_bank
     .lb_free_count      (lb_free_count),
     .response_count     (response_count),
     .register_count     (register_count),
+    .writeback_busy     (writeback_busy),
     .full_set           (full_set),
     .full_set_line      (full_set_line),
     .data_select        (data_select),

@@ -19,6 +19,8 @@ package spm_ref_pkg;
     longint row_count;
   } descriptor_t;
 
+  typedef logic [31:0] values_t [$];
+
 class spm_ref_model;
 
   // DESCRIPTORS AND TLB
@@ -45,6 +47,7 @@ class spm_ref_model;
   // L2 CONTENTS AS THE BLOCK SHOULD LEAVE THEM
   logic [31:0] image [longint];
   logic [31:0] writeback_expected [longint];
+  values_t revoke_expected [longint];
 
   // OUTCOME OF THE LAST COMMIT
   bit refused;
@@ -81,6 +84,7 @@ class spm_ref_model;
         set_count[b][s] = 0;
     pa_stash.delete();
     writeback_expected.delete();
+    revoke_expected.delete();
     refused = 0;
     refuse_cause = 0;
     refuse_bank = 0;
@@ -105,6 +109,11 @@ class spm_ref_model;
   endfunction
 
   function void other_write(longint pa_word, logic [31:0] value);
+    image[pa_word] = value;
+  endfunction
+
+  // The L2 took or kept this value of the word when a WRITEBACK reached it.
+  function void l2_value(longint pa_word, logic [31:0] value);
     image[pa_word] = value;
   endfunction
 
@@ -424,8 +433,10 @@ class spm_ref_model;
         if (mask[w] && word_state[page][index] == REGISTERED) begin
           answer_mask[w] = 1;
           answer_data[32*w +: 32] = word_value[page][index];
-          if (kind == REVOKE)
+          if (kind == REVOKE) begin
             word_state[page][index] = INVALID;
+            revoke_expected[line_addr * 16 + w].push_back(word_value[page][index]);
+          end
         end
       end
     end
@@ -501,6 +512,29 @@ class spm_ref_model;
 
   function int writebacks_outstanding();
     return writeback_expected.size();
+  endfunction
+
+  // The words that a REVOKE takes are written back after its answer, in the order of the REVOKEs.
+  function bit revoke_due(longint pa_word);
+    return revoke_expected.exists(pa_word);
+  endfunction
+
+  function int revoke_writeback_check(longint pa_word, logic [31:0] value);
+    logic [31:0] expected;
+    if (!revoke_expected.exists(pa_word))
+      return 1;
+    expected = revoke_expected[pa_word].pop_front();
+    if (revoke_expected[pa_word].size() == 0)
+      revoke_expected.delete(pa_word);
+    return expected === value ? 0 : 2;
+  endfunction
+
+  function int revoke_writebacks_outstanding();
+    int count;
+    count = 0;
+    foreach (revoke_expected[pa_word])
+      count += revoke_expected[pa_word].size();
+    return count;
   endfunction
 
   function bit registered(longint pa_word);

@@ -4,6 +4,7 @@ package spm_tb_l2_pkg;
 
   localparam int RSP_CREDITS = 8;
   localparam int SNP_CREDITS = 4;
+  localparam int REVOKE_WRITEBACK_BOUND = 1000;
 
   typedef struct {
     longint due;
@@ -47,10 +48,14 @@ class spm_tb_l2;
   int snprsp_grant;
   bit withhold_req_credits;
   bit withhold_snprsp_credits;
+  bit hold_snoops;
+  longint release_snoops_at;
 
   // MEMORY AND DIRECTORY
   logic [31:0] memory [longint];
   bit owned [longint];
+  int revoke_watch [longint];
+  longint revoke_answered [longint];
 
   // CHANNEL STATE
   message_t responses [$];
@@ -82,6 +87,7 @@ class spm_tb_l2;
   longint reads;
   longint registers;
   longint writebacks;
+  longint dropped_words;
   int register_per_map [64];
   int reads_of_line [longint];
   int unacked_registers;
@@ -104,6 +110,8 @@ class spm_tb_l2;
     snprsp_grant = 8;
     withhold_req_credits = 0;
     withhold_snprsp_credits = 0;
+    hold_snoops = 0;
+    release_snoops_at = -1;
     req_credit = 0;
     rsp_valid = 0;
     rsp_hdr = '0;
@@ -116,6 +124,7 @@ class spm_tb_l2;
     reads = 0;
     registers = 0;
     writebacks = 0;
+    dropped_words = 0;
     snoop_max_latency = 0;
     fill_log = 0;
     reset_cycles = 0;
@@ -146,6 +155,8 @@ class spm_tb_l2;
     first_writeback_cycle = -1;
     first_credit_cycle = -1;
     first_message_cycle = -1;
+    revoke_watch.delete();
+    revoke_answered.delete();
   endfunction
 
   // MEMORY
@@ -172,6 +183,11 @@ class spm_tb_l2;
     s.measure = measure;
     next_snoop_tag++;
     snoop_queue.push_back(s);
+    // A REVOKE follows another agent's REGISTER, which the directory takes at once.
+    if (kind == REVOKE)
+      for (int w = 0; w < WORDS; w++)
+        if (mask[w])
+          owned.delete(longint'(addr) * 16 + w);
     return s.tag;
   endfunction
 
@@ -195,6 +211,31 @@ class spm_tb_l2;
     if (snoop_answer_cycle.exists(tag))
       return snoop_answer_cycle[tag];
     return -1;
+  endfunction
+
+  // After a REVOKE's answer the directory may name the cluster owner of a word that the block holds
+  // Invalid only until the WRITEBACK of the revoked word arrives.
+  function void revoke_owner_check(longint pa_word);
+    if (owned.exists(pa_word) && !model.registered(pa_word))
+      fail("l2_revoke_owner", $sformatf("cycle %0d directory names the cluster owner of word %0h, which the block holds Invalid since its REVOKE answer at cycle %0d, and no WRITEBACK of it followed",
+                                        cycle, pa_word, revoke_answered[pa_word]));
+    revoke_watch.delete(pa_word);
+    revoke_answered.delete(pa_word);
+  endfunction
+
+  function bit revoke_owner_pending();
+    foreach (revoke_watch[pa_word])
+      if (owned.exists(pa_word) && !model.registered(pa_word))
+        return 1;
+    return 0;
+  endfunction
+
+  function void revoke_check();
+    longint words [$];
+    foreach (revoke_watch[pa_word])
+      words.push_back(pa_word);
+    foreach (words[i])
+      revoke_owner_check(words[i]);
   endfunction
 
   function int writebacks_to(longint pa_page);
@@ -233,7 +274,7 @@ class spm_tb_l2;
 
   function bit idle();
     return responses.size() == 0 && !second_beat && snoop_queue.size() == 0 && snoop_outstanding.size() == 0
-           && !writeback_second && !snprsp_second && unacked_registers == 0;
+           && !writeback_second && !snprsp_second && unacked_registers == 0 && !revoke_owner_pending();
   endfunction
 
   function string directory_check();
@@ -284,6 +325,9 @@ class spm_tb_l2;
       fail("l2_read", $sformatf("cycle %0d READ of line %0h with an empty mask", cycle, h.addr));
     if (h.map != 0)
       fail("l2_read", $sformatf("cycle %0d READ with map field %0d", cycle, h.map));
+    for (int w = 0; w < WORDS; w++)
+      if (h.mask[w] && owned.exists(longint'(h.addr) * 16 + w))
+        fail("l2_read", $sformatf("cycle %0d READ of word %0h that the directory names the cluster owner of", cycle, longint'(h.addr) * 16 + w));
     m.due = cycle + read_latency;
     m.kind = DATA;
     m.tid = h.tid;
@@ -333,19 +377,29 @@ class spm_tb_l2;
     int verdict;
     if (h.map != 0)
       fail("l2_writeback", $sformatf("cycle %0d WRITEBACK with map field %0d", cycle, h.map));
+    // The L2 takes the words that the directory names this cluster owner of and drops the others, which
+    // another agent has registered since.
     for (int w = 0; w < WORDS; w++) begin
       if (!h.mask[w])
         continue;
       pa_word = longint'(h.addr) * 16 + w;
-      if (!owned.exists(pa_word))
-        fail("l2_writeback", $sformatf("cycle %0d WRITEBACK of word %0h that the cluster does not own", cycle, pa_word));
-      owned.delete(pa_word);
-      verdict = model.writeback_check(pa_word, data[32*w +: 32]);
+      if (model.revoke_due(pa_word))
+        verdict = model.revoke_writeback_check(pa_word, data[32*w +: 32]);
+      else
+        verdict = model.writeback_check(pa_word, data[32*w +: 32]);
       if (verdict == 1)
-        fail("l2_writeback", $sformatf("cycle %0d WRITEBACK of word %0h that no retire gives up", cycle, pa_word));
+        fail("l2_writeback", $sformatf("cycle %0d WRITEBACK of word %0h that no retire or REVOKE gives up", cycle, pa_word));
       else if (verdict == 2)
         fail("l2_writeback", $sformatf("cycle %0d WRITEBACK of word %0h carries %08h", cycle, pa_word, data[32*w +: 32]));
-      memory[pa_word] = data[32*w +: 32];
+      if (owned.exists(pa_word)) begin
+        owned.delete(pa_word);
+        memory[pa_word] = data[32*w +: 32];
+      end
+      else
+        dropped_words++;
+      model.l2_value(pa_word, memory_word(pa_word));
+      revoke_watch.delete(pa_word);
+      revoke_answered.delete(pa_word);
     end
     if ($test$plusargs("trace"))
       $display("TRACE cycle %0d WRITEBACK line %0h mask %04h", cycle, h.addr, h.mask);
@@ -422,10 +476,12 @@ class spm_tb_l2;
     end
     if (!ok)
       fail("l2_snoop_answer", $sformatf("cycle %0d %s of line %0h: %s", cycle, s.kind == FWD_READ ? "FWD_READ" : "REVOKE", s.addr, reason));
-    if (int'(h.kind) == SNP_ACK)
+    if (s.kind == REVOKE)
       for (int w = 0; w < WORDS; w++)
-        if (h.mask[w])
-          owned.delete(longint'(s.addr) * 16 + w);
+        if (s.mask[w]) begin
+          revoke_watch[longint'(s.addr) * 16 + w] = 0;
+          revoke_answered[longint'(s.addr) * 16 + w] = cycle;
+        end
   endfunction
 
   // ONE RISING EDGE OF CLK
@@ -605,8 +661,26 @@ class spm_tb_l2;
         rsp_data = {8{random32()}};
       end
 
+      // Revoked words without their WRITEBACK
+      // Their age counts only while the block has l2_req credits coming.
+      if (!withhold_req_credits) begin
+        longint expired [$];
+        foreach (revoke_watch[pa_word]) begin
+          revoke_watch[pa_word]++;
+          if (revoke_watch[pa_word] > REVOKE_WRITEBACK_BOUND)
+            expired.push_back(pa_word);
+        end
+        foreach (expired[i])
+          revoke_owner_check(expired[i]);
+      end
+
       // Snoops
-      if (snoop_queue.size() > 0 && snp_credits > 0) begin
+      // A held snoop stands for one that the network delays.
+      if (hold_snoops && release_snoops_at >= 0 && cycle >= release_snoops_at) begin
+        hold_snoops = 0;
+        release_snoops_at = -1;
+      end
+      if (snoop_queue.size() > 0 && snp_credits > 0 && !hold_snoops) begin
         s = snoop_queue.pop_front();
         s.tid = next_snoop_tid;
         next_snoop_tid++;

@@ -404,6 +404,9 @@ class spm_tb_tests;
     check(reason == "", {name, "_credits"}, reason);
     check(model.writebacks_outstanding() == 0, {name, "_writebacks"},
           $sformatf("%0d Registered words of retired pages never written back", model.writebacks_outstanding()));
+    l2.revoke_check();
+    check(model.revoke_writebacks_outstanding() == 0, {name, "_revoke_writebacks"},
+          $sformatf("%0d words taken by a REVOKE never written back", model.revoke_writebacks_outstanding()));
     csr_read(REG_STATUS, status);
     check(status[STATUS_READY] && !status[STATUS_INSTALL_BUSY] && !status[STATUS_PHASE_BUSY], {name, "_status"},
           $sformatf("STATUS %08h", status));
@@ -1687,7 +1690,233 @@ class spm_tb_tests;
       tag = l2.send_snoop(FWD_READ, 34'(line_of(288 + 4 * (i / 4), i % 4)), 16'hFFFF);
       wait_snoop(tag, "snoop_beside_store_fwd_read");
     end
+    snoop_revoke_race();
     checkpoint("snoop_end");
+  endtask
+
+  // REVOKE AGAINST A LATER REGISTER OF THE SAME WORD
+  // The other agent's read of a word: the L2 forwards it while the directory names the cluster, and the
+  // block must then answer with the data.
+  task other_read_word(string name, longint line, int word, logic [31:0] expected);
+    int tag;
+    longint pa_word;
+    pa_word = line * 16 + word;
+    if (l2.is_owned(pa_word)) begin
+      tag = l2.send_snoop(FWD_READ, 34'(line), 16'(1) << word);
+      wait_snoop(tag, name);
+      check(l2.snoop_kind(tag) == SNP_DATA, name,
+            $sformatf("FWD_READ of word %0d answered %0d while the directory names the cluster owner", word, l2.snoop_kind(tag)));
+    end
+    else
+      check(l2.memory_word(pa_word) == expected, name,
+            $sformatf("L2 holds %08h for word %0d, expected %08h", l2.memory_word(pa_word), word, expected));
+  endtask
+
+  // Lines of map 5 for the runs below: bank 0's lines by a count, and the other banks' lines by another.
+  int race_bank0_next;
+  int race_other_next;
+
+  function int race_bank0_page(int k);
+    return 4 * (k / 4);
+  endfunction
+
+  function int race_other_page(int k);
+    return 4 * ((k / 3) % 4) + 1 + k % 3;
+  endfunction
+
+  // Holds bank 0's requests inside the block. With the l2_req credits withheld, whole-line stores to
+  // lines of other banks take the block's credits until a REGISTER waits, and six more to lines of bank 0
+  // fill that bank's queue in the map unit, so its next messages wait in the bank.
+  task hold_bank0_requests(string name);
+    bit waiting;
+    longint registers_before;
+    int tag;
+    l2.withhold_req_credits = 1;
+    waiting = 0;
+    while (!waiting && race_other_next < 48) begin
+      registers_before = l2.registers;
+      tag = store(race_other_next % 4, 5, race_other_page(race_other_next), race_other_next / 12, random_line());
+      wait_core(race_other_next % 4, tag, name);
+      tick(20);
+      waiting = l2.registers == registers_before;
+      race_other_next++;
+    end
+    check(waiting, name, "every REGISTER reached the L2 with credits withheld");
+    for (int i = 0; i < 6; i++) begin
+      tag = store(i % 4, 5, race_bank0_page(race_bank0_next), race_bank0_next % 4, random_line());
+      wait_core(i % 4, tag, name);
+      race_bank0_next++;
+    end
+    tick(20);
+  endtask
+
+  task snoop_revoke_race();
+    logic [511:0] stored;
+    logic [511:0] again;
+    logic [31:0] other_value;
+    longint line;
+    longint waiting_line;
+    longint registers_before;
+    longint writebacks_before;
+    longint dropped_before;
+    longint start;
+    int revoke_tag;
+    int load_tag;
+    int tag;
+
+    install_linear("snoop_revoke_race_install", 5, 0, 16, 64'hA0000, 64'hA1000, 1);
+    install_linear("snoop_revoke_race_install_b", 6, 16, 4, 64'hB0000, 64'hB1000, 1);
+    race_bank0_next = 2;
+    race_other_next = 0;
+
+    // Case A, full-line store whose REGISTER waits for credits
+    // Words 0 to 14 of line 0 of bank 0 are Registered and acknowledged and word 15 is Invalid, so a
+    // full-line store sends REGISTER(ffff), which waits in the bank while the other agent registers word 0
+    // and the block answers the REVOKE.
+    line = line_of(0, 0);
+    tag = store(0, 5, 0, 0, random_line(), word_enables(16'h7FFF));
+    tag = store(1, 5, 0, 1, random_line(), word_enables(16'h0001));
+    quiet("snoop_revoke_race_a_setup");
+    hold_bank0_requests("snoop_revoke_race_a_hold");
+    registers_before = l2.registers;
+    writebacks_before = l2.writebacks;
+    stored = random_line();
+    tag = store(0, 5, 0, 0, stored);
+    wait_core(0, tag, "snoop_revoke_race_a_store");
+    tag = l2.send_snoop(REVOKE, 34'(line), 16'h0001);
+    wait_snoop(tag, "snoop_revoke_race_a_revoke");
+    check(l2.snoop_kind(tag) == SNP_ACK, "snoop_revoke_race_a_revoke_ack", $sformatf("REVOKE answered %0d", l2.snoop_kind(tag)));
+    other_value = random32();
+    l2.other_write(line * 16, other_value);
+    // A load of word 0 misses, and its READ must follow the WRITEBACK. The REGISTER reaches the L2 first,
+    // so the L2 will take the WRITEBACK and answer the READ with the stored value.
+    model.l2_value(line * 16, stored[31:0]);
+    load_tag = load(1, 5, 0, 0);
+    tick(50);
+    check(l2.registers == registers_before, "snoop_revoke_race_a_register_waits",
+          $sformatf("%0d REGISTER reached the L2 before the credits returned", l2.registers - registers_before));
+    // The credits reach the block some cycles after their release, so the bench waits for the line's
+    // REGISTER before it looks for quiet.
+    l2.release_credits();
+    start = cycle;
+    while (!l2.is_owned(line * 16 + 15) && cycle < start + 1000)
+      tick();
+    quiet("snoop_revoke_race_a_release");
+    l2.revoke_check();
+    wait_core(1, load_tag, "snoop_revoke_race_a_load_after_revoke");
+    check(l2.writebacks - writebacks_before == 1, "snoop_revoke_race_a_writeback",
+          $sformatf("%0d WRITEBACK after the REVOKE of word 0", l2.writebacks - writebacks_before));
+    check(!l2.is_owned(line * 16), "snoop_revoke_race_a_directory", "directory names the cluster owner of word 0, which the block holds Invalid");
+    other_read_word("snoop_revoke_race_a_other_read", line, 0, stored[31:0]);
+    again = random_line();
+    tag = store(2, 5, 0, 0, again, word_enables(16'h0001));
+    quiet("snoop_revoke_race_a_store_again");
+    other_read_word("snoop_revoke_race_a_read_again", line, 0, again[31:0]);
+    check(l2.is_owned(line * 16), "snoop_revoke_race_a_owner_again", "directory does not name the cluster after a new store of word 0");
+
+    // Case C, store after the REVOKE while its WRITEBACK waits in the bank
+    // Word 0 of line 1 of bank 0 is Registered and acknowledged. Its REVOKE's WRITEBACK waits in the bank,
+    // and a store of word 0 then sends REGISTER, which must follow the WRITEBACK, or the L2 would take
+    // the old value and clear the owner of a word that the block holds Registered. A REVOKE of a word of
+    // another line of bank 0 waits meanwhile, since the writeback buffer is busy.
+    line = line_of(0, 1);
+    waiting_line = line_of(race_bank0_page(2), 2 % 4);
+    hold_bank0_requests("snoop_revoke_race_c_hold");
+    dropped_before = l2.dropped_words;
+    tag = l2.send_snoop(REVOKE, 34'(line), 16'h0001);
+    wait_snoop(tag, "snoop_revoke_race_c_revoke");
+    check(l2.snoop_kind(tag) == SNP_ACK, "snoop_revoke_race_c_revoke_ack", $sformatf("REVOKE answered %0d", l2.snoop_kind(tag)));
+    other_value = random32();
+    l2.other_write(line * 16, other_value);
+    again = random_line();
+    tag = store(3, 5, 0, 1, again, word_enables(16'h0001));
+    wait_core(3, tag, "snoop_revoke_race_c_store");
+    revoke_tag = l2.send_snoop(REVOKE, 34'(waiting_line), 16'h0020);
+    tick(50);
+    check(!l2.snoop_done(revoke_tag), "snoop_revoke_race_c_revoke_waits",
+          "REVOKE answered while the writeback buffer held a WRITEBACK");
+    l2.release_credits();
+    wait_snoop(revoke_tag, "snoop_revoke_race_c_waiting_revoke");
+    start = cycle;
+    while (!l2.is_owned(line * 16) && cycle < start + 1000)
+      tick();
+    quiet("snoop_revoke_race_c_release");
+    l2.revoke_check();
+    check(l2.dropped_words - dropped_before == 2 && l2.memory_word(line * 16) == other_value, "snoop_revoke_race_c_writebacks_dropped",
+          $sformatf("%0d words dropped, word 0 holds %08h, other agent's %08h", l2.dropped_words - dropped_before,
+                    l2.memory_word(line * 16), other_value));
+    other_read_word("snoop_revoke_race_c_other_read", line, 0, again[31:0]);
+    check(l2.is_owned(line * 16), "snoop_revoke_race_c_owner", "directory does not name the cluster owner of word 0 after its new REGISTER");
+
+    // Case B, retire and reinstall with the REVOKE held in the network
+    // Words 0 to 3 are Registered and acknowledged. The other agent registers word 0 and its REVOKE is
+    // held while the page is unmapped (the L2 drops word 0 of the WRITEBACK), installed at the same
+    // PA again, and word 0 stored and registered anew. Then the REVOKE arrives.
+    line = line_of(16, 1);
+    tag = store(1, 6, 16, 1, random_line(), word_enables(16'h000F));
+    quiet("snoop_revoke_race_b_setup");
+    l2.hold_snoops = 1;
+    revoke_tag = l2.send_snoop(REVOKE, 34'(line), 16'h0001);
+    other_value = random32();
+    l2.other_write(line * 16, other_value);
+    dropped_before = l2.dropped_words;
+    unmap("snoop_revoke_race_b_unmap", 6);
+    check(l2.dropped_words - dropped_before == 1 && l2.memory_word(line * 16) == other_value, "snoop_revoke_race_b_retire_drops_word",
+          $sformatf("%0d words dropped, word 0 holds %08h, other agent's %08h", l2.dropped_words - dropped_before,
+                    l2.memory_word(line * 16), other_value));
+    install_linear("snoop_revoke_race_b_reinstall", 6, 16, 4, 64'hB0000, 64'hB1000, 1);
+    stored = random_line();
+    tag = store(1, 6, 16, 1, stored, word_enables(16'h0001));
+    wait_core(1, tag, "snoop_revoke_race_b_store");
+    start = cycle;
+    while (l2.unacked_registers > 0 || !l2.is_owned(line * 16)) begin
+      if (cycle > start + 2000) begin
+        fail("snoop_revoke_race_b_register", $sformatf("cycle %0d REGISTER of word 0 not acknowledged", cycle));
+        break;
+      end
+      tick();
+    end
+    writebacks_before = l2.writebacks;
+    l2.hold_snoops = 0;
+    wait_snoop(revoke_tag, "snoop_revoke_race_b_revoke");
+    check(l2.snoop_kind(revoke_tag) == SNP_ACK, "snoop_revoke_race_b_revoke_ack", $sformatf("REVOKE answered %0d", l2.snoop_kind(revoke_tag)));
+    quiet("snoop_revoke_race_b_release");
+    l2.revoke_check();
+    check(l2.writebacks - writebacks_before == 1, "snoop_revoke_race_b_writeback",
+          $sformatf("%0d WRITEBACK after the REVOKE of word 0", l2.writebacks - writebacks_before));
+    check(!l2.is_owned(line * 16), "snoop_revoke_race_b_directory", "directory names the cluster owner of word 0, which the block holds Invalid");
+    check(l2.memory_word(line * 16) == stored[31:0], "snoop_revoke_race_b_value",
+          $sformatf("L2 holds %08h for word 0, the new store wrote %08h", l2.memory_word(line * 16), stored[31:0]));
+    other_read_word("snoop_revoke_race_b_other_read", line, 0, stored[31:0]);
+    tag = load(2, 6, 16, 1);
+    wait_core(2, tag, "snoop_revoke_race_b_load");
+
+    // REVOKE beside retire steps
+    // Both take the writeback buffer. A page of bank 0 with four Registered lines is unmapped, and a REVOKE
+    // of a Registered word of another line of bank 0 is released from 0 to 47 cycles after the unmap
+    // starts, so that in some round the two issue in consecutive cycles. Every WRITEBACK must reach the L2.
+    for (int offset = 0; offset < 48; offset++) begin
+      logic [31:0] words [8];
+      int resp;
+      install_linear("snoop_revoke_race_d_install", 7, 20, 1, 64'hC0020, 64'hC1020, 1);
+      check(!model.refused, "snoop_revoke_race_d_installed", $sformatf("install refused, cause %0d", model.refuse_cause));
+      for (int l = 0; l < 4; l++)
+        tag = store(l, 7, 20, l, random_line());
+      quiet("snoop_revoke_race_d_stores");
+      foreach (words[i])
+        words[i] = 0;
+      line = line_of(race_bank0_page(2 + offset % 12), (2 + offset % 12) % 4);
+      l2.hold_snoops = 1;
+      l2.release_snoops_at = cycle + offset;
+      tag = l2.send_snoop(REVOKE, 34'(line), 16'(1) << (offset / 12));
+      commit(7, words, 0, resp);
+      check(resp == int'(OKAY), "snoop_revoke_race_d_unmap", $sformatf("unmap answered %0d", resp));
+      finish_install("snoop_revoke_race_d_retire");
+      quiet("snoop_revoke_race_d_end");
+      check(model.writebacks_outstanding() == 0 && model.revoke_writebacks_outstanding() == 0, "snoop_revoke_race_d_writebacks",
+            $sformatf("release after %0d cycles: %0d words of the retire and %0d of the REVOKE not written back", offset,
+                      model.writebacks_outstanding(), model.revoke_writebacks_outstanding()));
+    end
   endtask
 
   // LINE BUFFERS FULL OF MISSES WHILE A REMAP WRITES BACK

@@ -344,10 +344,12 @@ module spm_bank_access
   assign register_map = from_fill ? buffer_map : s4_map;
 
   // WRITEBACK
-  assign writeback_prepare = s4_valid && s4_op == OP_RETIRE_LINE;
-  assign writeback_load = writeback_prepare && |registered;
+  // A REVOKE writes back the words it takes, because a REGISTER of them may still be on its way to
+  // the L2, which then names this cluster owner again. The L2 drops the WRITEBACK otherwise.
+  assign writeback_prepare = s4_valid && s4_op inside {OP_RETIRE_LINE, OP_REVOKE};
+  assign writeback_load = writeback_prepare && |writeback_mask;
   assign writeback_pa = line_pa;
-  assign writeback_mask = registered;
+  assign writeback_mask = s4_op == OP_REVOKE ? snoop_words : registered;
   assign writeback_data = line_data;
 
   // WRITE HALF

@@ -181,8 +181,9 @@ module spm_bank_command
         command_op = OP_INSTALL_ROW;
         command_line = {page, 2'b10};
       end
+      // The issue stage holds a retire step until the writeback buffer is free.
       RETIRE_LINE: begin
-        command_valid = !writeback_busy;
+        command_valid = 1'b1;
         command_op = OP_RETIRE_LINE;
       end
       RETIRE_FORWARD: begin

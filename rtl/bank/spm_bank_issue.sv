@@ -89,6 +89,7 @@ module spm_bank_issue
   input  logic [LB_INDEX_BITS-1:0] lb_free_count,
   input  logic [2:0] response_count,
   input  logic [2:0] register_count,
+  input  logic writeback_busy,
 
   // BLIND WRITE
   output logic full_set,
@@ -149,6 +150,8 @@ module spm_bank_issue
   logic register_room;
   logic buffer_room;
   logic answer_room;
+  logic writeback_claim;
+  logic writeback_free;
 
   bank_op_t core_op;
   logic core_page_ok;
@@ -223,6 +226,11 @@ module spm_bank_issue
   assign buffer_room = lb_free_count > LB_INDEX_BITS'(s4_alloc);
   assign answer_room = !s4_answer;
 
+  // WRITEBACK BUFFER
+  // A REVOKE and a retire step each take the buffer, and the access stage loads it before the busy
+  // flag rises, so the access there claims it too.
+  assign writeback_free = !writeback_busy && !writeback_claim;
+
   // CORE HEAD
   always_comb begin
     if (!core_write)
@@ -249,7 +257,7 @@ module spm_bank_issue
 
   // SNOOP HEAD
   assign snoop_op = snoop_revoke ? OP_REVOKE : OP_FWD_READ;
-  assign snoop_ready = snoop_valid && !hazard(snoop_line, block_line, s4_block, s4_block_row) && answer_room;
+  assign snoop_ready = snoop_valid && !hazard(snoop_line, block_line, s4_block, s4_block_row) && answer_room && (writeback_free || !snoop_revoke);
 
   // DMA HEAD
   always_comb begin
@@ -277,7 +285,7 @@ module spm_bank_issue
                    && (register_room || !fill_writer);
 
   // COMMAND SLOT
-  assign command_ready = command_valid && (command_op != OP_RETIRE_LINE || (!command_match && !hazard(retire_line, block_line, s4_block, s4_block_row)));
+  assign command_ready = command_valid && (command_op != OP_RETIRE_LINE || (!command_match && writeback_free && !hazard(retire_line, block_line, s4_block, s4_block_row)));
   assign sweep_ready = sweep_valid && !((s4_block || s4_block_row) && block_line[BANK_LINE_BITS-1:1] == sweep_row);
 
   // ARBITRATION
@@ -364,9 +372,9 @@ module spm_bank_issue
 
   assign line = upper_ready ? upper_line : (dma_ready ? dma_line : lower_line);
 
-  assign uses_data = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FWD_READ, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
+  assign uses_data = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_FWD_READ, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_FILL, OP_RETIRE_LINE};
   assign uses_state = op != OP_NONE && op != OP_TAG_CLEAR;
-  assign uses_tag = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_RETIRE_LINE, OP_TAG_CLEAR, OP_CLEAR}
+  assign uses_tag = op inside {OP_LOAD, OP_STORE, OP_STORE_LINE, OP_REVOKE, OP_DMA_READ, OP_DMA_WRITE, OP_DMA_LINE, OP_RETIRE_LINE, OP_TAG_CLEAR, OP_CLEAR}
                  || (op == OP_INSTALL_ROW && command_tag_write);
   assign both_groups = op inside {OP_SWEEP, OP_INSTALL_ROW, OP_CLEAR};
   assign core_blind_write = grant_core && core_op == OP_STORE_LINE && core_page_ok;
@@ -419,6 +427,7 @@ module spm_bank_issue
       s4_from_core <= 1'b0;
       s4_from_dma <= 1'b0;
       s4_from_fill <= 1'b0;
+      writeback_claim <= 1'b0;
     end else begin
       s4_valid <= granted && op != OP_INSTALL_ROW && op != OP_TAG_CLEAR && op != OP_CLEAR;
       s4_respond <= grant_core || (grant_fill && fill_core);
@@ -432,6 +441,7 @@ module spm_bank_issue
       s4_from_core <= grant_core;
       s4_from_dma <= grant_dma;
       s4_from_fill <= grant_fill;
+      writeback_claim <= (grant_snoop && snoop_revoke) || (grant_command && command_op == OP_RETIRE_LINE);
     end
   end
 

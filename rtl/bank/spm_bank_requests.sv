@@ -52,6 +52,7 @@ module spm_bank_requests
   logic [2:0] register_left;
 
   logic writeback_second;
+  logic writeback_first;
   logic [2:0] writeback_ahead;
   logic [PA_LINE_BITS-1:0] writeback_line_pa;
   logic [WORDS-1:0] writeback_words;
@@ -118,8 +119,8 @@ module spm_bank_requests
     end
   end
 
-  // A retire line issues only while the buffer is free, so the buffer is written before the access
-  // knows whether the line holds Registered words.
+  // A retire line or a REVOKE issues only while the buffer is free, so the buffer is written before the
+  // access knows whether it takes Registered words.
   always_ff @(posedge clk) begin
     if (writeback_prepare) begin
       writeback_line_pa <= writeback_pa;
@@ -129,11 +130,15 @@ module spm_bank_requests
   end
 
   // CHOICE
-  // The second WRITEBACK beat follows the first at once, so the first waits for two credits.
+  // The second WRITEBACK beat follows the first at once, so the first waits for two credits. Once the
+  // REGISTERs ahead of a WRITEBACK have gone, the REGISTERs behind it wait for it, and READs wait
+  // while the buffer is busy, because a REVOKE's WRITEBACK can give up a word that a later REGISTER
+  // or READ of the line names again.
+  assign writeback_first = writeback_busy && writeback_ahead == '0;
   assign send_second = writeback_second;
-  assign send_writeback = !send_second && writeback_busy && !writeback_second && writeback_ahead == '0 && credits >= CREDIT_BITS'(2);
-  assign send_register = !send_second && !send_writeback && register_count != '0 && credits != '0 && (register_first || !read_valid);
-  assign send_read = !send_second && !send_writeback && !send_register && read_valid && credits != '0;
+  assign send_writeback = !send_second && writeback_first && !writeback_second && credits >= CREDIT_BITS'(2);
+  assign send_register = !send_second && !send_writeback && !writeback_first && register_count != '0 && credits != '0 && (register_first || !read_valid || writeback_busy);
+  assign send_read = !send_second && !send_writeback && !send_register && !writeback_busy && read_valid && credits != '0;
   assign sending = send_second || send_writeback || send_register || send_read;
   assign register_pop = send_register;
   assign read_sent = send_read;
