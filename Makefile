@@ -81,9 +81,13 @@ $(call stage_rule,$(1),views,final,run_views)
 $(1)-check: $(1)-place
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(1).place.def \
 	  $$(foreach part,$$($(1)_PARTITIONS),--lef $(BUILD)/$$(part)/$$(part).lef)
-	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/$(1).place.def
 
-# No router violation and no negative slack at the end of the flow that the pending list does not name.
+# The SLVT share of the routed cells, since the repairs after the tree and at global route add SLVT cells.
+$(1)-slvt: $(1)-final
+	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/final.def
+
+# Router violations and negative slack at the end of the flow no worse than what the level's own pending
+# row (LEVEL_flow) states.
 $(1)-gate: $(1)-final
 	$(PYTHON) scripts/flow_gate.py --level $(1) --route-log $(BUILD)/$(1)/route.log --final-log $(BUILD)/$(1)/final.log \
 	  --config flow/$(1)/config.mk
@@ -96,7 +100,7 @@ $(1)-equiv: $(1)-final
 $(1)-scan: $(1)-final
 	BUILD=$(BUILD) THREADS=$(THREADS) tools/scan_flush.sh $(1)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-check $(1)-gate $(1)-equiv $(1)-scan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-check $(1)-slvt $(1)-gate $(1)-equiv $(1)-scan
 endef
 
 # One stage of a level after synthesis: $(1) level, $(2) stage, $(3) stage before, $(4) recipe.
@@ -138,9 +142,9 @@ outline: $(foreach level,$(LEVELS),$(level)-final)
 .PHONY: flat-timing clock-tree outline
 
 # TARGETS FOR ONE LEVEL
-synth floorplan place cts grt route final views check equiv: %: $(LEVEL)-%
+synth floorplan place cts grt route final views check slvt equiv: %: $(LEVEL)-%
 
-all: $(foreach level,$(LEVELS),$(level)-check $(level)-final)
+all: $(foreach level,$(LEVELS),$(level)-check $(level)-final $(level)-slvt)
 
 # Each check is seen to fail on a faulty input of its own.
 check-cases:
@@ -158,12 +162,12 @@ check-cases:
 	status=0; $(PYTHON) scripts/flow_gate.py --level spm_map --route-log tests/cases/flow_gate/route.log \
 	  --final-log tests/cases/flow_gate/final.log --pending tests/cases/flow_gate/pending || status=$$?; test $$status -eq 1
 
-.PHONY: synth floorplan place cts grt route final views check equiv all check-cases
+.PHONY: synth floorplan place cts grt route final views check slvt equiv all check-cases
 .DEFAULT_GOAL := all
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, the early constraints and taps; the project's own checks
-# hold the placed design to the floorplan and scan targets.
+# hold the placed design to the floorplan and scan targets and the routed cells to the SLVT share.
 SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -188,6 +192,20 @@ ci-gate: $(foreach level,$(LEVELS),$(level)-gate)
 ci: ci-function check-cases ci-gate ci-early ci-equiv ci-scan
 
 .PHONY: ci ci-function ci-gate ci-early ci-equiv ci-scan $(foreach level,$(LEVELS),$(level)-early)
+
+# SIGN-OFF
+# Run outside CI, from a clean checkout: every level is built to GDS, the sign-off command judges the
+# partitions and then the top, one at a time, and the project's own checks follow. Every step runs even
+# after one has failed, and the target fails if any did.
+SIGNOFF_CHECKS := $(foreach level,$(LEVELS),$(level)-check $(level)-slvt) scan four-state flat-timing
+
+signoff: $(foreach level,$(LEVELS),$(level)-final) $(foreach part,$(spm_top_PARTITIONS),$(part)-views)
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) --out $(BUILD)/signoff/$(level) || status=1;) \
+	$(foreach check,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(check) || status=1;) \
+	exit $$status
+
+.PHONY: signoff
 
 # LAYOUT PICTURES
 # Committed under doc/images; each is made from the level's final DEF. The congestion picture shows the

@@ -35,10 +35,10 @@ set_load 5 [all_outputs]
 set_max_transition 160 [current_design]
 
 # PORT BUDGETS
-# Budget version 1, set for the banks farthest from the crossbar and the map unit (u_bank0 and u_bank3), so it holds for all four.
+# Budget version 2. Its setup side is version 1's, set for the banks farthest from the crossbar and the map unit (u_bank0 and u_bank3), so it holds for all four.
 source /opt/signoff/sdc.tcl
-# Every input comes from a register of the top, whose clock-to-output alone is over 20 ps at the fast
-# corner, so the hold side of each input budget is 20 ps.
+# Every signal between the levels keeps its value until 20 ps after the mean clock arrival. Each input counts on that, whether
+# a register of the top or the other partition drives it, and each output must provide it, hence its minimum delay of -20 ps.
 set core_clock [at_mean_arrival clk]
 
 # RESET
@@ -52,7 +52,7 @@ set crossbar_outputs [get_ports -filter "direction == output" xb_*]
 set_input_delay {*}$core_clock -max 440 $crossbar_inputs
 set_input_delay {*}$core_clock -min 20 $crossbar_inputs
 set_output_delay {*}$core_clock -max 520 $crossbar_outputs
-set_output_delay {*}$core_clock -min 0 $crossbar_outputs
+set_output_delay {*}$core_clock -min -20 $crossbar_outputs
 
 # MAP UNIT
 # These paths cross the top between two partitions, so each side keeps its own share and the top's wires take the rest.
@@ -61,7 +61,7 @@ set map_outputs [get_ports -filter "direction == output" mu_*]
 set_input_delay {*}$core_clock -max 530 $map_inputs
 set_input_delay {*}$core_clock -min 20 $map_inputs
 set_output_delay {*}$core_clock -max 475 $map_outputs
-set_output_delay {*}$core_clock -min 0 $map_outputs
+set_output_delay {*}$core_clock -min -20 $map_outputs
 
 # FILLS, SNOOPS AND DMA
 set fabric_inputs [get_ports -filter "direction == input" fb_*]
@@ -69,7 +69,7 @@ set fabric_outputs [get_ports -filter "direction == output" fb_*]
 set_input_delay {*}$core_clock -max 540 $fabric_inputs
 set_input_delay {*}$core_clock -min 20 $fabric_inputs
 set_output_delay {*}$core_clock -max 500 $fabric_outputs
-set_output_delay {*}$core_clock -min 0 $fabric_outputs
+set_output_delay {*}$core_clock -min -20 $fabric_outputs
 
 # SCAN PORTS
 # With scan_en low the chains carry no functional data, so their ports keep the shift mode's budgets and are cut here.

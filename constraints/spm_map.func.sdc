@@ -35,10 +35,10 @@ set_load 5 [all_outputs]
 set_max_transition 160 [current_design]
 
 # PORT BUDGETS
-# Budget version 1, set for the banks farthest from the map unit (u_bank0 and u_bank3).
+# Budget version 2. Its setup side is version 1's, set for the banks farthest from the map unit (u_bank0 and u_bank3).
 source /opt/signoff/sdc.tcl
-# Every input comes from a register of the top, whose clock-to-output alone is over 20 ps at the fast
-# corner, so the hold side of each input budget is 20 ps.
+# Every signal between the levels keeps its value until 20 ps after the mean clock arrival. Each input counts on that, whether
+# a register of the top or the other partition drives it, and each output must provide it, hence its minimum delay of -20 ps.
 set core_clock [at_mean_arrival clk]
 
 # RESET
@@ -53,14 +53,14 @@ set bank_outputs [get_ports -filter "direction == output" {b0_* b1_* b2_* b3_* b
 set_input_delay {*}$core_clock -max 530 $bank_inputs
 set_input_delay {*}$core_clock -min 20 $bank_inputs
 set_output_delay {*}$core_clock -max 475 $bank_outputs
-set_output_delay {*}$core_clock -min 0 $bank_outputs
+set_output_delay {*}$core_clock -min -20 $bank_outputs
 
 # CROSSBAR HOLD
 # The crossbar is at the centre of the south strip, about 300 um away across the bank row.
 set_input_delay {*}$core_clock -max 470 [get_ports xb_drained]
 set_input_delay {*}$core_clock -min 20 [get_ports xb_drained]
 set_output_delay {*}$core_clock -max 415 [get_ports xb_hold]
-set_output_delay {*}$core_clock -min 0 [get_ports xb_hold]
+set_output_delay {*}$core_clock -min -20 [get_ports xb_hold]
 
 # CONTROL REGISTERS
 set control_inputs [get_ports -filter "direction == input" cfg_*]
@@ -68,7 +68,7 @@ set control_outputs [get_ports -filter "direction == output" cfg_*]
 set_input_delay {*}$core_clock -max 455 $control_inputs
 set_input_delay {*}$core_clock -min 20 $control_inputs
 set_output_delay {*}$core_clock -max 445 $control_outputs
-set_output_delay {*}$core_clock -min 0 $control_outputs
+set_output_delay {*}$core_clock -min -20 $control_outputs
 
 # L2 REQUEST CHANNEL
 set fabric_inputs [get_ports -filter "direction == input" fab_*]
@@ -76,7 +76,7 @@ set fabric_outputs [get_ports -filter "direction == output" fab_*]
 set_input_delay {*}$core_clock -max 435 $fabric_inputs
 set_input_delay {*}$core_clock -min 20 $fabric_inputs
 set_output_delay {*}$core_clock -max 365 $fabric_outputs
-set_output_delay {*}$core_clock -min 0 $fabric_outputs
+set_output_delay {*}$core_clock -min -20 $fabric_outputs
 
 # SCAN PORTS
 # With scan_en low the chains carry no functional data, so their ports keep the shift mode's budgets and are cut here.

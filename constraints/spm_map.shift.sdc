@@ -44,9 +44,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS
 set inputs [get_ports -filter "direction == input" {rst_n b0_* b1_* b2_* b3_* xb_* cfg_* fab_*}]
 set outputs [get_ports -filter "direction == output" {b0_* b1_* b2_* b3_* bank_* xb_* cfg_* fab_*}]
+# As in the functional mode, each input counts on its value until 20 ps after the mean clock arrival, and
+# each output provides it.
 set_input_delay {*}$core_clock -max 3000 $inputs
-# As in the functional mode, every input comes from a register of the top, whose clock-to-output alone
-# is over 20 ps.
 set_input_delay {*}$core_clock -min 20 $inputs
 set_output_delay {*}$core_clock -max 3000 $outputs
-set_output_delay {*}$core_clock -min 0 $outputs
+set_output_delay {*}$core_clock -min -20 $outputs

@@ -779,8 +779,7 @@ skew. For an input, E runs from the launching register's clock to the pin. For a
 from the pin to the capturing register, setup included. The spare is 789 - 30 - E - I, and the
 budget gives the outside E plus half the spare. A path from a bank to u_map through the top has
 three parts. Its spare is shared in thirds, so the budget gives the outside its E plus two thirds
-of the spare. Minimum delays are 0 ps on every partition port in
-version 1, and hold across the boundary is checked in the flat run.
+of the spare. The tables give the setup side, and the hold side follows them.
 
 .. list-table:: spm_bank (estimates)
    :header-rows: 1
@@ -883,15 +882,138 @@ has clk alone.
 For the nearest instances (u_bank1 and u_bank2) the outside parts are shorter (90 um instead of
 300 um on xb\_), so the same budgets hold with more margin.
 
-The hold side of every partition input budget is 20 ps, in func and in shift: each input comes from a
-register of the top, whose clock-to-output alone is over 20 ps at the fast corner (about 29 ps for
+In version 1 every functional partition input has a minimum delay of 20 ps and every output 0 ps, in
+func and in shift, and the scan ports 0 ps. An input that a register of the top drives is safe with
+20 ps, because the register's clock-to-output alone is over 20 ps at the fast corner (about 29 ps for
 SDFHx1 in LVT). With 0 ps, the first bank after its clock tree had up to seven hold buffers in series
 between an input pin and its register (``fb_lk_wdata`` into a lookup entry).
 
-Version 1 is checked once against flat timing with extracted parasitics across both levels, then
-revised once into version 2 and closed. The record gives each bank port's slack in every instance
-before and after the revision, and both versions are handed over. The measured slacks are confirmed
-by the layout runs recorded in runs/, not here.
+
+Partition port budgets, version 2
+---------------------------------
+
+Version 1 was checked once against flat timing with extracted parasitics across both levels (run U
+in runs/23) and revised once into version 2, which the flow and sign-off use. Both versions are
+handed over, and the table below keeps them side by side. Each bank port's slack in every instance
+is recorded in runs/ against each version that a flat run has checked, and the measured slacks are
+confirmed there, not here.
+
+Every partition port group met its setup budget at both corners in that check, the least by 4.3 ps
+(u_bank0's mu\_ inputs, from u_map's bank\_ outputs). Version 2 keeps the setup side of version 1.
+
+The hold side of version 1 did not add up where one partition drives the other. Each bank's mu\_
+outputs are wired straight to u_map's bN\_ inputs, and u_map's bN\_ and bank\_ outputs straight to
+the banks' mu\_ inputs. There the receiver counted on 20 ps that the sender, with its 0 ps, never
+promised. Flat timing failed hold at the fast corner there, by 5.2 ps from u_bank2's mu\_ outputs
+into u_map's b2\_ inputs, and also by 1.1 ps from u_bank2's fb\_ outputs into the top's registers.
+
+In version 2 every signal between the levels keeps its value until 20 ps after the mean clock
+arrival:
+
+- every functional partition input keeps its minimum delay of 20 ps;
+- every functional partition output has a minimum delay of -20 ps, so that the partition's own hold
+  check keeps the data until 20 ps after the mean arrival, with the 8 ps hold uncertainty on top;
+- a register of the top keeps it by its clock-to-output;
+- the scan ports keep 0 ps on both sides, since they meet the top's scan ports, whose budgets are
+  0 ps.
+
+The 8 ps that a sending partition keeps beyond the receiver's 20 ps stand for the difference between
+the two partitions' mean arrivals. The skew and the 5% derates on the top's separate clock chains to
+the partitions can open a wider window than that. It is the top's to cover, since the top times the
+nets between the partitions on their views, through its own clock tree, and repairs their hold.
+Shift mode has the same hold side.
+
+.. list-table:: Partition port budgets in func mode, minimum / maximum delay (ps)
+   :header-rows: 1
+
+   * - level
+     - ports
+     - direction
+     - version 1
+     - version 2
+   * - spm_bank
+     - rst_n
+     - in
+     - 20 / 400
+     - 20 / 400
+   * - spm_bank
+     - xb\_
+     - in
+     - 20 / 440
+     - 20 / 440
+   * - spm_bank
+     - xb\_
+     - out
+     - 0 / 520
+     - -20 / 520
+   * - spm_bank
+     - mu\_
+     - in
+     - 20 / 530
+     - 20 / 530
+   * - spm_bank
+     - mu\_
+     - out
+     - 0 / 475
+     - -20 / 475
+   * - spm_bank
+     - fb\_
+     - in
+     - 20 / 540
+     - 20 / 540
+   * - spm_bank
+     - fb\_
+     - out
+     - 0 / 500
+     - -20 / 500
+   * - spm_map
+     - rst_n
+     - in
+     - 20 / 380
+     - 20 / 380
+   * - spm_map
+     - bN\_
+     - in
+     - 20 / 530
+     - 20 / 530
+   * - spm_map
+     - bN\_, bank\_
+     - out
+     - 0 / 475
+     - -20 / 475
+   * - spm_map
+     - xb_drained
+     - in
+     - 20 / 470
+     - 20 / 470
+   * - spm_map
+     - xb_hold
+     - out
+     - 0 / 415
+     - -20 / 415
+   * - spm_map
+     - cfg\_
+     - in
+     - 20 / 455
+     - 20 / 455
+   * - spm_map
+     - cfg\_
+     - out
+     - 0 / 445
+     - -20 / 445
+   * - spm_map
+     - fab\_
+     - in
+     - 20 / 435
+     - 20 / 435
+   * - spm_map
+     - fab\_
+     - out
+     - 0 / 365
+     - -20 / 365
+
+In shift mode both versions give every functional port a maximum delay of 3,000 ps, and the minimum
+delays of func mode. The scan ports have 0 / 3,000 ps in both modes and both versions.
 
 
 Layers and power

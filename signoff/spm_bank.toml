@@ -16,7 +16,7 @@ sdc = ["constraints/spm_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/spm_bank.shift.sdc"]
 
-# PORT BUDGETS, VERSION 1
+# PORT BUDGETS, VERSION 2
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
@@ -26,19 +26,19 @@ input_ns = [0.020, 0.400]
 name = ["xb_*"]
 modes = ["func"]
 input_ns = [0.020, 0.440]
-output_ns = [0.0, 0.520]
+output_ns = [-0.020, 0.520]
 
 [[timing.port]]
 name = ["mu_*"]
 modes = ["func"]
 input_ns = [0.020, 0.530]
-output_ns = [0.0, 0.475]
+output_ns = [-0.020, 0.475]
 
 [[timing.port]]
 name = ["fb_*"]
 modes = ["func"]
 input_ns = [0.020, 0.540]
-output_ns = [0.0, 0.500]
+output_ns = [-0.020, 0.500]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -50,7 +50,7 @@ output_ns = [0.0, 3.0]
 name = ["rst_n", "xb_*", "mu_*", "fb_*"]
 modes = ["shift"]
 input_ns = [0.020, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [-0.020, 3.0]
 
 [[timing.port]]
 name = ["*"]

@@ -16,7 +16,7 @@ sdc = ["constraints/spm_map.func.sdc"]
 name = "shift"
 sdc = ["constraints/spm_map.shift.sdc"]
 
-# PORT BUDGETS, VERSION 1
+# PORT BUDGETS, VERSION 2
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
@@ -26,25 +26,25 @@ input_ns = [0.020, 0.380]
 name = ["b0_*", "b1_*", "b2_*", "b3_*", "bank_*"]
 modes = ["func"]
 input_ns = [0.020, 0.530]
-output_ns = [0.0, 0.475]
+output_ns = [-0.020, 0.475]
 
 [[timing.port]]
 name = ["xb_hold", "xb_drained"]
 modes = ["func"]
 input_ns = [0.020, 0.470]
-output_ns = [0.0, 0.415]
+output_ns = [-0.020, 0.415]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
 input_ns = [0.020, 0.455]
-output_ns = [0.0, 0.445]
+output_ns = [-0.020, 0.445]
 
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func"]
 input_ns = [0.020, 0.435]
-output_ns = [0.0, 0.365]
+output_ns = [-0.020, 0.365]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -56,7 +56,7 @@ output_ns = [0.0, 3.0]
 name = ["rst_n", "b0_*", "b1_*", "b2_*", "b3_*", "bank_*", "xb_*", "cfg_*", "fab_*"]
 modes = ["shift"]
 input_ns = [0.020, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [-0.020, 3.0]
 
 [[timing.port]]
 name = ["*"]

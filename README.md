@@ -4,7 +4,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 
 ![spm_top routed (runs/23, run U)](doc/images/spm_top.png)
 
-**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). Its whole run on that layout, bank_whole8, passes 25 checks and fails clocks on port skew, 46.8 ps at func SS against 40.7 ps at 95 port registers. `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and sign-off's slack check reads setup -48.1 ps at func SS (met at TT and FF) and hold -62.4 ps at FF, against -217.6 and -128.4 ps on run S; 1,702 pins stay over the slew limit at SS, up to 0.82 ns at the bank pins under u_map (build/signoff/top_U_timing). Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
+**Status: not signed off.** All three levels are synthesized, placed, clock-tree built, routed in detail with no router violation and streamed to GDS at full size with all their macros. `spm_bank` now meets setup and hold at every mode and corner in sign-off (+7.6 ps and +7.8 ps at func SS, build/signoff/bank_s7c), after an RTL change, made after freeze for that report, that takes its wide enables from registers; two pins stay up to 4 ps over the slew limit (runs/21). Its whole run on that layout, bank_whole8, passes 25 checks and fails clocks on port skew, 46.8 ps at func SS against 40.7 ps at 95 port registers. `spm_map` passes slack and electrical on its rebuilt layout, whose scan-enable tree is now repaired with its slew seen, and its whole run map_whole7 gives SIGNOFF PASS: 27 checks passed, setup +16.1 ps and hold +7.4 ps, static IR drop 0.39%. `spm_top` hangs clk from a trunk of the project's own and, on the rebuilt partitions' views, holds core 3's and the DMA port's registers in regions under their pins (runs/23, run U): it routes with no violation in 2.8 minutes, and sign-off's slack check reads setup -48.1 ps at func SS (met at TT and FF) and hold -62.4 ps at FF, against -217.6 and -128.4 ps on run S; 1,702 pins stay over the slew limit at SS, up to 0.82 ns at the bank pins under u_map (build/signoff/top_U_timing). Flat timing across the three levels on run U reads setup -49.9 ps and hold -26.4 ps at the slow corner and hold -32.9 ps at the fast one, and every partition port group meets its setup budget. No whole sign-off run of the top has reached its end: the whole run of run S was stopped after 2 h 7 min by the kernel's out-of-memory kill of its 44.7 GB main process, having passed the function, logic, placement and grid groups, and the drc deck needs 3.3 to 5.7 hours for the top's 1,375 windows (doc/signoff.rst). The RTL was frozen at commit d6f09bb; the one change since (commit 2fe9e06) has its reason from the bank's sign-off report (runs/20, runs/21). The partitions' constraints now carry port budget version 2, whose hold side adds up across every boundary (doc/plan.rst); the layouts and figures below were built and measured against version 1. The table below gives each target against what the named run measured; `signoff/pending` lists every open sign-off item with its figure.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Cells, spm_bank | about 66,000 | 65,860 at LB_ENTRIES 16 (66,245 before the enables from registers; 17 gave 70,292 and 18 gave 75,449 before the clock gating change) | synthesis; runs/21, runs/10 |
 | Cells, spm_map | about 35,000 | 37,865 | synthesis |
 | Cells, spm_top | about 35,000 | 78,055 (open) | synthesis |
-| SLVT share | at most 28% a level | spm_bank 16.5%, spm_map 6.5%, spm_top 4.0% of routed cells (run U) | `scripts/vt_share.py` on the final DEF, runs/21, runs/23 |
+| SLVT share | at most 28% a level | spm_bank 16.5%, spm_map 6.5%, spm_top 4.0% of routed cells (run U) | `make LEVEL-slvt` on the final DEF (in CI); runs/21, runs/23 |
 | Bank outline | about 1:1.4 at 62% | core 178.36 x 249.75 um (1:1.40), 62.0% at the floorplan | floorplan stage, runs/21 |
 | Map unit | 64% starting utilization | core 297.00 x 59.40 um, 64.0% at the floorplan (cells and macros 69.9% of the core when routed) | floorplan stage; map_whole4, before the broadcast pins moved to the north edge |
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
@@ -32,7 +32,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17, spm_top 26 and 15, spm_map 28 and 14 (map_whole7) | sign-off mutant check, doc/verification.rst |
 | Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (140,805 flops through the partitions' netlists) pass on the routed netlists of runs/21, and spm_top's again on run U of runs/23 | `make scan` |
 | Reset | no control output unknown after reset | 23 control outputs known from cycle 1 | `make four-state` |
-| Flat timing across the levels | every bank port within budget version 1 | not met on run U (bank_s7c, map_s7a): setup -49.9 ps and hold -26.4 ps at the slow corner, setup met and hold -32.9 ps at the fast one; every partition port group meets its setup budget, and hold fails at three groups at the fast corner by up to 5.2 ps (u_bank2's fb_ and mu_ outputs, u_map's b2_ inputs). On run S: -245.7 ps and -115.9 ps | `tools/flat_timing.sh --out build/flat_U` (`make flat-timing`), runs/23, runs/22 |
+| Flat timing across the levels | every partition port within budget version 2, the revised one | not yet judged against version 2. Against version 1, not met on run U (bank_s7c, map_s7a): setup -49.9 ps and hold -26.4 ps at the slow corner, setup met and hold -32.9 ps at the fast one; every partition port group meets its setup budget, and hold fails at three groups at the fast corner by up to 5.2 ps (u_bank2's fb_ and mu_ outputs, u_map's b2_ inputs). On run S: -245.7 ps and -115.9 ps | `tools/flat_timing.sh --out build/flat_U` (`make flat-timing`), runs/23, runs/22 |
 | Outlines at RTL freeze | reported | bank 180.58 x 251.91 um die, map 299.16 x 61.56 um, top 1246.97 x 542.16 um; utilization in runs/20 | `make outline`, runs/20 |
 
 The figures come from the runs named, on the RTL and scripts of the commit that adds them; runs/ holds the run table and a record of each run that decided something.
@@ -43,17 +43,18 @@ The test command, which CI runs, is
 
     make -j3 ci THREADS=8
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level; the flow at full size through routing, GDS and the partitions' timing views at every level; the project's own floorplan, scan and SLVT checks, the scan flush of every chain, the four-state reset check and the fault case of each of the project's checks (tests/cases); the sign-off command's early constraint and tap checks on each placed database; and the equivalence of each level's routed netlist with its RTL. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at every level; the flow at full size through routing, GDS and the partitions' timing views at every level; the project's own floorplan and scan checks on each placed design and SLVT check on each routed one, the flow gate (router violations and final slack no worse than the level's `LEVEL_flow` row in signoff/pending), the scan flush of every chain, the four-state reset check and the fault case of each of the project's checks (tests/cases); the sign-off command's early constraint and tap checks on each placed database; and the equivalence of each level's routed netlist with its RTL. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make all` | every level through routing and GDS, then the floorplan and SLVT checks |
-| `make spm_bank-route` (and `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-final`, `-views`, `-check`, `-equiv`, `-scan`) | one level, one stage |
+| `make spm_bank-route` (and `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-final`, `-views`, `-check`, `-slvt`, `-equiv`, `-scan`) | one level, one stage |
 | `make scan`, `make four-state` | scan shift simulation of every chain; four-state reset check of the top |
 | `make flat-timing`, `make clock-tree`, `make outline` | timing across the levels against the partitions' budgets; clock latency and skew; die, core and utilization |
 | `make images` | layout and congestion pictures into doc/images |
 | `make model` | the Murphi models of the coherence protocol and the bank pipeline (outside CI) |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of one level (partitions first, then the top) |
+| `make signoff` | from a clean checkout: every level to GDS, `signoff run` on each level (partitions first, then the top, one at a time), then the floorplan, SLVT, scan flush, four-state and flat timing checks; fails if any fails (outside CI; several hours) |
 
 A stage is redone when the content of its inputs changes. Build output goes to build/, which is never committed.
 
