@@ -87,10 +87,10 @@
       "+test=remap",
       "+test=refuse",
       "+test=dma",
-      "+test=phase",
-      "+test=snoop",
+      "+test=phase,phase_dma",
+      "+test=snoop,revoke_fill",
       "+test=lbfull",
-      "+test=stores",
+      "+test=stores,line_order",
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=control"

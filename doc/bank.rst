@@ -32,7 +32,7 @@ Storage
      - set when every word of the line is Registered
    * - line buffers
      - LB_ENTRIES - 1 entries
-     - line, PA, READ mask, owner request, byte enables and a 512-bit line each
+     - line, PA, READ mask, owner request, byte enables, phase bits, REGISTERs ahead and a 512-bit line each
    * - writeback buffer
      - 1 entry
      - the entry reserved for WRITEBACK (tag LB_ENTRIES - 1)
@@ -148,7 +148,7 @@ Every access that reads a line's state and acts on it later is protected by one 
    * - request to a line with a busy line buffer
      - waits at the head of its queue until the fill is written
    * - snoop to a line with a busy line buffer
-     - served at once from the word state; the fill then keeps the words that are not in its READ
+     - served at once from the word state; the fill then keeps the words that are not in its READ, and a write that waits for the fill counts as served before the snoop
    * - full-line store behind a full-line store to the same line
      - issues in the next cycle and reads the first one's pending update of the fully Registered bit, so only the first sends REGISTER
    * - fill against a REVOKE of the same line
@@ -161,9 +161,11 @@ Two assertions guard the rule: a blind write never issues against a blocking acc
 Line buffers and fills
 ----------------------
 
-A load, a partial store, a DMA read or a partial DMA write whose needed words are Invalid allocates a miss entry in the access stage. The issue stage has already made sure that one is free, so an access that has issued never has to be replayed. The needed words are the words with a byte enable (load), the words in the mask (DMA read), or the words that are written in part (store, DMA write). The entry takes the line, its PA from the forward tag, the READ mask, the owner (core and id, or lookup slot), the map index and, for a write, its byte enables and data.
+A load, a partial store, a DMA read or a partial DMA write whose needed words are Invalid allocates a miss entry in the access stage. The issue stage has already made sure that one is free, so an access that has issued never has to be replayed. The needed words are the words with a byte enable (load), the words in the mask (DMA read), or the words that are written in part (store, DMA write). The entry takes the line, its PA from the forward tag, the READ mask, the owner (core and id, or lookup slot), the map index, the number of REGISTERs in the queue and, for a write, its byte enables, its data and the words it writes that are not Registered.
 
-The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are registered on entry and written in the next cycle into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when the entry's phase bit is set), the owner's written words become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
+The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are registered on entry and written in the next cycle into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when one of the entry's phase bits is set), the owner's written words that were not Registered at the miss become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
+
+A REVOKE is served while the fill is pending and can make a word Invalid that the owner writes and that was Registered at the miss. We take the write as served before the REVOKE, so the word stays Invalid and the REGISTER does not name it, although the fill merges the owner's bytes into its data. The other ways a word loses its state do not reach a pending fill. A retire step waits for the line buffers of its line, every core and DMA access to the line waits, FWD_READ changes no state, and the phase-end sweep only turns Valid words Invalid. A Valid word that the owner writes stays in the written words, so the fill makes it Registered and the write counts as served before the sweep, as for a write that hits.
 
 Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, used only by RETIRE, so a retire always finds it.
 
@@ -175,7 +177,7 @@ Writes and REGISTER
 * The REGISTER queue holds four messages. An access that may add one issues only with room for it, so stores stall while the queue is full.
 * A WRITEBACK leaves only after the REGISTERs that were queued before it, so the L2 never sees words given back before it has seen them registered.
 
-Towards the map unit the bank sends one beat a cycle from a register. The second WRITEBACK beat always follows the first, and the first waits for two credits. READ and REGISTER take turns when both wait.
+Towards the map unit the bank sends one beat a cycle from a register. The second WRITEBACK beat always follows the first, and the first waits for two credits. A READ leaves only after the REGISTERs that were queued when its miss was taken. Each line buffer counts them down as they leave, so a READ never overtakes an earlier REGISTER of its line, and a line compare is not needed. READ and REGISTER take turns when both may go.
 
 Snoops and DMA
 --------------
@@ -201,7 +203,7 @@ Commands
    * - RETIRE
      - mark the page retiring; for each of its four lines, once no line buffer holds it and the writeback buffer is free, read the line, load the writeback buffer with its Registered words and clear its state row; when the last WRITEBACK beat has been handed over, clear the reverse-tag way, then the forward tag and the page flags; wait until no lookup entry refers to the page; OK
    * - PHASE
-     - set the phase bit of every busy line buffer; wait until the input queue is empty, no core access is in the pipeline and no line buffer with a core owner or a phase bit is busy; wait until the REGISTERs queued at that moment have been handed over; sweep the 256 rows of both state macros, a read-modify-write for each row (Valid words become Invalid where the page is valid and its map has ``mu_coherent`` set); OK
+     - set the phase bit of every busy line buffer; wait until the input queue is empty, no core access is in the pipeline and no line buffer with a core owner or a phase bit is busy; wait until the REGISTERs queued at that moment have been handed over; sweep the 256 rows of both state macros, a read-modify-write for each row (Valid words become Invalid where the page is valid and its map has ``mu_coherent`` set); OK. From the command until a core request reaches the input queue after the sweep, a DMA miss gets a second phase bit, which the drain does not wait for
 
 A command is registered on entry, so each one starts in the cycle after ``mu_cmd_valid``. A reverse-tag read and write of a command are done in consecutive cycles with no lookup between them. When a lookup takes the macro in the write cycle the command reads the set again. While a command waits for the reverse tag the bank holds back its ``fb_lk_credit`` returns, so the lookups in flight run out and the macro becomes free within a few cycles. No lookup is delayed by this, and the credits follow as soon as the command has the macro. The phase-end sweep takes about 512 cycles without other traffic.
 
@@ -217,7 +219,8 @@ The bank is built for the 814 ps clock with port budgets that leave it little of
 * Every lookup entry carries whether it is a REVOKE or a DMA write, whether its byte enables are all set or write a word in part, and the words that they touch or write in part. These flags are formed from the entry in the cycle after it is written, so the port's lookup goes straight into registers. An entry heads a queue three cycles after it is written at the soonest.
 * Filled line buffers are picked as a one-hot word, and each entry's line is checked against the access stage's blocked line in parallel with the pick. A retire step matches the line buffers with a line taken straight from registers.
 * The access stage gets its source as flags, copies of its line for the hazard check and of its group for the word-state select, and the words that its byte enables touch or write in part, copied at issue from the core head or the DMA head. The byte enable multiplexers so stay out of the hit check and the response masks.
-* A fill's line buffer fields (data, byte enables, masks, owner and written words) are loaded into registers in the issue cycle, since the pick comes from registers alone and a filled entry takes no beat or allocation. Only the phase bit, which a PHASE command can still set, and the release go through a registered copy of the pick. Each entry keeps the words that its owner writes.
+* A fill's line buffer fields (data, byte enables, masks, owner, written words and the DMA miss's phase bit) are loaded into registers in the issue cycle, since the pick comes from registers alone and a filled entry takes no beat or allocation. Only the phase bit that a PHASE command can still set, and the release, go through a registered copy of the pick. Each entry keeps the words that its owner writes and that were not Registered at the miss, which the access stage has already formed as the REGISTER mask of a hit.
+* Each line buffer keeps a registered flag that REGISTERs queued before its miss are still waiting, so the READ choice reads one bit of it and not the count.
 * The REGISTER queue and the writeback buffer are written as soon as an access that may use them is in the access stage, as the response slots are, because the issue stage has already made sure of their room. Counters add their early terms first, so a late term from the access stage, the reverse-tag compare or a credit port only chooses among the sums.
 * The phase-end sweep looks up its page's flags in the issue cycle and the coherent flag of the page's map in the access stage, from a copy of the coherent flags one cycle older, so the access stage sees the value of the issue cycle. The write half clears the Valid words of the rows it holds, so the coherent flag only has to reach one register.
 * Commands run one at a time, so at most one page is retiring, the page of the running RETIRE. A retiring flag and a compare with the command's page replace a flag for each page, and the core head and every lookup entry check their page with a 7-bit compare instead of a 128-way lookup. The line of a retire step has its own copy of the page.
@@ -343,7 +346,11 @@ These points are not fixed by the Partition interfaces document. We decided them
    * - retire against queued lookups
      - DMA accesses to a retiring page wait; RETIRE ends only when no lookup entry refers to the page, so no snoop or DMA access acts on a later install of that bank page
    * - phase end against DMA
-     - DMA misses allocated after the PHASE command are not waited for and fill Valid words; their READs left after the command
+     - DMA misses allocated after the PHASE command are not waited for. Until a core request reaches the bank after the sweep, their fills leave the fetched words Invalid, since their READs can reach the L2 before a write of the ending phase, and the bank cannot see when the map unit ends the phase end
+   * - write against a REVOKE under its fill
+     - the write counts as served first; a word that it writes and that the REVOKE takes stays Invalid and out of its REGISTER
+   * - READ against queued REGISTERs
+     - a READ waits for the REGISTERs queued before its miss, whatever their lines
    * - phase-end sweep share
      - one cycle in four for the sweep when it is ready, snoop and DMA first otherwise
    * - fill against core priority

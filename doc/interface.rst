@@ -360,7 +360,7 @@ Writes to CTRL, DESC_COMMIT and TLB_WRITE are commands for the core domain. Each
 * **TLB miss** during install stops that bank's page generator. STATUS.TLB_MISS and ``csr_irq`` are high and TLB_MISS_VPN names the page until a TLB_WRITE; the generators then try again.
 * **Retire** of a page waits for the fills in flight to the page, writes back its Registered words (WRITEBACK), then clears its word state and both tags. Core requests with the map index, and core and DMA requests to the page whatever their map index, wait until the page is retired. Snoops are served throughout.
 * **Unmap** (DESC_COMMIT without ENABLE) retires every page of the map index and makes the descriptor invalid.
-* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. The core ports stop accepting requests, the accepted ones finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers its requests but leaves its words Invalid. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
+* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. The core ports stop accepting requests, the accepted ones finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers its requests but leaves its words Invalid. So does the fill of a DMA read that misses after the command and before the first core request to the line's bank is accepted after the phase end, since its READ can reach the L2 before a write that belongs to the ending phase. The order between that DMA read and that core request is free. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
 
 Coherence
 ---------
@@ -434,7 +434,7 @@ Requests that meet
    * - two misses to one line
      - the second waits until the first's fill is written, then hits
    * - a snoop against a fill of that line
-     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid
+     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid. A store or DMA write that waits for the fill counts as served before the snoop, so a word that it writes and that a REVOKE makes Invalid stays Invalid, and its REGISTER leaves that word out
    * - a snoop against a retire writeback of that line
      - SNP_NACK once the line's state is cleared; SNP_DATA before
    * - DMA against core traffic to one line

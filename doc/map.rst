@@ -174,7 +174,7 @@ Phase end
 #. A REGISTER handed over by a bank before that bank's PHASE answer carries the current epoch, a later one the next. When all four banks have answered, we wait until no REGISTER of the current epoch is outstanding.
 #. The epoch bit flips, and ``xb_hold`` and ``cfg_phase_busy`` fall.
 
-REGISTERs from DMA writes that a bank hands over before its PHASE answer are waited for as well. Those handed over later are not, so DMA traffic during the phase end cannot hold it open.
+REGISTERs from DMA writes that a bank hands over before its PHASE answer are waited for as well. Those handed over later are not, so DMA traffic during the phase end cannot hold it open. DMA reads that miss during the phase end are not waited for either. The banks cannot see the wait for REG_ACKs after their PHASE answers, so a bank leaves the words that a DMA miss fetches Invalid from its PHASE command until a core request reaches it again, which is only after ``xb_hold`` has fallen. The DATA of a DMA miss's READ that we send before the phase end is over therefore leaves no Valid word, whose value another agent may have changed within the ending phase.
 
 Outputs
 -------

@@ -199,7 +199,7 @@ Times were taken on a shared machine under load and vary by a factor of two betw
 Not modeled
 -----------
 
-* DMA reads and writes, maps that are not coherent, install with its probe and refusal, the TLB, descriptors and reset. DMA fills that the Bank note lets land after the phase-end sweep, with Valid words, are therefore not checked.
+* DMA reads and writes, maps that are not coherent, install with its probe and refusal, the TLB, descriptors and reset. DMA fills that land after the phase-end sweep, which the Bank note leaves with their fetched words Invalid, are therefore not checked.
 * More than one bank, the crossbar, the map unit's arbitration between banks, and the per-beat timing of two-beat messages.
 * The sweep's guaranteed share against snoops and the response buffer's backpressure.
 * Sizes beyond those in the table: one stash line in the message model, at most two lines and three line buffers in the pipeline model. The message model with write races and three stores at two words ran past 15 minutes and was cut to one word.

@@ -142,7 +142,7 @@ Commands from the map unit, one at a time for each bank:
 * PROBE(pa_page): status PRESENT if the physical page is in the bank's reverse tag, SET_FULL if its set holds four valid ways, else OK. Nothing changes. The map unit probes all four banks and installs only when none reports PRESENT and the target bank does not report SET_FULL; it does one probe and install at a time over all banks, so two installs of one physical page cannot both pass.
 * INSTALL(page, map, pa_page): writes the forward tag (valid, map, pa_page), a free way of the reverse-tag set, all words of the page's four lines Invalid, and the page's valid and map flops. Status OK.
 * RETIRE(page): marks the page retiring (core and DMA requests to it wait), waits for the page's fills in flight, writes back the Registered words of each line through a line buffer (WRITEBACK), then clears the four state rows, the forward tag, the reverse-tag way and the flops. ``mu_cmd_done`` follows once every WRITEBACK beat has been handed to the map unit.
-* PHASE: sets the phase bit of every busy line buffer, serves every request in its input queue and line buffers, waits until its REGISTERs have all been handed to the map unit, then sweeps both word-state macros together (Valid words of maps with ``mu_coherent`` set become Invalid), giving at least one cycle in four to snoops and DMA. ``mu_cmd_done`` follows.
+* PHASE: sets the phase bit of every busy line buffer, serves every request in its input queue and line buffers, waits until its REGISTERs have all been handed to the map unit, then sweeps both word-state macros together (Valid words of maps with ``mu_coherent`` set become Invalid), giving at least one cycle in four to snoops and DMA. ``mu_cmd_done`` follows. From PHASE until a core request reaches the bank after the sweep, a DMA read that misses leaves the words it fetches Invalid, and no DMA miss taken in that time is waited for.
 
 Fills and lookups from the top (``fb_``, north edge)
 ----------------------------------------------------

@@ -6,7 +6,8 @@ specification and not from the RTL. It drives ``spm_top`` through models of ever
 it: four cores, the L2 router, a DMA master and the control-port master. A transaction-level reference model
 predicts every answer, and the testbench compares each response with it as it arrives. Twelve runs, selected by
 ``+test=NAME``, cover the specification, the findings of the design review and the throughput and latency
-figures.
+figures. A run may name several tests separated by commas (``+test=phase,phase_dma``), which follow each other
+with a cluster reset between them.
 
 Testbench
 ---------
@@ -100,10 +101,14 @@ page, the state and value of all 32,768 words of the stash, and the L2 contents 
   progress may be answered either way.
 - **Phase end.** Valid words of coherent maps, and words whose fill was in flight at the command, become
   Invalid. The design stops taking core requests a few cycles after the command, so the model applies the phase
-  end at the first access more than 40 cycles after it, or when STATUS.PHASE_BUSY is seen low.
+  end at the first access more than 40 cycles after it, or when STATUS.PHASE_BUSY is seen low. A DMA read of
+  Invalid words from the command until the first core request to their bank after the phase end returns the
+  L2's values and leaves the words Invalid.
 - **Checks that use the model beyond single answers.** Every WRITEBACK must carry the retired value of each word
   and only words the cluster owns. At each checkpoint the directory must hold exactly the words the model has
-  Registered, every word due for writeback must have arrived, and every credit must be back.
+  Registered, every word due for writeback must have arrived, and every credit must be back. A run that knows
+  the bank made one message of a line before another (a store's REGISTER before the READ of a load taken after
+  the store's answer) gives the L2 model that order, which fails when the later message arrives first.
 
 The model orders operations in the order the bench sees them accepted. Where the specification leaves the order
 free (two cores, or a core and DMA, on one line at once, or a snoop against an access of that line), the runs
@@ -166,7 +171,12 @@ Runs
        while the sweep passes them, every word Registered afterwards (FWD_READ and loads); two phase ends in a
        row while the L2 withholds ``l2_req`` credits for 700 cycles, neither ending before every REGISTER of
        the stores accepted before its command is acknowledged, the second with three rounds of stores, so that
-       the banks' own REGISTER queues still hold entries when the drain ends
+       the banks' own REGISTER queues still hold entries when the drain ends. ``phase_dma``: in each bank, a DMA
+       read of four never-read lines 60 cycles after the command, another agent writing word 0 of each once its
+       READ has reached the L2, and the DATA returning after the sweep (after PHASE_BUSY falls in banks 0 and 1);
+       loads of those words afterwards send READ and return the other agent's values; a partial DMA write of a
+       Valid and an Invalid word of bank 0's last row that misses before the sweep reaches the row and fills
+       after it, both words Registered; DMA reads leave Valid words once a core request has reached the bank
      - DR-06, DR-07, case (c)
    * - ``snoop``
      - FWD_READ of full, partial and unregistered lines, REVOKE and the refetch after another agent's write,
@@ -177,7 +187,10 @@ Runs
        that retires eight dirty pages and installs eight new ones while 96 FWD_READs, 12 DMA reads and 1,000
        partial stores go to other lines, the snoops answered while INSTALL_BUSY is high; on 16 lines of bank
        0, a store of one word and a REVOKE of another sent 8 cycles before to 7 cycles after it, every line
-       answering FWD_READ with the stored word alone
+       answering FWD_READ with the stored word alone. ``revoke_fill``: in each bank, a store (and a DMA write)
+       of a byte of Registered word 4 and of Invalid word 12 misses, a REVOKE takes word 4 while the DATA is
+       held and another agent writes it; word 4 stays Invalid and out of the REGISTER, and a load of it returns
+       the other agent's value
      - DR-15
    * - ``lbfull``
      - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:
@@ -198,7 +211,11 @@ Runs
        (stash page 352) send no REGISTER, and 32 loads of one of them are taken one a cycle; after an unmap and
        an install of that page in another map a whole-line store sends REGISTER again; an unmap of four dirty
        lines ends once withheld credits return, while the fills of 16 partial-store misses of that bank fill
-       its REGISTER queue
+       its REGISTER queue. ``line_order``: 15 rounds over the four banks, with ``l2_req`` credits withheld and
+       one to three REGISTERs of whole-line stores queued in the bank, a partial store's fill queues
+       REGISTER(word 0) of a line, a load of words 8 to 15 of that line then misses, in line buffer 0 to 14
+       behind misses that wait for their DATA, and the L2 model asserts that the REGISTER arrives before the
+       load's READ
      - DR-08
    * - ``reset_core``
      - eight resets, each 0 to 7 cycles after a TLB_WRITE was sent: every write answered (SLVERR where its
@@ -245,10 +262,10 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-The runs below are of the bench as it is now, on the RTL as committed at 21:03 UTC (the bank without clock
-gates in its RTL, ``LB_ENTRIES`` 16, ``rst_n`` registered on entry to the bank), in Verilator 5.046 as the
-sign-off builds it. Eleven runs pass. The ``dma`` run fails at its step "DMA read during retire" on a fault of
-the RTL, described below, and passes with that step left out. The fault is fixed in the next commit of the
+The runs below are of the bench before the tests ``revoke_fill``, ``line_order`` and ``phase_dma`` were
+added, on the RTL as committed at 21:03 UTC (the bank without clock gates in its RTL, ``LB_ENTRIES`` 16,
+``rst_n`` registered on entry to the bank), in Verilator 5.046 as the sign-off builds it. Eleven runs pass.
+The ``dma`` run fails at its step "DMA read during retire" on a fault of the RTL, described below, and passes with that step left out. The fault is fixed in the next commit of the
 bank's RTL, with which all twelve runs pass in the same Verilator build. The check counts are those of a run
 with ``+keep_going``; without it a failing run stops at its first mismatch.
 

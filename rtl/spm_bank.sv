@@ -214,6 +214,7 @@ module spm_bank
   logic [WORDS-1:0] alloc_response_mask;
   owner_t alloc_owner;
   logic [BE_BITS-1:0] alloc_write_be;
+  logic [WORDS-1:0] alloc_written;
   logic [LINE_BITS-1:0] alloc_data;
   logic [LB_INDEX_BITS-1:0] lb_free_count;
   logic release_valid;
@@ -279,6 +280,7 @@ module spm_bank
   logic [BANK_PAGE_BITS-1:0] command_page;
   logic [MAP_BITS-1:0] command_map;
   logic phase_mark;
+  logic phase_running;
   logic sweep_valid;
   logic [ROW_BITS-1:0] sweep_row;
   logic sweep_coherent;
@@ -443,6 +445,7 @@ module spm_bank
     .alloc_tag            (s4_tag),
     .alloc_map            (s4_map),
     .alloc_write_be       (alloc_write_be),
+    .alloc_written        (alloc_written),
     .alloc_data           (alloc_data),
     .free_count           (lb_free_count),
     .release_valid        (release_valid),
@@ -459,6 +462,8 @@ module spm_bank
     .read_pa              (read_pa),
     .read_mask            (read_mask),
     .read_sent            (read_sent),
+    .register_count       (register_count),
+    .register_pop         (register_pop),
     .core_line            (core_line),
     .lookup_line          (lookup_line),
     .retire_line          (retire_line),
@@ -466,6 +471,7 @@ module spm_bank
     .lookup_match         (lookup_match),
     .command_match        (command_match),
     .phase_mark           (phase_mark),
+    .phase_running        (phase_running),
     .drain_busy           (buffers_busy),
     .buffer_data          (buffer_data),
     .buffer_write_be      (buffer_write_be),
@@ -695,6 +701,7 @@ module spm_bank
     .alloc_response_mask  (alloc_response_mask),
     .alloc_owner          (alloc_owner),
     .alloc_write_be       (alloc_write_be),
+    .alloc_written        (alloc_written),
     .alloc_data           (alloc_data),
     .release_valid        (release_valid),
     .register_prepare     (register_prepare),
@@ -801,6 +808,7 @@ module spm_bank
     .writeback_busy    (writeback_busy),
     .drain_pending     (drain_pending),
     .phase_mark        (phase_mark),
+    .phase_running     (phase_running),
     .queue_empty       (queue_empty),
     .buffers_busy      (buffers_busy),
     .core_busy         (core_busy),

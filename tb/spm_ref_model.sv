@@ -89,6 +89,8 @@ class spm_ref_model;
     phase_pending = 0;
     phase_command_cycle = 0;
     phase_fill.delete();
+    for (int b = 0; b < 4; b++)
+      phase_window[b] = 0;
   endfunction
 
   function void init();
@@ -316,6 +318,8 @@ class spm_ref_model;
     page = int'(offset[16:8]);
     rdata = '0;
     err = 0;
+    if (!phase_pending)
+      phase_window[page & 3] = 0;
     if (!page_installed[page] || page_map[page] != int'(map)) begin
       err = 1;
       return;
@@ -387,6 +391,10 @@ class spm_ref_model;
     page = pa_stash[line_addr >> 2];
     for (int i = 0; i < 8; i++) begin
       index = int'(line_addr & 3) * 16 + int'(addr[5]) * 8 + i;
+      if (word_state[page][index] == INVALID && phase_window[page & 3]) begin
+        data[32*i +: 32] = image_word(page_pa[page] * 64 + index);
+        continue;
+      end
       if (word_state[page][index] == INVALID) begin
         word_value[page][index] = image_word(page_pa[page] * 64 + index);
         word_state[page][index] = VALID;
@@ -439,15 +447,20 @@ class spm_ref_model;
 
   // PHASE END AND FILLS
   // The block stops taking core requests a few cycles after the command, so the sweep is applied to the
-  // model at the first access well after it, or when the test sees PHASE_BUSY fall.
+  // model at the first access well after it, or when the test sees PHASE_BUSY fall. A DMA read of Invalid
+  // words leaves them Invalid from the command until the first core request to their bank after the
+  // phase end.
   bit phase_pending;
   longint phase_command_cycle;
   bit phase_fill [int];
+  bit phase_window [4];
 
   function void phase_command(longint now);
     phase_pending = 1;
     phase_command_cycle = now;
     phase_fill.delete();
+    for (int b = 0; b < 4; b++)
+      phase_window[b] = 1;
     for (int p = 0; p < STASH_PAGES; p++)
       if (page_installed[p])
         for (int i = 0; i < 64; i++)

@@ -29,6 +29,16 @@ package spm_tb_l2_pkg;
     longint taken;
   } snoop_t;
 
+  // One message of a line must reach the L2 before another of that line
+  typedef struct {
+    longint line;
+    int first_kind;
+    logic [15:0] first_mask;
+    int then_kind;
+    logic [15:0] then_mask;
+    string name;
+  } order_rule_t;
+
 class spm_tb_l2;
 
   // PORT OUTPUTS FOR THE NEXT CYCLE
@@ -97,6 +107,9 @@ class spm_tb_l2;
   int snoop_latency [int];
   longint snoop_answer_cycle [int];
 
+  // ORDER OF ONE LINE'S MESSAGES
+  order_rule_t order_rules [$];
+
   function new();
     read_latency = 160;
     ack_latency = 16;
@@ -146,6 +159,7 @@ class spm_tb_l2;
     first_writeback_cycle = -1;
     first_credit_cycle = -1;
     first_message_cycle = -1;
+    order_rules.delete();
   endfunction
 
   // MEMORY
@@ -195,6 +209,48 @@ class spm_tb_l2;
     if (snoop_answer_cycle.exists(tag))
       return snoop_answer_cycle[tag];
     return -1;
+  endfunction
+
+  // The test knows that the bank made the first message before the second, for example a REGISTER of a
+  // store answered before a load of the same line was taken.
+  function void expect_order(string name, longint line, int first_kind, logic [15:0] first_mask,
+                             int then_kind, logic [15:0] then_mask);
+    order_rule_t r;
+    r.line = line;
+    r.first_kind = first_kind;
+    r.first_mask = first_mask;
+    r.then_kind = then_kind;
+    r.then_mask = then_mask;
+    r.name = name;
+    order_rules.push_back(r);
+  endfunction
+
+  function int order_rules_open();
+    return order_rules.size();
+  endfunction
+
+  function string request_name(int kind);
+    case (kind)
+      READ: return "READ";
+      REGISTER: return "REGISTER";
+      WRITEBACK: return "WRITEBACK";
+      default: return $sformatf("kind %0d", kind);
+    endcase
+  endfunction
+
+  function void check_order(int kind, longint line, logic [15:0] mask);
+    for (int i = order_rules.size() - 1; i >= 0; i--) begin
+      if (order_rules[i].line != line)
+        continue;
+      if (kind == order_rules[i].first_kind && (mask & order_rules[i].first_mask) != 0)
+        order_rules.delete(i);
+      else if (kind == order_rules[i].then_kind && (mask & order_rules[i].then_mask) != 0) begin
+        fail(order_rules[i].name, $sformatf("cycle %0d %s of line %0h mask %04h arrived before %s mask %04h of that line",
+                                            cycle, request_name(kind), line, mask, request_name(order_rules[i].first_kind),
+                                            order_rules[i].first_mask));
+        order_rules.delete(i);
+      end
+    end
   endfunction
 
   function int writebacks_to(longint pa_page);
@@ -282,6 +338,7 @@ class spm_tb_l2;
       $display("TRACE cycle %0d READ line %0h mask %04h", cycle, h.addr, h.mask);
     if (h.mask == 0)
       fail("l2_read", $sformatf("cycle %0d READ of line %0h with an empty mask", cycle, h.addr));
+    check_order(READ, longint'(h.addr), h.mask);
     if (h.map != 0)
       fail("l2_read", $sformatf("cycle %0d READ with map field %0d", cycle, h.map));
     m.due = cycle + read_latency;
@@ -308,6 +365,7 @@ class spm_tb_l2;
     expected_map = model.map_of_pa(longint'(h.addr) >> 2);
     if (h.mask == 0)
       fail("l2_register", $sformatf("cycle %0d REGISTER of line %0h with an empty mask", cycle, h.addr));
+    check_order(REGISTER, longint'(h.addr), h.mask);
     if (expected_map != int'(h.map))
       fail("l2_register", $sformatf("cycle %0d REGISTER of line %0h names map %0d, page installed for map %0d",
                                     cycle, h.addr, h.map, expected_map));
@@ -333,6 +391,7 @@ class spm_tb_l2;
     int verdict;
     if (h.map != 0)
       fail("l2_writeback", $sformatf("cycle %0d WRITEBACK with map field %0d", cycle, h.map));
+    check_order(WRITEBACK, longint'(h.addr), h.mask);
     for (int w = 0; w < WORDS; w++) begin
       if (!h.mask[w])
         continue;

@@ -1989,6 +1989,259 @@ class spm_tb_tests;
     checkpoint("stores_end");
   endtask
 
+  // REVOKE AGAINST A PENDING FILL
+  // Words 0 to 7 of a line are Registered and acknowledged, words 8 to 15 Invalid. A store writes a byte of
+  // word 4 and a byte of word 12, so it misses on word 12, and while the L2 holds its DATA a REVOKE takes
+  // word 4 and another agent writes it. The store counts as served before the REVOKE, so word 4 stays
+  // Invalid and out of the store's REGISTER, and a load of it fetches the other agent's value. Each bank
+  // runs the case with a core store and with a DMA write of the same two bytes.
+  task test_revoke_fill();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    longint line;
+    int reads_before;
+    int page;
+    int tag;
+    int snoop;
+    bit dma_write;
+
+    install_linear("revoke_fill_install", 30, 0, 8, 64'h180000, 64'h181000, 1);
+    for (int round = 0; round < 8; round++) begin
+      page = round % 4;
+      dma_write = round >= 4;
+      line = line_of(page, round / 4);
+      tag = store(0, 30, page, round / 4, random_line(), word_enables(16'h00FF));
+      quiet("revoke_fill_setup");
+      reads_before = reads_of(line);
+      l2.read_latency = 400;
+      if (dma_write) begin
+        beats.delete();
+        strobes.delete();
+        beats.push_back({8{random32()}});
+        beats.push_back({8{random32()}});
+        strobes.push_back(32'h0002_0000);
+        strobes.push_back(32'h0004_0000);
+        tag = dma.write(address_of(page, round / 4), beats, strobes);
+      end
+      else
+        tag = store(1, 30, page, round / 4, random_line(), (64'h1 << 17) | (64'h1 << 50));
+      while (reads_of(line) == reads_before)
+        tick();
+      l2.read_latency = 160;
+      snoop = l2.send_snoop(REVOKE, 34'(line), 16'h0010);
+      wait_snoop(snoop, "revoke_fill_revoke");
+      l2.other_write(line * 16 + 4, random32());
+      if (dma_write)
+        wait_dma(tag, "revoke_fill_dma_write");
+      else
+        wait_core(1, tag, "revoke_fill_store");
+      tag = load(2, 30, page, round / 4, word_enables(16'h1010));
+      quiet("revoke_fill_load");
+      check(reads_of(line) == reads_before + 2 && !l2.is_owned(line * 16 + 4) && l2.is_owned(line * 16 + 12),
+            dma_write ? "revoke_fill_dma_word_left_invalid" : "revoke_fill_store_word_left_invalid",
+            $sformatf("bank %0d: %0d READ, word 4 owned %0b, word 12 owned %0b", page, reads_of(line) - reads_before,
+                      l2.is_owned(line * 16 + 4), l2.is_owned(line * 16 + 12)));
+    end
+    checkpoint("revoke_fill_end");
+  endtask
+
+  // READ BEHIND A REGISTER OF ITS LINE
+  // Core 3's loads first miss in other lines of a bank, one more in each round, and the L2 holds their DATA
+  // for 1,200 cycles. A store of one byte of Invalid word 0 of line L then misses in the next line buffer.
+  // While the L2 holds its DATA and withholds the request credits, cores 1 and 2 store whole lines of the
+  // bank, one REGISTER each, until the bank's REGISTER queue holds one to three of them, counted from the
+  // REGISTERs that reach the L2 and the six that the map unit's queue of the bank holds. The fill then
+  // queues REGISTER(word 0) behind them. After the store's answer a load of words 8 to 15 of L is taken
+  // and misses in the line buffer that the store used, and the credits are released. The L2 must take the
+  // REGISTER before that load's READ.
+  task test_line_order();
+    longint line;
+    longint arrived_before;
+    longint reads_total;
+    int reads_before;
+    int next_page [4];
+    int bank;
+    int depth;
+    int pushed;
+    int queued;
+    int page;
+    int tag;
+    int load_tag;
+    int other_tag;
+    int core;
+
+    install_linear("line_order_install", 31, 0, 256, 64'h190000, 64'h1A0000, 1);
+    foreach (next_page[b])
+      next_page[b] = 0;
+    for (int round = 0; round < 15; round++) begin
+      bank = round % 4;
+      depth = 1 + round % 3;
+      reads_total = l2.reads;
+      l2.read_latency = 1200;
+      for (int i = 0; i < round; i++) begin
+        other_tag = load(3, 31, bank_page(bank, next_page[bank]), i % 4);
+        if (i % 4 == 3)
+          next_page[bank]++;
+      end
+      next_page[bank]++;
+      while (l2.reads - reads_total < round)
+        tick();
+      page = bank_page(bank, next_page[bank]);
+      next_page[bank]++;
+      line = line_of(page, 0);
+      reads_before = reads_of(line);
+      l2.read_latency = 600;
+      tag = store(0, 31, page, 0, random_line(), 64'h1);
+      while (reads_of(line) == reads_before)
+        tick();
+      l2.read_latency = 160;
+      tick(20);
+      l2.withhold_req_credits = 1;
+      arrived_before = l2.registers;
+      pushed = 0;
+      queued = 0;
+      while (queued < depth && pushed < 40) begin
+        core = 1 + pushed % 2;
+        other_tag = store(core, 31, bank_page(bank, next_page[bank]), pushed % 4, random_line());
+        wait_core(core, other_tag, "line_order_whole_line_store");
+        tick(12);
+        pushed++;
+        queued = pushed - int'(l2.registers - arrived_before) - 6;
+        if (pushed % 4 == 0)
+          next_page[bank]++;
+      end
+      next_page[bank]++;
+      wait_core(0, tag, "line_order_partial_store", 2000);
+      l2.expect_order("line_order_register_before_read", line, REGISTER, 16'h0001, READ, 16'hFF00);
+      load_tag = load(0, 31, page, 0, word_enables(16'hFF00));
+      wait_accept(0, load_tag, "line_order_load");
+      tick(30);
+      l2.release_credits();
+      quiet("line_order_round");
+      check(queued == depth && reads_of(line) == reads_before + 2 && l2.order_rules_open() == 0, "line_order_round",
+            $sformatf("bank %0d: %0d REGISTER queued in the bank (%0d), %0d READ (2), %0d order rules open",
+                      bank, queued, depth, reads_of(line) - reads_before, l2.order_rules_open()));
+    end
+    checkpoint("line_order_end");
+  endtask
+
+  // DMA DURING A PHASE END
+  // Sixty cycles after the phase-end command is answered, a DMA read of the four lines of a page that was
+  // never read misses, and another agent writes word 0 of each line once its READ has reached the L2. The
+  // DATA comes back after the sweep has passed the lines, 700 cycles after its READ in banks 0 and 1, so
+  // after PHASE_BUSY has fallen, and 300 cycles after it in banks 2 and 3. Every such word is Invalid after
+  // the phase end, so a load of word 0 sends READ and returns the other agent's value. A partial DMA write
+  // of a Valid word and an Invalid word of bank 0's last row in a fifth phase end misses before the sweep
+  // reaches the row and fills after it, and leaves both words Registered. Once a core request has reached
+  // each bank, misses leave Valid words again.
+  task test_phase_dma();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [3:0] written;
+    longint line;
+    longint start;
+    int tag;
+    int resp;
+    int stale;
+
+    install_linear("phase_dma_install", 32, 0, 16, 64'h1B0000, 64'h1B1000, 1);
+    install_linear("phase_dma_last_row", 33, 508, 4, 64'h1B2000, 64'h1B3000, 1);
+
+    // Reads across the sweep
+    for (int b = 0; b < 4; b++) begin
+      csr_write_resp(REG_CTRL, 32'd1, resp);
+      check(resp == int'(OKAY), "phase_dma_read_command", $sformatf("CTRL answered %0d", resp));
+      model.phase_command(cycle);
+      tick(60);
+      l2.read_latency = b < 2 ? 700 : 300;
+      tag = dma.read(address_of(b, 0), 8);
+      written = '0;
+      start = cycle;
+      while (written != '1 && cycle < start + 200) begin
+        for (int l = 0; l < 4; l++) begin
+          line = line_of(b, l);
+          if (!written[l] && reads_of(line) != 0) begin
+            l2.other_write(line * 16, random32());
+            written[l] = 1;
+          end
+        end
+        tick();
+      end
+      l2.read_latency = 160;
+      wait_status_low(STATUS_PHASE_BUSY, "phase_dma_read_end");
+      model.phase_apply();
+      check(written == '1 && (b >= 2 || !dma.done(tag)), "phase_dma_read_scenario",
+            $sformatf("bank %0d: READ seen for lines %04b, burst finished before PHASE_BUSY fell %0b", b, written,
+                      dma.done(tag)));
+      wait_dma(tag, "phase_dma_read", 2000);
+      for (int l = 0; l < 4; l++)
+        tag = load(l, 32, b, l, word_enables(16'h0001));
+      quiet("phase_dma_read_loads");
+      stale = 0;
+      for (int l = 0; l < 4; l++)
+        if (reads_of(line_of(b, l)) != 2)
+          stale++;
+      check(stale == 0, "phase_dma_read_words_invalid", $sformatf("bank %0d: %0d of 4 lines loaded with no READ", b, stale));
+    end
+
+    // Write across the sweep
+    tag = load(0, 33, 508, 3, word_enables(16'h0001));
+    quiet("phase_dma_valid_word");
+    beats.delete();
+    strobes.delete();
+    beats.push_back({8{random32()}});
+    beats.push_back({8{random32()}});
+    strobes.push_back(32'h0000_0002);
+    strobes.push_back(32'h0000_0002);
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(OKAY), "phase_dma_write_command", $sformatf("CTRL answered %0d", resp));
+    model.phase_command(cycle);
+    tick(60);
+    l2.read_latency = 700;
+    tag = dma.write(address_of(508, 3), beats, strobes);
+    start = cycle;
+    while (reads_of(line_of(508, 3)) < 2 && cycle < start + 200)
+      tick();
+    l2.read_latency = 160;
+    wait_status_low(STATUS_PHASE_BUSY, "phase_dma_write_end");
+    model.phase_apply();
+    check(!dma.done(tag), "phase_dma_write_scenario", "the partial write was written before PHASE_BUSY fell");
+    wait_dma(tag, "phase_dma_write", 2000);
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(508, 3)), 16'h0101);
+    wait_snoop(tag, "phase_dma_write_registered");
+    tag = load(1, 33, 508, 3, word_enables(16'h0101));
+    quiet("phase_dma_write_load");
+
+    // Valid words again
+    // After a third phase end, DMA reads of four lines of each bank leave the phase bits of DMA misses in
+    // line buffers 0 to 3. Once a core request has reached the bank, a load and a DMA read that miss there,
+    // in line buffer 0, leave Valid words, which a second load and a second DMA read hit.
+    csr_write_resp(REG_CTRL, 32'd1, resp);
+    check(resp == int'(OKAY), "phase_dma_third_command", $sformatf("CTRL answered %0d", resp));
+    model.phase_command(cycle);
+    wait_status_low(STATUS_PHASE_BUSY, "phase_dma_third_end");
+    model.phase_apply();
+    for (int b = 0; b < 4; b++) begin
+      tag = dma.read(address_of(4 + b, 0), 8);
+      wait_dma(tag, "phase_dma_window_misses");
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        tag = load(b, 32, 12 + b, 1, word_enables(16'h0001));
+        wait_core(b, tag, "phase_dma_core_request");
+      end
+      for (int i = 0; i < 2; i++) begin
+        tag = dma.read(address_of(12 + b, 0), 2);
+        wait_dma(tag, "phase_dma_after");
+      end
+      check(reads_of(line_of(12 + b, 1)) == 1 && reads_of(line_of(12 + b, 0)) == 1 && reads_of(line_of(4 + b, 0)) == 1,
+            "phase_dma_valid_after_phase_end",
+            $sformatf("bank %0d: %0d READ for two loads, %0d for two DMA reads", b, reads_of(line_of(12 + b, 1)),
+                      reads_of(line_of(12 + b, 0))));
+    end
+    checkpoint("phase_dma_end");
+  endtask
+
   // CLUSTER RESET IN MID-TRAFFIC
   task test_reset_core();
     logic [255:0] beats [$];
@@ -2548,7 +2801,22 @@ class spm_tb_tests;
   endtask
 
   // RUN
-  task run(string name);
+  // A run may name several tests, separated by commas, which follow each other with a cluster reset between.
+  task run(string names);
+    string name;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",")
+        continue;
+      name = names.substr(start, i - 1);
+      start = i + 1;
+      model.reset_cluster();
+      run_one(name);
+    end
+  endtask
+
+  task run_one(string name);
     install_waits_tlb = 0;
     reset_both();
     wait_ready("reset_ready");
@@ -2565,6 +2833,9 @@ class spm_tb_tests;
       "reset_core": test_reset_core();
       "reset_ctrl": test_reset_ctrl();
       "control": test_control();
+      "revoke_fill": test_revoke_fill();
+      "line_order": test_line_order();
+      "phase_dma": test_phase_dma();
       default: fail("test", $sformatf("no run named %s", name));
     endcase
   endtask

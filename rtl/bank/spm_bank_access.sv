@@ -89,6 +89,7 @@ module spm_bank_access
   output logic [WORDS-1:0] alloc_response_mask,
   output owner_t alloc_owner,
   output logic [BE_BITS-1:0] alloc_write_be,
+  output logic [WORDS-1:0] alloc_written,
   output logic [LINE_BITS-1:0] alloc_data,
   output logic release_valid,
 
@@ -183,6 +184,9 @@ module spm_bank_access
   // MERGE
   // A fill writes only the words of its READ. They stay Invalid while the line buffer is busy, since
   // every access to the line but a snoop waits, and the other words keep the state and data read now.
+  // The words that a fill makes Registered leave out those that were Registered at the miss, so a word
+  // that a REVOKE takes meanwhile stays Invalid and out of the REGISTER, as if the write had been served
+  // before the REVOKE.
   assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL};
   assign write_be = writer ? source_be : '0;
   assign written = from_fill ? buffer_written : (writer ? touched : '0);
@@ -321,6 +325,7 @@ module spm_bank_access
   assign alloc_fill_mask = needed & invalid;
   assign alloc_response_mask = s4_op == OP_DMA_READ ? s4_mask : touched;
   assign alloc_write_be = write_be;
+  assign alloc_written = register_words;
   assign alloc_data = source_data;
   assign release_valid = s4_valid && from_fill;
 

@@ -49,6 +49,7 @@ module spm_bank_command
 
   // PHASE
   output logic phase_mark,
+  output logic phase_running,
   input  logic queue_empty,
   input  logic buffers_busy,
   input  logic core_busy,
@@ -93,6 +94,7 @@ module spm_bank_command
   logic [BANK_PAGE_BITS-1:0] retire_page;
   logic [2:0] registers_left;
   logic [1:0] finish_wait;
+  logic phase_open;
   logic [PA_PAGE_BITS-1:0] pa_page;
   logic [5:0] set;
 
@@ -204,6 +206,21 @@ module spm_bank_command
   assign retire_end = state == RETIRE_FORWARD && command_grant;
   assign phase_mark = state == IDLE && request_valid && request_op == CMD_PHASE;
   assign open = state == OPENING;
+
+  // PHASE END IN PROGRESS
+  // The bank cannot see the phase end finish, since the map unit still waits for REG_ACKs after the
+  // sweeps. Core requests reach the bank again only after the phase end, so the first one after the
+  // drain closes the window.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      phase_open <= 1'b0;
+    else if (phase_mark)
+      phase_open <= 1'b1;
+    else if (!queue_empty && !(state inside {PHASE_DRAIN, PHASE_REGISTERS, PHASE_SWEEP, PHASE_FINISH}))
+      phase_open <= 1'b0;
+  end
+
+  assign phase_running = phase_mark || phase_open;
 
   // PHASE SWEEP
   assign sweep_valid = state == PHASE_SWEEP;

@@ -27,6 +27,7 @@ module spm_bank_line_buffers
   input  logic [LK_TAG_BITS-1:0] alloc_tag,
   input  logic [MAP_BITS-1:0] alloc_map,
   input  logic [BE_BITS-1:0] alloc_write_be,
+  input  logic [WORDS-1:0] alloc_written,
   input  logic [LINE_BITS-1:0] alloc_data,
   output logic [LB_INDEX_BITS-1:0] free_count,
 
@@ -49,6 +50,8 @@ module spm_bank_line_buffers
   output logic [PA_LINE_BITS-1:0] read_pa,
   output logic [WORDS-1:0] read_mask,
   input  logic read_sent,
+  input  logic [2:0] register_count,
+  input  logic register_pop,
 
   // LINE MATCH
   input  logic [BANK_LINE_BITS-1:0] core_line,
@@ -60,6 +63,7 @@ module spm_bank_line_buffers
 
   // PHASE
   input  logic phase_mark,
+  input  logic phase_running,
   output logic drain_busy,
 
   // ACCESS STAGE READ
@@ -86,6 +90,10 @@ module spm_bank_line_buffers
   logic [ENTRIES-1:0] beat1_in;
   logic [ENTRIES-1:0] issued;
   logic [ENTRIES-1:0] phase;
+  logic [ENTRIES-1:0] phase_miss;
+  logic [2:0] registers_ahead [ENTRIES];
+  logic [ENTRIES-1:0] read_held;
+  logic [2:0] registers_queued;
   logic [ENTRIES-1:0] alloc_here;
   logic [ENTRIES-1:0] fill_here;
   logic [ENTRIES-1:0] filled;
@@ -99,6 +107,8 @@ module spm_bank_line_buffers
   logic [WORDS-1:0] picked_fill_mask;
   logic [WORDS-1:0] picked_response_mask;
   owner_t picked_owner;
+  logic picked_phase_miss;
+  logic buffer_phase_miss;
   logic [1:0] picked_core;
   logic [ID_BITS-1:0] picked_id;
   logic [LK_TAG_BITS-1:0] picked_tag;
@@ -178,7 +188,7 @@ module spm_bank_line_buffers
         tag_q <= alloc_tag;
         map_q <= alloc_map;
         write_be_q <= alloc_write_be;
-        written_q <= words_touched(alloc_write_be);
+        written_q <= alloc_written;
         data_q <= alloc_data;
       end else if (fill_here[i]) begin
         // Both beats are spelled out, so no part-select on the left has a variable start. Yosys writes
@@ -211,6 +221,24 @@ module spm_bank_line_buffers
   // between two sums.
   assign free_released = free_count + LB_INDEX_BITS'(release_valid);
 
+  // A miss counts the REGISTERs queued before it, and its READ waits until they have left, so the
+  // messages of one line leave in the order the bank made them. No access that allocates also queues a
+  // REGISTER, so the count is the queue after this cycle's pop. The count is loaded with every
+  // allocation and needs no reset, and the READ choice reads a flag of its own rather than the count.
+  assign registers_queued = register_count - 3'(register_pop);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_valid && alloc_here[i])
+        registers_ahead[i] <= registers_queued;
+      else if (register_pop && registers_ahead[i] != '0)
+        registers_ahead[i] <= registers_ahead[i] - 3'd1;
+    end
+  end
+
+  // A DMA miss taken while a phase end may still run has its own phase bit, which leaves its fetched
+  // words Invalid as the PHASE command's bit does, because its READ can reach the L2 before a write that
+  // belongs to the ending phase. The drain does not wait for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
@@ -219,6 +247,8 @@ module spm_bank_line_buffers
       beat1_in <= '0;
       issued <= '0;
       phase <= '0;
+      phase_miss <= '0;
+      read_held <= '0;
       free_count <= LB_INDEX_BITS'(ENTRIES);
     end else begin
       free_count <= alloc_valid ? free_released - LB_INDEX_BITS'(1) : free_released;
@@ -232,6 +262,10 @@ module spm_bank_line_buffers
           beat1_in[i] <= 1'b0;
           issued[i] <= 1'b0;
           phase[i] <= 1'b0;
+          phase_miss[i] <= phase_running && alloc_owner[1];
+          read_held[i] <= registers_queued != '0;
+        end else if (register_pop && registers_ahead[i] != '0) begin
+          read_held[i] <= registers_ahead[i] != 3'd1;
         end
         if (read_sent && read_index == LB_INDEX_BITS'(i))
           read_pending[i] <= 1'b0;
@@ -280,7 +314,7 @@ module spm_bank_line_buffers
     read_valid = 1'b0;
     read_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (busy[i] && read_pending[i]) begin
+      if (busy[i] && read_pending[i] && !read_held[i]) begin
         read_valid = 1'b1;
         read_index = LB_INDEX_BITS'(i);
       end
@@ -323,6 +357,7 @@ module spm_bank_line_buffers
     picked_fill_mask = '0;
     picked_response_mask = '0;
     picked_owner = OWNER_LOAD;
+    picked_phase_miss = 1'b0;
     picked_core = '0;
     picked_id = '0;
     picked_tag = '0;
@@ -335,6 +370,7 @@ module spm_bank_line_buffers
       picked_fill_mask = picked_fill_mask | ({WORDS{fill_pick[i]}} & entry_fill_mask[i]);
       picked_response_mask = picked_response_mask | ({WORDS{fill_pick[i]}} & entry_response_mask[i]);
       picked_owner = owner_t'(picked_owner | ({2{fill_pick[i]}} & entry_owner[i]));
+      picked_phase_miss = picked_phase_miss | (fill_pick[i] && phase_miss[i]);
       picked_core = picked_core | ({2{fill_pick[i]}} & entry_core[i]);
       picked_id = picked_id | ({ID_BITS{fill_pick[i]}} & entry_id[i]);
       picked_tag = picked_tag | ({LK_TAG_BITS{fill_pick[i]}} & entry_tag[i]);
@@ -352,6 +388,7 @@ module spm_bank_line_buffers
       buffer_response_mask <= picked_response_mask;
       buffer_load_words <= picked_owner == OWNER_LOAD ? picked_response_mask : '0;
       buffer_owner <= picked_owner;
+      buffer_phase_miss <= picked_phase_miss;
       buffer_core <= picked_core;
       buffer_id <= picked_id;
       buffer_tag <= picked_tag;
@@ -360,6 +397,6 @@ module spm_bank_line_buffers
     end
   end
 
-  assign buffer_phase = |(fill_select & phase);
+  assign buffer_phase = buffer_phase_miss || |(fill_select & phase);
 
 endmodule
