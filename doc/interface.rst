@@ -230,7 +230,7 @@ SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed
 
 A FWD_READ hit returns the last beat of its SNP_DATA within 10 cycles: ``l2_snp_valid`` is taken on edge 0 and the second beat is on ``l2_snprsp`` in cycle 10 at the latest. This holds whatever core accesses contend for the bank, as long as no other snoop or DMA access, command or phase end is in progress and the block holds two ``l2_snprsp`` credits.
 
-A REVOKE can cross a later REGISTER of the same words from this cluster, when the block stores them again (after a retire and install, or by a full-line store whose REGISTER waits for credits). Neither side can tell that REGISTER from the one the REVOKE was meant for. The WRITEBACK that follows every SNP_ACK resolves it: the L2 takes its words only where the directory names this cluster their owner again, which is exactly the crossing case, and drops the others. The WRITEBACK leaves after every message of its line that the block made before the REVOKE and ahead of every later one. A REVOKE that takes words can wait in the block until an earlier WRITEBACK has left, so the L2 must keep granting ``l2_req`` credits while it waits for a snoop's answer.
+A REVOKE can cross a later REGISTER of the same words from this cluster, when the block stores them again (after a retire and install, or by a full-line store whose REGISTER waits for credits). Neither side can tell that REGISTER from the one the REVOKE was meant for. The WRITEBACK that follows every SNP_ACK resolves it: the L2 takes its words only where the directory names this cluster their owner again, which is exactly the crossing case, and drops the others. The WRITEBACK leaves after every REGISTER of its line that the block made before the REVOKE and ahead of every later message of the line. A READ of the line made before the REVOKE may leave after it, and names none of its words. The WRITEBACK carries the words as the bank holds them when the REVOKE is served, without the bytes of a store or DMA write of the line that waits for a fill, which counts as served before the REVOKE (see `Requests that meet`_). Where a REGISTER of such a word crossed the REVOKE, the L2 takes the WRITEBACK and those bytes are lost. A REVOKE that takes words can wait in the block until an earlier WRITEBACK has left, so the L2 must keep granting ``l2_req`` credits while it waits for a snoop's answer.
 
 DMA port
 ~~~~~~~~
@@ -364,7 +364,7 @@ Writes to CTRL, DESC_COMMIT and TLB_WRITE are commands for the core domain. Each
 * **TLB miss** during install stops that bank's page generator. STATUS.TLB_MISS and ``csr_irq`` are high and TLB_MISS_VPN names the page until a TLB_WRITE; the generators then try again.
 * **Retire** of a page waits for the fills in flight to the page, writes back its Registered words (WRITEBACK), then clears its word state and both tags. Core requests with the map index, and core and DMA requests to the page whatever their map index, wait until the page is retired. Snoops are served throughout.
 * **Unmap** (DESC_COMMIT without ENABLE) retires every page of the map index and makes the descriptor invalid. It gets SLVERR in the same cases as a commit.
-* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. No core port takes a request later than the second rising edge of ``clk`` after the write's B handshake. The accepted requests finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers the access that missed. Its words end Invalid in a coherent map and may stay Valid in another. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
+* **Phase end** (CTRL.PHASE_END). Gets SLVERR if a commit or phase end is in progress. No core port takes a request later than the second rising edge of ``clk`` after the write's B handshake. The accepted requests finish, and every bank then turns the Valid words of coherent maps Invalid; Registered words stay. A fill whose READ left before the command answers the access that missed. Its words end Invalid in a coherent map and may stay Valid in another. The fill of a DMA read that misses after the command and before the first core request to the line's bank is accepted after the phase end leaves its words Invalid, since its READ can reach the L2 before a write that belongs to the ending phase. The order between that DMA read and that core request is free. STATUS.PHASE_BUSY falls, and the core ports accept requests again, when the sweeps are done and every REGISTER that the accepted requests generated has been acknowledged. DMA and snoops are served throughout.
 
 Coherence
 ---------
@@ -438,7 +438,7 @@ Requests that meet
    * - two misses to one line
      - the second waits until the first's fill is written, then hits or fetches again what that fill left Invalid
    * - a snoop against a fill of that line
-     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid
+     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid. A store or DMA write that waits for the fill counts as served before the snoop, so a word that it writes and that a REVOKE makes Invalid stays Invalid, and its REGISTER leaves that word out
    * - a snoop against a retire writeback of that line
      - SNP_NACK once the line's state is cleared; SNP_DATA before
    * - a REVOKE against a later REGISTER of the same word from this cluster
