@@ -102,11 +102,18 @@ reset.
 Every port accepts a transfer from the first cycle after the sweep ends. A request presented in the
 first cycle of ``req_ready`` is accepted.
 
+rst_n may be low on a single edge. It takes effect at the ports on the second edge after the first
+one that samples it low, and on those two edges the ports still act on the state from before it. A
+far end that leaves its own reset that soon can see there a response, a message or a credit return
+from before the reset, which it must ignore. A core request that a port takes on the second edge is
+kept and answered after the sweep.
+
 The far ends of the core, L2 and DMA ports are reset with rst_n. This covers the four cores, the
 router's end of the four L2 channels, and the DMA master, since AXI4 has one reset for master and
 slave. After rst_n both ends of every L2 channel start with no credits, and each receiver grants its
-credits afresh once it is out of reset. The router grants them for l2_req and l2_snprsp, and the
-block grants its own for l2_rsp (8) and l2_snp (4) when the sweep ends.
+credits afresh once it is out of reset. The router grants them for l2_req and l2_snprsp, from the
+first cycle after rst_n rises at the earliest, and the block counts every one. The block grants its
+own for l2_rsp (8) and l2_snp (4) when the sweep ends.
 
 The SoC must also release this cluster's registrations at the L2 directory. Every word registered to
 this cluster goes back to the L2, whose copy (the last one written back) becomes the current value.
@@ -131,7 +138,8 @@ words and the interrupt are cleared. The core domain goes on, and a command that
 taken (commit, install, retire, phase end) completes, with its outcome read from STATUS as usual.
 
 The AXI4-Lite master is reset with ctrl_rst_n, since AXI4-Lite has one reset for master and slave.
-A control access in flight is lost, and the port accepts nothing while ctrl_rst_n is asserted.
+A control access in flight is lost, the port accepts nothing while ctrl_rst_n is asserted, and no B
+or R for an access from before the reset follows it.
 
 
 L2 channels and credits

@@ -205,7 +205,7 @@ Map unit and top
 
 ``cfg_`` carries the control registers' commands into the map unit, already moved to ``clk`` by the top: each ``cfg_*_valid`` and ``cfg_phase_end`` is high for exactly one ``clk`` cycle per command, and data beside it is stable. ``cfg_busy`` is high while a commit or phase end is in progress; the top answers a command with SLVERR when it is high. The status outputs are levels. ``cfg_tlb_data`` is the TLB entry as the macro holds it: bit 63 valid, bits [57:28] VA[47:18] and bits [27:0] PA[39:12].
 
-``fab_`` is the L2 request channel ahead of the top's output register: ``fab_req_valid``, ``fab_req_hdr`` and ``fab_req_data`` go to ``l2_req`` one cycle later, and ``l2_req_credit`` reaches ``fab_req_credit`` one cycle late. REG_ACK and WB_ACK from ``l2_rsp`` are passed on ``fab_ack_valid``, ``fab_ack_kind`` and ``fab_ack_tid``.
+``fab_`` is the L2 request channel ahead of the top's output register: ``fab_req_valid``, ``fab_req_hdr`` and ``fab_req_data`` go to ``l2_req`` one cycle later, and ``l2_req_credit`` reaches ``fab_req_credit`` two cycles late. REG_ACK and WB_ACK from ``l2_rsp`` are passed on ``fab_ack_valid``, ``fab_ack_kind`` and ``fab_ack_tid``.
 
 ``xb_hold`` from the map unit stops the crossbar from accepting core requests, and ``xb_drained`` tells the map unit that the crossbar holds no request and none is on its way to a bank. The map unit starts PHASE in the banks once both are high.
 

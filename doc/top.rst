@@ -329,7 +329,7 @@ L2 channels
 -----------
 
 - l2_req is ``fab_req`` one cycle later from an output register, and ``l2_req_credit`` reaches
-  ``fab_req_credit`` through a register.
+  ``fab_req_credit`` through two registers (see Resets).
 - l2_rsp enters an input register. A DATA beat goes to the fill registers of the bank in
   ``tid[6:5]``, with ``fb_fill_valid`` and ``fb_fill_tag`` from ``tid[4:0]``. Each bank has two
   fill registers of its own in a row, the second beside its pins, so the wire to a far bank has a
@@ -402,7 +402,8 @@ handshake of its last beat.
   a full line waits at least one cycle for the write data stages (see Snoops), so a long burst runs
   at two beats in four cycles.
 - ``wready`` is computed from the W beats alone, because only they change the count of a write
-  burst, and not from ``rready`` or ``bready``.
+  burst, and not from ``rready`` or ``bready``. Like the address readies it rises only in the cycle
+  after ``wvalid`` is seen, so the slave takes no beat on the edge on which rst_n reaches it.
 - Answers drain in order. A line that no bank holds gives DECERR (read data zero). ``bresp`` is
   DECERR if any line missed, else OKAY, and ``bvalid`` rises after the answer of the last line.
 
@@ -463,12 +464,33 @@ rst_n is registered on entry in clk beside its pin on the west edge. No register
 far side of the die in one cycle, so the registered reset passes a second register for each unit of
 the top (each core port, both halves of the crossbar, the L2, snoop and DMA ports, the lookup and
 the bridge), which stands beside its unit. The banks and the map unit take two registers each on
-the way from the rst_n register, whose reset pins lie up to 1 mm away, so they enter and leave reset
-one cycle after the top's units. The top's units ignore the partitions
-while in reset, and the partitions grant no credit until their sweep ends. ctrl_rst_n is registered in ctrl_clk and resets the control registers alone,
-including the staged words, as the Interface specification asks. Both are synchronous, and only
-control state is reset: valids, pointers, counters, credits, readies and the strobes. Data
-registers are loaded only with their valid.
+the way from the rst_n register, whose reset pins lie up to 1 mm away, and one more inside, so they
+enter reset two cycles after the top's units.
+
+The top's units other than the core ports leave reset on the same edge as the partitions: their
+reset registers take the registered rst_n ANDed with its copies delayed by one and two cycles.
+Otherwise, after a pulse shorter than that spread, they would take partition outputs from before the
+partitions' reset, such as ``cfg_ready``, which opens the ports, and each bank's ``mu_ready``, on
+which the crossbar grants the bank its response credits.
+
+The core ports face only the crossbar and keep the short reset. A core out of a one-cycle reset can
+present a request on the edge on which its port enters reset, with ``req_ready`` still high from
+before. The port keeps that request through the reset, drops every other entry, and the request is
+answered after the sweep. The DMA slave's readies rise only for a valid already seen, so it takes
+nothing on that edge.
+
+The router can grant l2_req and l2_snprsp credits from the first cycle after rst_n rises. Their input
+registers have no reset, and each counter leaves reset on the edge on which the first of them
+reaches it. ``l2_req_credit`` passes two registers in the L2 port and the map unit's input register,
+which adds one cycle to the l2_req credit loop. The snoop port's l2_snprsp counter keeps the short
+reset.
+
+ctrl_rst_n is registered in ctrl_clk and resets the control registers alone, including the staged
+words, as the Interface specification asks. The control master resets on the edge that samples the
+pin low, one edge before the control registers, so ``csr_bvalid`` and ``csr_rvalid`` are held low
+while the registered ctrl_rst_n is low. Both resets are synchronous, and only control state is
+reset: valids, pointers, counters, credits, readies and the strobes. Data registers are loaded only
+with their valid, and the registers that carry router credits have no reset.
 
 STATUS.READY (``cfg_ready``, registered) gates every port: the core ports, the DMA ready signals
 and the l2_rsp and l2_snp credits wait for it, and command writes wait for it on the control port.

@@ -64,17 +64,19 @@ Port models
   Responses are matched by id, in any order. For the miss stream of the workload the ids repeat, and a response
   is then matched to the open request whose expected data it carries.
 - **L2 router.** It holds memory and a word-granular directory of the words this cluster owns. It grants 8
-  credits on ``l2_req`` and 8 on ``l2_snprsp`` two cycles after ``rst_n`` rises, returns one a cycle per beat
-  taken, and fails any beat sent without a credit. It answers READ with DATA (the words' values when the READ
-  was taken), REGISTER with REG_ACK and WRITEBACK with WB_ACK, 16 cycles later. It sends FWD_READ and REVOKE
-  within the block's 4 snoop credits and checks each answer. Its read latency can be changed, and its
-  ``l2_req`` and ``l2_snprsp`` credits withheld.
+  credits on ``l2_req`` and 8 on ``l2_snprsp`` two cycles after ``rst_n`` rises (a run may set other numbers,
+  and the first cycle after the rise), returns one a cycle per beat taken, and fails any beat sent without a
+  credit. It answers READ with DATA (the words' values when the READ was taken), REGISTER with REG_ACK and
+  WRITEBACK with WB_ACK, 16 cycles later. It sends FWD_READ and REVOKE within the block's 4 snoop credits
+  and checks each answer. Its read latency can be changed, and its ``l2_req`` and ``l2_snprsp`` credits
+  withheld.
 - **DMA master.** AXI4 bursts, W offered with AW, ``bready`` and ``rready`` high or, when a run asks for
   backpressure, high in a set share of cycles at random. Bursts are applied to the reference model at their
   address handshake and checked beat by beat.
 - **Control master.** Separate queues for writes and reads, which may run together. It checks the AXI4-Lite
-  ordering of B and R after their address and data. Addresses and write data carry other values while their
-  valid is low. They come from a generator of the master's own, so the runs' random data do not change.
+  ordering of B and R after their address and data, and fails a B or R with no access open. Addresses and
+  write data carry other values while their valid is low. They come from a generator of the master's own, so
+  the runs' random data do not change.
 
 Reset contract of the models (Interface specification, section Reset): on ``rst_n`` the cores, the router and the DMA master drop
 everything in flight, the router drops its credits and the directory releases the cluster's words, and the
@@ -208,12 +210,19 @@ Runs
        STATUS.READY reads); first core request taken within 300 cycles; an access in the first cycle after
        reset on every core and on DMA; a TLB_WRITE held through the reset acts once; DIRTY reads zero after the
        reset; TLB entries written in sets 48 to 63 before the reset are gone after it, so a descriptor with one
-       page in each of those sets misses 16 times, each page named once in TLB_MISS_VPN
+       page in each of those sets misses 16 times, each page named once in TLB_MISS_VPN; 6 ``l2_req`` and 2
+       ``l2_snprsp`` credits granted from the first cycle after ``rst_n`` rises, and then withheld, carry
+       exactly 6 beats and a SNP_DATA; ``rst_n`` low for one and for two cycles with a load at every core and a
+       DMA read from the first cycle after it: nothing taken and no credit granted before the sweep ends, but
+       a load taken on the edge on which the reset reaches the core ports, and every request answered; a
+       one-cycle pulse in a DMA write burst, with the next burst offered at once, which is answered
      - DR-09
    * - ``reset_ctrl``
      - ``ctrl_rst_n`` alone with a control write, core traffic, misses and DMA bursts in flight and an install
        waiting for a TLB entry; the core domain goes on; staged words and the interrupt clear; a write in the
-       first ``ctrl_clk`` cycle after reset; the waiting install finishes after the TLB write
+       first ``ctrl_clk`` cycle after reset; the waiting install finishes after the TLB write; ``ctrl_rst_n`` low
+       for one ``ctrl_clk`` cycle at each step of a write and of a read, with no B or R after it for the access
+       it cut
      - DR-09, DR-14
    * - ``control``
      - commit answered at once while two TLB misses hold the install; ``csr_irq`` and TLB_MISS_VPN; commit and

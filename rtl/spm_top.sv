@@ -152,6 +152,8 @@ module spm_top
 
   // RESET REGISTERS
   logic rst_n_q;
+  logic [1:0] rst_n_delay_q;
+  logic unit_rst_n;
   logic [CORES-1:0] core_rst_n_q;
   logic xbar_req_rst_n_q;
   logic xbar_rsp_rst_n_q;
@@ -161,6 +163,7 @@ module spm_top
   logic map_rst_n_q;
   logic l2_rst_n_q;
   logic snoop_rst_n_q;
+  logic snoop_credit_rst_n_q;
   logic dma_rst_n_q;
   logic lookup_rst_n_q;
   logic bridge_rst_n_q;
@@ -298,24 +301,30 @@ module spm_top
 
   // RESET REGISTERS
   // Both resets are synchronous and registered on entry. rst_n enters on the west edge, and no register
-  // there reaches the far side of the die in one cycle, so the registered rst_n passes a second register
-  // for each unit, which stands beside that unit. The partitions, whose reset pins lie up to 1 mm from
-  // the rst_n pin, take two registers of their own on the way and so enter and leave reset one cycle after
-  // the top's units. Their clearing sweep keeps them from granting a credit long after that, and the top's
-  // units ignore them while in reset.
+  // there reaches the far side of the die in one cycle, so the registered reset passes a second register
+  // for each unit, which stands beside that unit. The partitions, whose reset pins lie up to 1 mm away,
+  // take two registers of their own on the way and register it again inside, so they enter reset two
+  // cycles after the top's units. The top's units leave reset with them, or after a short pulse they
+  // would take a partition's outputs from before its reset.
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
+    rst_n_delay_q <= {rst_n_delay_q[0], rst_n_q};
   end
 
+  assign unit_rst_n = rst_n_q & (&rst_n_delay_q);
+
+  // The core ports face only the crossbar, and the snoop port's credit counter must count the router's
+  // credits from the first cycle after rst_n rises, so both keep the short reset.
   always_ff @(posedge clk) begin
     core_rst_n_q <= {CORES{rst_n_q}};
-    xbar_req_rst_n_q <= rst_n_q;
-    xbar_rsp_rst_n_q <= rst_n_q;
-    l2_rst_n_q <= rst_n_q;
-    snoop_rst_n_q <= rst_n_q;
-    dma_rst_n_q <= rst_n_q;
-    lookup_rst_n_q <= rst_n_q;
-    bridge_rst_n_q <= rst_n_q;
+    snoop_credit_rst_n_q <= rst_n_q;
+    xbar_req_rst_n_q <= unit_rst_n;
+    xbar_rsp_rst_n_q <= unit_rst_n;
+    l2_rst_n_q <= unit_rst_n;
+    snoop_rst_n_q <= unit_rst_n;
+    dma_rst_n_q <= unit_rst_n;
+    lookup_rst_n_q <= unit_rst_n;
+    bridge_rst_n_q <= unit_rst_n;
     bank_path_rst_n_q <= {BANKS{rst_n_q}};
     bank_rst_n_q <= bank_path_rst_n_q;
     map_path_rst_n_q <= rst_n_q;
@@ -859,6 +868,7 @@ module spm_top
   spm_snoop_port u_snoop (
     .clk(clk),
     .rst_n(snoop_rst_n_q),
+    .credit_rst_n(snoop_credit_rst_n_q),
     .sys_ready(sys_ready_q),
     .l2_snp_valid(l2_snp_valid),
     .l2_snp_hdr(l2_snp_hdr),

@@ -45,6 +45,7 @@ class spm_tb_csr;
   longint last_w_cycle;
   longint last_b_cycle;
   longint last_ar_cycle;
+  int stray_responses;
 
   function new();
     awvalid = 0;
@@ -65,6 +66,7 @@ class spm_tb_csr;
     last_w_cycle = -1;
     last_b_cycle = -1;
     last_ar_cycle = -1;
+    stray_responses = 0;
   endfunction
 
   // ACCESSES FROM THE TEST
@@ -141,6 +143,16 @@ class spm_tb_csr;
     end
     else begin
       reset_cycles = 0;
+
+      // A master out of reset has no access open, so a B or R that it has not asked for is a protocol error.
+      if (!write_active && bvalid === 1'b1) begin
+        stray_responses++;
+        fail("csr_protocol", $sformatf("cycle %0d bvalid with no write open", cycle));
+      end
+      if (!read_active && rvalid === 1'b1) begin
+        stray_responses++;
+        fail("csr_protocol", $sformatf("cycle %0d rvalid with no read open", cycle));
+      end
 
       // Write channel
       if (write_active) begin

@@ -45,6 +45,7 @@ class spm_tb_l2;
   int ack_latency;
   int req_grant;
   int snprsp_grant;
+  int grant_delay;
   bit withhold_req_credits;
   bit withhold_snprsp_credits;
 
@@ -102,6 +103,7 @@ class spm_tb_l2;
     ack_latency = 16;
     req_grant = 8;
     snprsp_grant = 8;
+    grant_delay = 2;
     withhold_req_credits = 0;
     withhold_snprsp_credits = 0;
     req_credit = 0;
@@ -540,9 +542,10 @@ class spm_tb_l2;
       end
 
       // Credits granted after reset
+      // With a delay of 1 the first credit pulse is in the cycle after the first edge that samples rst_n high.
       if (!granted) begin
         grant_wait++;
-        if (grant_wait >= 2) begin
+        if (grant_wait >= grant_delay) begin
           granted = 1;
           req_credits_owed += req_grant;
           snprsp_credits_owed += snprsp_grant;

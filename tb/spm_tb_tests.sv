@@ -1989,6 +1989,197 @@ class spm_tb_tests;
     checkpoint("stores_end");
   endtask
 
+  // CREDITS FROM THE FIRST CYCLE AFTER RST_N
+  task reset_first_credits();
+    longint beats_before;
+    int tag;
+
+    // The router grants 6 l2_req and 2 l2_snprsp credits, one a cycle from the cycle after the first edge
+    // that samples rst_n high. It then keeps the l2_req credits that come back, so the block must send
+    // exactly 6 beats, and a SNP_DATA needs both l2_snprsp credits.
+    l2.grant_delay = 1;
+    l2.req_grant = 6;
+    l2.snprsp_grant = 2;
+    rst_n_request = 0;
+    tick(8);
+    model.reset_cluster();
+    rst_n_request = 1;
+    wait_ready("reset_core_credits_ready");
+    install_linear("reset_core_credits_install", 30, 0, 16, 64'h140000, 64'h141000, 1);
+    l2.withhold_req_credits = 1;
+    beats_before = l2.reads + l2.registers + 2 * l2.writebacks;
+    for (int p = 0; p < 8; p++)
+      tag = store(p % 4, 30, p, 0, random_line());
+    tick(400);
+    check(l2.reads + l2.registers + 2 * l2.writebacks - beats_before == 6, "reset_core_req_credits_counted",
+          $sformatf("%0d l2_req beats against 6 credits granted from the first cycle after rst_n rose",
+                    l2.reads + l2.registers + 2 * l2.writebacks - beats_before));
+    l2.release_credits();
+    quiet("reset_core_credits_stores");
+    tag = l2.send_snoop(FWD_READ, 34'(line_of(1, 0)), 16'hFFFF);
+    wait_snoop(tag, "reset_core_snprsp_credits_counted");
+    check(l2.snoop_kind(tag) == SNP_DATA, "reset_core_snprsp_data", $sformatf("answer kind %0d", l2.snoop_kind(tag)));
+    l2.grant_delay = 2;
+    l2.req_grant = 8;
+    l2.snprsp_grant = 8;
+  endtask
+
+  // RST_N PULSES OF ONE AND TWO CYCLES
+  task reset_pulses();
+    logic [31:0] status;
+    longint rise;
+    longint last_not_ready;
+    longint first_ready;
+    longint earliest;
+    int first_tags [4];
+    int first_dma;
+    int kept;
+    int tag;
+    int sent_before;
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+
+    // A load waits at every core, and a DMA read at the DMA port, from the first cycle after rst_n rises.
+    // No port may open and no credit may be granted before the clearing sweep ends, and every request
+    // must be answered. rst_n reaches the core ports two edges after the edge that samples it low, and a
+    // load taken on that edge, which only a one-cycle pulse allows, is kept and answered after the sweep.
+    for (int width = 1; width <= 2; width++) begin
+      rst_n_request = 0;
+      tick(8);
+      model.reset_cluster();
+      rst_n_request = 1;
+      wait_ready($sformatf("reset_core_pulse_%0d_setup_ready", width));
+      install_linear($sformatf("reset_core_pulse_%0d_install", width), 31, 0, 16, 64'h150000, 64'h151000, 1);
+      for (int c = 0; c < 4; c++)
+        tag = load(c, 31, c, 0);
+      quiet($sformatf("reset_core_pulse_%0d_setup", width));
+      rst_n_request = 0;
+      tick(width);
+      rst_n_request = 1;
+      tick();
+      rise = cycle;
+      model.reset_cluster();
+      for (int c = 0; c < 4; c++)
+        first_tags[c] = load(c, 31, c, 0);
+      first_dma = dma.read(address_of(0, 0), 2);
+      last_not_ready = -1;
+      first_ready = -1;
+      forever begin
+        csr_read(REG_STATUS, status, "reset_core_pulse_status_poll");
+        if (status[STATUS_READY]) begin
+          first_ready = csr.last_ar_cycle;
+          break;
+        end
+        last_not_ready = csr.last_ar_cycle;
+        if (cycle > rise + 2000)
+          break;
+      end
+      for (int c = 0; c < 4; c++)
+        wait_core(c, first_tags[c], $sformatf("reset_core_pulse_%0d_load_answered", width), 2000);
+      wait_dma(first_dma, $sformatf("reset_core_pulse_%0d_dma_answered", width), 2000);
+      kept = 0;
+      earliest = -1;
+      for (int c = 0; c < 4; c++)
+        if (accepted_at(c, first_tags[c]) == rise + 1)
+          kept++;
+        else if (earliest < 0 || accepted_at(c, first_tags[c]) < earliest)
+          earliest = accepted_at(c, first_tags[c]);
+      $display("NOTE rst_n low for %0d cycles, rose in cycle %0d, STATUS.READY low at %0d and high at %0d, %0d loads taken as the reset reached the core ports, first load taken after that %0d, first DMA %0d, first credit %0d",
+               width, rise, last_not_ready, first_ready, kept, earliest, dma.first_handshake_after_reset, l2.first_credit_cycle);
+      check(last_not_ready > rise + 200, $sformatf("reset_core_pulse_%0d_sweep", width),
+            $sformatf("STATUS.READY last low in cycle %0d, rst_n rose in %0d", last_not_ready, rise));
+      check((earliest < 0 || earliest >= last_not_ready - 4) && dma.first_handshake_after_reset >= last_not_ready - 4
+            && l2.first_credit_cycle >= last_not_ready - 4,
+            $sformatf("reset_core_pulse_%0d_nothing_during_sweep", width),
+            $sformatf("first load taken in cycle %0d, first DMA handshake in %0d, first credit in %0d, STATUS.READY low in %0d",
+                      earliest, dma.first_handshake_after_reset, l2.first_credit_cycle, last_not_ready));
+      install_linear($sformatf("reset_core_pulse_%0d_reinstall", width), 31, 0, 16, 64'h150000, 64'h151000, 1);
+      for (int c = 0; c < 4; c++)
+        tag = load(c, 31, 4 + c, 1);
+      checkpoint($sformatf("reset_core_pulse_%0d_end", width));
+    end
+
+    // A one-cycle pulse in the middle of a DMA write burst, with the next burst offered, AW and W
+    // together, from the first cycle after rst_n rises. Its first beat must not be taken before the
+    // sweep ends, so that the burst is answered.
+    rst_n_request = 0;
+    tick(8);
+    model.reset_cluster();
+    rst_n_request = 1;
+    wait_ready("reset_core_pulse_dma_setup_ready");
+    install_linear("reset_core_pulse_dma_install", 29, 32, 16, 64'h160000, 64'h161000, 0);
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 32; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    sent_before = dma.beats_sent;
+    tag = dma.write(address_of(32, 0), beats, strobes);
+    while (dma.beats_sent < sent_before + 4)
+      tick();
+    rst_n_request = 0;
+    tick();
+    rst_n_request = 1;
+    tick();
+    model.reset_cluster();
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 2; i++) begin
+      beats.push_back({8{random32()}});
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    first_dma = dma.write(address_of(32, 0), beats, strobes);
+    wait_dma(first_dma, "reset_core_pulse_dma_write_answered", 2000);
+    checkpoint("reset_core_pulse_dma_end");
+  endtask
+
+  // CTRL_RST_N PULSES OF ONE CTRL_CLK CYCLE
+  task ctrl_reset_pulses();
+    logic [31:0] value;
+    int tag;
+    int strays;
+    bit write;
+    int step;
+    int resp;
+    int cut;
+    int done;
+
+    // The pulse falls at each step of a write and then of a read in turn. An access that it cuts must get
+    // no B or R after it.
+    strays = csr.stray_responses;
+    cut = 0;
+    done = 0;
+    for (int k = 0; k < 16; k++) begin
+      write = k / 8;
+      step = k % 8;
+      @(ctrl_tick_event);
+      tag = csr.push(write, write ? REG_DESC_STAGE : REG_ID, 32'h0BAD_CAFE);
+      repeat (step)
+        @(ctrl_tick_event);
+      ctrl_rst_n_request = 0;
+      @(ctrl_tick_event);
+      ctrl_rst_n_request = 1;
+      repeat (8)
+        @(ctrl_tick_event);
+      resp = csr.response(tag);
+      if (resp == -1)
+        cut++;
+      else if (resp == int'(OKAY))
+        done++;
+      else
+        fail("reset_ctrl_pulse_access", $sformatf("cycle %0d %s cut at step %0d answered %0d", cycle,
+                                                  write ? "write" : "read", step, resp));
+    end
+    $display("NOTE control accesses cut by ctrl_rst_n %0d, finished before it %0d", cut, done);
+    check(csr.stray_responses == strays, "reset_ctrl_pulse_no_answer_after_reset",
+          $sformatf("%0d B or R answers after ctrl_rst_n for accesses from before it", csr.stray_responses - strays));
+    csr_read(REG_ID, value, "reset_ctrl_pulse_after");
+    check(value == ID_VALUE, "reset_ctrl_pulse_read_after", $sformatf("ID %08h", value));
+  endtask
+
   // CLUSTER RESET IN MID-TRAFFIC
   task test_reset_core();
     logic [255:0] beats [$];
@@ -2211,6 +2402,9 @@ class spm_tb_tests;
     for (int k = 0; k < 6; k++)
       tag = store(k % 4, 49, 300 + k, 3, random_line());
     checkpoint("reset_core_end");
+
+    reset_first_credits();
+    reset_pulses();
   endtask
 
   // CONTROL RESET IN MID-TRAFFIC
@@ -2338,6 +2532,8 @@ class spm_tb_tests;
     for (int k = 0; k < 4; k++)
       tag = load(k, 28, 64 + k, k);
     checkpoint("reset_ctrl_end");
+
+    ctrl_reset_pulses();
   endtask
 
   // CONTROL COMMANDS

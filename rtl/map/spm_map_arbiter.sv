@@ -88,17 +88,17 @@ module spm_map_arbiter
   logic [MAP_BITS-1:0] sent_map_next;
 
   // INPUT REGISTERS
+  // The router's credits arrive from the first cycle after reset, so their register has none.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_in <= 1'b0;
       ack_valid <= 1'b0;
     end else begin
-      credit_in <= fab_req_credit;
       ack_valid <= fab_ack_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    credit_in <= fab_req_credit;
     ack_kind <= fab_ack_kind;
     ack_tid <= fab_ack_tid;
   end

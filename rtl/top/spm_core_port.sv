@@ -73,12 +73,15 @@ module spm_core_port
     end
   end
 
+  // This port enters reset two edges after the core, so a core out of a one-cycle reset can have a
+  // request taken on the edge on which the port enters it. That request is kept and answered after the
+  // sweep, and the entries from before the reset are dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      entry_valid_q <= '0;
-      read_q <= 1'b0;
-      write_q <= 1'b0;
+      entry_valid_q <= {push & write_q, push & ~write_q};
+      read_q <= push & write_q;
+      write_q <= push & ~write_q;
     end else begin
       ready_q <= accept_enable & ~(&entry_valid_next);
       entry_valid_q <= entry_valid_next;

@@ -256,7 +256,9 @@ module spm_csr
     end
   end
 
-  assign csr_bvalid = b_valid_q;
+  // The master resets on the edge that samples ctrl_rst_n low, and this port one edge later, so a write
+  // performed or a read answered on that edge is held from the master until the reset clears it.
+  assign csr_bvalid = b_valid_q & ctrl_rst_n;
   assign csr_bresp = b_resp_q;
 
   // COMMAND OUTPUTS
@@ -340,7 +342,7 @@ module spm_csr
     end
   end
 
-  assign csr_rvalid = r_valid_q;
+  assign csr_rvalid = r_valid_q & ctrl_rst_n;
   assign csr_rdata = r_data_q;
   assign csr_rresp = RESP_OKAY;
 

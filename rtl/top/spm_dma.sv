@@ -257,7 +257,9 @@ module spm_dma
   end
 
   // In a write burst only W beats change the count, so wready is taken from them alone and not from
-  // the R and B handshakes, whose ready pins arrive late.
+  // the R and B handshakes, whose ready pins arrive late. Like the address readies it rises only for a
+  // wvalid already seen, so a master that left a one-cycle reset before this port entered it cannot
+  // have a beat taken on the edge on which the port is reset.
   assign write_remaining_next = aw_handshake ? ({1'b0, dma_awlen} + 9'd1) : (w_handshake ? remaining_q - 9'd1 : remaining_q);
 
   always_ff @(posedge clk) begin
@@ -272,7 +274,7 @@ module spm_dma
       remaining_q <= remaining_next;
       line_full_q <= line_full_next;
       line_ready_q <= line_full_q & line_full_next;
-      w_ready_q <= (aw_handshake | (busy_q & write_q)) & (write_remaining_next != '0) & ~line_full_next;
+      w_ready_q <= (aw_handshake | (busy_q & write_q)) & (write_remaining_next != '0) & ~line_full_next & dma_wvalid;
     end
   end
 

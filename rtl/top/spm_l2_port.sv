@@ -38,6 +38,7 @@ module spm_l2_port
   logic [HDR_BITS-1:0] req_hdr_q;
   logic [BEAT_BITS-1:0] req_data_q;
   logic req_credit_q;
+  logic req_credit_map_q;
   l2_hdr_t incoming;
   logic rsp_valid_q;
   logic [2:0] rsp_kind_q;
@@ -57,11 +58,18 @@ module spm_l2_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
-      req_credit_q <= 1'b0;
     end else begin
       req_valid_q <= fab_req_valid;
-      req_credit_q <= l2_req_credit;
     end
+  end
+
+  // REQUEST CREDITS
+  // The router grants these from the first cycle after rst_n rises, while this port and the map unit are
+  // still in reset. They pass two registers without reset here and the map unit's input register, so the
+  // first of them reaches the map unit's counter on the edge on which it leaves reset.
+  always_ff @(posedge clk) begin
+    req_credit_q <= l2_req_credit;
+    req_credit_map_q <= req_credit_q;
   end
 
   always_ff @(posedge clk) begin
@@ -74,7 +82,7 @@ module spm_l2_port
   assign l2_req_valid = req_valid_q;
   assign l2_req_hdr = req_hdr_q;
   assign l2_req_data = req_data_q;
-  assign fab_req_credit = req_credit_q;
+  assign fab_req_credit = req_credit_map_q;
 
   // RESPONSE INPUT REGISTER
   always_ff @(posedge clk) begin

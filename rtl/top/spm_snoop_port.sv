@@ -5,6 +5,7 @@ module spm_snoop_port
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic credit_rst_n,
   input  logic sys_ready,
 
   // L2 SNOOP CHANNEL
@@ -137,19 +138,17 @@ module spm_snoop_port
   );
 
   // SNOOP RESPONSE CREDITS
+  // The router grants these from the first cycle after rst_n rises, so the input register has no reset
+  // and the counter leaves reset on the edge that the first of them reaches it, ahead of this port.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_in_q <= 1'b0;
-    end else begin
-      credit_in_q <= l2_snprsp_credit;
-    end
+    credit_in_q <= l2_snprsp_credit;
   end
 
   spm_credit_count #(
     .WIDTH(SNPRSP_CREDIT_BITS)
   ) u_snprsp_credit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(credit_rst_n),
     .credit(credit_in_q),
     .spend(head_take),
     .count(credits),
