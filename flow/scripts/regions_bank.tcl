@@ -106,3 +106,12 @@ foreach master {fakeram7_256x32 fakeram7_128x64} {
 set head_bottom [expr {$tag_top + 2 * $row_height}]
 hold_in_box head_map [registers_of [get_cells u_input_queue.head_map_select*]] \
   $tag_left $head_bottom $tag_right [expr {$head_bottom + 20 * $row_height}]
+
+# MAP UNIT INPUT REGISTERS BY THEIR PINS
+# The command, coherent and busy registers are loaded straight from their pins in the middle of the
+# north edge. Left free, global placement drew them up to 170 um south, towards the logic that reads
+# them, and the wire from the pin then took 220 ps of the 259 ps that the input budget leaves. They are
+# held in a strip under their pins, below the output strip, at half its area.
+set inputs [get_ports {mu_cmd_map* mu_cmd_op* mu_cmd_pa_page* mu_cmd_page* mu_cmd_valid mu_coherent* mu_map_busy*}]
+hold_at_pins map_inputs [registers_of [get_fanout -from $inputs -endpoints_only -only_cells -flat]] \
+  $inputs top [expr {[$core yMax] - $north_strip_bottom}] 0.5
