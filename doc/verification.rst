@@ -220,7 +220,9 @@ Runs
        by the REGISTER queue, none lost, and those lines then take whole-line stores with no REGISTER; partial
        stores; stores with one byte enable clear (byte 60 in half of them) from four cores into one bank, read
        back; each of the 64 byte enables clear in turn, in eight stores of one core into bank 1 and so in each
-       of its four input queue slots, read back; whole-line stores to Registered lines of a single-page map
+       of its four input queue slots, read back; in each bank, stores that write byte 0 of every word of fresh
+       lines, queued in the input slots behind such stores to Registered lines, miss on all 16 words with one
+       READ each and are read back; whole-line stores to Registered lines of a single-page map
        (stash page 352) send no REGISTER, and 32 loads of one of them are taken one a cycle; after an unmap and
        an install of that page in another map a whole-line store sends REGISTER again; an unmap of four dirty
        lines ends once withheld credits return, while the fills of 16 partial-store misses of that bank fill
@@ -250,7 +252,8 @@ Runs
        waiting for a TLB entry; the core domain goes on; staged words and the interrupt clear; a write in the
        first ``ctrl_clk`` cycle after reset; the waiting install finishes after the TLB write; ``ctrl_rst_n`` low
        for one ``ctrl_clk`` cycle at each step of a write and of a read, with no B or R after it for the access
-       it cut
+       it cut, and at each of four steps of a PHASE_END write, which starts no phase end where its address or
+       data meets the edge that samples ``ctrl_rst_n`` low
      - DR-09, DR-14
    * - ``control``
      - commit answered at once while two TLB misses hold the install; ``csr_irq`` and TLB_MISS_VPN; commit and

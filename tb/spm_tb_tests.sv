@@ -2174,6 +2174,24 @@ class spm_tb_tests;
     end
     quiet("stores_each_byte_clear");
 
+    // Every word written in part
+    // In each bank, eight stores that write part of every word of a Registered line take two accesses
+    // each, so the input queue fills, and eight such stores to fresh lines then wait in its slots and
+    // miss on all sixteen words.
+    install_linear("stores_partial_words_install", 30, 64, 16, 64'hF8040, 64'hF9040, 1);
+    for (int i = 0; i < 32; i++)
+      tag = store(i % 4, 30, bank_page(i / 8, 16 + (i / 4) % 2), i % 4, random_line());
+    quiet("stores_partial_words_setup");
+    reads_before = l2.reads;
+    for (int i = 0; i < 64; i++)
+      tag = store(i % 4, 30, bank_page(i / 16, 16 + (i / 4) % 4), i % 4, random_line(), 64'h1111_1111_1111_1111);
+    quiet("stores_partial_words");
+    for (int i = 0; i < 64; i++)
+      tag = load((i + 1) % 4, 30, bank_page(i / 16, 16 + (i / 4) % 4), i % 4);
+    quiet("stores_partial_words_loads");
+    check(l2.reads - reads_before == 32, "stores_partial_words_fetched",
+          $sformatf("%0d READ for 32 stores to fresh lines", l2.reads - reads_before));
+
     // Whole-line stores to a Registered line
     install_linear("stores_single", 26, 352, 1, 64'hF8000, 64'hF9000, 1);
     for (int i = 0; i < 4; i++)
@@ -2639,6 +2657,11 @@ class spm_tb_tests;
     int resp;
     int cut;
     int done;
+    int wrong;
+    int started;
+    longint aw_before;
+    longint w_before;
+    bit taken;
 
     // The pulse falls at each step of a write and then of a read in turn. An access that it cuts must get
     // no B or R after it.
@@ -2667,6 +2690,40 @@ class spm_tb_tests;
                                                   write ? "write" : "read", step, resp));
     end
     $display("NOTE control accesses cut by ctrl_rst_n %0d, finished before it %0d", cut, done);
+
+    // PHASE_END cut by a pulse
+    // A write whose address or data meets the edge that samples ctrl_rst_n low is not accepted, so it may
+    // start no phase end (step 1). One taken whole before the pulse may start one, and the run waits for it.
+    wrong = 0;
+    started = 0;
+    for (step = 0; step < 4; step++) begin
+      aw_before = csr.last_aw_cycle;
+      w_before = csr.last_w_cycle;
+      @(ctrl_tick_event);
+      tag = csr.push(1, REG_CTRL, 32'd1);
+      repeat (step)
+        @(ctrl_tick_event);
+      ctrl_rst_n_request = 0;
+      @(ctrl_tick_event);
+      ctrl_rst_n_request = 1;
+      repeat (8)
+        @(ctrl_tick_event);
+      taken = csr.last_aw_cycle != aw_before && csr.last_w_cycle != w_before;
+      csr_read(REG_STATUS, value);
+      if (!taken && value[STATUS_PHASE_BUSY]) begin
+        $display("NOTE PHASE_END cut at step %0d before it was taken, STATUS %08h", step, value);
+        wrong++;
+      end
+      if (value[STATUS_PHASE_BUSY]) begin
+        started++;
+        model.phase_command(cycle);
+        wait_status_low(STATUS_PHASE_BUSY, "reset_ctrl_pulse_phase_end_wait");
+        model.phase_apply();
+      end
+    end
+    $display("NOTE PHASE_END writes cut by ctrl_rst_n that started a phase end %0d of 4", started);
+    check(wrong == 0, "reset_ctrl_pulse_phase_end_not_taken",
+          $sformatf("%0d PHASE_END writes started a phase end though ctrl_rst_n was low when they were taken", wrong));
     check(csr.stray_responses == strays, "reset_ctrl_pulse_no_answer_after_reset",
           $sformatf("%0d B or R answers after ctrl_rst_n for accesses from before it", csr.stray_responses - strays));
     csr_read(REG_ID, value, "reset_ctrl_pulse_after");
