@@ -477,7 +477,7 @@ above. The map unit's run after (20:56 UTC) had the same map RTL and an earlier 
      - 23 of 30
      - 11 of 20
      - 26 of 30
-     - 14 of 20
+     - 15 of 20
    * - ``spm_map``
      - 28 of 30
      - 14 of 20
@@ -522,18 +522,17 @@ Survivors left, and why:
   first coverage exclusion); a retire that does not wait for a fill in line buffer 13 and a phase end
   that does not wait for a core fill in line buffer 8. The runs start retires and phase ends behind slow
   fills in lower line buffers only; these two remain open.
-- ``spm_top``: the map index of a retire command to bank 3, which the bank does not read (it takes the map
-  from install commands alone); bit 2 of a bank's response credit count, which never passes 3 because the
-  crossbar grants 3 credits; the control port's phase-end strobe not cleared by ``ctrl_rst_n``, which differs
-  only when a CTRL write has been taken and not yet performed at the edge where the reset arrives, an outcome
-  the specification does not fix; the response arbiter of core 0 always preferring bank 0, which changes only
-  the order of responses from different banks, which the specification leaves free; the phase command's code
-  towards bank 2 loaded in idle cycles, which differs only when a phase end follows another command in the
-  next cycle, and no commit can be running then; the DMA head's blocked flag of entry 2 in bank 2, which only
-  reorders or delays DMA against other traffic of its line, an order the specification leaves free; the
-  second beat of a lookup answer and the answer's beat count, which the earlier run set aside as changing
-  nothing; the touched words of a lookup entry loaded again while the entry waits, and a request tag loaded in
-  idle cycles, which no output reads until they are loaded right.
+- ``spm_top``, in the mutant check on the RTL with the reset, credit, fill, order, phase-end and REVOKE
+  changes of runs/24 (26 of 30 and 15 of 20): the map index of a retire command to bank 3, which the bank does
+  not read (it takes the map from install commands alone); bit 2 of a bank's response credit count, which
+  never passes 3 because the crossbar grants 3 credits; the response arbiter of core 0 always preferring bank
+  0, which changes only the order of responses from different banks, which the specification leaves free;
+  the phase bit of a DMA miss taken during a phase end in line buffer 7 of bank 1, which no run reaches,
+  because the DMA port serves one burst at a time and a burst puts four misses in a bank, in line buffers 0
+  to 3. In control logic: the phase command's code towards bank 2 loaded in idle cycles, the second beat of
+  an answer's byte count, a lookup entry's operation and touched words loaded again while the entry waits,
+  and a REVOKE of bank 3 that does not wait for the writeback buffer, which the runs make wait in bank 0
+  only. The last two remain open.
 
 ``build/mutest_LEVEL/LEVEL/mutants/mutants.csv`` lists every mutant of these runs with its verdict.
 
