@@ -7,6 +7,49 @@ verdict of every check group and, for each that did not pass, the items that fai
 The full reports stay in the run's folder under build/signoff. An item that failed only because a row
 of signoff/pending had nothing left to hold is not listed; those rows were removed after the run.
 
+Runs on the layouts of runs/24
+------------------------------
+
+Every level was built again from synthesis for the repairs of runs/24, with port budget version 2:
+the bank as bank_s8, the map as map_s8 and the top as run V on their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Groups run
+     - Verdicts
+   * - spm_map, map_whole8 (whole run on map_s8)
+     - every group
+     - SIGNOFF PASS, started 07:05 UTC with 5 jobs, patience 3 and --record, 2,943 s: 27 checks passed
+       (frozen, antenna, rebuilt, levels, goals, faults and record not applicable); setup +34.3 ps and
+       hold +5.3 ps, static IR drop 0.39% on VDD (2.7 mV) and 0.38% on VSS, lines 100%, branches
+       99.38%, mutants 28 of 30 and 14 of 20 in control; figures in runs/signoff.csv
+   * - spm_bank, bank_whole9 (whole run on bank_s8)
+     - every group
+     - SIGNOFF FAIL, started 07:05 UTC with 6 jobs, patience 3 and --record, 4,759 s: 24 checks passed,
+       among them electrical (the two slew pins of bank_s7c are gone), lvs, drc, ir (0.44% on VDD,
+       0.46% on VSS, 3.2 mV), routing, lines and branches 100%, mutants 27 of 30 and 17 of 20 in
+       control. slack fails: setup -1.7 ps at func SS at 4 of 49,551 endpoints, worst
+       fb_lk_wdata[216] into u_lookup.g_entry[2].wdata_q[216], a path with seven hold buffers; hold
+       met everywhere (+4.7 ps). clocks open on port skew: 47.0 ps at func SS against 40.7 ps, 73 of
+       6,891 port registers over, worst u_lookup.g_entry[1].wdata_q[331] at 330.7 ps against a mean of
+       283.7 ps. Its bench ran before the two checks that were added for top-level mutants (runs/24)
+   * - spm_top, top_V_timing (``--only slack,electrical``, run V of runs/24)
+     - slack, electrical
+     - slack open: setup -122.8 ps at func SS (1,873 endpoints, dma_rready into u_dma.r_data_q), met at
+       TT and FF; hold -18.7 ps at SS (864 endpoints, core0_req_wdata into u_core0.entry_q), -37.4 ps
+       at TT (2,757, l2_snp_hdr into u_snoop.u_queue.entry_q) and -59.2 ps at FF (4,996,
+       dma_wdata into u_dma.low_data_q); shift the same for hold. Electrical open: 2,316 pins over the
+       slew limit at SS (worst 0.950 ns at u_bank2/fb_lk_wdata[78], under u_map), 1,876 at TT, 1,679
+       at FF, and 4 nets over their capacitance limit (25.8 fF against 23.04). 47 minutes with 3 jobs
+   * - every level, LEVEL.early (on the placed databases of runs/24)
+     - the early checks, constraints audit included
+     - pass
+   * - spm_top, spm_top.function
+     - lock, design, bench, coverage, mutants
+     - pass: lines 100%, branches 99.83%, mutants 26 of 30 and 15 of 20 in control
+
 Runs on the layouts of runs/21
 ------------------------------
 

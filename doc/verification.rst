@@ -285,12 +285,11 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-The runs below are of the bench before the tests ``revoke_fill``, ``line_order`` and ``phase_dma`` were
-added, on the RTL as committed at 21:03 UTC (the bank without clock gates in its RTL, ``LB_ENTRIES`` 16,
-``rst_n`` registered on entry to the bank), in Verilator 5.046 as the sign-off builds it. Eleven runs pass.
-The ``dma`` run fails at its step "DMA read during retire" on a fault of the RTL, described below, and passes with that step left out. The fault is fixed in the next commit of the
-bank's RTL, with which all twelve runs pass in the same Verilator build. The check counts are those of a run
-with ``+keep_going``; without it a failing run stops at its first mismatch.
+The runs below are of the bench and RTL of runs/24, in Verilator 5.046 as the sign-off builds it
+(``signoff run signoff/spm_top.toml --only design,bench``). A run named with a comma runs its tests in
+turn, each after a reset of both domains. All twelve runs pass, and the check counts are complete, since
+no check failed. The twelve runs take 6.3 s of simulation together, against the 40 s that the sign-off
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -298,50 +297,45 @@ with ``+keep_going``; without it a failing run stops at its first mismatch.
    * - Run
      - Checks
      - Result
-   * - workload
-     - 10
+   * - ``workload``
+     - 11
      - pass
-   * - basic
-     - 23
-     - pass
-   * - remap
-     - 23
-     - pass
-   * - refuse
-     - 39
-     - pass
-   * - dma
-     - 50
-     - fail (``dma_retire_read``) before the fix, pass after it
-   * - phase
-     - 26
-     - pass
-   * - snoop
-     - 23
-     - pass
-   * - lbfull
-     - 20
-     - pass
-   * - stores
+   * - ``basic``
      - 24
      - pass
-   * - reset_core
-     - 28
+   * - ``remap``
+     - 24
      - pass
-   * - reset_ctrl
-     - 18
+   * - ``refuse``
+     - 40
      - pass
-   * - control
-     - 100
+   * - ``dma``
+     - 54
+     - pass
+   * - ``phase,phase_dma``
+     - 54
+     - pass
+   * - ``snoop,revoke_fill``
+     - 303
+     - pass
+   * - ``lbfull``
+     - 21
+     - pass
+   * - ``stores,line_order``
+     - 49
+     - pass
+   * - ``reset_core``
+     - 59
+     - pass
+   * - ``reset_ctrl``
+     - 22
+     - pass
+   * - ``control``
+     - 101
      - pass
 
-``signoff run signoff/LEVEL.toml --only lock,design,bench -j 4`` for ``spm_bank``, ``spm_map`` and ``spm_top``
-(output in ``build/cov/bench_LEVEL``) fails at every level on ``test=dma`` alone. With the failing step left
-out (``build/cov/bench_LEVEL_nostep``) all twelve runs pass at every level, and the sign-off reports 5.43 s
-(``spm_bank``), 4.99 s (``spm_map``) and 4.92 s (``spm_top``) of simulation for the twelve together, against
-the 40 s it allows. The four-state simulator (``tools/bench_four_state.sh``, run as a copy that writes to
-``build/cov/four_state``) gives the same verdicts, the ``dma`` run failing at the same step (cycle 9374 against
-9380 in Verilator).
+The same runs pass at ``spm_bank`` and ``spm_map``, whose bench is the same (the ``function`` checks of the
+whole runs in doc/signoff.rst).
 
 Figures from the ``workload`` run:
 
@@ -371,8 +365,11 @@ Other measurements of the same runs: the ``snoop`` run saw 8 cycles for both sno
 and 10 under a contending partial-write stream, and prints the larger as its figures (the bench_max_ figures
 of sign-off). All 96 snoops of its commit step were answered while INSTALL_BUSY was high; the ``phase`` run's
 phase end in a stream took 545 cycles; ``lbfull`` saw 15 misses held open in one bank; ``reset_core`` saw the
-first core request taken 265 cycles after ``rst_n`` rose, against the bound of 300, and the TLB_WRITEs sent 0
-to 3 cycles before ``rst_n`` fell were answered SLVERR and those sent 4 to 7 cycles before were answered OKAY.
+first core request taken 265 cycles after ``rst_n`` rose, against the bound of 300, and after pulses of one
+and two cycles the first load, DMA transfer and credit came 265 cycles after the rise, with STATUS.READY; the
+four loads taken on the edge that the one-cycle pulse reached the core ports were answered after the sweep.
+The TLB_WRITEs sent 0 to 3 cycles before ``rst_n`` fell were answered SLVERR and those sent 4 to 7 cycles
+before were answered OKAY.
 
 Fault found: DMA read of a page being retired
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -456,3 +456,63 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - -
      - 23
+   * - bank, new RTL of runs/24 with the scripts of 91b49a1 (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -45.1 (final report); -93.8 at global route
+     - -2.76
+     - +5.7 (final report)
+     - 6,089 tracks in the first pass
+     - 0
+     - -
+     - 24
+   * - bank trial: the map unit's input registers held under their pins (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -15.2 (final report); -47.5 at global route
+     - -
+     - +4.8 (final report)
+     - -
+     - 0
+     - -
+     - 24
+   * - bank_s8: as the trial, and setup repaired again after the slew repair at global route; kept
+     - spm_bank
+     - final, routed in detail; kept
+     - +5.7 (final report); -28.8 at global route; -1.7 in sign-off (bank_whole9)
+     - -
+     - +4.9 (final report); +4.7 in sign-off
+     - 4,782 tracks after repair
+     - 0
+     - 17,416
+     - 24
+   * - bank trial: as bank_s8, with 10 ps of setup margin in that second repair (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -2.7 (final report)
+     - -
+     - +5.5 (final report)
+     - -
+     - 0
+     - -
+     - 24
+   * - map_s8: the map unit on the RTL of runs/24; kept
+     - spm_map
+     - final, routed in detail; kept
+     - +28.1 (final report); +34.3 in sign-off (map_whole8)
+     - 0
+     - +5.5 (final report); +5.3 in sign-off
+     - 93 tracks after repair
+     - 0
+     - 9,229
+     - 24
+   * - V: the top on bank_s8 and map_s8, the committed scripts; kept
+     - spm_top
+     - final, routed in detail; kept
+     - -152.4 (final report); -122.8 in sign-off; -143.2 in flat timing
+     - -
+     - -28.9 (final report); -59.2 at FF in sign-off
+     - 1,788 tracks after repair
+     - 0
+     - 26,504
+     - 24
