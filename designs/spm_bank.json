@@ -88,7 +88,7 @@
       "+test=refuse",
       "+test=dma",
       "+test=phase,phase_dma",
-      "+test=snoop,revoke_fill",
+      "+test=snoop,revoke_fill,revoke_waiting",
       "+test=lbfull",
       "+test=stores,line_order",
       "+test=reset_core",

@@ -148,7 +148,7 @@ Every access that reads a line's state and acts on it later is protected by one 
    * - request to a line with a busy line buffer
      - waits at the head of its queue until the fill is written
    * - snoop to a line with a busy line buffer
-     - served at once from the word state; the fill then keeps the words that are not in its READ, and a write that waits for the fill counts as served before the snoop
+     - served at once from the word state; the fill then keeps the words that are not in its READ. A write that waits for the fill counts as served before the snoop for the words that were Registered at its miss, which hold its bytes since then, and after it for its other words, which it registers at the fill
    * - full-line store behind a full-line store to the same line
      - issues in the next cycle and reads the first one's pending update of the fully Registered bit, so only the first sends REGISTER
    * - fill against a REVOKE of the same line
@@ -165,7 +165,9 @@ A load, a partial store, a DMA read or a partial DMA write whose needed words ar
 
 The entry sends READ(PA, mask) with ``mu_req_tag`` = its index. Fill beats are registered on entry and written in the next cycle into the bytes that the owner does not write, so the entry ends up holding the merged words. When both beats are in, the entry asks for a slot and runs a read-modify-write of the line: the words of the READ take the fill data and become Valid (Invalid when one of the entry's phase bits is set), the owner's written words that were not Registered at the miss become Registered, and the other words keep what the read returned. In the same access the owner is answered (load data, store response, DMA data or DMA ACK), REGISTER is queued for the newly Registered words, and the entry is freed.
 
-A REVOKE is served while the fill is pending and can make a word Invalid that the owner writes and that was Registered at the miss. We take the write as served before the REVOKE, so the word stays Invalid and the REGISTER does not name it, although the fill merges the owner's bytes into its data. The other ways a word loses its state do not reach a pending fill. A retire step waits for the line buffers of its line, every core and DMA access to the line waits, FWD_READ changes no state, and the phase-end sweep only turns Valid words Invalid. A Valid word that the owner writes stays in the written words, so the fill makes it Registered and the write counts as served before the sweep, as for a write that hits.
+A store or DMA write that misses and writes a Registered word also writes its bytes into the data row in its write half, as a hit would, and leaves the state row as read. Its Registered words then hold the write for any snoop while the fill is pending: a FWD_READ gets its bytes, and so does the WRITEBACK of a REVOKE. Its other words keep their state, and no access but a snoop, which answers only Registered words, reaches the line before the fill writes the bytes again.
+
+A REVOKE is served while the fill is pending and can make a word Invalid that the owner writes and that was Registered at the miss. The write counts as served before the REVOKE, so the word stays Invalid and the REGISTER does not name it, although the fill writes the owner's bytes into it again. The other ways a word loses its state do not reach a pending fill. A retire step waits for the line buffers of its line, every core and DMA access to the line waits, FWD_READ changes no state, and the phase-end sweep only turns Valid words Invalid. A Valid word that the owner writes stays in the written words, so the fill makes it Registered and the write counts as served before the sweep, as for a write that hits.
 
 Misses hold at most LB_ENTRIES - 1 entries. The last entry is the writeback buffer, shared by the retire steps of RETIRE and by REVOKE, so neither waits for a miss. It holds one WRITEBACK of two beats, with the line's PA, the mask and the data read in the access stage.
 

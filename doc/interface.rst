@@ -230,7 +230,7 @@ SNP_NACK means that the words have left this cluster by a WRITEBACK that crossed
 
 A FWD_READ hit returns the last beat of its SNP_DATA within 10 cycles: ``l2_snp_valid`` is taken on edge 0 and the second beat is on ``l2_snprsp`` in cycle 10 at the latest. This holds whatever core accesses contend for the bank, as long as no other snoop or DMA access, command or phase end is in progress and the block holds two ``l2_snprsp`` credits.
 
-A REVOKE can cross a later REGISTER of the same words from this cluster, when the block stores them again (after a retire and install, or by a full-line store whose REGISTER waits for credits). Neither side can tell that REGISTER from the one the REVOKE was meant for. The WRITEBACK that follows every SNP_ACK resolves it: the L2 takes its words only where the directory names this cluster their owner again, which is exactly the crossing case, and drops the others. The WRITEBACK leaves after every REGISTER of its line that the block made before the REVOKE and ahead of every later message of the line. A READ of the line made before the REVOKE may leave after it, and names none of its words. The WRITEBACK carries the words as the bank holds them when the REVOKE is served, without the bytes of a store or DMA write of the line that waits for a fill, which counts as served before the REVOKE (see `Requests that meet`_). Where a REGISTER of such a word crossed the REVOKE, the L2 takes the WRITEBACK and those bytes are lost. A REVOKE that takes words can wait in the block until an earlier WRITEBACK has left, so the L2 must keep granting ``l2_req`` credits while it waits for a snoop's answer.
+A REVOKE can cross a later REGISTER of the same words from this cluster, when the block stores them again (after a retire and install, or by a full-line store whose REGISTER waits for credits). Neither side can tell that REGISTER from the one the REVOKE was meant for. The WRITEBACK that follows every SNP_ACK resolves it: the L2 takes its words only where the directory names this cluster their owner again, which is exactly the crossing case, and drops the others. The WRITEBACK leaves after every REGISTER of its line that the block made before the REVOKE and ahead of every later message of the line. A READ of the line made before the REVOKE may leave after it, and names none of its words. The WRITEBACK carries the words as the bank holds them when the REVOKE is served, with the bytes of a store or DMA write of the line that waits for a fill, which counts as served before the REVOKE for the words that were Registered at its miss (see `Requests that meet`_). Where a REGISTER of such a word crossed the REVOKE, the L2 takes those bytes with the WRITEBACK. A REVOKE that takes words can wait in the block until an earlier WRITEBACK has left, so the L2 must keep granting ``l2_req`` credits while it waits for a snoop's answer.
 
 DMA port
 ~~~~~~~~
@@ -438,7 +438,7 @@ Requests that meet
    * - two misses to one line
      - the second waits until the first's fill is written, then hits or fetches again what that fill left Invalid
    * - a snoop against a fill of that line
-     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid. A store or DMA write that waits for the fill counts as served before the snoop, so a word that it writes and that a REVOKE makes Invalid stays Invalid, and its REGISTER leaves that word out
+     - the snoop is served at once from the Registered words; the fill then writes only words that are still Invalid. A store or DMA write that waits for the fill counts as served before the snoop for the words that were Registered at its miss: a FWD_READ gets its bytes of them, and a REVOKE's WRITEBACK carries them, while such a word stays Invalid and out of its REGISTER. For its other words it counts as served after the snoop and registers them at the fill
    * - a snoop against a retire writeback of that line
      - SNP_NACK once the line's state is cleared; SNP_DATA before
    * - a REVOKE against a later REGISTER of the same word from this cluster

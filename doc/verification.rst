@@ -203,7 +203,12 @@ Runs
        bank, every WRITEBACK arriving. ``revoke_fill``: in each bank, a store (and a DMA write)
        of a byte of Registered word 4 and of Invalid word 12 misses, a REVOKE takes word 4 while the DATA is
        held and another agent writes it; word 4 stays Invalid and out of the REGISTER, and a load of it returns
-       the other agent's value
+       the other agent's value. ``revoke_waiting``: in each bank, twice with a store and twice with a DMA
+       write, a REVOKE of Registered word 0 is held through an unmap, an install at the same PA and a new
+       store and REGISTER of word 0, and is released while a write of a byte of word 0 and of Invalid word 8
+       waits for its DATA; its WRITEBACK carries the byte, the L2 takes it, and a load of word 0 returns it.
+       Eight times, a write of a byte of Registered words 1 and 4 and of Invalid word 12 waits for its DATA
+       while a REVOKE of word 4 and a FWD_READ of word 1 are answered with its bytes
      - DR-15
    * - ``lbfull``
      - 32 misses to one bank while the L2 holds DATA for 800 cycles, then a remap of dirty pages of that bank:
@@ -285,11 +290,11 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-The runs below are of the bench and RTL of runs/24, in Verilator 5.046 as the sign-off builds it
+The runs below are of the present bench and RTL, in Verilator 5.046 as the sign-off builds it
 (``signoff run signoff/spm_top.toml --only design,bench``). A run named with a comma runs its tests in
 turn, each after a reset of both domains. All twelve runs pass, and the check counts are complete, since
-no check failed. The twelve runs take 6.3 s of simulation together, against the 40 s that the sign-off
-allows.
+no check failed. The twelve runs take 7.2 s of the simulator's CPU time together, against the 40 s that the
+sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +320,8 @@ allows.
    * - ``phase,phase_dma``
      - 54
      - pass
-   * - ``snoop,revoke_fill``
-     - 303
+   * - ``snoop,revoke_fill,revoke_waiting``
+     - 440
      - pass
    * - ``lbfull``
      - 21

@@ -48,8 +48,6 @@ class spm_ref_model;
   logic [31:0] image [longint];
   logic [31:0] writeback_expected [longint];
   values_t revoke_expected [longint];
-  values_t revoke_unmerged [longint];
-  logic [31:0] unmerged_value [longint];
 
   // OUTCOME OF THE LAST COMMIT
   bit refused;
@@ -87,8 +85,6 @@ class spm_ref_model;
     pa_stash.delete();
     writeback_expected.delete();
     revoke_expected.delete();
-    revoke_unmerged.delete();
-    unmerged_value.delete();
     refused = 0;
     refuse_cause = 0;
     refuse_bank = 0;
@@ -337,8 +333,6 @@ class spm_ref_model;
       err = 1;
       return;
     end
-    if (write)
-      note_unmerged(page, int'(offset[7:6]) * 16, be, 0);
     for (int w = 0; w < WORDS; w++) begin
       index = int'(offset[7:6]) * 16 + w;
       enables = be[4*w +: 4];
@@ -377,7 +371,6 @@ class spm_ref_model;
     if (!line_hit(line_addr))
       return;
     page = pa_stash[line_addr >> 2];
-    note_unmerged(page, int'(line_addr & 3) * 16, {32'h0, strb} << (int'(addr[5]) * 32), 1);
     for (int i = 0; i < 8; i++) begin
       index = int'(line_addr & 3) * 16 + int'(addr[5]) * 8 + i;
       enables = strb[4*i +: 4];
@@ -451,10 +444,6 @@ class spm_ref_model;
           if (kind == REVOKE) begin
             word_state[page][index] = INVALID;
             revoke_expected[line_addr * 16 + w].push_back(word_value[page][index]);
-            if (unmerged_value.exists(line_addr * 16 + w))
-              revoke_unmerged[line_addr * 16 + w].push_back(unmerged_value[line_addr * 16 + w]);
-            else
-              revoke_unmerged[line_addr * 16 + w].push_back(word_value[page][index]);
           end
         end
       end
@@ -545,36 +534,12 @@ class spm_ref_model;
 
   function int revoke_writeback_check(longint pa_word, logic [31:0] value);
     logic [31:0] expected;
-    logic [31:0] unmerged;
     if (!revoke_expected.exists(pa_word))
       return 1;
     expected = revoke_expected[pa_word].pop_front();
-    unmerged = revoke_unmerged[pa_word].pop_front();
-    if (revoke_expected[pa_word].size() == 0) begin
+    if (revoke_expected[pa_word].size() == 0)
       revoke_expected.delete(pa_word);
-      revoke_unmerged.delete(pa_word);
-    end
-    return expected === value || unmerged === value ? 0 : 2;
-  endfunction
-
-  // A REVOKE's WRITEBACK carries a word as the bank's row holds it, without the bytes of a write of the
-  // line that waits for a fill. Such a write misses on another word of the line, and the words that it
-  // writes in part and that are Registered keep their value from before it here until written again. A
-  // DMA write comes a beat at a time, so each of its beats counts as one that may miss.
-  function void note_unmerged(int page, int first, logic [63:0] be, bit dma);
-    bit misses;
-    misses = dma;
-    for (int w = 0; w < WORDS; w++)
-      if (be[4*w +: 4] != 0 && be[4*w +: 4] != 4'hF && word_state[page][first + w] == INVALID)
-        misses = 1;
-    for (int w = 0; w < WORDS; w++) begin
-      if (be[4*w +: 4] == 0)
-        continue;
-      if (misses && be[4*w +: 4] != 4'hF && word_state[page][first + w] == REGISTERED)
-        unmerged_value[page_pa[page] * 64 + first + w] = word_value[page][first + w];
-      else
-        unmerged_value.delete(page_pa[page] * 64 + first + w);
-    end
+    return expected === value ? 0 : 2;
   endfunction
 
   function int revoke_writebacks_outstanding();

@@ -51,6 +51,7 @@ class spm_tb_core;
   // RESULTS
   longint accept_cycle [int];
   longint response_cycle [int];
+  logic [511:0] response_data [int];
   longint accepted_total;
   longint compared_total;
   longint window_start;
@@ -114,6 +115,10 @@ class spm_tb_core;
     return response_cycle.exists(tag) ? response_cycle[tag] : -1;
   endfunction
 
+  function logic [511:0] data_of(int tag);
+    return response_data.exists(tag) ? response_data[tag] : 'x;
+  endfunction
+
   function void clear_window(longint start, longint stop);
     window_start = start;
     window_end = stop;
@@ -149,6 +154,7 @@ class spm_tb_core;
     if (entry.measure && latency > max_measured_latency)
       max_measured_latency = latency;
     response_cycle[entry.tag] = cycle;
+    response_data[entry.tag] = rsp_rdata;
     if ($test$plusargs("trace"))
       $display("TRACE cycle %0d core%0d answer id %0d err %0b offset %05h", cycle, core, rsp_id, rsp_err, entry.offset);
     if (!entry.check)

@@ -2303,6 +2303,180 @@ class spm_tb_tests;
     checkpoint("revoke_fill_end");
   endtask
 
+  // WRITES THAT WAIT FOR THEIR FILL AGAINST SNOOPS
+  // A write that misses counts as served before a snoop for the words that were Registered at its miss.
+  // Case A, eight times with a store and eight with a DMA write, over the four banks: words 0 to 3 of a
+  // line are Registered and acknowledged, another agent registers word 0, and its REVOKE is held while the
+  // page is unmapped and installed at the same PA again. Word 0 is stored whole and registered anew, then
+  // a write of a byte of word 0 and of Invalid word 8 misses, and the REVOKE arrives while the L2 holds the
+  // DATA. Its WRITEBACK must carry the second byte, which the L2 takes, since it names this cluster owner,
+  // and a load of word 0 returns it. Case B, four times with a store and four with a DMA write: words 0 to
+  // 7 are Registered and acknowledged, a write of a byte of words 1, 4 and 12 misses on word 12, and while
+  // the L2 holds the DATA a REVOKE of word 4 and a FWD_READ of word 1 are answered with the write's bytes.
+  // Each written byte differs from the one it replaces.
+  function void waiting_write(bit dma_write, int core, int map, int page, int line_index, logic [511:0] data,
+                              logic [63:0] be, output int tag);
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    if (!dma_write) begin
+      tag = store(core, map, page, line_index, data, be);
+      return;
+    end
+    beats.delete();
+    strobes.delete();
+    beats.push_back(data[255:0]);
+    beats.push_back(data[511:256]);
+    strobes.push_back(be[31:0]);
+    strobes.push_back(be[63:32]);
+    tag = dma.write(address_of(page, line_index), beats, strobes);
+  endfunction
+
+  function bit write_answered(bit dma_write, int core, int tag);
+    if (!dma_write)
+      return responded_at(core, tag) >= 0;
+    return dma.done(tag);
+  endfunction
+
+  task wait_write(bit dma_write, int core, int tag, string name);
+    if (!dma_write)
+      wait_core(core, tag, name);
+    else
+      wait_dma(tag, name);
+  endtask
+
+  task test_revoke_waiting();
+    logic [511:0] first;
+    logic [511:0] second;
+    logic [63:0] be;
+    logic [31:0] expected;
+    logic [31:0] expected_word1;
+    logic [511:0] loaded;
+    longint line;
+    longint start;
+    longint writebacks_before;
+    int reads_before;
+    int page;
+    int line_index;
+    int core;
+    int tag;
+    int write_tag;
+    int revoke_tag;
+    int snoop;
+    int byte0;
+    int byte1;
+    bit dma_write;
+    string name;
+
+    install_linear("revoke_waiting_install", 32, 0, 4, 64'h1A0000, 64'h1A1000, 1);
+    for (int round = 0; round < 16; round++) begin
+      page = round % 4;
+      line_index = round / 4;
+      core = (round + round / 4) % 4;
+      byte0 = round % 4;
+      byte1 = (round / 2 + 1) % 4;
+      dma_write = round >= 8;
+      name = dma_write ? "revoke_waiting_dma" : "revoke_waiting_store";
+      line = line_of(page, line_index);
+      tag = store((core + 1) % 4, 32, page, line_index, random_line(), word_enables(16'h000F));
+      quiet({name, "_setup"});
+      l2.hold_snoops = 1;
+      revoke_tag = l2.send_snoop(REVOKE, 34'(line), 16'h0001);
+      l2.other_write(line * 16, random32());
+      unmap({name, "_unmap"}, 32);
+      install_linear({name, "_reinstall"}, 32, 0, 4, 64'h1A0000, 64'h1A1000, 1);
+      first = random_line();
+      tag = store(core, 32, page, line_index, first, word_enables(16'h0001));
+      wait_core(core, tag, {name, "_first_store"});
+      start = cycle;
+      while (l2.unacked_registers > 0 || !l2.is_owned(line * 16)) begin
+        if (cycle > start + 2000) begin
+          fail({name, "_register"}, $sformatf("cycle %0d REGISTER of word 0 not acknowledged", cycle));
+          break;
+        end
+        tick();
+      end
+      reads_before = reads_of(line);
+      l2.read_latency = 400;
+      second = random_line();
+      second[8*byte0 +: 8] = ~first[8*byte0 +: 8];
+      be = (64'h1 << byte0) | (64'h1 << (32 + byte1));
+      waiting_write(dma_write, core, 32, page, line_index, second, be, write_tag);
+      start = cycle;
+      while (reads_of(line) == reads_before && cycle < start + 2000)
+        tick();
+      l2.read_latency = 160;
+      writebacks_before = l2.writebacks;
+      l2.hold_snoops = 0;
+      wait_snoop(revoke_tag, {name, "_revoke"});
+      check(l2.snoop_kind(revoke_tag) == SNP_ACK && reads_of(line) == reads_before + 1 && !write_answered(dma_write, core, write_tag),
+            {name, "_revoke_while_waiting"},
+            $sformatf("REVOKE answered %0d, %0d READ, write answered %0b", l2.snoop_kind(revoke_tag),
+                      reads_of(line) - reads_before, write_answered(dma_write, core, write_tag)));
+      wait_write(dma_write, core, write_tag, {name, "_write"});
+      quiet({name, "_end"});
+      expected = first[31:0];
+      expected[8*byte0 +: 8] = second[8*byte0 +: 8];
+      check(l2.writebacks - writebacks_before == 1 && l2.memory_word(line * 16) == expected, {name, "_writeback_taken"},
+            $sformatf("bank %0d: %0d WRITEBACK, L2 holds %08h for word 0, expected %08h", page,
+                      l2.writebacks - writebacks_before, l2.memory_word(line * 16), expected));
+      check(!l2.is_owned(line * 16) && l2.is_owned(line * 16 + 8), {name, "_directory"},
+            $sformatf("bank %0d: word 0 owned %0b, word 8 owned %0b", page, l2.is_owned(line * 16), l2.is_owned(line * 16 + 8)));
+      tag = load(core, 32, page, line_index, word_enables(16'h0101));
+      wait_core(core, tag, {name, "_load"});
+      loaded = cores[core].data_of(tag);
+      check(loaded[31:0] === expected, {name, "_load_value"},
+            $sformatf("bank %0d: load of word 0 returned %08h, expected %08h", page, loaded[31:0], expected));
+    end
+    unmap("revoke_waiting_unmap", 32);
+
+    install_linear("revoke_waiting_fwd_install", 33, 4, 8, 64'h1B0000, 64'h1B1000, 1);
+    for (int round = 0; round < 8; round++) begin
+      page = 4 + round;
+      line_index = (round / 2) % 4;
+      core = (round + 2) % 4;
+      dma_write = round >= 4;
+      name = dma_write ? "revoke_waiting_fwd_dma" : "revoke_waiting_fwd_store";
+      line = line_of(page, line_index);
+      first = random_line();
+      tag = store((core + 1) % 4, 33, page, line_index, first, word_enables(16'h00FF));
+      quiet({name, "_setup"});
+      reads_before = reads_of(line);
+      l2.read_latency = 400;
+      second = random_line();
+      second[32 + 8*(round % 4) +: 8] = ~first[32 + 8*(round % 4) +: 8];
+      second[128 + 8*((round + 1) % 4) +: 8] = ~first[128 + 8*((round + 1) % 4) +: 8];
+      be = (64'h1 << (4 + round % 4)) | (64'h1 << (16 + (round + 1) % 4)) | (64'h1 << (48 + (round + 2) % 4));
+      waiting_write(dma_write, core, 33, page, line_index, second, be, write_tag);
+      start = cycle;
+      while (reads_of(line) == reads_before && cycle < start + 2000)
+        tick();
+      l2.read_latency = 160;
+      snoop = l2.send_snoop(REVOKE, 34'(line), 16'h0010);
+      wait_snoop(snoop, {name, "_revoke"});
+      check(l2.snoop_kind(snoop) == SNP_ACK, {name, "_revoke_ack"}, $sformatf("REVOKE answered %0d", l2.snoop_kind(snoop)));
+      l2.other_write(line * 16 + 4, random32());
+      snoop = l2.send_snoop(FWD_READ, 34'(line), 16'h0002);
+      wait_snoop(snoop, {name, "_fwd_read"});
+      check(l2.snoop_kind(snoop) == SNP_DATA && reads_of(line) == reads_before + 1 && !write_answered(dma_write, core, write_tag),
+            {name, "_fwd_read_while_waiting"},
+            $sformatf("FWD_READ answered %0d, %0d READ, write answered %0b", l2.snoop_kind(snoop),
+                      reads_of(line) - reads_before, write_answered(dma_write, core, write_tag)));
+      wait_write(dma_write, core, write_tag, {name, "_write"});
+      quiet({name, "_end"});
+      check(l2.is_owned(line * 16 + 1) && !l2.is_owned(line * 16 + 4) && l2.is_owned(line * 16 + 12), {name, "_directory"},
+            $sformatf("bank %0d: words 1, 4, 12 owned %0b %0b %0b", page % 4, l2.is_owned(line * 16 + 1),
+                      l2.is_owned(line * 16 + 4), l2.is_owned(line * 16 + 12)));
+      expected_word1 = first[63:32];
+      expected_word1[8*(round % 4) +: 8] = second[32 + 8*(round % 4) +: 8];
+      tag = load(core, 33, page, line_index, word_enables(16'h1012));
+      wait_core(core, tag, {name, "_load"});
+      loaded = cores[core].data_of(tag);
+      check(loaded[63:32] === expected_word1, {name, "_load_value"},
+            $sformatf("bank %0d: load of word 1 returned %08h, expected %08h", page % 4, loaded[63:32], expected_word1));
+    end
+    checkpoint("revoke_waiting_end");
+  endtask
+
   // READ BEHIND A REGISTER OF ITS LINE
   // Core 3's loads first miss in other lines of a bank, one more in each round, and the L2 holds their DATA
   // for 1,200 cycles. A store of one byte of Invalid word 0 of line L then misses in the next line buffer.
@@ -3327,6 +3501,7 @@ class spm_tb_tests;
       "reset_ctrl": test_reset_ctrl();
       "control": test_control();
       "revoke_fill": test_revoke_fill();
+      "revoke_waiting": test_revoke_waiting();
       "line_order": test_line_order();
       "phase_dma": test_phase_dma();
       default: fail("test", $sformatf("no run named %s", name));

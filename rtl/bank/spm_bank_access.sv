@@ -184,9 +184,11 @@ module spm_bank_access
   // MERGE
   // A fill writes only the words of its READ. They stay Invalid while the line buffer is busy, since
   // every access to the line but a snoop waits, and the other words keep the state and data read now.
-  // The words that a fill makes Registered leave out those that were Registered at the miss, so a word
-  // that a REVOKE takes meanwhile stays Invalid and out of the REGISTER, as if the write had been served
-  // before the REVOKE.
+  // A store or DMA write that misses and writes a Registered word writes its bytes at once and keeps the
+  // state row as read, so a snoop meanwhile finds them in the Registered words. Its other words take the
+  // bytes too, which keeps the word-state read out of the 512 data selects. Nothing answers with those
+  // words before the fill, which writes the bytes again and registers only these, so a word that a REVOKE
+  // takes meanwhile stays Invalid and out of the REGISTER.
   assign writer = s4_op inside {OP_STORE, OP_DMA_WRITE, OP_DMA_LINE, OP_FILL};
   assign write_be = writer ? source_be : '0;
   assign written = from_fill ? buffer_written : (writer ? touched : '0);
@@ -363,7 +365,10 @@ module spm_bank_access
     single_state = merged_state;
     case (s4_op)
       OP_STORE,
-      OP_DMA_WRITE: rewrite = hit_write;
+      OP_DMA_WRITE: begin
+        rewrite = hit_write || (miss && |(touched & registered));
+        single_state = miss ? line_state : merged_state;
+      end
       OP_FILL: rewrite = 1'b1;
       OP_DMA_LINE: begin
         rewrite = s4_page_ok;
