@@ -91,7 +91,7 @@
       "+test=snoop,revoke_fill",
       "+test=lbfull",
       "+test=stores,line_order",
-      "+test=reset_core",
+      "+test=reset_core,reset_dma",
       "+test=reset_ctrl",
       "+test=control"
     ],

@@ -102,11 +102,13 @@ reset.
 Every port accepts a transfer from the first cycle after the sweep ends. A request presented in the
 first cycle of ``req_ready`` is accepted.
 
-rst_n may be low on a single edge. It takes effect at the ports on the second edge after the first
-one that samples it low, and on those two edges the ports still act on the state from before it. A
-far end that leaves its own reset that soon can see there a response, a message or a credit return
-from before the reset, which it must ignore. A core request that a port takes on the second edge is
-kept and answered after the sweep.
+rst_n may be low on a single edge. It takes effect at the core and L2 ports on the second edge after
+the first one that samples it low, and on those two edges these ports still act on the state from
+before it. A core or the router that leaves its own reset that soon can see there a response, a
+message or a credit return from before the reset, which it must ignore. A core request that a port
+takes on the second edge is kept and answered after the sweep. The DMA slave holds its ready signals,
+BVALID and RVALID low from the first of those edges, so the DMA master sees no B or R for a burst
+from before the reset.
 
 The far ends of the core, L2 and DMA ports are reset with rst_n. This covers the four cores, the
 router's end of the four L2 channels, and the DMA master, since AXI4 has one reset for master and

@@ -453,9 +453,9 @@ Requests that meet
 Reset
 -----
 
-``rst_n`` is the cluster reset. It is registered on entry, and the whole core domain restarts: every bank clears its word state and both tags, and the map unit its descriptors and TLB (the clearing sweep, which ends at most 300 cycles after ``rst_n`` rises). A low level on one edge is enough. The reset takes effect at the ports on the second edge after the first one that samples ``rst_n`` low, so on those two edges the ports still act on the state from before it. From the next edge until the sweep ends no core, L2, DMA or core-domain control transfer is accepted: ``coreN_req_ready``, ``dma_awready``, ``dma_wready`` and ``dma_arready`` stay low and no credit is granted. Registered data, accepted requests and requests in flight are lost. The far ends of the core, L2 and DMA ports are reset with ``rst_n``, and the SoC releases this cluster's registrations at the L2 directory.
+``rst_n`` is the cluster reset. It is registered on entry, and the whole core domain restarts: every bank clears its word state and both tags, and the map unit its descriptors and TLB (the clearing sweep, which ends at most 300 cycles after ``rst_n`` rises). A low level on one edge is enough. The reset takes effect at the core and L2 ports on the second edge after the first one that samples ``rst_n`` low, so on those two edges these ports still act on the state from before it. The DMA port holds ``dma_awready``, ``dma_wready``, ``dma_arready``, ``dma_bvalid`` and ``dma_rvalid`` low from the first of those edges, so it takes no transfer there and gives no B or R for a burst from before the reset. From the next edge until the sweep ends no core, L2, DMA or core-domain control transfer is accepted: ``coreN_req_ready``, ``dma_awready``, ``dma_wready`` and ``dma_arready`` stay low and no credit is granted. Registered data, accepted requests and requests in flight are lost. The far ends of the core, L2 and DMA ports are reset with ``rst_n``, and the SoC releases this cluster's registrations at the L2 directory.
 
-After a pulse of one or two cycles a far end is out of reset on one or both of those edges, and can see a response, a message or a credit return from before the reset there. A core request taken on the second of them, which only a pulse of one cycle allows, is kept and answered after the sweep. Every credit that the router grants from the first cycle after ``rst_n`` rises is counted.
+After a pulse of one or two cycles a core or the router is out of reset on one or both of those edges, and can see a response, a message or a credit return from before the reset there. A core request taken on the second of them, which only a pulse of one cycle allows, is kept and answered after the sweep. Every credit that the router grants from the first cycle after ``rst_n`` rises is counted.
 
 ``ctrl_rst_n`` resets the control registers alone; staged words and the interrupt clear, and the core domain goes on. While it is low the control port accepts nothing, and once it rises no B or R is given for an access from before it. STATUS.REFUSED, REFUSE_INFO and the dirty counts keep the values that the core domain holds.
 

@@ -75,7 +75,7 @@ Port models
   withheld, and its snoops held, as the network may delay them.
 - **DMA master.** AXI4 bursts, W offered with AW, ``bready`` and ``rready`` high or, when a run asks for
   backpressure, high in a set share of cycles at random. Bursts are applied to the reference model at their
-  address handshake and checked beat by beat.
+  address handshake and checked beat by beat. A B or R with no burst open fails.
 - **Control master.** Separate queues for writes and reads, which may run together. It checks the AXI4-Lite
   ordering of B and R after their address and data, and fails a B or R with no access open. Addresses and
   write data carry other values while their valid is low. They come from a generator of the master's own, so
@@ -86,7 +86,8 @@ everything in flight, the router drops its credits and the directory releases th
 reference model clears descriptors, TLB and word state while the L2 contents stay. On ``ctrl_rst_n`` the control
 master abandons its transfer. Requests queued after the first reset cycle are presented in the first cycle after
 the reset ends. Every model fails when the design takes a transfer, answers or grants a credit while its reset
-is low, after four cycles that the reset may take to reach the ports.
+is low, after four cycles that the reset may take to reach the ports. The DMA master allows none of them
+from the edge after the first one that samples ``rst_n`` low, as the specification states for its port.
 
 Reference model
 ---------------
@@ -247,6 +248,13 @@ Runs
        a load taken on the edge on which the reset reaches the core ports, and every request answered; a
        one-cycle pulse in a DMA write burst, with the next burst offered at once, which is answered
      - DR-09
+   * - ``reset_dma``
+     - a DMA write whose B waits for ``bready``, a read whose R waits for ``rready``, and a write in the middle
+       of its W beats, each met by ``rst_n`` low for one, two and five cycles: no B or R after the reset for a
+       burst from before it, and no ready while ``rst_n`` is low from the second edge on; a write and a read
+       offered on the first edge that AXI4 allows after the reset, no ready high before they are taken, and
+       both answered; a write and a read served after the next install
+     - DR-09
    * - ``reset_ctrl``
      - ``ctrl_rst_n`` alone with a control write, core traffic, misses and DMA bursts in flight and an install
        waiting for a TLB entry; the core domain goes on; staged words and the interrupt clear; a write in the
@@ -279,8 +287,8 @@ Bounds the specification does not state, and which the bench chooses:
   with room for draining and acknowledgements),
 - the first core request after ``rst_n`` must be taken within 300 cycles, the bound of the Interface
   specification (section Reset) on the clearing sweep,
-- after a reset falls, the ports must be quiet within 4 cycles (``RESET_ENTRY_CYCLES``), since the specification
-  registers the resets on entry without bounding the rest.
+- after a reset falls, the ports other than the DMA port must be quiet within 4 cycles
+  (``RESET_ENTRY_CYCLES``), since the specification registers the resets on entry without bounding the rest.
 
 Results
 -------

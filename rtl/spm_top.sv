@@ -249,6 +249,13 @@ module spm_top
   logic [1:0] dma_lk_slot;
   logic dma_lk_grant;
 
+  // DMA HANDSHAKES
+  logic dma_slave_awready;
+  logic dma_slave_wready;
+  logic dma_slave_bvalid;
+  logic dma_slave_arready;
+  logic dma_slave_rvalid;
+
   // L2 REQUESTS FROM THE MAP UNIT
   logic fab_req_valid;
   logic [HDR_BITS-1:0] fab_req_hdr;
@@ -896,29 +903,29 @@ module spm_top
     .rst_n(dma_rst_n_q),
     .sys_ready(sys_ready_q),
     .dma_awvalid(dma_awvalid),
-    .dma_awready(dma_awready),
+    .dma_awready(dma_slave_awready),
     .dma_awid(dma_awid),
     .dma_awaddr(dma_awaddr),
     .dma_awlen(dma_awlen),
     .dma_awsize(dma_awsize),
     .dma_awburst(dma_awburst),
     .dma_wvalid(dma_wvalid),
-    .dma_wready(dma_wready),
+    .dma_wready(dma_slave_wready),
     .dma_wdata(dma_wdata),
     .dma_wstrb(dma_wstrb),
     .dma_wlast(dma_wlast),
-    .dma_bvalid(dma_bvalid),
+    .dma_bvalid(dma_slave_bvalid),
     .dma_bready(dma_bready),
     .dma_bid(dma_bid),
     .dma_bresp(dma_bresp),
     .dma_arvalid(dma_arvalid),
-    .dma_arready(dma_arready),
+    .dma_arready(dma_slave_arready),
     .dma_arid(dma_arid),
     .dma_araddr(dma_araddr),
     .dma_arlen(dma_arlen),
     .dma_arsize(dma_arsize),
     .dma_arburst(dma_arburst),
-    .dma_rvalid(dma_rvalid),
+    .dma_rvalid(dma_slave_rvalid),
     .dma_rready(dma_rready),
     .dma_rid(dma_rid),
     .dma_rdata(dma_rdata),
@@ -939,6 +946,16 @@ module spm_top
     .resolve_hit(resolve_hit),
     .answer(answer)
   );
+
+  // DMA HANDSHAKES
+  // u_dma enters reset two edges after unit_rst_n falls, so unit_rst_n holds its readies and valids low
+  // meanwhile. The master then sees no B or R from before a short rst_n pulse, and no transfer is taken by
+  // logic about to be reset.
+  assign dma_awready = dma_slave_awready & unit_rst_n;
+  assign dma_wready = dma_slave_wready & unit_rst_n;
+  assign dma_bvalid = dma_slave_bvalid & unit_rst_n;
+  assign dma_arready = dma_slave_arready & unit_rst_n;
+  assign dma_rvalid = dma_slave_rvalid & unit_rst_n;
 
   // LOOKUP BUS
   spm_lookup u_lookup (

@@ -68,7 +68,10 @@ class spm_tb_dma;
   int latency_of [int];
   int max_measured_latency;
   longint first_handshake_after_reset;
+  longint first_ready_after_reset;
   longint bursts_done;
+  int stray_responses;
+  bit response_offered;
 
   function new();
     awvalid = 0;
@@ -99,7 +102,10 @@ class spm_tb_dma;
     ready_percent = 100;
     max_measured_latency = 0;
     first_handshake_after_reset = -1;
+    first_ready_after_reset = -1;
     bursts_done = 0;
+    stray_responses = 0;
+    response_offered = 0;
   endfunction
 
   // JOBS FROM THE TEST
@@ -234,7 +240,9 @@ class spm_tb_dma;
     dma_expected_t e;
     if (!rst_n) begin
       reset_cycles++;
-      if (armed && reset_cycles > RESET_ENTRY_CYCLES) begin
+
+      // The port holds its readies and valids low from the edge after the first one that samples rst_n low.
+      if (armed && reset_cycles > 1) begin
         if (awready === 1'b1 || wready === 1'b1 || arready === 1'b1)
           fail("dma_reset", $sformatf("cycle %0d DMA ready high while rst_n is low", cycle));
         if (bvalid === 1'b1 || rvalid === 1'b1)
@@ -253,12 +261,17 @@ class spm_tb_dma;
       ar_presenting = 0;
       w_presenting = 0;
       first_handshake_after_reset = -1;
+      first_ready_after_reset = -1;
+      response_offered = 0;
       awvalid = 0;
       wvalid = 0;
       arvalid = 0;
     end
     else begin
       reset_cycles = 0;
+      response_offered = bvalid === 1'b1 || rvalid === 1'b1;
+      if (first_ready_after_reset < 0 && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1))
+        first_ready_after_reset = cycle;
 
       // Handshakes
       if (aw_presenting && awready === 1'b1) begin
@@ -281,41 +294,42 @@ class spm_tb_dma;
       end
 
       // Write responses
-      if (bvalid === 1'b1 && bready) begin
-        if (b_expected.size() == 0)
-          fail("dma_b", $sformatf("cycle %0d write response without a burst", cycle));
-        else begin
-          e = b_expected.pop_front();
-          if (bid !== e.id || bresp !== e.resp)
-            fail("dma_b", $sformatf("cycle %0d write response id %0d resp %0d, expected id %0d resp %0d",
-                                    cycle, bid, bresp, e.id, e.resp));
-          done_cycle[e.tag] = cycle;
-          response_of[e.tag] = bresp;
-          bursts_done++;
-        end
+      // A master out of reset has no burst open, so a B or R that it has not asked for is a protocol error.
+      if (bvalid === 1'b1 && b_expected.size() == 0) begin
+        stray_responses++;
+        fail("dma_protocol", $sformatf("cycle %0d bvalid with no write burst open", cycle));
+      end
+      else if (bvalid === 1'b1 && bready) begin
+        e = b_expected.pop_front();
+        if (bid !== e.id || bresp !== e.resp)
+          fail("dma_b", $sformatf("cycle %0d write response id %0d resp %0d, expected id %0d resp %0d",
+                                  cycle, bid, bresp, e.id, e.resp));
+        done_cycle[e.tag] = cycle;
+        response_of[e.tag] = bresp;
+        bursts_done++;
       end
 
       // Read data
-      if (rvalid === 1'b1 && rready) begin
-        if (r_expected.size() == 0)
-          fail("dma_r", $sformatf("cycle %0d read beat without a burst", cycle));
-        else begin
-          e = r_expected.pop_front();
-          if (rid !== e.id || rresp !== e.resp || rlast !== e.last)
-            fail("dma_r", $sformatf("cycle %0d read beat id %0d resp %0d last %0b, expected id %0d resp %0d last %0b",
-                                    cycle, rid, rresp, rlast, e.id, e.resp, e.last));
-          else if (e.resp != SLVERR && rdata !== e.data)
-            fail("dma_r", $sformatf("cycle %0d read beat of burst %0d: %s", cycle, e.tag,
-                                    hex_line_diff({256'd0, e.data}, {256'd0, rdata})));
-          if (!response_of.exists(e.tag) || rresp > response_of[e.tag])
-            response_of[e.tag] = rresp;
-          if (e.last) begin
-            done_cycle[e.tag] = cycle;
-            latency_of[e.tag] = int'(cycle - issue_cycle[e.tag] - 1);
-            if (e.measure && latency_of[e.tag] > max_measured_latency)
-              max_measured_latency = latency_of[e.tag];
-            bursts_done++;
-          end
+      if (rvalid === 1'b1 && r_expected.size() == 0) begin
+        stray_responses++;
+        fail("dma_protocol", $sformatf("cycle %0d rvalid with no read burst open", cycle));
+      end
+      else if (rvalid === 1'b1 && rready) begin
+        e = r_expected.pop_front();
+        if (rid !== e.id || rresp !== e.resp || rlast !== e.last)
+          fail("dma_r", $sformatf("cycle %0d read beat id %0d resp %0d last %0b, expected id %0d resp %0d last %0b",
+                                  cycle, rid, rresp, rlast, e.id, e.resp, e.last));
+        else if (e.resp != SLVERR && rdata !== e.data)
+          fail("dma_r", $sformatf("cycle %0d read beat of burst %0d: %s", cycle, e.tag,
+                                  hex_line_diff({256'd0, e.data}, {256'd0, rdata})));
+        if (!response_of.exists(e.tag) || rresp > response_of[e.tag])
+          response_of[e.tag] = rresp;
+        if (e.last) begin
+          done_cycle[e.tag] = cycle;
+          latency_of[e.tag] = int'(cycle - issue_cycle[e.tag] - 1);
+          if (e.measure && latency_of[e.tag] > max_measured_latency)
+            max_measured_latency = latency_of[e.tag];
+          bursts_done++;
         end
       end
 

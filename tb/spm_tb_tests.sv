@@ -2957,6 +2957,108 @@ class spm_tb_tests;
     reset_pulses();
   endtask
 
+  // DMA ANSWERS ACROSS SHORT RST_N PULSES
+  task test_reset_dma();
+    logic [255:0] beats [$];
+    logic [31:0] strobes [$];
+    logic [511:0] line_data;
+    logic [39:0] base;
+    string name;
+    string kind_name;
+    longint start;
+    int widths [3];
+    int width;
+    int kind;
+    int tag;
+    int write_tag;
+    int read_tag;
+    int strays;
+    int sent_before;
+    bit waiting;
+
+    // A write whose B waits for bready, a read whose R waits for rready, and a write in the middle of its W
+    // beats meet an rst_n pulse of one, two and five cycles. The master leaves its reset with no burst open
+    // and offers a write and a read on the first edge that AXI4 allows. No B or R from before the reset may
+    // reach it, no ready may rise before those bursts are taken, and both must be answered.
+    widths = '{1, 2, 5};
+    for (int round = 0; round < 9; round++) begin
+      width = widths[round / 3];
+      kind = round % 3;
+      case (kind)
+        0: kind_name = "b_waits";
+        1: kind_name = "r_waits";
+        default: kind_name = "w_beats";
+      endcase
+      name = $sformatf("reset_dma_pulse_%0d_%s", width, kind_name);
+      wait_ready({name, "_ready"});
+      install_linear({name, "_install"}, 29, 32, 16, 64'h160000, 64'h161000, 0);
+      base = address_of(32, 0);
+      beats.delete();
+      strobes.delete();
+      for (int i = 0; i < (kind == 2 ? 32 : 2); i++) begin
+        line_data = random_line();
+        beats.push_back(line_data[255:0]);
+        strobes.push_back(32'hFFFF_FFFF);
+      end
+      sent_before = dma.beats_sent;
+      if (kind < 2)
+        dma.ready_percent = 0;
+      if (kind == 1)
+        tag = dma.read(base, 2);
+      else
+        tag = dma.write(base, beats, strobes);
+      start = cycle;
+      forever begin
+        waiting = kind < 2 ? dma.response_offered : dma.beats_sent >= sent_before + 4;
+        if (waiting || cycle > start + 1000)
+          break;
+        tick();
+      end
+      check(waiting, {name, "_setup"}, $sformatf("cycle %0d burst not waiting for the pulse", cycle));
+
+      strays = dma.stray_responses;
+      rst_n_request = 0;
+      tick(width);
+      rst_n_request = 1;
+      tick();
+      dma.ready_percent = 100;
+      model.reset_cluster();
+      beats.delete();
+      strobes.delete();
+      for (int i = 0; i < 2; i++) begin
+        beats.push_back({8{random32()}});
+        strobes.push_back(32'hFFFF_FFFF);
+      end
+      write_tag = dma.write(base, beats, strobes);
+      read_tag = dma.read(base, 2);
+      wait_dma(write_tag, {name, "_write_answered"}, 2000);
+      wait_dma(read_tag, {name, "_read_answered"}, 2000);
+      check(dma.stray_responses == strays, {name, "_no_answer_after_reset"},
+            $sformatf("%0d B or R beats for bursts from before the reset", dma.stray_responses - strays));
+      check(dma.first_ready_after_reset == dma.first_handshake_after_reset, {name, "_no_ready_before_taken"},
+            $sformatf("first ready in cycle %0d, first handshake in %0d", dma.first_ready_after_reset,
+                      dma.first_handshake_after_reset));
+    end
+
+    // Served again once installed
+    wait_ready("reset_dma_after_ready");
+    install_linear("reset_dma_after_install", 29, 32, 16, 64'h160000, 64'h161000, 0);
+    beats.delete();
+    strobes.delete();
+    for (int i = 0; i < 4; i++) begin
+      line_data = random_line();
+      beats.push_back(line_data[255:0]);
+      strobes.push_back(32'hFFFF_FFFF);
+    end
+    write_tag = dma.write(address_of(33, 0), beats, strobes);
+    wait_dma(write_tag, "reset_dma_after_write");
+    read_tag = dma.read(address_of(33, 0), 4);
+    wait_dma(read_tag, "reset_dma_after_read");
+    check(dma.response(write_tag) == OKAY && dma.response(read_tag) == OKAY, "reset_dma_after_okay",
+          $sformatf("write answered %0d, read %0d", dma.response(write_tag), dma.response(read_tag)));
+    checkpoint("reset_dma_end");
+  endtask
+
   // CONTROL RESET IN MID-TRAFFIC
   task test_reset_ctrl();
     logic [255:0] beats [$];
@@ -3324,6 +3426,7 @@ class spm_tb_tests;
       "lbfull": test_lbfull();
       "stores": test_stores();
       "reset_core": test_reset_core();
+      "reset_dma": test_reset_dma();
       "reset_ctrl": test_reset_ctrl();
       "control": test_control();
       "revoke_fill": test_revoke_fill();

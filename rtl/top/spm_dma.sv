@@ -148,8 +148,13 @@ module spm_dma
   logic [1:0] r_resp_q;
   logic r_last_q;
   logic r_free;
-  logic r_answer_load;
   logic r_error_load;
+  logic answer_ready;
+  logic answer_ok;
+  logic read_load;
+  logic [BEAT_BITS-1:0] r_data_next;
+  logic [1:0] r_resp_next;
+  logic r_last_next;
   logic b_valid_q;
   logic [1:0] b_resp_q;
 
@@ -403,9 +408,9 @@ module spm_dma
   assign head_send = head_beat ? head_info.send_high : head_info.send_low;
   assign head_take = head_valid & (head_info.write | ~head_send | r_free);
   assign head_last = head_info.write | head_beat;
-  assign write_answer = head_take & head_info.write;
+  // A write's answer is taken whatever rready, so rready stays out of the write response register.
+  assign write_answer = head_valid & head_info.write;
   assign write_answer_last = write_answer & head_info.last_line;
-  assign r_answer_load = head_take & ~head_info.write & head_send;
   assign r_error_load = error_pending & r_free;
 
   always_ff @(posedge clk) begin
@@ -417,30 +422,32 @@ module spm_dma
   end
 
   // READ DATA REGISTER
+  // The beat to load comes from registered state alone and rready enters only the load enable, to keep
+  // the late ready pin out of the data select of every bit. An answer goes ahead of an error beat.
+  assign answer_ready = head_valid & ~head_info.write & head_send;
+  assign read_load = r_free & (answer_ready | error_pending);
+
+  // A bank answers NACK when the page was retired while the access waited, so the line is installed
+  // nowhere by the time it is answered.
+  assign answer_ok = ~head_nohit & (head_status == LKR_DATA);
+
+  assign r_data_next = (answer_ready & answer_ok) ? head_data : '0;
+  assign r_resp_next = answer_ready ? (answer_ok ? RESP_OKAY : RESP_DECERR) : RESP_SLVERR;
+  assign r_last_next = answer_ready ? (head_info.last_line & (head_beat | ~head_info.send_high)) : (remaining_q == 9'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid_q <= 1'b0;
     end else if (r_free) begin
-      r_valid_q <= r_answer_load | r_error_load;
+      r_valid_q <= answer_ready | error_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r_answer_load) begin
-      r_last_q <= head_info.last_line & (head_beat | ~head_info.send_high);
-      // A bank answers NACK when the page was retired while the access waited, so the line is
-      // installed nowhere by the time it is answered.
-      if (head_nohit || head_status != LKR_DATA) begin
-        r_data_q <= '0;
-        r_resp_q <= RESP_DECERR;
-      end else begin
-        r_data_q <= head_data;
-        r_resp_q <= RESP_OKAY;
-      end
-    end else if (r_error_load) begin
-      r_data_q <= '0;
-      r_last_q <= remaining_q == 9'd1;
-      r_resp_q <= RESP_SLVERR;
+    if (read_load) begin
+      r_data_q <= r_data_next;
+      r_resp_q <= r_resp_next;
+      r_last_q <= r_last_next;
     end
   end
 
@@ -478,7 +485,7 @@ module spm_dma
 
   // CHECKS
   wlast_on_last_beat: assert property (@(posedge clk) disable iff (!rst_n) !w_handshake || (dma_wlast == (remaining_q == 9'd1)));
-  read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !r_answer_load || head_nohit || (head_status != LKR_ACK));
+  read_answers_data: assert property (@(posedge clk) disable iff (!rst_n) !(read_load && answer_ready) || head_nohit || (head_status != LKR_ACK));
   one_address_at_a_time: assert property (@(posedge clk) disable iff (!rst_n) !(aw_ready_q && ar_ready_q));
   read_address_held: assert property (@(posedge clk) disable iff (!rst_n) !ar_ready_q
     || (dma_arvalid && dma_arid == ar_id_q && dma_araddr[PA_BITS-1:5] == {ar_line_q, ar_beat_q} && dma_arlen == ar_len_q
