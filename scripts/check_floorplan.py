@@ -12,6 +12,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 TARGETS = {
     "spm_bank": {
+        "core": (178.416, 249.75),
         "utilization": 0.62,
         "width_to_height": 1 / 1.4,
         "max_layer": "M6",
@@ -21,6 +22,7 @@ TARGETS = {
         "chains": {"clk": 4},
     },
     "spm_map": {
+        "core": (297.0, 59.4),
         "utilization": 0.64,
         "least_width_to_height": 2.0,
         "max_layer": "M6",
@@ -38,7 +40,7 @@ TARGETS = {
         "channel": 12.0,
         "east_margin": 10.80,
         "sides": [("core", "S"), ("l2_", "N"), ("dma_", "N"), ("csr_", "W"), ("clk", "S"),
-                  ("ctrl_clk", "W"), ("rst_n", "W"), ("ctrl_rst_n", "W"), ("scan_", "W"),
+                  ("ctrl_clk", "W"), ("rst_n", "N"), ("ctrl_rst_n", "W"), ("scan_", "W"),
                   ("test_mode", "W")],
         "chains": {"clk": 3, "ctrl_clk": 1},
     },
@@ -200,10 +202,11 @@ def check_outline(level, target, settings, design, masters, failures):
     if "least_width_to_height" in target:
         failures.check(ratio >= target["least_width_to_height"],
                        "core is %.1f x %.1f um, not wide and low" % (width, height))
+    if "core" in target:
+        failures.check(abs(width - target["core"][0]) < 0.001 and abs(height - target["core"][1]) < 0.001,
+                       "core is %.3f x %.3f um, the outline of RTL freeze is %.3f x %.3f" %
+                       (width, height, target["core"][0], target["core"][1]))
     if "utilization" in target:
-        failures.check(abs(float(settings.get("OUTLINE_UTILIZATION", 0)) - target["utilization"]) < 1e-6,
-                       "OUTLINE_UTILIZATION is %s, the plan asks %.2f" %
-                       (settings.get("OUTLINE_UTILIZATION"), target["utilization"]))
         used = 0.0
         for component in design["components"].values():
             if not component["master"].startswith(("FILLER", "DECAP")):

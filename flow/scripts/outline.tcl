@@ -42,6 +42,12 @@ if {[info exists ::env(OUTLINE_SOUTH_STRIP)]} {
   set die_width [expr {$die_height * $::env(OUTLINE_WIDTH_RATIO) / $::env(OUTLINE_HEIGHT_RATIO)}]
   set core_height [expr {$die_height - 2 * $margin}]
   set core_width [expr {$die_width - 2 * $margin}]
+} elseif {[info exists ::env(OUTLINE_CORE_WIDTH)]} {
+  # A partition's core is fixed from RTL freeze, so later changes to its cells leave it in place.
+  set core_width $::env(OUTLINE_CORE_WIDTH)
+  set core_height $::env(OUTLINE_CORE_HEIGHT)
+  set tap [$db findMaster $::env(TAP_CELL_NAME)]
+  set taps [expr {$core_height / $row_height * (4 + $core_width / 25) * double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 } else {
   # Taps count toward the utilization. Each row gets about four endcaps, at its ends and at the
   # macros' edges, and a tap each 25 um, so the outline is worked out twice.
@@ -65,7 +71,11 @@ if {[info exists ::env(OUTLINE_SOUTH_STRIP)]} {
 # Every port needs two tracks of the pin layers on the edge.
 set port_count [llength [$block getBTerms]]
 set least_half_perimeter [expr {$port_count * 0.096 / 2}]
-if {[info exists ::env(OUTLINE_CORE_HEIGHT)]} {
+if {[info exists ::env(OUTLINE_CORE_WIDTH)]} {
+  if {$core_width + $core_height < $least_half_perimeter} {
+    error "Outline: the fixed core of $core_width x $core_height um has too little edge for $port_count ports"
+  }
+} elseif {[info exists ::env(OUTLINE_CORE_HEIGHT)]} {
   set core_width [expr {max($core_width, $least_half_perimeter - $core_height)}]
 } elseif {$core_width + $core_height < $least_half_perimeter} {
   set scale [expr {$least_half_perimeter / ($core_width + $core_height)}]
@@ -73,8 +83,13 @@ if {[info exists ::env(OUTLINE_CORE_HEIGHT)]} {
   set core_height [expr {$core_height * $scale}]
 }
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists ::env(OUTLINE_CORE_WIDTH)]} {
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+} else {
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

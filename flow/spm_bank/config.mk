@@ -10,9 +10,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
-export OUTLINE_UTILIZATION = 0.62
-export OUTLINE_WIDTH_RATIO = 1
-export OUTLINE_HEIGHT_RATIO = 1.4
+# The core of RTL freeze, 3,304 sites by 925 rows, sized then for 62% of cells, macros and taps at 1:1.4.
+export OUTLINE_CORE_WIDTH = 178.416
+export OUTLINE_CORE_HEIGHT = 249.75
 export OUTLINE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 
@@ -40,6 +40,13 @@ export SCAN_CHAINS = clk:4
 # Names of synchronizer first stages, on which no chain may end.
 export SCAN_SYNCHRONIZER_PATTERN = *sync*
 
+# CLOCK TREE
+# Without a bound on skew the builder clocked the lookup entries' write data registers, behind their
+# clock gates and a further level of buffers, up to 47 ps after the mean of the port registers, against
+# the 40.7 ps that the specification allows, and the hold repair put seven buffers on their inputs
+# (runs/24). With a bound of 30 ps the port registers came within 28 ps of their mean (runs/25).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -buf_list {$(CTS_BUF_LIST)}
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -49,6 +56,10 @@ export MAX_ROUTING_LAYER = M6
 export ROUTING_LAYER_RESERVE = 0.15
 # Slew is repaired again after the timing repair at global route (flow/scripts/grt_post.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_post.tcl
+# Setup and hold are repaired again on the routed layout (flow/scripts/route_again.tcl), aiming above 0
+# since sign-off read the bank's setup 7.4 ps worse than the flow's final report (runs/24).
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 3
 
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(ADDITIONAL_LIBS)

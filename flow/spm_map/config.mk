@@ -12,7 +12,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM
 # The core is 12 um taller than the upright 64x256 macros, so that the side edges hold the 375 pins
 # of bank 0's and bank 3's buses on every other free M6 track, and the logic runs under the macros.
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/outline.tcl
-export OUTLINE_UTILIZATION = 0.64
+# The core of RTL freeze, 5,500 sites by 220 rows, sized then for 64% of cells, macros and taps.
+export OUTLINE_CORE_WIDTH = 297.0
 export OUTLINE_CORE_HEIGHT = 59.4
 export OUTLINE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
