@@ -51,7 +51,7 @@ $(1)_FLOORPLAN_HASH := $$(call stage_hash,flow/$(1)/config.mk flow/common.mk $$(
 $(1)_PLACE_HASH := $$(call stage_hash,flow/$(1)/config.mk $(PLACE_SCRIPTS),$$($(1)_FLOORPLAN_HASH))
 $(1)_CTS_HASH := $$(call stage_hash,$(CTS_SCRIPTS),$$($(1)_PLACE_HASH))
 $(1)_GRT_HASH := $$(call stage_hash,flow/common.mk flow/scripts/fastroute.tcl,$$($(1)_CTS_HASH))
-$(1)_ROUTE_HASH := $$(call stage_hash,flow/common.mk,$$($(1)_GRT_HASH)$(if $(filter spm_top,$(1)), $(SKIP_DETAILED_ROUTE)))
+$(1)_ROUTE_HASH := $$(call stage_hash,flow/common.mk flow/scripts/route_again.tcl,$$($(1)_GRT_HASH)$(if $(filter spm_top,$(1)), $(SKIP_DETAILED_ROUTE)))
 $(1)_FINAL_HASH := $$(call stage_hash,flow/common.mk $(FINAL_SCRIPTS),$$($(1)_ROUTE_HASH))
 $(1)_VIEWS_HASH := $$(call stage_hash,flow/scripts/write_views.tcl,$$($(1)_FINAL_HASH))
 

@@ -36,7 +36,7 @@ set core_clock [at_mean_arrival clk]
 set control_clock [at_mean_arrival ctrl_clk]
 
 # CLK: RESET
-# rst_n crosses the cluster from the SoC's reset controller as the core signals do, and is registered beside its pin.
+# rst_n crosses the cluster from the SoC's reset controller as the core signals do. It enters on the north edge beside the DMA port and is registered beside its pin.
 set_input_delay {*}$core_clock -max 530 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 

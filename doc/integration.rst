@@ -3,8 +3,8 @@ Integration notes
 
 The block is one DSP cluster's 128 KB scratchpad, hardened as spm_top with four spm_bank instances
 and one spm_map inside. The SoC connects four core ports on its south edge, the L2 router and a DMA
-master on its north edge, clk at the middle of its south edge between the ports of cores 1 and 2,
-and the control port, ctrl_clk, resets and scan on its west edge. These notes
+master on its north edge with rst_n between them, clk at the middle of its south edge between the
+ports of cores 1 and 2, and the control port, ctrl_clk, ctrl_rst_n and scan on its west edge. These notes
 give what the SoC and its software must do around the block. The ports and registers are tabled in
 the Interface specification, and the floorplan, clocks and budgets are derived in the Plan.
 

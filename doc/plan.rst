@@ -713,9 +713,10 @@ runs/13). The south strip gained 20 um and the north strip 56 um, and u_map stan
 bank row, near the 12 um limit, so that the channel below it carries 19% more.
 
 The bank row needs 4 x 180.58 + 3 x 11.86 = 757.87 um. u_bank3 stands 10.80 um from the east edge,
-and the west strip takes the rest, 478.32 um. It holds the control registers, the reset registers and
-the control clock, reset, control and scan pins. Its width is set by the outline's ratio, not by its
-logic.
+and the west strip takes the rest, 478.32 um. It holds the control registers, the control reset
+register and the control clock, control reset, control and scan pins. Its width is set by the outline's
+ratio, not by its logic. rst_n enters on the north edge between the DMA and L2 pins, since the DMA
+slave's handshake outputs are gated by its register in the following cycle.
 
 clk enters at the middle of the south edge, between the pins of cores 1 and 2. From there every sink
 of its tree lies within about 650 um: the crossbar's and cores' registers beside it, the four banks'

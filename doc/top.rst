@@ -3,7 +3,8 @@ Top level
 
 The top holds what sits between the ports and the partitions: the core port registers and the 4x4
 crossbar on the south strip, the L2 and DMA logic on the north strip beside u_map, and the control
-registers, reset registers and scan pins on the west strip. It instantiates u_bank0 to u_bank3
+registers, control reset register and scan pins on the west strip, and the cluster reset registers
+by the rst_n pin on the north edge. It instantiates u_bank0 to u_bank3
 (spm_bank, with its default LB_ENTRIES) and u_map (spm_map). Every path from a port or a partition
 pin goes to a register of the top, or through a short decode or multiplexer to one, so that each
 wire of up to about 1 mm has a register at both ends.
@@ -467,7 +468,8 @@ stays low for their addresses. A commit or a phase end gets SLVERR while the cor
 Resets
 ------
 
-rst_n is registered on entry in clk beside its pin on the west edge. No register there reaches the
+rst_n is registered on entry in clk beside its pin on the north edge, between the DMA and L2 pins,
+so that the DMA slave's handshake outputs can be gated by it in the next cycle. No register there reaches the
 far side of the die in one cycle, so the registered reset passes a second register for each unit of
 the top (each core port, both halves of the crossbar, the L2, snoop and DMA ports, the lookup and
 the bridge), which stands beside its unit. The banks and the map unit take two registers each on
@@ -483,8 +485,9 @@ which the crossbar grants the bank its response credits.
 The core ports face only the crossbar and keep the short reset. A core out of a one-cycle reset can
 present a request on the edge on which its port enters reset, with ``req_ready`` still high from
 before. The port keeps that request through the reset, drops every other entry, and the request is
-answered after the sweep. The DMA slave's readies rise only for a valid already seen, so it takes
-nothing on that edge.
+answered after the sweep. The DMA slave's readies and its BVALID and RVALID are ANDed with the
+registered rst_n and its two delayed copies, so they are low from the edge after the one that samples
+rst_n low until u_dma is out of reset, and the master sees no B or R for a burst from before it.
 
 The router can grant l2_req and l2_snprsp credits from the first cycle after rst_n rises. Their input
 registers have no reset, and each counter leaves reset on the edge on which the first of them

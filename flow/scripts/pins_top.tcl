@@ -51,7 +51,7 @@ proc names_of {pattern} {
   return [lsort -dictionary $names]
 }
 proc fabric_names {} {
-  return [concat [names_of dma_*] [names_of l2_*]]
+  return [concat [names_of dma_*] rst_n [names_of l2_*]]
 }
 
 # CORE PORTS
@@ -109,11 +109,14 @@ set map_right [expr {double([$map_box xMax]) / $dbu}]
 # that each bus keeps its bits together, on M5 and M7 in turn. Packed into 104 um at the middle, they
 # drew the L2, snoop and DMA logic and its hold buffers into one place above u_map's middle, and
 # detailed routing left 71,000 of its 90,000 violations in the 100 um square there (runs/16).
+# rst_n stands between the DMA and L2 groups. The DMA port's valid and ready signals are gated by the
+# registered reset, so they fall on the edge after the one that samples rst_n low, and from the west
+# edge that reset took 230 ps to reach u_map's north edge (run V).
 spread_pins [fabric_names] [expr {$map_left + 5.0}] [expr {$map_right - 5.0}] top
 
-# CONTROL, CONTROL CLOCK, RESETS AND SCAN
+# CONTROL, CONTROL CLOCK, CONTROL RESET AND SCAN
 set_io_pin_constraint -pin_names [concat [get_ports csr_*] \
-  [get_ports {ctrl_clk rst_n ctrl_rst_n scan_en test_mode scan_in* scan_out*}]] -region left:*
+  [get_ports {ctrl_clk ctrl_rst_n scan_en test_mode scan_in* scan_out*}]] -region left:*
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 
