@@ -81,10 +81,17 @@ set north_strip_bottom [hold_at_pins north_outputs [registers_of [get_fanin -to 
 # LOOKUP DATA BY ITS PINS
 # The lookup entries' write data, byte enables and operation are registered straight from the north
 # pins, with 219 ps for the wire after the input budget, and are read by the access stage a cycle or
-# more later. They are held in a strip under the output strip, at half its area.
+# more later. The lookup's control registers within three levels of fb_lk_valid take it with the same
+# budget: left free, they stood where four inverters were needed on the way and missed setup by up to
+# 20 ps (runs/25). Both are held in a strip under the output strip, at half its area.
 set inputs [get_ports {fb_lk_wdata* fb_lk_be* fb_lk_op*}]
-hold_at_pins lookup_inputs [registers_of [get_fanout -from $inputs -endpoints_only -only_cells -flat]] \
-  $inputs top [expr {[$core yMax] - $north_strip_bottom}] 0.5
+set lookup_registers [registers_of [get_fanout -from $inputs -endpoints_only -only_cells -flat]]
+foreach inst [registers_of [get_fanout -from [get_ports fb_lk_valid] -endpoints_only -only_cells -flat -levels 3]] {
+  if {$inst ni $lookup_registers} {
+    lappend lookup_registers $inst
+  }
+}
+hold_at_pins lookup_inputs $lookup_registers $inputs top [expr {[$core yMax] - $north_strip_bottom}] 0.5
 
 # HEAD MAP INDEX BY THE ISSUE STAGE
 # The core head's map index is kept one-hot, and the issue stage ANDs it with the registered busy
