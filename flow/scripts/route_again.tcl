@@ -33,3 +33,64 @@ if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
   drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt -fixed_pairs off -fixed_pairs_spacing off
   puts "Detailed routing: [route_violations] violations left after the repair on the routed layout"
 }
+
+# SCAN ENABLE ON THE ROUTED LAYOUT
+# The constraints hold scan_en at 0, so no repair sees the slew on its tree, which the scan enable hook
+# sized on placement wires. Where a level sets SCAN_ENABLE_ROUTED_SLEW (ps), every buffer of the tree
+# that drives a pin over it on the extracted wires becomes the x12f cell of its kind, and the changed
+# cells are placed and their nets routed again. On the bank two clock gates' SE pins read 164 and 166 ps
+# against the 160 ps limit (runs/25).
+if {[info exists ::env(SCAN_ENABLE_ROUTED_SLEW)]} {
+  set block [ord::get_db_block]
+  set scan_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $scan_ports
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  follow_edits
+  set scan_nets [list [[$block findBTerm scan_en] getNet]]
+  set scan_swapped 0
+  while {[llength $scan_nets]} {
+    set net [lindex $scan_nets 0]
+    set scan_nets [lrange $scan_nets 1 end]
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend scan_nets [$output getNet]
+          }
+        }
+      }
+    }
+    if {$driver eq "" || $worst <= $::env(SCAN_ENABLE_ROUTED_SLEW)} {
+      continue
+    }
+    if {![regexp {^(BUF|INV)x\w+_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind flavour]} {
+      continue
+    }
+    set stronger [[ord::get_db] findMaster ${kind}x12f_$flavour]
+    if {$stronger eq "NULL" || [$stronger getName] eq [[$driver getMaster] getName]} {
+      continue
+    }
+    puts [format "Scan enable: %s (%s) drives a pin at %.1f ps, made %s" [$driver getName] \
+      [[$driver getMaster] getName] $worst [$stronger getName]]
+    $driver setDoNotTouch 0
+    $driver swapMaster $stronger
+    $driver setDoNotTouch 1
+    incr scan_swapped
+  }
+  if {$scan_swapped} {
+    puts "Scan enable: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
+  }
+  global_route -end_incremental
+  set_case_analysis 0 $scan_ports
+  drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt -fixed_pairs off -fixed_pairs_spacing off
+  puts "Detailed routing: [route_violations] violations left after $scan_swapped scan enable buffers were made stronger"
+}

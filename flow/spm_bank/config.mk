@@ -60,6 +60,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_post.tcl
 # since sign-off read the bank's setup 7.4 ps worse than the flow's final report (runs/24).
 export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 3
+# The scan enable tree's buffers that drive a pin over 140 ps on the routed wires are made stronger.
+export SCAN_ENABLE_ROUTED_SLEW = 140
 
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(ADDITIONAL_LIBS)
