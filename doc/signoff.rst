@@ -7,6 +7,41 @@ verdict of every check group and, for each that did not pass, the items that fai
 The full reports stay in the run's folder under build/signoff. An item that failed only because a row
 of signoff/pending had nothing left to hold is not listed; those rows were removed after the run.
 
+Runs on the layouts of runs/25
+------------------------------
+
+Every level was built again from synthesis for the repairs of runs/25, on the partitions' outlines of
+RTL freeze: the bank as bank_s9, the map as map_s9 and the top as run Y on their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Groups run
+     - Verdicts
+   * - spm_map, map_whole10 (whole run on map_s9)
+     - every group
+     - SIGNOFF PASS, 5 jobs, patience 3, 2,552 s: 28 checks passed (frozen, antenna, rebuilt, levels,
+       goals and faults not applicable); setup +32.0 ps and hold +3.1 ps, static IR drop 0.46%
+       (3.2 mV), port skew 21.7 ps, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in
+       control. Run without --record, so runs/signoff.csv does not hold its figures
+   * - spm_bank, bank_whole10 and bank_whole11 (whole runs on bank_s9 before and after the scan enable
+       change of runs/25)
+     - every group
+     - bank_whole10 was stopped after its slack and electrical checks: every slack item met, and
+       electrical failed on two clock gates' SE pins at 163.6 and 162.2 ps against 160 ps at SS.
+       bank_whole11 passed every check but for the pending rows spm_bank:slack and spm_bank:clocks,
+       which had nothing left to hold (setup +12.0 ps, hold +1.1 ps, port skew 30.0 ps); the rows were
+       removed and the run made again as bank_whole12
+   * - spm_top, top_Y_timing (``--only slack,electrical``, run Y of runs/25)
+     - slack, electrical
+     - slack open: setup -28.7 ps at func SS (585 of 75,367 endpoints, core3_req_wdata[392] into
+       u_core3.entry_q[1052]), met at TT and FF; hold -23.7 ps at SS and -40.2 ps at TT (worst
+       u_csr.descriptor_stage_q[107] into u_csr_bridge.desc_data_q[107]) and -54.3 ps at FF (1,451
+       endpoints, dma_awvalid into u_dma.line_q[1]); shift the same for hold. Electrical open: 2,509
+       pins over the slew limit at SS (worst 0.361 ns at rebuffer25606/A), 1,031 at TT, 258 at FF; no
+       net over its capacitance limit. 2,762 s with 3 jobs
+
 Runs on the layouts of runs/24
 ------------------------------
 

@@ -298,8 +298,9 @@ Bounds the specification does not state, and which the bench chooses:
 Results
 -------
 
-The runs below are of the present bench and RTL, in Verilator 5.046 as the sign-off builds it
-(``signoff run signoff/spm_top.toml --only design,bench``). A run named with a comma runs its tests in
+The runs below are of the present bench and RTL, in Verilator 5.046 as the sign-off builds it (the bench
+check of bank_whole11, doc/signoff.rst; ``signoff run signoff/spm_top.toml --only design,bench`` runs the
+same). A run named with a comma runs its tests in
 turn, each after a reset of both domains. All twelve runs pass, and the check counts are complete, since
 no check failed. The twelve runs take 7.2 s of the simulator's CPU time together, against the 40 s that the
 sign-off allows.
@@ -337,8 +338,8 @@ sign-off allows.
    * - ``stores,line_order``
      - 49
      - pass
-   * - ``reset_core``
-     - 59
+   * - ``reset_core,reset_dma``
+     - 103
      - pass
    * - ``reset_ctrl``
      - 22

@@ -516,3 +516,103 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - 26,504
      - 24
+   * - bank trial: RTL of 1aa67e6 on the frozen outline, scripts of 1aa67e6 (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -10.0 (final report)
+     - -
+     - +4.0 (final report)
+     - 3,126 tracks after repair
+     - 0
+     - -
+     - 25
+   * - bank trial: and a clock tree skew bound of 30 ps (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -11.8 (final report)
+     - -
+     - +6.0 (final report)
+     - 1,500 tracks after repair
+     - 0
+     - -
+     - 25
+   * - bank trial: and the repair on the routed layout (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -2.3 (final report)
+     - -
+     - +6.0 (final report)
+     - 1,500 tracks after repair
+     - 0
+     - -
+     - 25
+   * - bank trial: and the lookup entries' address, mask and tag registers under the pins (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -35.1 (final report)
+     - -
+     - +4.5 (final report)
+     - 5,319 tracks after repair
+     - 0
+     - -
+     - 25
+   * - bank trial: the repaired RTL of runs/25 with the scripts of the third trial (not kept)
+     - spm_bank
+     - final, routed in detail
+     - -20.0 (final report)
+     - -
+     - +5.6 (final report)
+     - 9,277 tracks after repair
+     - 0
+     - -
+     - 25
+   * - bank_s9: and the lookup's control registers under the pins, and the scan enable tree made stronger on the routed layout; kept
+     - spm_bank
+     - final, routed in detail; kept
+     - +0.57 (final report)
+     - 0
+     - +4.84 (final report)
+     - 3,324 tracks after repair
+     - 0
+     - 17,235
+     - 25
+   * - map_s9: the map unit on its frozen outline; kept
+     - spm_map
+     - final, routed in detail; kept
+     - +24.9 (final report); +32.0 in sign-off (map_whole10)
+     - 0
+     - +5.1 (final report); +3.1 in sign-off
+     - 169 tracks after repair
+     - 0
+     - 9,289
+     - 25
+   * - top trial: the same clock tree skew bound of 30 ps at the top (not kept)
+     - spm_top
+     - clock tree
+     - -155.4 after the repair that follows the tree (-131.3 without)
+     - -137.0
+     - -
+     - -
+     - -
+     - -
+     - 25
+   * - W: the top on the bank of the fifth bank trial and map_s9 (not kept)
+     - spm_top
+     - final, routed in detail
+     - -40.3 (final report)
+     - -
+     - -65.9 (final report)
+     - 189 tracks after repair
+     - 0
+     - -
+     - 25
+   * - Y: the top on bank_s9 and map_s9, the committed scripts; kept
+     - spm_top
+     - final, routed in detail; kept
+     - -19.9 (final report)
+     - -
+     - -50.9 (final report)
+     - 100 tracks after repair
+     - 0
+     - 25,834
+     - 25
