@@ -25,6 +25,13 @@ RTL freeze: the bank as bank_s9, the map as map_s9 and the top as run Y on their
        goals and faults not applicable); setup +32.0 ps and hold +3.1 ps, static IR drop 0.46%
        (3.2 mV), port skew 21.7 ps, lines 100%, branches 99.38%, mutants 28 of 30 and 14 of 20 in
        control. Run without --record, so runs/signoff.csv does not hold its figures
+   * - spm_bank, bank_whole12 (whole run on bank_s9)
+     - every group
+     - SIGNOFF PASS, 6 jobs, patience 3 and --record, 4,844 s: 27 checks passed (frozen, antenna,
+       rebuilt, levels, goals, faults and record not applicable); setup +12.0 ps at func SS (+61.7 ps
+       at TT, +92.0 ps at FF) and hold +1.1 ps, port skew 30.0 ps against 40.7 ps, static IR drop 0.51%
+       (3.5 mV), lines and branches 100%, mutants 27 of 30 and 17 of 20 in control; figures in
+       runs/signoff.csv
    * - spm_bank, bank_whole10 and bank_whole11 (whole runs on bank_s9 before and after the scan enable
        change of runs/25)
      - every group

@@ -173,5 +173,14 @@ which the scan enable change of route_again.tcl mended:
          fail pending/*: nothing fails under the pending row spm_bank:clocks: remove the row
    SIGNOFF FAIL spm_bank (not signed off): 26 passed; failed: clocks   (bank_whole11)
 
+bank_whole12, the same run without those rows, gives SIGNOFF PASS with 27 checks and the same
+figures:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS spm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Still open: the top's setup and hold at its port registers and its slew under u_map, flat timing, the
 fill interval (11.83 cycles against 8.0), and a whole sign-off run of the top.
