@@ -12,8 +12,16 @@ set corner $env(TIMING_CORNER)
 set out $env(TIMING_OUT)
 file mkdir $out
 
+switch $corner {
+  slow { set process SS }
+  fast { set process FF }
+  default { fail "unknown corner $corner" }
+}
+
 # LEVELS
-# Each line of the levels file is: top|partition MODULE NETLIST SPEF SDC, or macro NAME LIBERTY.
+# Each line of the levels file is: top|partition MODULE NETLIST SPEF SDC, or macro NAME LIBERTY. In a
+# SPEF path, %CORNER% stands for SS at the slow corner and FF at the fast one, as sign-off names its
+# parasitics of each corner.
 set partitions {}
 set macro_libs {}
 set handle [open $env(TIMING_LEVELS)]
@@ -23,10 +31,12 @@ foreach line [split [read $handle] "\n"] {
   switch $role {
     top {
       lassign [lrange $line 1 end] top top_netlist top_spef top_sdc
+      set top_spef [string map [list %CORNER% $process] $top_spef]
       set files [list $top_netlist $top_spef $top_sdc]
     }
     partition {
       lassign [lrange $line 1 end] module netlist spef sdc
+      set spef [string map [list %CORNER% $process] $spef]
       dict set partitions $module [dict create netlist $netlist spef $spef sdc $sdc]
       set files [list $netlist $spef $sdc]
     }
@@ -47,11 +57,6 @@ if {![info exists top]} { fail "no top level in $env(TIMING_LEVELS)" }
 
 # LIBRARIES
 # The cell flavours of synthesis, at the slow (SS) or fast (FF) corner. The macros have a typical view alone.
-switch $corner {
-  slow { set process SS }
-  fast { set process FF }
-  default { fail "unknown corner $corner" }
-}
 set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT} {
   foreach lib [list \
