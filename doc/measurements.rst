@@ -10,7 +10,15 @@ Flat timing across the levels
 
 ``make flat-timing`` links the top's routed netlist with the partitions' routed netlists under their
 instances (``u_bank0`` to ``u_bank3`` share the netlist of ``spm_bank``, ``u_map`` has that of
-``spm_map``) and reads each level's SPEF, a partition's once for each of its instances. The top's
+``spm_map``) and reads each level's SPEF, a partition's once for each of its instances. By default
+these are the flow's SPEFs (``6_final.spef``), one extraction for both corners with most nets priced
+quickly. ``spm_top_SIGNOFF``, ``spm_bank_SIGNOFF`` and ``spm_map_SIGNOFF`` name a sign-off run of a level
+instead (for example ``build/signoff/bank_whole12``), whose parasitics of each corner are then read at
+that corner: ``parasitics/SS.spef`` (maximum RC) at the slow corner and ``parasitics/FF.spef`` (minimum
+RC) at the fast one, as sign-off times the level. The run must have judged the level's present
+``build/LEVEL/final.def``: the hash that its ``report.json`` gives for that file must equal the file's,
+or the levels file is not written and the target fails. In a levels file, ``%CORNER%`` in a SPEF path
+stands for ``SS`` or ``FF``. The top's
 functional constraints (``constraints/spm_top.func.sdc``) are then read with the clock tree built, so
 clocks are propagated and the 5% derates of the constraints apply. The SRAMs, whose Liberty is typical
 only, are derated by 10% each way, as in the partitions' constraints. Each corner runs in a session of
@@ -119,6 +127,14 @@ Fault cases
    * - ``tests/cases/flat_timing/unannotated.levels``
      - the top's SPEF given as the partition's, so neither instance is annotated
      - exit 2 from flat timing and from the clock tree measurement: 8 loaded drivers lack parasitics
+   * - ``tests/cases/flat_timing/corner.levels``
+     - the files of ``pass.levels``, with the SPEFs named by ``%CORNER%`` under ``SS/`` and ``FF/``
+     - flat timing runs and passes (exit 0) at both corners
+   * - ``tests/cases/levels_signoff/other``
+     - a sign-off run's ``report.json`` that names another hash for ``build/spm_top/final.def`` than the
+       stand-in layout's (``tests/cases/levels_signoff/build``)
+     - exit 2 from ``tools/levels_file.sh``; with ``tests/cases/levels_signoff/judged``, whose hash is
+       the layout's, exit 0 and the SPEF ``tests/cases/levels_signoff/judged/parasitics/%CORNER%.spef``
    * - ``tests/cases/outline_unknown_master.def``
      - a bank DEF with an SRAM master that no LEF has
      - exit 2
