@@ -26,10 +26,15 @@ puts "Detailed routing: [route_violations] violations left"
 
 # REPAIR ON THE ROUTED LAYOUT
 # Where a level sets ROUTED_SETUP_MARGIN, setup and hold are repaired once more on the routed layout,
-# on extracted parasitics, in rounds that are routed again and undone if they lose.
+# on extracted parasitics, in rounds that are routed again and undone if they lose; ROUTED_REPAIR_ROUNDS
+# bounds the rounds.
 if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  set rounds {}
+  if {[info exists ::env(ROUTED_REPAIR_ROUNDS)]} {
+    set rounds [list -rounds $::env(ROUTED_REPAIR_ROUNDS)]
+  }
   repair_routed_timing -all_gains -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    {*}$rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
   drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt -fixed_pairs off -fixed_pairs_spacing off
   puts "Detailed routing: [route_violations] violations left after the repair on the routed layout"
 }

@@ -114,6 +114,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_pre_top.tcl
 # violation in 8 minutes (runs/17). The shared settings make up to three more calls while violations
 # are left.
 
+# Setup and hold are repaired again on the routed layout (flow/scripts/route_again.tcl), in at most two
+# rounds, since each routes the top again. On run Y's routed layout the first round took hold from
+# -51.0 to -22.4 ps and setup from -20.0 to -17.6 ps on the repair's extraction, and the second was
+# undone (runs/26).
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 3
+export ROUTED_REPAIR_ROUNDS = 2
+
 # VIEWS AND SHARED SETTINGS
 export SLOW_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_slow.lib)
 export FAST_VIEW_LIBS = $(foreach part,$(PARTITION_NAMES),$(PARTITION_VIEWS)/$(part)/$(part)_fast.lib)
