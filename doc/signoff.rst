@@ -7,6 +7,47 @@ verdict of every check group and, for each that did not pass, the items that fai
 The full reports stay in the run's folder under build/signoff. An item that failed only because a row
 of signoff/pending had nothing left to hold is not listed; those rows were removed after the run.
 
+Runs on the layouts of runs/26
+------------------------------
+
+The partitions are those of runs/25 (bank_s9 and map_s9, built again byte for byte by the committed
+flow), so bank_whole12 and map_whole10 stand for them. The top is run Z, run Y repaired once more on
+its routed layout. Its checks were run in groups with ``--only``, in three runs beside one another
+(3, 3 and 2 jobs, patience 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Groups run
+     - Verdicts
+   * - spm_top, top_Z_timing (``--only timing``, run Z)
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - corners and parasitics pass, failing only on the pending rows ``spm_top:corners`` and
+       ``spm_top:parasitics``, which had nothing left to hold and were removed (note: one set of RC
+       rules serves the slow and the fast corner). Slack open: setup -23.4 ps at func SS (2,376 of
+       75,367 endpoints, 11.52 ns in all, ``core3_req_valid`` into ``u_core3.read_q``), +40.9 ps at TT,
+       +85.9 ps at FF; hold +6.3 ps at SS, -15.9 ps at TT (53 endpoints) and -32.8 ps at FF (275
+       endpoints), worst ``u_bank2/fb_rsp_data[244]`` into ``u_lookup.per_bank_answer[2].answer_q[244]``;
+       shift the same for hold. Electrical open: 2,249 pins over the slew limit at SS (worst 0.361 ns at
+       rebuffer25606/A), 866 at TT, 109 at FF; no net over its capacitance limit.
+       clocks, sdc, constrained and exceptions did not report: the session that audits the constraints
+       at func SS ran single-threaded from about 23:00 UTC and had not ended when the run was stopped
+       at 01:27 UTC, 2 h 58 min after its start
+   * - spm_top, top_Z_layout (``--only layout,logic``, run Z)
+     - size, structure, equiv, rtl, crossings, grid reported
+     - size, structure, equiv, rtl, grid and crossings pass (frozen and antenna not applicable). The run
+       was then stopped by a memory guard of our own when less than 4 GB of the machine's 47 GB was
+       left: the sign-off command's main process held 36.5 GB, beside 7.5 GB of a timing session of
+       top_Z_timing
+   * - spm_top, top_Z_layout2 (``--only placement,macros,routing,power,ir``, run Z)
+     - placement, macros, routing, power, ir
+     - placement passes (1,607 s); power passes (2,992 s); macros and ir pass, failing only on the
+       pending rows ``spm_top:macros`` and ``spm_top:ir``, which had nothing left to hold and were
+       removed. Static IR drop 1.68% on VDD (11.8 mV) and 1.25% on VSS (8.8 mV) against the top's
+       2.0%, with ideal supplies at the 319 points of power.sources. The routing check worked through
+       its tiles for about 90 minutes without reporting and was stopped with the run at 01:27 UTC
+
 Runs on the layouts of runs/25
 ------------------------------
 

@@ -606,9 +606,9 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - -
      - 25
-   * - Y: the top on bank_s9 and map_s9, the committed scripts; kept
+   * - Y: the top on bank_s9 and map_s9, the committed scripts; replaced by run Z (runs/26)
      - spm_top
-     - final, routed in detail; kept
+     - final, routed in detail
      - -19.9 (final report)
      - -
      - -50.9 (final report)
@@ -616,3 +616,33 @@ One row a run that decided something. WNS and TNS are setup at the slow corner i
      - 0
      - 25,834
      - 25
+   * - Z1: the top's core response registers held under their pins (trial, not kept)
+     - spm_top
+     - final, routed in detail
+     - -20.3 after the tree
+     - -0.4 after the tree
+     - -42.0 after the tree
+     - 2 gcell edges over
+     - 77
+     - -
+     - 26
+   * - Z2: the same regions twice as deep (trial, not kept)
+     - spm_top
+     - global route
+     - -81.3 after the repair at global route
+     - -59.0
+     - -
+     - -
+     - -
+     - -
+     - 26
+   * - Z: run Y repaired on its routed layout, two rounds; kept
+     - spm_top
+     - final, routed in detail; kept
+     - -16.5 (final report)
+     - -
+     - -23.2 (final report)
+     - 100 tracks after repair
+     - 0
+     - 26,090
+     - 26
