@@ -132,7 +132,7 @@ Fault cases
      - flat timing runs and passes (exit 0) at both corners
    * - ``tests/cases/levels_signoff/other``
      - a sign-off run's ``report.json`` that names another hash for ``build/spm_top/final.def`` than the
-       stand-in layout's (``tests/cases/levels_signoff/build``)
+       stand-in layout's (``tests/cases/levels_signoff/layout``)
      - exit 2 from ``tools/levels_file.sh``; with ``tests/cases/levels_signoff/judged``, whose hash is
        the layout's, exit 0 and the SPEF ``tests/cases/levels_signoff/judged/parasitics/%CORNER%.spef``
    * - ``tests/cases/outline_unknown_master.def``
