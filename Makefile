@@ -157,7 +157,7 @@ check-cases:
 	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/renamed_port.levels --out $(BUILD)/cases/flat_renamed_port || status=$$?; test $$status -eq 2
 	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/unannotated.levels --out $(BUILD)/cases/flat_unannotated || status=$$?; test $$status -eq 2
 	BUILD=$(BUILD) THREADS=$(THREADS) tools/flat_timing.sh --levels tests/cases/flat_timing/corner.levels --out $(BUILD)/cases/flat_corner
-	BUILD=tests/cases/levels_signoff/layout spm_top_SIGNOFF=tests/cases/levels_signoff/judged tools/levels_file.sh spm_top | grep -qx 'top spm_top .* tests/cases/levels_signoff/judged/parasitics/%CORNER%.spef constraints/spm_top.func.sdc'
+	BUILD=tests/cases/levels_signoff/layout spm_top_SIGNOFF=tests/cases/levels_signoff/judged tools/levels_file.sh spm_top | grep -x 'top spm_top .* tests/cases/levels_signoff/judged/parasitics/%CORNER%.spef constraints/spm_top.func.sdc' >/dev/null
 	status=0; BUILD=tests/cases/levels_signoff/layout spm_top_SIGNOFF=tests/cases/levels_signoff/other tools/levels_file.sh spm_top || status=$$?; test $$status -eq 2
 	BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/pass.levels --out $(BUILD)/cases/clock_pass
 	status=0; BUILD=$(BUILD) THREADS=$(THREADS) tools/clock_tree.sh --levels tests/cases/flat_timing/unannotated.levels --out $(BUILD)/cases/clock_unannotated || status=$$?; test $$status -eq 2
