@@ -27,7 +27,7 @@ The block is the 128 KB shared scratchpad of one DSP cluster in a 5G baseband So
 | Top outline | about 2.3:1, channels at most 12 um | core 1242.65 x 537.84 um (2.31:1), channels 11.86 um between banks and 11.90 um below u_map | floorplan stage; runs/13 |
 | Routing | no violation | 0 router violations at every level (runs/25); sign-off's routing check passes on spm_map (map_whole10) and spm_bank (bank_whole12); spm_top (run Z): detailed routing ends with none, and sign-off's routing check did not report in 90 minutes (top_Z_layout2); its routing is sensitive to its inputs (runs L to Q of runs/21 did not close) | runs/25 |
 | Static IR drop | 1.0% a partition, 2.0% the top | spm_map 0.46% (map_whole10), spm_bank 0.51% (bank_whole12, 3.5 mV); spm_top 1.68% on VDD and 1.25% on VSS (run Z, top_Z_layout2) | doc/signoff.rst |
-| Equivalence of the routed netlist | equal | in sign-off, spm_map (map_whole10), spm_bank (bank_whole12) and spm_top (run Z, top_Z_layout: equiv and rtl pass); every level by `make ci-equiv` in CI on the layouts of runs/25 (a clean clone of commit 0eb7cb9, exit 0 in 24.5 minutes) | `make ci-equiv`; doc/signoff.rst |
+| Equivalence of the routed netlist | equal | in sign-off, spm_map (map_whole10), spm_bank (bank_whole12) and spm_top (run Z, top_Z_layout: equiv and rtl pass); every level by `make ci-equiv` in CI on the layouts of runs/25 and runs/26 (a clean clone of commit 08ebb8f, exit 0 in 24.7 minutes, which also rebuilt every level's flow figures of run Z) | `make ci-equiv`; doc/signoff.rst |
 | Coverage | 90% of lines and branches | lines 100%; branches 100% (spm_bank), 99.83% (spm_top), 99.38% (spm_map) | sign-off coverage check (bank_whole12, spm_top.function, map_whole10), doc/verification.rst |
 | Mutants caught | 26 of 30, and 14 of 20 in control | spm_bank 27 and 17 (bank_whole12), spm_top 26 and 15 (spm_top.function, in CI on the RTL of runs/25), spm_map 28 and 14 (map_whole10) | sign-off mutant check, doc/verification.rst |
 | Scan | every chain flushes | spm_bank 4 chains, spm_map 2 chains and spm_top 22 chains (141,121 flops through the partitions' netlists) pass on the routed netlists of runs/25 and, for the top, run Z of runs/26 | `make scan` |
