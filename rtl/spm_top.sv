@@ -307,9 +307,9 @@ module spm_top
   logic [15:0] cfg_dirty_count;
 
   // RESET REGISTERS
-  // Both resets are synchronous and registered on entry. rst_n enters on the west edge, and no register
-  // there reaches the far side of the die in one cycle, so the registered reset passes a second register
-  // for each unit, which stands beside that unit. The partitions, whose reset pins lie up to 1 mm away,
+  // Both resets are synchronous and registered on entry. rst_n enters on the north edge, between the DMA
+  // and L2 pins, and no register there reaches the far side of the die in one cycle, so the registered
+  // reset passes a second register for each unit, which stands beside that unit. The partitions, whose reset pins lie up to 1 mm away,
   // take two registers of their own on the way and register it again inside, so they enter reset two
   // cycles after the top's units. The top's units leave reset with them, or after a short pulse they
   // would take a partition's outputs from before its reset.
